@@ -1,0 +1,629 @@
+=====================================
+Meltemi-HWB interface specification
+=====================================
+
+1. Design
+=========
+
+Meltemi-HWB (level ``hwb_top``) stages host writes for a DRAM-less SSD
+controller. Host packets enter on a 256-bit AXI4-Stream port on ``host_clk``
+and cross a 64-entry FIFO into the ``core_clk`` domain. A 32-entry hazard table
+maps each buffered 4 KiB unit, named by its 36-bit LBA tag, to one of 32 slots
+in four banks of eight. Writes to a buffered unit merge into it. Units of one
+host stream are gathered into 16 KiB pages, which leave through a 128-bit drain
+port to the flash channel fabric. A lookup port returns buffered sectors to
+host reads. On power fail every buffered unit is drained in acknowledge order.
+
+The following terms are used throughout.
+
+=================  ============================================================
+Term               Meaning
+=================  ============================================================
+unit               4 KiB of one LBA tag, 8 sectors of 512 bytes
+sector             512 bytes, 16 host beats or 32 core beats
+page               up to 4 units of one stream in one bank
+host beat          one 256-bit transfer on the write stream
+core beat          one 128-bit transfer on the lookup or drain port
+core cycle         one period of ``core_clk``
+copy               a table entry holding a tag. One tag can have two copies
+                   when a newer one is allocated while the older is closed.
+=================  ============================================================
+
+Every valid/ready pair follows the AXI4-Stream rules. A transfer takes place
+at a rising clock edge at which both are high. A source that raises valid
+holds it and its payload unchanged until the transfer. The sink may make ready
+depend on valid. The sizes in this document are those of ``rtl/hwb_pkg.sv``
+with ``UNITS`` = 32.
+
+2. Clocks and resets
+====================
+
+The two clocks are asynchronous to each other. The port table below lists the
+clock and reset inputs.
+
+==============  ====  =====  =========  =====================================
+Port            Dir   Width  Clock      Meaning
+==============  ====  =====  =========  =====================================
+``core_clk``    in    1                 core clock, 1.111 ns (900 MHz)
+``host_clk``    in    1                 host clock, 2.222 ns (450 MHz)
+``core_rst_n``  in    1      async      core reset, active low
+``host_rst_n``  in    1      async      host reset, active low
+``pf_n``        in    1      async      power fail, active low
+==============  ====  =====  =========  =====================================
+
+A reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so the logic leaves reset at the second or
+third rising edge of its clock after the reset input rises. The logic behind a
+reset is reset synchronously, so its clock must run while the reset is low.
+Each reset must be held low for at least 8 cycles of its own clock. A reset of
+both domains must hold both inputs low together for at least 8 ``host_clk``
+cycles, because the FIFO pointers are reset only while both domains are in
+reset. In scan shift both clocks run at 10 ns.
+
+No port accepts a transfer while the logic behind it is in reset. The
+``wr_tready``, ``rd_req_ready`` and ``dr_req_ready`` outputs are low, and
+``rd_rsp_valid``, ``dr_valid`` and ``st_ack_valid`` are low, as section 10
+gives in detail. A transfer offered in the first cycle in which the ready
+output is high is taken normally.
+
+3. Write stream
+===============
+
+The write stream is an AXI4-Stream sink on ``host_clk``. A packet is the
+sequence of beats up to and including the beat with ``wr_tlast``. Its ports
+are listed below.
+
+==============  ====  =====  =====  ==========================================
+Port            Dir   Width  Clock  Meaning
+==============  ====  =====  =====  ==========================================
+``wr_tvalid``   in    1      host   beat valid
+``wr_tready``   out   1      host   beat accepted
+``wr_tdata``    in    256    host   data
+``wr_tuser``    in    64     host   command on a packet's first beat, sector
+                                    CRC-32 on a sector's last beat
+``wr_tlast``    in    1      host   last beat of the packet
+==============  ====  =====  =====  ==========================================
+
+``wr_tready`` is low while the host domain is in reset, while the host side
+sees the core domain in reset, and while the FIFO is full. It may also fall
+after a power fail (section 9), which the host must not rely on.
+
+3.1 Command
+-----------
+
+The first beat of every packet carries the command in ``wr_tuser``, with the
+fields below.
+
+=========  ========  =========================================================
+Bits       Field     Meaning
+=========  ========  =========================================================
+[3:0]      opcode    1 WRITE, 2 CONFIG. Every other value is a framing error.
+[6:4]      stream    host stream, 0 to 7
+[42:7]     tag       LBA tag of the 4 KiB unit
+[50:43]    mask      WRITE: bit s set means sector s is in the packet
+[58:51]    id        write id, returned with the acknowledgement
+[63:59]              zero, ignored
+=========  ========  =========================================================
+
+3.2 Write data
+--------------
+
+A WRITE packet carries 16 host beats for every set mask bit, in ascending
+sector order. The command beat is also the first data beat. On the last beat
+of every sector, ``wr_tuser[31:0]`` holds that sector's CRC-32, and
+``wr_tuser[63:32]`` is ignored. A full 4 KiB write is therefore exactly
+128 host beats, and a one-sector write is 16 beats with the command on beat 0
+and the CRC on beat 15. ``wr_tlast`` must be on the last beat of the last
+sector. ``wr_tuser`` is ignored on all other beats.
+
+Bytes are ordered as follows. Within a 128-bit core beat, byte k is bits
+[8k+7:8k], and byte 0 comes first. Host beat bits [127:0] form the first core
+beat and bits [255:128] the second. Host beat h of a sector (h = 0 to 15)
+therefore holds sector bytes 32h to 32h+31, with byte 32h+k in
+``wr_tdata[8k+7:8k]``. Core beat b of a sector on ``rd_rsp_data`` or
+``dr_data`` holds bytes 16b to 16b+15 in the same way.
+
+The sector CRC is CRC-32/ISO-HDLC over the 512 bytes in the order above:
+polynomial 0x04C11DB7 (0xEDB88320 reflected), initial value 0xFFFFFFFF, input
+and output reflected, final XOR 0xFFFFFFFF. This is the CRC-32 of zlib and
+Ethernet. Its check value for the ASCII string ``123456789`` is 0xCBF43926.
+The CRC of 512 zero bytes is 0xB2AA7578, and that of bytes 0, 1, ..., 255
+sent twice is 0x1C613576. The CRC is checked on the host side as the sector
+enters the FIFO.
+
+3.3 Configuration packet
+------------------------
+
+A CONFIG packet is exactly one beat, with ``wr_tlast`` set. Its
+``wr_tdata[39:0]`` is written to the configuration registers of section 4,
+and the other bits, together with the stream, tag and mask fields, are ignored.
+A configuration applies to every command that follows it in packet order.
+A CONFIG packet longer than one beat is a framing error and changes nothing.
+
+3.4 Acknowledgement
+-------------------
+
+Every packet that is processed, whether WRITE, CONFIG or dropped for a framing
+error, gives exactly one ``st_ack_valid`` pulse of one core cycle. The pulse
+comes after the packet's last sector has been written into its bank or
+discarded, and pulses come in packet order. ``st_ack_id`` returns the id field
+of the command, and ``st_ack_error`` is set when any sector of the packet was
+discarded or the packet had a framing error. There is no ready. A packet cut
+short by a power fail or a reset is never acknowledged (sections 9 and 10).
+
+3.5 Errors
+----------
+
+The write stream recovers from each of the errors below at the next packet
+start. In every case the good sectors that were complete are written and
+merged, the acknowledgement has ``st_ack_error`` = 1, and the packet counts
+once in ``st_frame_errors`` for a framing error or once per sector in
+``st_crc_errors`` for a CRC mismatch.
+
+=====================  =====================================================
+Error                  Outcome
+=====================  =====================================================
+CRC mismatch           The sector is discarded and the buffered data of that
+                       sector is unchanged. The packet continues.
+early ``wr_tlast``     The sector in progress is discarded and the remaining
+                       mask sectors are abandoned (never written). A tlast on
+                       a sector's last beat ends that sector normally.
+late ``wr_tlast``      ``wr_tlast`` is missing on the expected last beat. The
+                       sectors up to that beat stand, and the beats after it
+                       up to and including ``wr_tlast`` are accepted and
+                       dropped.
+bad opcode             The packet is accepted and dropped up to
+                       ``wr_tlast``.
+WRITE with mask 0      As a bad opcode.
+long CONFIG            As a bad opcode. The configuration is unchanged.
+=====================  =====================================================
+
+A WRITE whose sectors all fail leaves a new unit empty, and that unit is freed
+again without being drained.
+
+4. Configuration registers
+==========================
+
+The configuration registers can be written only by a CONFIG packet and cannot
+be read back. Core reset sets them to the values below.
+
+==========  ============  ======  ==========  ===================================
+Register    Config bits   Width   Reset       Meaning
+==========  ============  ======  ==========  ===================================
+stream map  [15:0]        16      0xE4E4      bank of stream s in bits
+                                              [2s+1:2s]. Reset maps stream s to
+                                              bank s mod 4.
+age limit   [31:16]       16      64          page age limit in units of 256
+                                              core cycles (64 is 16,384
+                                              cycles). 0 turns age drains off.
+threshold   [39:32]       8       240         journal entries in use at or
+                                              above which the unit at the
+                                              journal head is forced to drain.
+                                              0 means 240.
+==========  ============  ======  ==========  ===================================
+
+A change of a stream's bank closes that stream's open page to new units. The
+page then drains as a partial page (section 5.2). A CONFIG packet that leaves
+a stream's bank unchanged does not close its page. A new age limit applies to
+every page from the time it is written.
+
+5. Buffering
+============
+
+5.1 Hazard table
+----------------
+
+The hazard table has 32 entries. Entry e lives in bank e/8, slot e mod 8, so
+the banks hold the entries 0 to 7, 8 to 15, 16 to 23 and 24 to 31. An entry is
+open to merges unless it is closed. An entry is closed when its page has been
+accepted for drain or forced to drain (section 5.3), and it stays closed until
+it is freed.
+
+Each WRITE command compares its tag with every valid open entry, whatever
+the stream. On a hit the write merges into that entry, which keeps its own
+stream and page. On a miss the write takes the lowest free slot of the bank
+that the stream map gives for the command's stream, and a free journal entry.
+The tag compare, the hit reduction, the choice between merge and allocation
+and the entry write take one core cycle, and the next command sees the result.
+Two packets to a new tag in a row therefore make one unit.
+
+A sector enters the entry's mask when it completes with a good CRC. Only one
+packet is written at a time, in packet order. A unit is complete when its mask
+is 0xFF and no write to it is in progress. An entry whose mask is still 0 when
+its packet ends is freed, and its journal entry is released.
+
+A write to a tag whose only copy is closed allocates a newer copy of the tag.
+The rules for two copies are in section 11 (R14).
+
+A command that misses waits, holding every packet behind it, while the
+stream's bank has no free slot or the journal has no free entry. The write
+stream then fills the FIFO and ``wr_tready`` falls. The forced drains of
+section 5.3 end the wait once the drain port takes requests.
+
+5.2 Pages and drain eligibility
+-------------------------------
+
+A page holds up to four units of one stream in one bank, in allocation order.
+Each stream has at most one open page, in its mapped bank. A unit allocated for
+the stream joins that page. A page with four units is full and a fifth unit
+starts a new page.
+
+A page is eligible for drain when one of the conditions below holds and none
+of its units has an older copy of its tag still buffered.
+
+==========  ===============================================================
+Condition   Rule
+==========  ===============================================================
+ready       The page is full, units 0 to 2 are complete, and unit 3 is
+            complete or has a write in progress whose mask is 0xFF.
+aged        Its age, counted in core cycles from the allocation of its first
+            unit, exceeds the age limit, and no unit has a write in progress.
+forced      The page was forced (section 5.3) and no unit has a write in
+            progress.
+remapped    The page was closed by a change of the stream map, and no unit has
+            a write in progress.
+==========  ===============================================================
+
+Forced pages are chosen first, then the eligible page whose first unit was
+allocated earliest. A ready page may therefore start while a full-unit write
+into its fourth unit is still in progress (section 6.2).
+
+5.3 Forced drains
+-----------------
+
+A page is forced in two cases. When a command waits for a slot, the oldest
+page of the bank that is not yet accepted for drain is forced. When the journal
+holds at least the threshold number of entries, the page holding the unit at
+the journal head is forced. A forced page is closed to merges at once and to
+new units. The journal has 256 entries, one for each unit that has been
+allocated and not yet drained, and it frees an entry only when the units
+ahead of it are drained as well. A command waits for a journal entry only when
+all 256 are in use.
+
+6. Drain port
+=============
+
+The drain port sends pages to the flash channel fabric on ``core_clk``. Its
+ports are listed below.
+
+================  ====  =====  =====  ==========================================
+Port              Dir   Width  Clock  Meaning
+================  ====  =====  =====  ==========================================
+``dr_req_valid``  in    1      core   fabric requests one transfer
+``dr_req_ready``  out   1      core   request accepted
+``dr_valid``      out   1      core   beat valid
+``dr_ready``      in    1      core   beat accepted
+``dr_data``       out   128    core   sector data, byte order of section 3.2
+``dr_user``       out   80     core   sideband (section 6.4)
+``dr_last``       out   1      core   last beat of the transfer
+================  ====  =====  =====  ==========================================
+
+6.1 Requests
+------------
+
+Each accepted request starts exactly one transfer. ``dr_req_ready`` is high
+only while the core is out of reset, an eligible page is chosen, and either no
+transfer is running or the running transfer has at most seven beats still to
+send after the current edge. At acceptance the page's units are closed and
+marked draining. The fabric may keep ``dr_req_valid`` high continuously.
+
+6.2 Transfers
+-------------
+
+A transfer sends the page's units in allocation order, 256 beats each. Every
+unit sends all eight sectors in sector order, 32 beats each, so a full page is
+1,024 beats and a partial page 256, 512 or 768. ``dr_last`` is set on the last
+beat of the transfer. Transfers follow each other in acceptance order and never
+overlap.
+
+A sector that was never written (not in the mask) is sent with zero data and
+``dr_user[77]`` = 0. Inside a transfer ``dr_valid`` can be low only while a
+sector of the page's fourth unit is still being written, and in the 8 cycles
+after a cycle in which ``dr_ready`` was low.
+
+A page that started while its fourth unit was being written reads each sector
+of that unit only after the sector is written. Each sector of that unit is
+then pending, written or abandoned. The transfer waits only for pending
+sectors. A sector that will never be written (its CRC failed, its packet was
+cut by a power fail or host reset, or the packet ended early) is abandoned and
+sent with ``dr_user[77]`` = 0.
+
+6.3 Drain latency
+-----------------
+
+Count the rising edge at which a request is accepted as cycle 0. While
+``dr_ready`` is high from that edge on, the transfer's first beat has
+``dr_valid`` high at cycle 8 or earlier. When the previous transfer is still
+running, its remaining beats leave first, and the first beat of the new
+transfer follows its last beat with no idle cycle.
+
+6.4 Sideband
+------------
+
+Every beat carries the ``dr_user`` fields below.
+
+===========  ============  =====================================================
+Bits         Field         Meaning
+===========  ============  =====================================================
+[35:0]       tag           tag of the unit
+[38:36]      stream        stream of the unit (the stream that allocated it)
+[41:39]      sector        sector of the beat
+[43:42]      unit          unit index within the transfer, 0 to 3
+[75:44]      crc           CRC-32 of the sector's 512 bytes as sent, on the
+                           sector's last beat, zero on other beats
+[76]         poison        the sector failed the bank's own CRC check
+[77]         sector_valid  the sector was written. Its data is zero when 0.
+[78]         flush         power-fail flush transfer
+[79]         unit_end      last beat of a unit
+===========  ============  =====================================================
+
+The crc field is regenerated from the data read out of the bank. For a sector
+with ``sector_valid`` = 0 it is 0xB2AA7578, the CRC of 512 zero bytes. The
+poison and sector_valid bits are the same on every beat of a sector.
+
+7. Lookup port
+==============
+
+The lookup port returns one buffered sector to a host read, on ``core_clk``.
+Its ports are listed below.
+
+=================  ====  =====  =====  ========================================
+Port               Dir   Width  Clock  Meaning
+=================  ====  =====  =====  ========================================
+``rd_req_valid``   in    1      core   lookup request
+``rd_req_ready``   out   1      core   request accepted
+``rd_req_tag``     in    36     core   LBA tag
+``rd_req_sector``  in    3      core   sector within the unit
+``rd_rsp_valid``   out   1      core   response beat valid
+``rd_rsp_ready``   in    1      core   response beat accepted
+``rd_rsp_hit``     out   1      core   sector found
+``rd_rsp_poison``  out   1      core   sector failed the bank's own CRC check
+``rd_rsp_data``    out   128    core   data, byte order of section 3.2
+``rd_rsp_last``    out   1      core   last beat of the response
+=================  ====  =====  =====  ========================================
+
+One lookup is handled at a time. ``rd_req_ready`` is low from the acceptance
+of a request until the last beat of its response has been transferred, and
+while the core is in reset.
+
+A lookup hits when a valid entry with the tag has the sector in its mask. When
+two copies hold the tag, the newest copy whose mask has the sector answers. A
+hit returns the sector's 32 beats in order, with ``rd_rsp_hit`` = 1,
+``rd_rsp_poison`` equal to the sector's poison bit on every beat, and
+``rd_rsp_last`` on beat 31. A miss returns one beat with ``rd_rsp_hit`` = 0,
+``rd_rsp_poison`` = 0, zero data and ``rd_rsp_last`` = 1.
+
+A lookup of a sector that is being written is held until the sector completes
+(at most 32 core cycles after its write began) and then answers with the
+result. A response never mixes beats of two versions of a sector. An entry
+that a lookup holds is not freed until the response has ended.
+
+8. Status outputs
+=================
+
+The status outputs are registered on ``core_clk``. They are listed below with
+their value during and after core reset.
+
+===================  =====  =====  ==================================================
+Port                 Width  Reset  Meaning
+===================  =====  =====  ==================================================
+``st_ack_valid``     1      0      one-cycle acknowledgement pulse (section 3.4)
+``st_ack_id``        8      0      id of the acknowledged packet, with the pulse
+``st_ack_error``     1      0      packet had an error, with the pulse
+``st_flush_busy``    1      0      power-fail flush running
+``st_flush_done``    1      0      flush finished and nothing is buffered. Stays
+                                   high until core reset.
+``st_free_units``    6      32     free table entries, 0 to 32
+``st_crc_errors``    16     0      sectors discarded for a host CRC mismatch,
+                                   saturating at 65,535
+``st_frame_errors``  16     0      packets with a framing error, saturating at
+                                   65,535
+===================  =====  =====  ==================================================
+
+``st_ack_id`` and ``st_ack_error`` have no meaning while ``st_ack_valid`` is
+low. A counter reflects an error at the latest with its packet's
+acknowledgement.
+
+9. Power fail
+=============
+
+``pf_n`` is sampled by a two-flop synchronizer on ``core_clk``. A low level
+of at least 3 core cycles is seen, and the core keeps it until core reset,
+whatever ``pf_n`` does later. Once it is seen, the core proceeds as below
+without waiting on ``host_clk``, which may have stopped.
+
+1. The write path is closed. The sector being written into a bank is finished.
+   The rest of the FIFO is dropped, and the remaining sectors of the packet in
+   progress are abandoned. Its sectors already written stand.
+2. No packet after the last one already acknowledged is acknowledged, except
+   that the packet in progress may be acknowledged when its last sector was the
+   one being finished. No new writes are taken until core reset.
+3. A running drain transfer is finished, and a request already accepted gets
+   its transfer as usual.
+4. Every buffered unit is then drained in journal order, which is the order
+   in which the units were allocated. A unit of the packet in progress comes
+   last. Each unit is a transfer of its own on the next request: 256 beats,
+   unit index 0, ``dr_user[78]`` = 1, and ``dr_last`` with ``dr_user[79]`` on
+   beat 255. Section 6 applies otherwise, including the latency.
+
+``st_flush_busy`` is high from the time the power fail is seen until nothing is
+buffered. ``st_flush_done`` then rises, with ``st_free_units`` = 32. Lookups
+are served during the flush.
+
+10. Reset of one domain
+=======================
+
+A reset of both domains empties the design. The table below gives what a reset
+of one domain alone does while the other runs.
+
+================  ================================================================
+Reset             Effect
+================  ================================================================
+``core_rst_n``    Every buffered unit is discarded. The table and journal are
+                  emptied, the configuration returns to its reset values, the
+                  counters and flush state are cleared, and acknowledgements
+                  not yet given are lost. ``rd_req_ready``, ``dr_req_ready``,
+                  ``rd_rsp_valid``, ``dr_valid`` and ``st_ack_valid`` are low.
+                  The host side sees the reset and holds ``wr_tready`` low
+                  until it sees the core out of reset. After the reset the core
+                  discards FIFO words up to the next packet start (or until
+                  the host is in reset and the FIFO is empty), so the packet
+                  that was in progress is never acknowledged and leaves no
+                  data. Whole packets still in the FIFO are processed normally.
+``host_rst_n``    The host side drops its partial packet and holds ``wr_tready``
+                  low. The core sees the packet end missing, abandons the
+                  packet's remaining sectors and gives no acknowledgement. Its
+                  sectors that were complete stand. A sector whose last beat
+                  was accepted at least 4 host cycles before ``host_rst_n``
+                  fell is complete. The buffered units, drains, lookups and
+                  configuration are unaffected.
+================  ================================================================
+
+The FIFO pointers keep their values through a reset of one domain, so no FIFO
+word is replayed or skipped. After either reset the first beat accepted on the
+write stream must start a packet.
+
+11. Ordering
+============
+
+The table below gives the outcome wherever requests can meet on one address or
+resource. Where the order is free, each of the outcomes given is correct and no
+other is. The rows marked R13 and R14 are the findings of those numbers in the
+Meltemi-HWB design review.
+
+.. list-table:: Outcome of requests that meet
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Write to a unit that is filling
+     - The write merges. Each good sector replaces that sector's data and
+       enters the mask. The unit drains once with the union.
+   * - Two writes to a new tag in a row
+     - The second merges into the unit that the first allocated.
+   * - Write to a unit whose page is accepted for drain or forced
+     - The entry is closed, so the write allocates a newer copy of the tag in
+       the lowest free slot of its stream's bank. The older copy drains first.
+   * - Write meets the drain acceptance of the page holding its unit
+     - A merge in the cycle of acceptance wins, and the page is accepted later.
+       Seen at the ports the order is free: either the drained unit holds the
+       write's sectors or a newer copy does. A unit never drains while a write
+       to it is in progress, except a full-unit write to a ready page's fourth
+       unit.
+   * - Drain start while unit 0, 1 or 2 has a write in progress
+     - The page is not eligible and waits for the write to end.
+   * - Drain of a fourth unit that is still being written
+     - Each sector is read after it is written (section 6.2).
+   * - (R13) Early drain and a fourth unit sector that is never written
+     - The sector is abandoned by a CRC discard, early tlast, power fail or
+       host reset. The drain waits only for pending sectors, and the abandoned
+       ones are sent with ``sector_valid`` = 0, zero data and the CRC of
+       zeros. The transfer always completes.
+   * - (R14) Two copies of one tag
+     - A page is not eligible while an older copy of any of its units is still
+       buffered, so copies of a tag leave in age order. A lookup returns the
+       newest copy whose mask holds the sector.
+   * - Lookup of a sector being written
+     - Held until the sector completes, then answered with the data after the
+       write (the old data if the sector was discarded).
+   * - Lookup and a write of the same sector not yet started
+     - Free: the response holds the old data or the new data. A lookup
+       accepted after the write's acknowledgement returns the new data or
+       newer.
+   * - Lookup and the allocation of a new tag
+     - Free until the sector completes: miss, or hit with the new data.
+   * - Lookup of a poisoned sector
+     - Hit, with ``rd_rsp_poison`` = 1 and the data as read.
+   * - Lookup and the drain of the unit that holds the sector
+     - Hit if accepted before the unit's first drain beat is transferred. Miss,
+       unless another copy has the sector, if accepted 8 or more cycles after
+       its last drain beat is transferred. Free in between. An entry is freed
+       only after its drain has ended and no lookup holds it.
+   * - Command when the bank has no free slot
+     - The command and all packets after it wait, and the bank's oldest page
+       not yet accepted is forced. Writes to other banks wait too.
+   * - Journal at the threshold
+     - The page of the journal head unit is forced and closed to merges. It
+       drains once its write in progress, if any, has ended.
+   * - Forced page whose unit has an older copy buffered
+     - It waits until the older copy has drained.
+   * - Configuration and commands
+     - Packet order: a command before the CONFIG packet uses the old map, and
+       a command after it the new one.
+   * - Two drain requests
+     - Transfers run in acceptance order. The second request is accepted only
+       within the last seven beats of the first transfer.
+   * - Power fail and a running drain
+     - The running transfer and any accepted request complete as normal
+       transfers. The flush follows (section 9).
+   * - Power fail and the packet in progress
+     - The sector being written completes, the rest is abandoned, and the
+       packet is not acknowledged unless that sector was its last.
+   * - Reset of one domain and traffic
+     - Section 10.
+
+12. Scan
+========
+
+The scan ports are used only in the scan shift mode, with both clocks at 10 ns.
+They are listed below.
+
+==============  ====  =====  =====  ============================================
+Port            Dir   Width  Clock  Meaning
+==============  ====  =====  =====  ============================================
+``scan_en``     in    1      both   shift enable, also the test enable of every
+                                    clock gate. Must be low in functional mode.
+``scan_in``     in    22     both   chain inputs
+``scan_out``    out   22     both   chain outputs
+==============  ====  =====  =====  ============================================
+
+Each chain stays within one clock domain. The chains are numbered as follows.
+
+========  ===================  ===========
+Chains    Logic                Clock
+========  ===================  ===========
+0 to 15   bank b: 4b to 4b+3   ``core_clk``
+16 to 19  top                  ``core_clk``
+20 to 21  top                  ``host_clk``
+========  ===================  ===========
+
+The chains are inserted into the netlist after synthesis. In RTL ``scan_out``
+is driven low and ``scan_in`` is ignored.
+
+13. Testbench figures
+=====================
+
+The testbench reports three figures. It runs ``core_clk`` at 1.111 ns and
+``host_clk`` at 2.222 ns. The sustained runs send back-to-back full-unit writes
+(mask 0xFF, 128 host beats each, ``wr_tvalid`` never low) to fresh tags, keep
+``dr_req_valid`` and ``dr_ready`` high, and are made once with one stream for
+each bank and once with two streams sharing one bank. The steady window of a
+run leaves out its first 16 and last 8 units and covers at least 64 units.
+
+=========================  ======  ============================================
+Figure                     Target  Definition
+=========================  ======  ============================================
+``in_cycles_per_unit``     256     core cycles per unit accepted into the
+                                   banks, over the steady window: cycles between
+                                   the acknowledgements of the window's first
+                                   and last units, divided by the number of
+                                   units between them. Largest over the
+                                   sustained runs.
+``out_cycles_per_unit``    256     core cycles per unit leaving ``dr_data``,
+                                   over the steady window: cycles between the
+                                   ``dr_user[79]`` beats of the window's first
+                                   and last units, divided by the number of
+                                   units between them. Largest over the
+                                   sustained runs.
+``drain_latency_cycles``   8       largest number of core cycles from a
+                                   request accepted to its first beat with
+                                   ``dr_valid`` high (section 6.3), over every
+                                   request in every run for which ``dr_ready``
+                                   stayed high in between.
+=========================  ======  ============================================
+
+Note that the write stream carries one unit in 128 host cycles, which is
+exactly 256 core cycles. The first target therefore leaves no margin: the
+core must start each packet's first beat in the cycle after the previous
+packet's last beat.
