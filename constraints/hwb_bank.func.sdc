@@ -1,0 +1,58 @@
+# ============================================================================
+# hwb_bank.func.sdc  Functional-mode constraints of one write buffer bank
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The slot SRAMs have a typical view only, so their delays carry twice the
+# margin of the standard cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+# Hold scan_en low because this mode times the functional capture paths only.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set driver BUFx4_ASAP7_75t_R
+set load   10
+
+set_driving_cell -lib_cell $driver -pin Y [all_inputs]
+set_load $load [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# core_clk: write, control, drain and lookup ports
+# ----------------------------------------------------------------------------
+# Every bank port, the scan ports too, runs between a top register and a
+# register at the bank edge. Of the 1,111 ps cycle the top takes 600 ps (its
+# clock to output, the wire across a bank and a channel, repeaters), and the
+# bank keeps 511 ps less uncertainty for the wire to its edge register.
+set top_share 600
+
+set core_side [at_mean_arrival core_clk]
+
+set bank_in  [get_ports {core_rst_n scan_in* wr_* ct_* dc_valid dc_slot* dc_hold lk_valid lk_slot* lk_sector* lk_hold}]
+set bank_out [get_ports {scan_out* dc_ready do_* lk_ready lo_*}]
+
+set_input_delay  {*}$core_side -max $top_share $bank_in
+set_input_delay  {*}$core_side -min 0          $bank_in
+set_output_delay {*}$core_side -max $top_share $bank_out
+set_output_delay {*}$core_side -min 0          $bank_out
