@@ -116,7 +116,7 @@ severity, its fix and the test or run that covers it.
        strip, the 12 um bank channels and the slot channels break the
        well-tap rule.
      - medium
-     - East strip of at least 18 um (22 um chosen). Channels hold no cells
+     - East strip of at least 18 um (20 um chosen). Channels hold no cells
        unless taps are placed there by script.
      - placement tap check and DRC
    * - R12

@@ -236,9 +236,9 @@ macro area                      16 x 16.72 x 42.00               11,236 um2
 cell area (est.)                25,000 x 0.096                   2,400 um2
 core area at 52%                (11,236 + 2,400) / 0.52          26,223 um2
 pair width                      2 x 16.72 + 13.5                 46.94 um
-width                           4 x 46.94 = 187.76, plus halos   190 um
-height (est.)                   26,223 / 190                     138 um
-logic band (est.)               138 - 2 x 42                     54 um
+width, 1.08 um between pairs    4 x 46.94 + 3 x 1.08             191.0 um
+height (est.)                   26,223 / 191.0, to whole rows    137.4 um
+logic band (est.)               137.4 - 2 x 42                   53.4 um
 ==============================  ===============================  ============
 
 A slot channel carries the data, address and enables of both macros, 2 x 138
@@ -258,23 +258,24 @@ channels hold no cells unless taps are placed there by script.
 
 The bank has 513 pins. Write, control and lookup pins are on the west edge and
 drain pins on the east edge, both on M4 within the logic band, because M1 to
-M4 are blocked over the macros. The clock pin is on M5 in the middle of the
-north edge. The pin counts are given below.
+M4 are blocked over the macros. Leaving 2 um of row halo and 2 um of margin at
+each end of the band gives a pin span of 45.4 um, or 946 M4 tracks (est.). The
+clock pin is on M5 in the middle of the north edge. The pin counts are given
+below.
 
-=====  ======================================================  =====  =============
-Edge   Pins                                                    Count  M4 tracks
-=====  ======================================================  =====  =============
-west   ``wr_`` 173, ``ct_`` 14, ``lk_`` 9, ``lo_`` 132,        338    1,125 (one
-       ``scan_`` 9, ``core_rst_n``                                    pin every 3)
-east   ``dc_`` 6, ``do_`` 168                                  174    1,125 (one
-                                                                      every 6)
+=====  ======================================================  =====  ===============
+Edge   Pins                                                    Count  Tracks a pin
+=====  ======================================================  =====  ===============
+west   ``wr_`` 173, ``ct_`` 14, ``lk_`` 9, ``lo_`` 132,        338    2.8 (est.)
+       ``scan_`` 9, ``core_rst_n``
+east   ``dc_`` 6, ``do_`` 168                                  174    5.4 (est.)
 north  ``core_clk``                                            1
-=====  ======================================================  =====  =============
+=====  ======================================================  =====  ===============
 
 7.2 Top
 -------
 
-The top is 1.6:1, with the banks in two rows of two and channels of 12 um
+The top is about 1.6:1, with the banks in two rows of two and channels of 12 um
 between them. The south row is placed R0 and the north row MX, so that all four
 bank clock pins face the middle channel. The regions are listed below.
 
@@ -284,33 +285,34 @@ Region       Width      Contents
 west strip   50 um      FIFO macros in a column beside the ``wr_`` pins (MY, pins
                         facing east), gearbox, hazard table as one compact block,
                         lookup, sequencer, journal macro, status, synchronizers
-banks        2 x 190    bank 0 southwest, bank 1 southeast, bank 2 northwest,
+banks        2 x 191    bank 0 southwest, bank 1 southeast, bank 2 northwest,
                         bank 3 northeast
-east strip   22 um      drain request register, drain mux, drain buffer and
+east strip   20 um      drain request register, drain mux, drain buffer and
                         output registers beside the ``dr_`` pins
 ===========  =========  ============================================================
 
-The outline is derived below.
+The outline is derived below. The strips need 70 um together, slightly more
+than a ratio of exactly 1.6 leaves, so the top is 1.62:1.
 
 ==========================  ===============================  ============
 Figure                      Arithmetic                       Value
 ==========================  ===============================  ============
-height (est.)               2 x 138 + 12                     288 um
-width at 1.6:1              1.6 x 288                        460.8 um
-strips together             460.8 - (2 x 190 + 12)           69 um
-east strip                  at least 18 (taps), chosen       22 um
-width                       50 + 2 x 190 + 12 + 22           464 um
-outline (est.)              464 x 288, 1.61:1                133,632 um2
-banks                       4 x 190 x 138                    78% of it
+height (est.)               2 x 137.4 + 12                   286.9 um
+width at 1.6:1              1.6 x 286.9                      459.0 um
+strips together             459.0 - (2 x 191 + 12)           65.0 um
+east strip                  at least 18 (taps), chosen       20 um
+width                       50 + 2 x 191 + 12 + 20           464 um
+outline (est.)              464 x 286.9, 1.62:1              133,100 um2
+banks                       4 x 191 x 137.4                  79% of it
 top macros                  4 x 234.08 + 702.24              1,639 um2
 top cells (est.)            17,000 x 0.096                   1,632 um2
 ==========================  ===============================  ============
 
 Top signals cross the banks on M6 and M7. In the middle vertical channel the
-pins of two banks meet within the 54 um span of the logic band: 174 drain pins
-of the west bank and 338 pins of the east bank, 512 wires against 1,125 M4 and
-843 M6 tracks in that span. Across the full height of a bank, M6 has 2,156
-tracks for the 338 wires that cross bank 0 or 2. Repeaters in the 12 um
+pins of two banks meet within the 45.4 um pin span: 174 drain pins of the west
+bank and 338 pins of the east bank, 512 wires against 946 M4 and 709 M6 tracks
+in that span. Across the full height of a bank, M6 has 2,147 tracks for the 338
+wires that cross bank 0 or 2. Repeaters in the 12 um
 channels need taps placed by script.
 
 7.3 Top pins
@@ -330,7 +332,7 @@ south  ``st_`` 50, ``pf_n``, ``scan_`` 45, ``core_clk`` at the     99
 north  none                                                        0
 =====  ==========================================================  =====
 
-On the west edge 498 pins use one M6 track in 9 (4,500 tracks over 288 um).
+On the west edge 498 pins use one M6 track in 9 (4,482 tracks over 286.9 um).
 On the south edge 99 pins use one M7 track in 7 of the 781 under the west
 strip.
 
@@ -347,15 +349,15 @@ estimated below.
 =============================  ===========================  =========
 Segment                        Arithmetic                   Length
 =============================  ===========================  =========
-trunk to the middle channel    138 + 12 / 2                 144 um
-across to the H centre         246 - 25                     221 um
-H branch to a bank pin         (347 - 145) / 2, plus 6      107 um
-bank pin to farthest sink      95 + 138                     233 um
-longest path (est.)                                         705 um
+trunk to the middle channel    137.4 + 12 / 2               143 um
+across to the H centre         247 - 25                     222 um
+H branch to a bank pin         (348.5 - 145.5) / 2, plus 6  108 um
+bank pin to farthest sink      95.5 + 137.4                 233 um
+longest path (est.)                                         706 um
 =============================  ===========================  =========
 
-The H centre lies in the vertical channel between the bank columns
-(x = 246 um). The top's own registers in the west strip sit next to the trunk,
+The trunk runs at x = 25 um, in the middle of the west strip, and the H centre
+lies in the vertical channel between the bank columns (x = 247 um). The top's own registers in the west strip sit next to the trunk,
 so their branches are delayed to balance with the bank sinks. The tree builder
 is bounded by the skew limit rather than left to trade skew for slack.
 ``host_clk`` drives the host side of the FIFO in the west strip only.
@@ -365,7 +367,7 @@ is bounded by the skew limit rather than left to trade skew for slack.
 
 The supply is an M8 and M9 mesh fed from bumps. Over the banks it is joined to
 the banks' M5 straps by via stacks at most 25 um apart along every strap, so a
-138 um strap has at least six landings for each net.
+137.4 um strap has at least six landings for each net.
 
 The static IR drop limit of 3% of the supply is shared between the levels,
 because their drops add: 2% at the top and 1% in the bank. The bank's own drop
