@@ -1,0 +1,141 @@
+=================================
+Meltemi-HWB integration notes
+=================================
+
+1. Block
+========
+
+Meltemi-HWB is hardened as ``hwb_top``, which holds four instances of the
+hardened partition ``hwb_bank``. The controller has one instance of it. Its
+outline is about 464 x 287 um (estimate until the first layout), with the
+write and lookup ports on the west edge, the drain port on the east edge and
+status, power fail, clock, resets and scan on the south edge. Its ports and
+behaviour are given in the Meltemi-HWB interface specification and its design
+in the Meltemi-HWB specification. None of the views below has been built yet,
+so no figure in these notes is measured.
+
+2. Clocks
+=========
+
+The block takes the two clocks below. They are asynchronous to each other,
+and the block synchronizes every crossing itself.
+
+============  ==========  ============  ======================================
+Clock         Period      Shift mode    Pin
+============  ==========  ============  ======================================
+``core_clk``  1.111 ns    10 ns         south edge, at the southwest corner
+``host_clk``  2.222 ns    10 ns         west edge, with the write stream
+============  ==========  ============  ======================================
+
+``core_clk`` must enter beside the PCIe PHY, at the southwest corner. Inside the
+block its insertion delay from the pin to any register or SRAM clock pin is
+at most 600 ps and its skew at most 100 ps, measured flat through the banks.
+The integrator balances the chip tree against that insertion, so that the
+neighbours' registers see ``core_clk`` within the same window. The port
+budgets of the Meltemi-HWB specification, section 10, are external delays
+relative to the mean arrival of the clock at the block's registers, and they
+hold only when the chip tree delivers the clock within that window.
+
+3. Resets and power fail
+========================
+
+``core_rst_n`` and ``host_rst_n`` are asserted asynchronously and released
+through synchronizers inside the block. Their release needs no order, and
+either domain may be reset alone while the other runs. The integrator must
+meet the rules below.
+
+* Each clock runs while its reset is low, because the registers behind it are
+  reset synchronously.
+* Each reset is held low for at least 8 cycles of its own clock.
+* At power-up both resets are held low together for at least 8 ``host_clk``
+  cycles, so that the FIFO pointers are reset.
+* ``pf_n`` is held low for at least 3 ``core_clk`` cycles. The block keeps the
+  power fail until ``core_rst_n`` is asserted, and flushes with ``core_clk``
+  alone, so ``core_clk`` and the supply must last until ``st_flush_done``
+  rises. A flush of all 32 units is 32 x 256 beats, about 8,200 core cycles
+  or 9.1 us while the fabric requests continuously and holds ``dr_ready``
+  high.
+* ``scan_en`` is tied low in functional operation.
+
+The block accepts no transfer while the logic behind a port is in reset, and
+an access in the first cycle after a ready output rises is taken normally.
+
+4. Pins
+=======
+
+The pins are placed by edge as listed below. Pins on the west and east edges
+are on M6 and pins on the south edge on M7, within the west 50 um of that
+edge. The north edge has no pins.
+
+=====  ===================================================================  =====
+Edge   Ports                                                                Count
+=====  ===================================================================  =====
+west   ``wr_*``, ``rd_*``, ``host_clk``                                     498
+east   ``dr_*``                                                             213
+south  ``st_*``, ``pf_n``, ``scan_*``, ``core_clk``, ``core_rst_n``,        99
+       ``host_rst_n``
+=====  ===================================================================  =====
+
+5. Power
+========
+
+The block's supply is an M8 and M9 mesh, fed from bumps above it. The chip
+grid connects to the block's M9 stripes. Inside the block the mesh reaches the
+banks' M5 straps through via stacks at most 25 um apart. The block uses M1 to
+M7 for signals, so chip-level signals can cross it only on M8 and M9, between
+the mesh stripes.
+
+The block's static IR-drop limit is 3% of the supply, shared as 2% for the top
+level and 1% for the banks, measured from the M9 stripes. The drop of the chip
+grid down to the block's M9 stripes is the integrator's and comes on top. The
+estimate for the 69 macros is 2.0 mW each, 138 mW in all. The cells' share
+comes from the activity of the sustained testbench run.
+
+6. Hand-off views
+=================
+
+The Makefile builds the views below for each level from a clean checkout.
+``hwb_top`` is delivered with the ``hwb_bank`` views it instances.
+
+============  =========================================  ===================
+View          Content                                    Levels
+============  =========================================  ===================
+GDS           merged layout with the kit's cells and     ``hwb_bank``,
+              macros                                     ``hwb_top``
+LEF           abstract: outline, pins, power pins and    ``hwb_bank``,
+              obstructions on the layers it uses         ``hwb_top``
+Liberty       timing of the ports, one file per corner:  ``hwb_bank``,
+              SS 0.63 V 100 C and FF                     ``hwb_top``
+netlist       Verilog after routing, with scan chains    ``hwb_bank``,
+              stitched                                   ``hwb_top``
+SPEF          parasitics per corner                      ``hwb_bank``,
+                                                         ``hwb_top``
+SDC           one file per mode, ``func`` and ``shift``  ``hwb_bank``,
+                                                         ``hwb_top``
+============  =========================================  ===================
+
+The Liberty views are written from constraints without the driving-cell lines,
+so that the integrator's own drivers apply. The SRAM timing rests on typical
+views only, and the figures that depend on it are marked as estimates in the
+run records.
+
+7. Integrator's part
+====================
+
+The block's constraints assume the environment below. The integrator must
+provide at least this, or rerun the block's timing with the real figures.
+
+==================  ==========================================================
+Item                Assumption
+==================  ==========================================================
+input drivers       every input driven by a ``BUFx4_ASAP7_75t_R`` or stronger
+output loads        at most 10 fF on every output
+port timing         external delays within the port budgets of the Meltemi-HWB
+                    specification, section 10
+clock insertion     chip tree balanced against up to 600 ps inside the block
+clock pin           ``core_clk`` at the southwest corner, ``host_clk`` on the
+                    west edge
+supply              bumps and chip grid landing on the block's M9 stripes
+scan                22 chains, 10 ns shift on both clocks, ``scan_en`` low
+                    in functional mode
+==================  ==========================================================
