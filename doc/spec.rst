@@ -63,9 +63,8 @@ Module                 Function
                        written bits per sector
 ``hwb_slot``           address, chip enable and write enable registers, two
                        256x64 SRAMs (low and high 64 bits at one address)
-``hwb_bank_read``      drain and lookup schedulers, two 8-way slot muxes, two
-                       CRC-32 regenerators
-``hwb_crc32``          128-bit CRC-32 step, used by both
+``hwb_bank_drain``     drain scheduler, 8-way slot mux, CRC-32 regeneration
+``hwb_bank_lookup``    lookup scheduler, 8-way slot mux
 =====================  ===========================================================
 
 The wrappers are ``hwb_sram_256x64``, ``hwb_regfile_64x64``,
