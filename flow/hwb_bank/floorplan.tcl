@@ -1,0 +1,163 @@
+# ============================================================================
+# floorplan.tcl  Bank outline, slot macros, pins, taps and grid
+# ============================================================================
+
+source flow/hwb_bank/settings.tcl
+source flow/lib/setup.tcl
+source flow/lib/taps.tcl
+source flow/lib/report.tcl
+
+read_verilog $build/1_synth.v
+link_design $design
+check_withdrawn $withdrawn
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Round up or down to a multiple of step, in um
+proc round_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+proc round_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite asap7sc7p5t]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+set sram        [[ord::get_db] findMaster $sram_master]
+set sram_width  [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+  } else {
+    set cell_area [expr {$cell_area + $size}]
+  }
+}
+
+# The width is set by the slot pairs along each edge, the height by the
+# utilization over macros and cells.
+set pair_width [expr {2 * $sram_width + $slot_channel}]
+set width      [round_up [expr {$slots_per_row * $pair_width + ($slots_per_row - 1) * $slot_gap}] $site_width]
+set height     [expr {($macro_area + $cell_area) / ($utilization * $width)}]
+set height     [round_up [expr {max($height, 2 * $sram_height + 20.0)}] $row_height]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
+        $cell_area $macro_area $width $height]
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $platform/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Slot macros
+# ============================================================================
+# Slots 0 to 3 stand along the south edge and 4 to 7 along the north edge,
+# both rows flush with the core edge. The low macro of a slot is mirrored so
+# that its pins face the high macro across the slot channel. Macros sit on
+# the M4 and M5 track grid, so every pin is on a track.
+set track 0.048
+set north [round_down [expr {$height - $sram_height}] $track]
+
+foreach inst $srams {
+  if {![regexp $slot_pattern [$inst getName] -> slot half]} {
+    error "floorplan: [$inst getName] names no slot"
+  }
+  set column [expr {$slot % $slots_per_row}]
+  set y      [expr {$slot < $slots_per_row ? 0.0 : $north}]
+  set x      [expr {$column * ($pair_width + $slot_gap)}]
+
+  if {$half eq "low"} {
+    set x      [expr {[round_up [expr {$x - 0.008}] $track] + 0.008}]
+    set orient MY
+  } else {
+    set x      [round_up [expr {$x + $sram_width + $slot_channel}] $track]
+    set orient R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# ============================================================================
+# Channels
+# ============================================================================
+# Cells stay out of the slot channels, which carry the macro wires. Their
+# rows keep taps so that fill and hold buffers can go in later, and the
+# blockages are soft because a hard one may not cover the fixed taps.
+set band_low  [expr {$sram_height + $row_halo}]
+set band_high [expr {$north - $row_halo}]
+
+foreach y_low [list 0.0 $north] {
+  set y_high [expr {$y_low + $sram_height}]
+  for {set column 0} {$column < $slots_per_row} {incr column} {
+    set x_low  [expr {$column * ($pair_width + $slot_gap) + $sram_width}]
+    set x_high [expr {$x_low + $slot_channel}]
+    create_blockage -soft -region [list $x_low $y_low $x_high $y_high]
+  }
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+set west {}
+foreach pattern $west_pins {
+  lappend west {*}[get_ports $pattern]
+}
+set east {}
+foreach pattern $east_pins {
+  lappend east {*}[get_ports $pattern]
+}
+
+set pin_low  [expr {$band_low + $pin_margin}]
+set pin_high [expr {$band_high - $pin_margin}]
+set_io_pin_constraint -pin_names $west -region left:$pin_low-$pin_high
+set_io_pin_constraint -pin_names $east -region right:$pin_low-$pin_high
+
+# The clock enters at the middle of the north edge on M5, which passes over
+# the macros.
+place_pin -pin_name $clock_pin -layer M5 -location [list [round_down [expr {$width / 2}] $track] $height] \
+  -force_to_die_boundary
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ============================================================================
+# Taps
+# ============================================================================
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+tap_bare_rows $tap_master $tap_distance
+
+# ============================================================================
+# Scan cells and power grid
+# ============================================================================
+source flow/lib/scan_swap.tcl
+source flow/hwb_bank/pdn.tcl
+
+write_db  $build/2_floorplan.odb
+write_def $build/2_floorplan.def
+report_stage 2_floorplan

@@ -1,0 +1,43 @@
+# ============================================================================
+# settings.tcl  Layout settings of the bank by stage
+# ============================================================================
+
+set design hwb_bank
+set vts    {LVT RVT}
+set blocks {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization    0.52
+set sram_master    fakeram_256x64
+set slot_pattern   {(\d+)[^0-9]*\.u_sram_(low|high)}
+set slots_per_row  4
+set slot_channel   13.5
+set slot_gap       1.08
+set row_halo       2.0
+set pin_margin     2.0
+set tap_master     TAPCELL_ASAP7_75t_R
+set tap_distance   25
+
+set west_pins      {wr_* ct_* lk_* lo_* core_rst_n scan_*}
+set east_pins      {dc_* do_*}
+set clock_pin      core_clk
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set strap_layer    M5
+set strap_width    0.216
+set strap_spacing  0.120
+set strap_pitch    5.376
+set strap_offset   1.200
+set sram_halo      1.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers  M2-M5
+set clock_layers   M4-M5
+set place_density  0.60
+set layer_adjust   {M2 0.5 M3 0.3 M4 0.3 M5 0.3}
