@@ -239,6 +239,35 @@ module hwb_wr_fifo
   // Sector CRC-32
   // ==========================================================================
 
+  // The CRC is linear, so both terms are built as constant XOR matrices. Each
+  // result bit then becomes one balanced XOR tree instead of a serial chain.
+  function automatic logic [31:0][31:0] state_matrix();
+    logic [31:0][31:0] matrix;
+    logic [31:0]       column;
+    for (int i = 0; i < 32; i++) begin
+      column = crc32_256(32'h1 << i, {HOST_W{1'b0}});
+      for (int j = 0; j < 32; j++) begin
+        matrix[j][i] = column[j];
+      end
+    end
+    return matrix;
+  endfunction
+
+  function automatic logic [31:0][HOST_W-1:0] data_matrix();
+    logic [31:0][HOST_W-1:0] matrix;
+    logic [31:0]             column;
+    for (int i = 0; i < HOST_W; i++) begin
+      column = crc32_256(32'h0, HOST_W'(1) << i);
+      for (int j = 0; j < 32; j++) begin
+        matrix[j][i] = column[j];
+      end
+    end
+    return matrix;
+  endfunction
+
+  localparam logic [31:0][31:0]       STATE_MATRIX = state_matrix();
+  localparam logic [31:0][HOST_W-1:0] DATA_MATRIX  = data_matrix();
+
   // The data term is registered one cycle ahead of the state update, which
   // leaves only the 32-bit state loop and the compare in the second cycle.
   logic             check_valid;
@@ -254,6 +283,14 @@ module hwb_wr_fifo
   logic [31:0]      crc_base;
   logic [31:0]      crc_next;
   logic             check_good;
+  logic [31:0]      data_term;
+  logic [31:0]      state_term;
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      data_term[j] = ^(in_data & DATA_MATRIX[j]);
+    end
+  end
 
   always_ff @(posedge host_clk) begin
     if (!host_rst_n) begin
@@ -272,13 +309,19 @@ module hwb_wr_fifo
       check_last      <= in_last;
       check_length    <= in_length;
       check_ptr       <= write_ptr;
-      check_data_term <= crc32_256(32'h0, in_data);
+      check_data_term <= data_term;
       check_expected  <= in_user[31:0];
     end
   end
 
   assign crc_base   = check_first ? CRC_INIT : crc_state;
-  assign crc_next   = crc32_256(crc_base, {HOST_W{1'b0}}) ^ check_data_term;
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      state_term[j] = ^(crc_base & STATE_MATRIX[j]);
+    end
+  end
+
+  assign crc_next   = state_term ^ check_data_term;
   assign check_full = check_length == 4'd15;
   assign check_good = check_full & ((crc_next ^ CRC_XOR) == check_expected);
   assign commit     = host_rst_n & check_valid & check_end;
@@ -524,24 +567,28 @@ module hwb_wr_fifo
     end
   end
 
-  // Head group information, loaded only once the group is committed
+  // Head group, loaded only while a committed group is visible. The command
+  // and CRC stores are read with the pointers of before a take, and the cycle
+  // after a take is never used because head_valid is low in it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      head_valid  <= 1'b0;
-      head_start  <= 1'b0;
-      head_good   <= 1'b0;
-      head_last   <= 1'b0;
-      head_length <= '0;
+      head_valid   <= 1'b0;
+      head_start   <= 1'b0;
+      head_good    <= 1'b0;
+      head_last    <= 1'b0;
+      head_length  <= '0;
+      head_command <= '0;
+      head_crc     <= '0;
     end else begin
       head_valid <= group_available & ~take;
       if (group_available) begin
         {head_start, head_good, head_last, head_length} <= info[head_addr];
+        head_command <= command_store[command_read[CMD_PTR_W-2:0]];
+        head_crc     <= crc_store[crc_read];
       end
     end
   end
 
-  assign head_command = command_store[command_read[CMD_PTR_W-2:0]];
-  assign head_crc     = crc_store[crc_read];
   assign word_pending = read_ptr[ADDR_W-1:0] != head_addr;
 
   // The host reset status is delayed two more cycles, so a group committed just
