@@ -4,6 +4,7 @@
 
 source flow/hwb_bank/settings.tcl
 source flow/lib/setup.tcl
+source flow/lib/geometry.tcl
 source flow/lib/taps.tcl
 source flow/lib/report.tcl
 
@@ -12,54 +13,19 @@ link_design $design
 check_withdrawn $withdrawn
 read_sdc $::env(SDC_FILE)
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-proc um {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-# Round up or down to a multiple of step, in um
-proc round_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-proc round_down {value step} {
-  return [expr {floor($value / $step + 1e-9) * $step}]
-}
-
 # ============================================================================
 # Outline
 # ============================================================================
-foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findSite asap7sc7p5t]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
+set site       [find_site asap7sc7p5t]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    lappend srams $inst
-  }
-}
+set srams       [instances_of $sram_master]
 set sram        [[ord::get_db] findMaster $sram_master]
 set sram_width  [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
 
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set size   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $size}]
-  } else {
-    set cell_area [expr {$cell_area + $size}]
-  }
-}
+lassign [design_areas] cell_area macro_area
 
 # The width is set by the slot pairs along each edge, the height by the
 # utilization over macros and cells.
@@ -124,14 +90,8 @@ foreach y_low [list 0.0 $north] {
 # ============================================================================
 # Pins
 # ============================================================================
-set west {}
-foreach pattern $west_pins {
-  lappend west {*}[get_ports $pattern]
-}
-set east {}
-foreach pattern $east_pins {
-  lappend east {*}[get_ports $pattern]
-}
+set west [ports_of $west_pins]
+set east [ports_of $east_pins]
 
 set pin_low  [expr {$band_low + $pin_margin}]
 set pin_high [expr {$band_high - $pin_margin}]

@@ -14,7 +14,7 @@ set sram_master    fakeram_256x64
 set slot_pattern   {(\d+)[^0-9]*\.u_sram_(low|high)}
 set slots_per_row  4
 set slot_channel   13.5
-set slot_gap       1.08
+set slot_gap       0.5
 set row_halo       2.0
 set pin_margin     2.0
 set tap_master     TAPCELL_ASAP7_75t_R

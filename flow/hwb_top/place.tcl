@@ -1,0 +1,42 @@
+# ============================================================================
+# place.tcl  Top placement with ideal clocks
+# ============================================================================
+
+source flow/hwb_top/settings.tcl
+set database $::env(BUILD_DIR)/2_floorplan.odb
+source flow/lib/setup.tcl
+source flow/lib/report.tcl
+
+read_sdc $::env(SDC_FILE)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjust} $layer_adjust {
+  set_global_routing_layer_adjustment $layer $adjust
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+write_db  $build/3_place.odb
+write_def $build/3_place.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage 3_place
+
+global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
