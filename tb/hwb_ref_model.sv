@@ -1,0 +1,839 @@
+// ============================================================================
+// hwb_ref_model.sv  Reference model and scoreboard of the write buffer
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package hwb_ref_model_pkg;
+
+  import hwb_pkg::*;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  int unsigned error_count = 0;
+  longint      now_cycle   = 0;
+
+  function automatic void report_error(string text);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("ERROR  cycle %0d  %s", now_cycle, text);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Each process owns a generator, so a change in one process does not move
+  // the stimulus of the others, and the same seed gives the same stimulus in
+  // every simulator.
+  class hwb_random;
+    logic [31:0] state;
+
+    function new(int unsigned seed);
+      state = seed ^ 32'h2545_F491;
+      if (state == 0) begin
+        state = 32'h1;
+      end
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      return (limit == 0) ? 0 : next() % limit;
+    endfunction
+
+    function bit chance(int unsigned percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Sector data
+  // ==========================================================================
+
+  // Every core beat names its tag, sector, version and beat index in the low
+  // 64 bits, so a drained or looked-up sector tells which write it came from.
+  // The high 64 bits are a hash of the same fields.
+  localparam int VERSION_LSB = 40;
+  localparam int MARKER_BIT  = 39;
+
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    logic [63:0] z;
+    z = value + 64'h9E37_79B9_7F4A_7C15;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic logic [127:0] sector_beat(logic [35:0] tag, logic [2:0] sector, int version, int beat);
+    logic [15:0] v;
+    logic [4:0]  b;
+    v = version[15:0];
+    b = beat[4:0];
+    return {mix64({tag, sector, v, b, 4'h5}), 3'b000, b, v, 1'b1, sector, tag};
+  endfunction
+
+  function automatic int beat_version(logic [127:0] data);
+    return int'(data[VERSION_LSB +: 16]);
+  endfunction
+
+  // ==========================================================================
+  // CRC-32, one byte a step
+  // ==========================================================================
+
+  logic [31:0] crc_table [256];
+
+  function automatic void crc_setup();
+    logic [31:0] c;
+    for (int i = 0; i < 256; i++) begin
+      c = i;
+      for (int k = 0; k < 8; k++) begin
+        c = c[0] ? ((c >> 1) ^ 32'hEDB8_8320) : (c >> 1);
+      end
+      crc_table[i] = c;
+    end
+  endfunction
+
+  function automatic logic [31:0] crc_beat(logic [31:0] crc, logic [127:0] data);
+    logic [31:0] c;
+    c = crc;
+    for (int k = 0; k < 16; k++) begin
+      c = crc_table[c[7:0] ^ data[8*k +: 8]] ^ (c >> 8);
+    end
+    return c;
+  endfunction
+
+  function automatic logic [31:0] sector_crc(logic [35:0] tag, logic [2:0] sector, int version);
+    logic [31:0] c;
+    c = CRC_INIT;
+    for (int b = 0; b < BEATS_PER_SECTOR; b++) begin
+      c = crc_beat(c, sector_beat(tag, sector, version, b));
+    end
+    return c ^ CRC_XOR;
+  endfunction
+
+  // Values from the interface specification, section 3.2
+  function automatic void crc_self_check();
+    logic [31:0]  c;
+    logic [127:0] data;
+    c = CRC_INIT;
+    for (int b = 0; b < BEATS_PER_SECTOR; b++) begin
+      c = crc_beat(c, 128'h0);
+    end
+    if ((c ^ CRC_XOR) != 32'hB2AA_7578) begin
+      report_error($sformatf("bench CRC of 512 zero bytes is %08h", c ^ CRC_XOR));
+    end
+    c = CRC_INIT;
+    for (int b = 0; b < BEATS_PER_SECTOR; b++) begin
+      for (int k = 0; k < 16; k++) begin
+        data[8*k +: 8] = 8'((16 * b + k) % 256);
+      end
+      c = crc_beat(c, data);
+      if (crc_beat(CRC_INIT, data) != crc32_128(CRC_INIT, data)) begin
+        report_error("bench CRC differs from the package CRC");
+      end
+    end
+    if ((c ^ CRC_XOR) != 32'h1C61_3576) begin
+      report_error($sformatf("bench CRC of the byte ramp is %08h", c ^ CRC_XOR));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Version states
+  // ==========================================================================
+
+  // GOOD    written when its packet gets that far
+  // BAD     never written: CRC failed, cut short or dropped
+  // OPTIONAL may or may not have been written
+  localparam int GOOD     = 0;
+  localparam int BAD      = 1;
+  localparam int OPTIONAL = 2;
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // ==========================================================================
+  // Host packet
+  // ==========================================================================
+
+  class hwb_packet;
+    int          number;
+    logic [3:0]  opcode;
+    logic [2:0]  stream;
+    logic [35:0] tag;
+    logic [7:0]  mask;
+    logic [7:0]  id;
+    logic [7:0]  bad_crc;
+    logic [39:0] config_word;
+    int          version [SECTORS];
+    logic [31:0] crc     [SECTORS];
+    int          beats;
+    int          expected_beats;
+
+    // driver controls
+    int          pause_beat;
+    int          pause_cycles;
+
+    // expected outcome
+    bit          framing;
+    int          crc_discards;
+
+    // progress
+    bit          started;
+    bit          sent;
+    bit          cut;
+    bit          cut_by_core;
+    bit          droppable;
+    bit          drop_is_bad;
+    bit          acked;
+    bit          dropped;
+    longint      start_cycle;
+    longint      ack_cycle;
+    longint      sector_end_host [SECTORS];
+    int          beats_sent;
+
+    function new();
+      pause_beat   = -1;
+      pause_cycles = 0;
+      start_cycle  = NEVER;
+      ack_cycle    = NEVER;
+      for (int s = 0; s < SECTORS; s++) begin
+        version[s]         = 0;
+        crc[s]             = 0;
+        sector_end_host[s] = NEVER;
+      end
+    endfunction
+
+    function logic [63:0] command();
+      return {5'b0, id, mask, tag, stream, opcode};
+    endfunction
+
+    function bit expect_error();
+      return framing || (crc_discards != 0);
+    endfunction
+
+    // Position of mask sector number k (k-th set bit)
+    function int sector_of(int k);
+      int n;
+      n = 0;
+      for (int s = 0; s < SECTORS; s++) begin
+        if (mask[s]) begin
+          if (n == k) begin
+            return s;
+          end
+          n++;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void host_beat(int beat, output logic [255:0] data, output logic [63:0] user, output logic last);
+      int k;
+      int h;
+      int s;
+      data = '0;
+      user = '0;
+      last = (beat == beats - 1);
+      if (beat == 0) begin
+        user = command();
+      end
+      if (opcode == OP_CONFIG) begin
+        data[39:0]    = config_word;
+        data[255:192] = mix64({32'h00C0_F1C0, id, 16'(beat), 8'h0});
+        return;
+      end
+      if (opcode != OP_WRITE || beat >= expected_beats) begin
+        data = {mix64({tag, id, 12'(beat), 8'h11}), mix64({tag, id, 12'(beat), 8'h22}),
+                mix64({tag, id, 12'(beat), 8'h33}), mix64({tag, id, 12'(beat), 8'h44})};
+        return;
+      end
+      k = beat / HOST_BEATS;
+      h = beat % HOST_BEATS;
+      s = sector_of(k);
+      data = {sector_beat(tag, 3'(s), version[s], 2 * h + 1), sector_beat(tag, 3'(s), version[s], 2 * h)};
+      if (h == HOST_BEATS - 1) begin
+        user[31:0] = crc[s] ^ (bad_crc[s] ? 32'h0400_0001 : 32'h0);
+      end
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // History of one sector of one tag
+  // ==========================================================================
+
+  class sector_history;
+    // index v-1 holds version v
+    int     kind      [$];
+    int     packet    [$];
+    longint ack_cycle [$];
+    bit     required  [$];
+
+    int     last_drained;
+    longint last_drained_end;
+    int     dead_floor;
+    int     newest_required;
+
+    function new();
+      last_drained     = 0;
+      last_drained_end = -1000;
+      dead_floor       = 0;
+      newest_required  = 0;
+    endfunction
+
+    function int count();
+      return kind.size();
+    endfunction
+  endclass
+
+  class tag_history;
+    logic [7:0] streams;
+    longint     drain_starts [$];
+
+    function new();
+      streams = 0;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Model
+  // ==========================================================================
+
+  class hwb_model;
+    hwb_packet     packets     [$];
+    hwb_packet     outstanding [$];
+    sector_history sectors     [logic [38:0]];
+    tag_history    tags        [logic [35:0]];
+
+    // Strict: a drained unit holds every acknowledged write that was not
+    // drained before its acceptance. True unless a page can be forced while a
+    // newer copy of one of its tags takes writes.
+    bit            strict;
+    logic [7:0]    next_id;
+
+    // error counters, since the last core reset
+    int            crc_acked;
+    int            crc_possible;
+    int            frame_acked;
+    int            frame_possible;
+    bit            counters_exact;
+
+    // configuration as last acknowledged
+    int            age_limit;
+    logic [15:0]   stream_map;
+    int            threshold;
+
+    int            acks;
+    int            drained_units;
+    bit            power_failed;
+
+    function new();
+      strict         = 1;
+      next_id        = 0;
+      crc_acked      = 0;
+      crc_possible   = 0;
+      frame_acked    = 0;
+      frame_possible = 0;
+      counters_exact = 1;
+      age_limit      = RESET_AGE_LIMIT;
+      stream_map     = RESET_STREAM_MAP;
+      threshold      = RESET_THRESHOLD;
+      acks           = 0;
+      drained_units  = 0;
+      power_failed   = 0;
+    endfunction
+
+    function sector_history history(logic [35:0] tag, int sector);
+      logic [38:0] key;
+      key = {tag, 3'(sector)};
+      if (!sectors.exists(key)) begin
+        sectors[key] = new();
+      end
+      return sectors[key];
+    endfunction
+
+    function tag_history tag_record(logic [35:0] tag);
+      if (!tags.exists(tag)) begin
+        tags[tag] = new();
+      end
+      return tags[tag];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Packet creation
+    // ------------------------------------------------------------------------
+
+    function hwb_packet new_packet(logic [3:0] opcode, logic [2:0] stream, logic [35:0] tag, logic [7:0] mask);
+      hwb_packet p;
+      p = new();
+      p.number = packets.size();
+      p.opcode = opcode;
+      p.stream = stream;
+      p.tag    = tag;
+      p.mask   = mask;
+      p.id     = next_id;
+      next_id++;
+      packets.push_back(p);
+      return p;
+    endfunction
+
+    function hwb_packet new_write(logic [2:0] stream, logic [35:0] tag, logic [7:0] mask, logic [7:0] bad_crc = 0);
+      hwb_packet     p;
+      sector_history h;
+      p = new_packet(OP_WRITE, stream, tag, mask);
+      p.bad_crc        = bad_crc & mask;
+      p.expected_beats = (mask == 0) ? 1 : HOST_BEATS * $countones(mask);
+      p.beats          = p.expected_beats;
+      p.framing        = (mask == 0);
+      p.crc_discards   = $countones(p.bad_crc);
+      for (int s = 0; s < SECTORS; s++) begin
+        if (mask[s]) begin
+          h = history(tag, s);
+          h.kind.push_back(p.bad_crc[s] ? BAD : GOOD);
+          h.packet.push_back(p.number);
+          h.ack_cycle.push_back(NEVER);
+          h.required.push_back(0);
+          p.version[s] = h.count();
+          p.crc[s]     = sector_crc(tag, 3'(s), p.version[s]);
+        end
+      end
+      if (mask != 0) begin
+        void'(tag_record(tag));
+        tags[tag].streams[stream] = 1'b1;
+      end
+      return p;
+    endfunction
+
+    function hwb_packet new_config(logic [15:0] map, int age, int threshold_value, int beats = 1);
+      hwb_packet p;
+      p = new_packet(OP_CONFIG, 3'd0, 36'h0_5EED_0000 + packets.size(), 8'hA5);
+      p.config_word    = {8'(threshold_value), 16'(age), map};
+      p.expected_beats = 1;
+      p.beats          = beats;
+      p.framing        = (beats != 1);
+      return p;
+    endfunction
+
+    function hwb_packet new_bad_opcode(logic [3:0] opcode, int beats);
+      hwb_packet p;
+      p = new_packet(opcode, 3'd5, 36'h0_BAD0_0000 + packets.size(), 8'hFF);
+      p.expected_beats = beats;
+      p.beats          = beats;
+      p.framing        = 1;
+      return p;
+    endfunction
+
+    // tlast on host beat (beats - 1). Sectors not complete by then are never written.
+    function void set_tlast(hwb_packet p, int beats);
+      int            s;
+      sector_history h;
+      p.beats = beats;
+      if (beats != p.expected_beats) begin
+        p.framing = 1;
+      end
+      if (beats < p.expected_beats) begin
+        for (int k = 0; k < $countones(p.mask); k++) begin
+          s = p.sector_of(k);
+          if (beats < HOST_BEATS * (k + 1)) begin
+            h = history(p.tag, s);
+            h.kind[p.version[s] - 1] = BAD;
+            if (p.bad_crc[s]) begin
+              p.crc_discards--;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Host side progress
+    // ------------------------------------------------------------------------
+
+    // A packet that starts after a power fail is never written.
+    function void packet_started(hwb_packet p, longint cycle);
+      sector_history h;
+      p.started     = 1;
+      p.start_cycle = cycle;
+      outstanding.push_back(p);
+      if (power_failed) begin
+        p.droppable = 1;
+        for (int s = 0; s < SECTORS; s++) begin
+          if (p.mask[s] && p.opcode == OP_WRITE) begin
+            h = history(p.tag, s);
+            h.kind[p.version[s] - 1] = BAD;
+          end
+        end
+      end
+      crc_possible   += p.crc_discards;
+      frame_possible += p.framing;
+    endfunction
+
+    function void sector_sent(hwb_packet p, int sector, longint host_cycle);
+      p.sector_end_host[sector] = host_cycle;
+    endfunction
+
+    function void packet_sent(hwb_packet p);
+      p.sent = 1;
+    endfunction
+
+    // Host reset cut the packet: sectors complete 4 host cycles before the
+    // reset stand, those just before may stand, and the rest are never written.
+    function void cut_by_host_reset(hwb_packet p, longint reset_host_cycle);
+      sector_history h;
+      p.cut       = 1;
+      p.droppable = 1;
+      counters_exact = 0;
+      for (int s = 0; s < SECTORS; s++) begin
+        if (p.mask[s]) begin
+          h = history(p.tag, s);
+          if (h.kind[p.version[s] - 1] != GOOD) begin
+            continue;
+          end
+          if (p.sector_end_host[s] == NEVER) begin
+            h.kind[p.version[s] - 1] = BAD;
+          end else if (p.sector_end_host[s] <= reset_host_cycle - 4) begin
+            h.required[p.version[s] - 1] = 1;
+            if (p.version[s] > h.newest_required) begin
+              h.newest_required = p.version[s];
+            end
+          end else begin
+            h.kind[p.version[s] - 1] = OPTIONAL;
+          end
+        end
+      end
+    endfunction
+
+    // The host abandoned its packet because the core was reset. Whether its
+    // complete sectors are written depends on where the core stood.
+    function void cut_by_core_reset(hwb_packet p);
+      sector_history h;
+      p.cut         = 1;
+      p.cut_by_core = 1;
+      p.droppable   = 1;
+      counters_exact = 0;
+      for (int s = 0; s < SECTORS; s++) begin
+        if (p.mask[s]) begin
+          h = history(p.tag, s);
+          if (h.kind[p.version[s] - 1] != GOOD) begin
+            continue;
+          end
+          h.kind[p.version[s] - 1] = (p.sector_end_host[s] == NEVER) ? BAD : OPTIONAL;
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Acknowledgement
+    // ------------------------------------------------------------------------
+
+    function void drop_packet(hwb_packet p);
+      sector_history h;
+      p.dropped = 1;
+      if (p.drop_is_bad) begin
+        for (int s = 0; s < SECTORS; s++) begin
+          if (p.mask[s] && p.opcode == OP_WRITE) begin
+            h = history(p.tag, s);
+            if (h.kind[p.version[s] - 1] == GOOD) begin
+              h.kind[p.version[s] - 1] = BAD;
+            end
+          end
+        end
+      end
+    endfunction
+
+    function void ack(logic [7:0] id, logic error, longint cycle);
+      hwb_packet     p;
+      sector_history h;
+      while (outstanding.size() > 0 && outstanding[0].droppable && outstanding[0].id != id) begin
+        drop_packet(outstanding.pop_front());
+      end
+      if (outstanding.size() == 0) begin
+        report_error($sformatf("acknowledgement id %0d with no packet outstanding", id));
+        return;
+      end
+      p = outstanding.pop_front();
+      if (p.id != id) begin
+        report_error($sformatf("acknowledgement id %0d, expected %0d (packet %0d)", id, p.id, p.number));
+        return;
+      end
+      if (p.cut) begin
+        report_error($sformatf("packet %0d acknowledged although it was cut short", p.number));
+      end
+      if (!p.sent) begin
+        report_error($sformatf("packet %0d acknowledged before its last beat was sent", p.number));
+      end
+      if (error !== p.expect_error()) begin
+        report_error($sformatf("packet %0d (id %0d) acknowledged with error %0d, expected %0d",
+                               p.number, id, error, p.expect_error()));
+      end
+      p.acked     = 1;
+      p.ack_cycle = cycle;
+      acks++;
+      crc_acked   += p.crc_discards;
+      frame_acked += p.framing;
+      if (p.opcode == OP_CONFIG && !p.framing) begin
+        stream_map = p.config_word[15:0];
+        age_limit  = p.config_word[31:16];
+        threshold  = (p.config_word[39:32] == 0) ? 240 : p.config_word[39:32];
+      end
+      if (p.opcode == OP_WRITE) begin
+        for (int s = 0; s < SECTORS; s++) begin
+          if (p.mask[s]) begin
+            h = history(p.tag, s);
+            h.ack_cycle[p.version[s] - 1] = cycle;
+            if (h.kind[p.version[s] - 1] == GOOD) begin
+              h.required[p.version[s] - 1] = 1;
+              if (p.version[s] > h.newest_required) begin
+                h.newest_required = p.version[s];
+              end
+            end
+          end
+        end
+      end
+    endfunction
+
+    function int unacked();
+      int n;
+      n = 0;
+      foreach (outstanding[i]) begin
+        if (!outstanding[i].droppable) begin
+          n++;
+        end
+      end
+      return n;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core reset and power fail
+    // ------------------------------------------------------------------------
+
+    function void core_reset(longint cycle);
+      sector_history h;
+      foreach (sectors[key]) begin
+        h = sectors[key];
+        for (int v = h.count(); v > h.dead_floor; v--) begin
+          if (packets[h.packet[v - 1]].acked || packets[h.packet[v - 1]].dropped ||
+              (packets[h.packet[v - 1]].cut && !packets[h.packet[v - 1]].cut_by_core)) begin
+            h.dead_floor = v;
+            break;
+          end
+        end
+        h.newest_required = 0;
+        if (h.dead_floor > h.last_drained) begin
+          h.last_drained = h.dead_floor;
+        end
+        h.last_drained_end = cycle;
+      end
+      foreach (outstanding[i]) begin
+        outstanding[i].droppable   = 1;
+        outstanding[i].drop_is_bad = 1;
+      end
+      crc_acked      = 0;
+      frame_acked    = 0;
+      crc_possible   = 0;
+      frame_possible = 0;
+      foreach (outstanding[i]) begin
+        crc_possible   += outstanding[i].crc_discards;
+        frame_possible += outstanding[i].framing;
+      end
+      counters_exact = 0;
+      power_failed   = 0;
+      age_limit      = RESET_AGE_LIMIT;
+      stream_map     = RESET_STREAM_MAP;
+      threshold      = RESET_THRESHOLD;
+    endfunction
+
+    function void power_fail();
+      power_failed = 1;
+      foreach (outstanding[i]) begin
+        outstanding[i].droppable = 1;
+      end
+      counters_exact = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Drain
+    // ------------------------------------------------------------------------
+
+    function void drain_started(logic [35:0] tag, longint cycle);
+      void'(tag_record(tag));
+      tags[tag].drain_starts.push_back(cycle);
+    endfunction
+
+    // Newest version that had to be written before the given cycle
+    function int required_before(sector_history h, longint cycle);
+      for (int v = h.newest_required; v > h.dead_floor; v--) begin
+        if (h.required[v - 1] && h.ack_cycle[v - 1] < cycle) begin
+          return v;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void drained_unit(logic [35:0] tag, logic [2:0] stream, logic [7:0] valid, int version [SECTORS],
+                               longint accept_cycle, longint end_cycle);
+      sector_history h;
+      int            v;
+      int            needed;
+      string         where;
+      drained_units++;
+      where = $sformatf("drained unit tag %09h", tag);
+      if (!tags.exists(tag)) begin
+        report_error($sformatf("%s: tag never written", where));
+        return;
+      end
+      if (!tags[tag].streams[stream]) begin
+        report_error($sformatf("%s: stream %0d never wrote it", where, stream));
+      end
+      for (int s = 0; s < SECTORS; s++) begin
+        h      = history(tag, s);
+        needed = strict ? required_before(h, accept_cycle) : 0;
+        if (valid[s]) begin
+          v = version[s];
+          if (v < 1 || v > h.count()) begin
+            report_error($sformatf("%s sector %0d: version %0d was never sent", where, s, v));
+          end else if (h.kind[v - 1] == BAD) begin
+            report_error($sformatf("%s sector %0d: version %0d was discarded or never completed", where, s, v));
+          end else if (v <= h.dead_floor) begin
+            report_error($sformatf("%s sector %0d: version %0d predates the core reset", where, s, v));
+          end else if (v <= h.last_drained) begin
+            report_error($sformatf("%s sector %0d: version %0d after version %0d (duplicate or out of order)",
+                                   where, s, v, h.last_drained));
+          end
+          if (needed > h.last_drained && v < needed) begin
+            report_error($sformatf("%s sector %0d: holds version %0d, acknowledged version %0d is lost",
+                                   where, s, v, needed));
+          end
+          if (v > h.last_drained) begin
+            h.last_drained = v;
+          end
+          h.last_drained_end = end_cycle;
+        end else if (needed > h.last_drained) begin
+          report_error($sformatf("%s sector %0d: not valid, acknowledged version %0d is lost", where, s, needed));
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Lookup
+    // ------------------------------------------------------------------------
+
+    function bit present_after(sector_history h, int floor, longint cycle);
+      for (int v = h.count(); v > floor && v > h.dead_floor; v--) begin
+        if (h.kind[v - 1] != BAD && packets[h.packet[v - 1]].start_cycle <= cycle) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void lookup_result(logic [35:0] tag, logic [2:0] sector, longint request_cycle, longint response_cycle,
+                                bit hit, int version);
+      sector_history h;
+      int            snapshot;
+      bit            drain_began;
+      bit            must_hit;
+      bit            must_miss;
+      string         where;
+      h        = history(tag, sector);
+      snapshot = required_before(h, request_cycle);
+      where    = $sformatf("lookup tag %09h sector %0d", tag, sector);
+
+      drain_began = 0;
+      if (snapshot != 0 && tags.exists(tag)) begin
+        foreach (tags[tag].drain_starts[i]) begin
+          if (tags[tag].drain_starts[i] <= request_cycle &&
+              tags[tag].drain_starts[i] >= packets[h.packet[snapshot - 1]].start_cycle) begin
+            drain_began = 1;
+          end
+        end
+      end
+      must_hit  = (snapshot != 0) && !drain_began;
+      must_miss = (snapshot <= h.last_drained) && (h.last_drained_end + 8 <= request_cycle) &&
+                  !present_after(h, h.last_drained, response_cycle);
+
+      if (hit) begin
+        if (must_miss) begin
+          report_error($sformatf("%s: hit version %0d, but every copy has drained", where, version));
+        end
+        if (version < 1 || version > h.count()) begin
+          report_error($sformatf("%s: version %0d was never sent", where, version));
+        end else if (h.kind[version - 1] == BAD) begin
+          report_error($sformatf("%s: version %0d was discarded or never completed", where, version));
+        end else if (version <= h.dead_floor) begin
+          report_error($sformatf("%s: version %0d predates the core reset", where, version));
+        end else if (packets[h.packet[version - 1]].start_cycle > response_cycle) begin
+          report_error($sformatf("%s: version %0d not yet sent", where, version));
+        end
+        if (version < snapshot) begin
+          report_error($sformatf("%s: version %0d is older than acknowledged version %0d", where, version, snapshot));
+        end
+      end else if (must_hit) begin
+        report_error($sformatf("%s: miss, acknowledged version %0d is buffered", where, snapshot));
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // End of run
+    // ------------------------------------------------------------------------
+
+    function void final_check();
+      sector_history h;
+      int            lost;
+      lost = 0;
+      foreach (sectors[key]) begin
+        h = sectors[key];
+        if (h.newest_required > h.last_drained) begin
+          lost++;
+          if (lost <= 5) begin
+            report_error($sformatf("tag %09h sector %0d: acknowledged version %0d never drained (last drained %0d)",
+                                   key[38:3], key[2:0], h.newest_required, h.last_drained));
+          end
+        end
+      end
+      if (lost > 5) begin
+        report_error($sformatf("%0d sectors lost in all", lost));
+      end
+      if (unacked() != 0) begin
+        report_error($sformatf("%0d packets never acknowledged", unacked()));
+      end
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // One accepted drain request
+  // ==========================================================================
+
+  class drain_request;
+    longint     accept_cycle;
+    int         beats;
+    int         beats_at_ready;
+    bit         ready_seen;
+    bit         latency_exempt;
+    bit         after_running;
+    bit         flush;
+    longint     first_cycle;
+    logic [2:0] first_stream;
+    logic [35:0] unit_tags [$];
+    logic [7:0]  unit_valids [$];
+
+    function new(longint cycle);
+      accept_cycle   = cycle;
+      beats          = 0;
+      beats_at_ready = 0;
+      ready_seen     = 0;
+      latency_exempt = 0;
+      after_running  = 0;
+      flush          = 0;
+      first_cycle    = NEVER;
+      first_stream   = 0;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1814 @@
+// ============================================================================
+// hwb_tb.sv  Self-checking testbench of the write buffer top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hwb_tb;
+
+  import hwb_pkg::*;
+  import hwb_ref_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and run settings
+  // ==========================================================================
+
+  real    core_period  = 1.111;
+  real    host_period  = 2.222;
+  real    host_phase   = 0.37;
+  string  test_name    = "workload";
+  int     seed         = 1;
+  longint limit_cycles = 400000;
+
+  logic core_clk     = 1'b0;
+  logic host_clk     = 1'b0;
+  bit   host_clk_run = 1'b1;
+  logic core_rst_n   = 1'b0;
+  logic host_rst_n   = 1'b0;
+  logic pf_n         = 1'b1;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic          wr_tvalid     = 1'b0;
+  logic          wr_tready;
+  logic [255:0]  wr_tdata      = '0;
+  logic [63:0]   wr_tuser      = '0;
+  logic          wr_tlast      = 1'b0;
+
+  logic          rd_req_valid  = 1'b0;
+  logic          rd_req_ready;
+  logic [35:0]   rd_req_tag    = '0;
+  logic [2:0]    rd_req_sector = '0;
+  logic          rd_rsp_valid;
+  logic          rd_rsp_ready  = 1'b0;
+  logic          rd_rsp_hit;
+  logic          rd_rsp_poison;
+  logic [127:0]  rd_rsp_data;
+  logic          rd_rsp_last;
+
+  logic          dr_req_valid  = 1'b0;
+  logic          dr_req_ready;
+  logic          dr_valid;
+  logic          dr_ready      = 1'b0;
+  logic [127:0]  dr_data;
+  logic [79:0]   dr_user;
+  logic          dr_last;
+
+  logic          st_ack_valid;
+  logic [7:0]    st_ack_id;
+  logic          st_ack_error;
+  logic          st_flush_busy;
+  logic          st_flush_done;
+  logic [5:0]    st_free_units;
+  logic [15:0]   st_crc_errors;
+  logic [15:0]   st_frame_errors;
+
+  logic          scan_en       = 1'b0;
+  logic [21:0]   scan_in       = '0;
+  logic [21:0]   scan_out;
+
+  hwb_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .host_clk        (host_clk),
+    .host_rst_n      (host_rst_n),
+    .pf_n            (pf_n),
+    .wr_tvalid       (wr_tvalid),
+    .wr_tready       (wr_tready),
+    .wr_tdata        (wr_tdata),
+    .wr_tuser        (wr_tuser),
+    .wr_tlast        (wr_tlast),
+    .rd_req_valid    (rd_req_valid),
+    .rd_req_ready    (rd_req_ready),
+    .rd_req_tag      (rd_req_tag),
+    .rd_req_sector   (rd_req_sector),
+    .rd_rsp_valid    (rd_rsp_valid),
+    .rd_rsp_ready    (rd_rsp_ready),
+    .rd_rsp_hit      (rd_rsp_hit),
+    .rd_rsp_poison   (rd_rsp_poison),
+    .rd_rsp_data     (rd_rsp_data),
+    .rd_rsp_last     (rd_rsp_last),
+    .dr_req_valid    (dr_req_valid),
+    .dr_req_ready    (dr_req_ready),
+    .dr_valid        (dr_valid),
+    .dr_ready        (dr_ready),
+    .dr_data         (dr_data),
+    .dr_user         (dr_user),
+    .dr_last         (dr_last),
+    .st_ack_valid    (st_ack_valid),
+    .st_ack_id       (st_ack_id),
+    .st_ack_error    (st_ack_error),
+    .st_flush_busy   (st_flush_busy),
+    .st_flush_done   (st_flush_done),
+    .st_free_units   (st_free_units),
+    .st_crc_errors   (st_crc_errors),
+    .st_frame_errors (st_frame_errors),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Shared state
+  // ==========================================================================
+
+  localparam int OFF    = 0;
+  localparam int ALWAYS = 1;
+  localparam int RANDOM = 2;
+
+  hwb_model     model;
+  hwb_random    test_random;
+  hwb_random    host_random;
+  hwb_random    core_random;
+
+  longint       core_cycle            = 0;
+  longint       host_cycle            = 0;
+
+  // host driver
+  hwb_packet    host_queue [$];
+  hwb_packet    host_packet           = null;
+  int           host_beat             = 0;
+  int           host_stall_percent    = 0;
+  bit           host_hold             = 1'b0;
+  int           host_reset_edges      = 0;
+  int           host_since_release    = 0;
+  int           core_reset_host_edges = 0;
+  bit           host_judge            = 1'b0;
+  longint       host_reset_fall       = 0;
+  bit           host_backpressure     = 1'b0;
+  bit           host_abort            = 1'b0;
+
+  // core side
+  int           core_reset_edges      = 0;
+  int           core_since_release    = 0;
+  bit           core_judge            = 1'b0;
+
+  // drain fabric
+  int           dr_req_mode           = OFF;
+  int           dr_req_percent        = 50;
+  int           dr_ready_mode         = ALWAYS;
+  int           dr_ready_percent      = 80;
+  drain_request drain_requests [$];
+  drain_request finished_transfers [$];
+  longint       unit_end_cycles [$];
+  longint       last_ready_low        = -100;
+  longint       last_transfer_end     = -100;
+  int           max_latency           = 0;
+  int           latency_samples       = 0;
+  bit           drain_hold_seen       = 1'b0;
+  logic [127:0] drain_hold_data;
+  logic [79:0]  drain_hold_user;
+  logic         drain_hold_last;
+  logic [35:0]  unit_tag;
+  logic [2:0]   unit_stream;
+  logic [7:0]   unit_valid;
+  int           unit_version [SECTORS];
+  bit           sector_valid;
+  bit           sector_poison;
+  int           sector_version;
+  bit           sector_data_bad;
+  logic [31:0]  sector_crc_acc;
+
+  // lookups
+  int           lookup_percent        = 0;
+  int           lookup_ready_percent  = 100;
+  logic [38:0]  lookup_queue [$];
+  logic [35:0]  lookup_pool [$];
+  logic [55:0]  lookup_results [$];
+  bit           lookup_busy           = 1'b0;
+  logic [35:0]  lookup_tag;
+  logic [2:0]   lookup_sector;
+  longint       lookup_request_cycle;
+  int           lookup_beats;
+  bit           lookup_hit;
+  int           lookup_version;
+  bit           lookup_data_bad;
+  int           lookups_done          = 0;
+  bit           lookup_hold_seen      = 1'b0;
+  logic [127:0] lookup_hold_data;
+  logic         lookup_hold_last;
+  logic         lookup_hold_hit;
+
+  // power fail
+  bit           pf_active             = 1'b0;
+  longint       pf_fall_cycle         = 0;
+  int           acks_after_pf         = 0;
+  bit           flush_done_seen       = 1'b0;
+
+  // tags
+  logic [19:0]  tag_prefix;
+  int           tag_count             = 0;
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+
+  task automatic run_clocks();
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(host_phase);
+        forever begin
+          #(host_period / 2.0);
+          if (host_clk_run || host_clk) begin
+            host_clk = ~host_clk;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Host driver and write-port checks
+  // ==========================================================================
+
+  always @(posedge host_clk) begin : host_side
+    logic [255:0] data;
+    logic [63:0]  user;
+    logic         last;
+    bit           accepted;
+    bit           cut_now;
+    bit           present;
+    hwb_packet    p;
+
+    host_cycle++;
+    host_reset_edges      = host_rst_n ? 0 : host_reset_edges + 1;
+    host_since_release    = host_rst_n ? host_since_release + 1 : 0;
+    core_reset_host_edges = core_rst_n ? 0 : core_reset_host_edges + 1;
+    if (host_reset_edges >= 3) begin
+      host_judge = 1'b1;
+    end
+    if (host_reset_edges == 1) begin
+      host_reset_fall = host_cycle - 1;
+    end
+
+    // Reset rules
+    if (host_judge && wr_tready === 1'b1) begin
+      if (!host_rst_n || host_since_release == 1) begin
+        report_error("wr_tready high while the host domain is in reset");
+      end else if (core_reset_host_edges >= 3) begin
+        report_error("wr_tready high while the core domain is in reset");
+      end
+    end
+    if (host_judge && host_rst_n && host_since_release > 1 && $isunknown(wr_tready)) begin
+      report_error("wr_tready unknown");
+    end
+    if (wr_tvalid && wr_tready === 1'b0 && host_rst_n && core_rst_n) begin
+      host_backpressure = 1'b1;
+    end
+
+    // Handshake
+    accepted = host_judge && wr_tvalid && (wr_tready === 1'b1);
+    if (accepted && host_packet != null) begin
+      p = host_packet;
+      if (host_beat == 0) begin
+        model.packet_started(p, core_cycle);
+      end
+      if (p.opcode == OP_WRITE && host_beat < p.expected_beats && (host_beat % HOST_BEATS) == HOST_BEATS - 1) begin
+        model.sector_sent(p, p.sector_of(host_beat / HOST_BEATS), host_cycle);
+      end
+      p.beats_sent++;
+      if (host_beat == p.beats - 1) begin
+        model.packet_sent(p);
+        host_packet = null;
+      end else begin
+        host_beat++;
+      end
+    end
+
+    // A reset cuts the packet in flight; the next accepted beat starts a packet.
+    cut_now = 1'b0;
+    if (host_packet != null && host_beat > 0) begin
+      if (!host_rst_n) begin
+        model.cut_by_host_reset(host_packet, host_reset_fall);
+        host_packet = null;
+        cut_now     = 1'b1;
+      end else if (core_reset_host_edges == 1) begin
+        model.cut_by_core_reset(host_packet);
+        host_packet = null;
+        cut_now     = 1'b1;
+      end
+    end
+
+    // The bench abandons the host side before a reset of both domains.
+    if (host_abort) begin
+      if (host_packet != null && host_beat > 0) begin
+        model.cut_by_core_reset(host_packet);
+      end
+      host_packet = null;
+      host_queue.delete();
+      host_abort  = 1'b0;
+      cut_now     = 1'b1;
+    end
+
+    // Next beat
+    if (accepted || !wr_tvalid || cut_now) begin
+      present = 1'b0;
+      if (host_packet == null && host_queue.size() > 0 && !host_hold) begin
+        host_packet = host_queue.pop_front();
+        host_beat   = 0;
+      end
+      if (host_packet != null) begin
+        if (host_beat == host_packet.pause_beat && host_packet.pause_cycles > 0) begin
+          host_packet.pause_cycles--;
+        end else if (host_stall_percent == 0 || !host_random.chance(host_stall_percent)) begin
+          present = 1'b1;
+        end
+      end
+      if (present) begin
+        host_packet.host_beat(host_beat, data, user, last);
+        wr_tdata <= data;
+        wr_tuser <= user;
+        wr_tlast <= last;
+      end
+      wr_tvalid <= present;
+    end
+  end
+
+  // ==========================================================================
+  // Core-side monitors and drivers
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Drain beat
+  // --------------------------------------------------------------------------
+
+  task automatic drain_beat();
+    drain_request t;
+    int           b;
+    int           unit;
+    int           offset;
+    int           sector;
+    int           sub;
+    int           latency;
+    logic [127:0] expected;
+
+    if (drain_requests.size() == 0) begin
+      report_error("drain beat with no accepted request");
+      return;
+    end
+    t      = drain_requests[0];
+    b      = t.beats;
+    unit   = b / BEATS_PER_UNIT;
+    offset = b % BEATS_PER_UNIT;
+    sector = offset / BEATS_PER_SECTOR;
+    sub    = offset % BEATS_PER_SECTOR;
+
+    // First beat
+    if (b == 0) begin
+      t.first_cycle = core_cycle;
+      t.flush       = dr_user[DU_FLUSH_BIT];
+      latency       = int'(core_cycle - t.accept_cycle);
+      if (!t.latency_exempt) begin
+        latency_samples++;
+        if (latency > max_latency) begin
+          max_latency = latency;
+        end
+        if (latency > 8) begin
+          report_error($sformatf("drain latency %0d cycles from acceptance to first beat", latency));
+        end
+      end
+      if (pf_active && t.accept_cycle < pf_fall_cycle && t.flush) begin
+        report_error("transfer accepted before the power fail is marked flush");
+      end
+      if (pf_active && t.accept_cycle >= pf_fall_cycle + 8 && !t.flush) begin
+        report_error("transfer accepted after the power fail is not marked flush");
+      end
+      if (!pf_active && t.flush) begin
+        report_error("flush transfer without a power fail");
+      end
+    end
+
+    // Sideband framing
+    if (dr_user[DU_FLUSH_BIT] !== t.flush) begin
+      report_error("flush bit changes inside a transfer");
+    end
+    if (dr_user[DU_UNIT_LSB +: 2] !== 2'(unit)) begin
+      report_error($sformatf("unit field %0d on beat %0d, expected %0d", dr_user[DU_UNIT_LSB +: 2], b, unit));
+    end
+    if (dr_user[DU_SECTOR_LSB +: 3] !== 3'(sector)) begin
+      report_error($sformatf("sector field %0d on beat %0d, expected %0d", dr_user[DU_SECTOR_LSB +: 3], b, sector));
+    end
+    if (dr_user[DU_UNIT_END_BIT] !== (offset == BEATS_PER_UNIT - 1)) begin
+      report_error($sformatf("unit_end %0d on beat %0d", dr_user[DU_UNIT_END_BIT], b));
+    end
+    if (dr_last && offset != BEATS_PER_UNIT - 1) begin
+      report_error($sformatf("dr_last on beat %0d, inside a unit", b));
+    end
+    if (offset == BEATS_PER_UNIT - 1 && !dr_last && (unit == UNITS_PER_PAGE - 1 || t.flush)) begin
+      report_error($sformatf("no dr_last after unit %0d of a %s transfer", unit, t.flush ? "flush" : "page"));
+    end
+
+    // Unit identity
+    if (offset == 0) begin
+      unit_tag    = dr_user[DU_TAG_LSB +: TAG_W];
+      unit_stream = dr_user[DU_STREAM_LSB +: 3];
+      unit_valid  = '0;
+      model.drain_started(unit_tag, core_cycle);
+      if (unit == 0) begin
+        t.first_stream = unit_stream;
+      end else if (unit_stream != t.first_stream) begin
+        report_error($sformatf("page holds units of streams %0d and %0d", t.first_stream, unit_stream));
+      end
+    end else if (dr_user[DU_TAG_LSB +: TAG_W] !== unit_tag || dr_user[DU_STREAM_LSB +: 3] !== unit_stream) begin
+      report_error($sformatf("tag or stream changes inside a unit at beat %0d", b));
+    end
+
+    // Sector state
+    if (sub == 0) begin
+      sector_valid    = dr_user[DU_VALID_BIT];
+      sector_poison   = dr_user[DU_POISON_BIT];
+      sector_version  = sector_valid ? beat_version(dr_data) : 0;
+      sector_data_bad = 1'b0;
+      sector_crc_acc  = CRC_INIT;
+    end else if (dr_user[DU_VALID_BIT] !== sector_valid || dr_user[DU_POISON_BIT] !== sector_poison) begin
+      report_error($sformatf("sector_valid or poison changes inside a sector at beat %0d", b));
+    end
+    if (sub == 0 && sector_poison) begin
+      report_error($sformatf("tag %09h sector %0d drained with poison", unit_tag, sector));
+    end
+
+    // Data
+    expected = sector_valid ? sector_beat(unit_tag, 3'(sector), sector_version, sub) : '0;
+    if (dr_data !== expected && !sector_data_bad) begin
+      sector_data_bad = 1'b1;
+      report_error($sformatf("drained tag %09h sector %0d beat %0d: data %032h, expected %032h",
+                             unit_tag, sector, sub, dr_data, expected));
+    end
+    sector_crc_acc = crc_beat(sector_crc_acc, dr_data);
+    if (sub == BEATS_PER_SECTOR - 1) begin
+      if (dr_user[DU_CRC_LSB +: 32] !== (sector_crc_acc ^ CRC_XOR)) begin
+        report_error($sformatf("drained tag %09h sector %0d: crc field %08h, data gives %08h",
+                               unit_tag, sector, dr_user[DU_CRC_LSB +: 32], sector_crc_acc ^ CRC_XOR));
+      end
+      unit_valid[sector]   = sector_valid;
+      unit_version[sector] = sector_version;
+    end else if (dr_user[DU_CRC_LSB +: 32] !== 32'h0) begin
+      report_error($sformatf("crc field not zero on beat %0d of a sector", sub));
+    end
+
+    // Unit and transfer end
+    if (offset == BEATS_PER_UNIT - 1) begin
+      model.drained_unit(unit_tag, unit_stream, unit_valid, unit_version, t.accept_cycle, core_cycle);
+      unit_end_cycles.push_back(core_cycle);
+      t.unit_tags.push_back(unit_tag);
+      t.unit_valids.push_back(unit_valid);
+    end
+    t.beats++;
+    if (dr_last) begin
+      if (t.ready_seen && t.beats - t.beats_at_ready > 7) begin
+        report_error($sformatf("dr_req_ready was high with %0d beats of the transfer still to send",
+                               t.beats - t.beats_at_ready));
+      end
+      void'(drain_requests.pop_front());
+      finished_transfers.push_back(t);
+      last_transfer_end = core_cycle;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lookup beat
+  // --------------------------------------------------------------------------
+
+  task automatic lookup_beat();
+    logic [127:0] expected;
+    int           k;
+
+    if (!lookup_busy) begin
+      report_error("lookup response with no request");
+      return;
+    end
+    k = lookup_beats;
+    if (k == 0) begin
+      lookup_hit      = rd_rsp_hit;
+      lookup_version  = rd_rsp_hit ? beat_version(rd_rsp_data) : 0;
+      lookup_data_bad = 1'b0;
+    end else if (rd_rsp_hit !== lookup_hit) begin
+      report_error("rd_rsp_hit changes inside a response");
+    end
+    if (rd_rsp_poison !== 1'b0) begin
+      report_error($sformatf("lookup tag %09h sector %0d: poison set", lookup_tag, lookup_sector));
+    end
+    if (lookup_hit) begin
+      expected = sector_beat(lookup_tag, lookup_sector, lookup_version, k);
+      if (rd_rsp_data !== expected && !lookup_data_bad) begin
+        lookup_data_bad = 1'b1;
+        report_error($sformatf("lookup tag %09h sector %0d beat %0d: data %032h, expected %032h",
+                               lookup_tag, lookup_sector, k, rd_rsp_data, expected));
+      end
+      if (rd_rsp_last !== (k == BEATS_PER_SECTOR - 1)) begin
+        report_error($sformatf("rd_rsp_last %0d on beat %0d of a hit", rd_rsp_last, k));
+      end
+    end else if (rd_rsp_data !== '0 || rd_rsp_last !== 1'b1) begin
+      report_error("miss response is not one zero beat with rd_rsp_last");
+    end
+    lookup_beats++;
+    if (rd_rsp_last) begin
+      model.lookup_result(lookup_tag, lookup_sector, lookup_request_cycle, core_cycle, lookup_hit, lookup_version);
+      lookup_results.push_back({lookup_hit, 16'(lookup_version), lookup_sector, lookup_tag});
+      lookup_busy = 1'b0;
+      lookups_done++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset of the bench state
+  // --------------------------------------------------------------------------
+
+  task automatic core_reset_seen();
+    model.core_reset(core_cycle);
+    drain_requests.delete();
+    lookup_busy      = 1'b0;
+    drain_hold_seen  = 1'b0;
+    lookup_hold_seen = 1'b0;
+    pf_active        = 1'b0;
+    flush_done_seen  = 1'b0;
+    acks_after_pf    = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core clock edge
+  // --------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin : core_side
+    bit           live;
+    bit           in_reset;
+    bit           busy_before;
+    drain_request t;
+    logic [38:0]  pick;
+
+    core_cycle++;
+    now_cycle          = core_cycle;
+    core_reset_edges   = core_rst_n ? 0 : core_reset_edges + 1;
+    core_since_release = core_rst_n ? core_since_release + 1 : 0;
+    if (core_reset_edges >= 3) begin
+      core_judge = 1'b1;
+    end
+    in_reset = !core_rst_n || core_since_release == 1;
+    live     = core_judge && core_reset_edges <= 1;
+
+    // ------------------------------------------------------------------------
+    // Reset rules
+    // ------------------------------------------------------------------------
+    if (core_judge && in_reset) begin
+      if (rd_req_ready !== 1'b0) begin
+        report_error("rd_req_ready not low while the core is in reset");
+      end
+      if (dr_req_ready !== 1'b0) begin
+        report_error("dr_req_ready not low while the core is in reset");
+      end
+    end
+    if (core_judge && core_reset_edges >= 2) begin
+      if (dr_valid !== 1'b0 || rd_rsp_valid !== 1'b0 || st_ack_valid !== 1'b0) begin
+        report_error("dr_valid, rd_rsp_valid or st_ack_valid not low in core reset");
+      end
+      if (st_free_units !== 6'd32 || st_crc_errors !== 16'd0 || st_frame_errors !== 16'd0 ||
+          st_flush_busy !== 1'b0 || st_flush_done !== 1'b0) begin
+        report_error("status outputs not at their reset values in core reset");
+      end
+    end
+    if (core_judge && !in_reset && core_since_release > 2) begin
+      if ($isunknown({rd_req_ready, dr_req_ready, dr_valid, rd_rsp_valid, st_ack_valid, st_flush_busy,
+                      st_flush_done, st_free_units})) begin
+        report_error("control output unknown");
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Acknowledgements and status
+    // ------------------------------------------------------------------------
+    if (live && st_ack_valid === 1'b1) begin
+      model.ack(st_ack_id, st_ack_error, core_cycle);
+      if (pf_active && core_cycle > pf_fall_cycle + 3) begin
+        acks_after_pf++;
+        if (acks_after_pf > 2 || core_cycle > pf_fall_cycle + 72) begin
+          report_error($sformatf("acknowledgement id %0d after the power fail", st_ack_id));
+        end
+      end
+    end
+    if (live && core_reset_edges == 0) begin
+      if (st_free_units > 6'd32) begin
+        report_error($sformatf("st_free_units %0d", st_free_units));
+      end
+      if (st_crc_errors < model.crc_acked || st_crc_errors > model.crc_possible) begin
+        report_error($sformatf("st_crc_errors %0d outside %0d to %0d", st_crc_errors, model.crc_acked,
+                               model.crc_possible));
+      end
+      if (st_frame_errors < model.frame_acked || st_frame_errors > model.frame_possible) begin
+        report_error($sformatf("st_frame_errors %0d outside %0d to %0d", st_frame_errors, model.frame_acked,
+                               model.frame_possible));
+      end
+      if (st_flush_busy && st_flush_done) begin
+        report_error("st_flush_busy and st_flush_done both high");
+      end
+      if (!pf_active && (st_flush_busy || st_flush_done) && core_since_release > 3) begin
+        report_error("flush status high without a power fail");
+      end
+      if (pf_active) begin
+        if (core_cycle >= pf_fall_cycle + 6 && !st_flush_busy && !st_flush_done) begin
+          report_error("st_flush_busy low during the flush");
+        end
+        if (st_flush_done && !flush_done_seen) begin
+          flush_done_seen = 1'b1;
+          if (st_free_units != 6'd32) begin
+            report_error($sformatf("st_flush_done with %0d free units", st_free_units));
+          end
+          if (drain_requests.size() != 0) begin
+            report_error("st_flush_done while a transfer is running");
+          end
+        end
+        if (flush_done_seen && !st_flush_done) begin
+          report_error("st_flush_done fell before core reset");
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Drain port
+    // ------------------------------------------------------------------------
+    if (live) begin
+      if (drain_hold_seen && (dr_valid !== 1'b1 || dr_data !== drain_hold_data || dr_user !== drain_hold_user ||
+                              dr_last !== drain_hold_last)) begin
+        report_error("dr_valid or its payload changed before dr_ready");
+      end
+      if (!dr_ready) begin
+        last_ready_low = core_cycle;
+        foreach (drain_requests[i]) begin
+          if (drain_requests[i].beats == 0) begin
+            drain_requests[i].latency_exempt = 1'b1;
+          end
+        end
+      end
+      if (dr_valid === 1'b1 && dr_ready) begin
+        drain_beat();
+      end else if (dr_valid !== 1'b1 && drain_requests.size() > 0) begin
+        t = drain_requests[0];
+        if (t.beats > 0 && core_cycle - last_ready_low > 8 &&
+            (t.flush || t.beats / BEATS_PER_UNIT != UNITS_PER_PAGE - 1)) begin
+          report_error($sformatf("dr_valid low inside a transfer at beat %0d", t.beats));
+        end
+        if (t.beats == 0 && t.after_running) begin
+          if (last_transfer_end == core_cycle - 1 && t.accept_cycle < last_transfer_end) begin
+            report_error("idle cycle between two requested transfers");
+          end
+          t.latency_exempt = 1'b1;
+        end
+      end
+      drain_hold_seen = (dr_valid === 1'b1) && !dr_ready;
+      drain_hold_data = dr_data;
+      drain_hold_user = dr_user;
+      drain_hold_last = dr_last;
+
+      if (dr_req_ready === 1'b1 && drain_requests.size() > 0) begin
+        t = drain_requests[drain_requests.size() - 1];
+        if (!t.ready_seen) begin
+          t.ready_seen     = 1'b1;
+          t.beats_at_ready = t.beats;
+        end
+      end
+      if (dr_req_valid && dr_req_ready === 1'b1) begin
+        t               = new(core_cycle);
+        t.after_running = (drain_requests.size() > 0);
+        if (drain_requests.size() > 1) begin
+          report_error("drain request accepted while another is waiting");
+        end
+        if (t.after_running && drain_requests[0].beats > 0) begin
+          // previous transfer still running: latency counts from its end
+          t.latency_exempt = drain_requests[0].latency_exempt;
+        end
+        drain_requests.push_back(t);
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lookup port
+    // ------------------------------------------------------------------------
+    busy_before = lookup_busy;
+    if (live) begin
+      if (lookup_hold_seen && (rd_rsp_valid !== 1'b1 || rd_rsp_data !== lookup_hold_data ||
+                               rd_rsp_last !== lookup_hold_last || rd_rsp_hit !== lookup_hold_hit)) begin
+        report_error("rd_rsp_valid or its payload changed before rd_rsp_ready");
+      end
+      if (rd_rsp_valid === 1'b1 && rd_rsp_ready) begin
+        lookup_beat();
+      end
+      lookup_hold_seen = (rd_rsp_valid === 1'b1) && !rd_rsp_ready;
+      lookup_hold_data = rd_rsp_data;
+      lookup_hold_last = rd_rsp_last;
+      lookup_hold_hit  = rd_rsp_hit;
+      if (rd_req_ready === 1'b1 && busy_before) begin
+        report_error("rd_req_ready high while a lookup is in flight");
+      end
+      if (lookup_busy && core_cycle - lookup_request_cycle == 4000) begin
+        report_error($sformatf("lookup tag %09h sector %0d not answered in 4000 cycles", lookup_tag, lookup_sector));
+      end
+      if (rd_req_valid && rd_req_ready === 1'b1) begin
+        lookup_busy          = 1'b1;
+        lookup_tag           = rd_req_tag;
+        lookup_sector        = rd_req_sector;
+        lookup_request_cycle = core_cycle;
+        lookup_beats         = 0;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Core reset seen
+    // ------------------------------------------------------------------------
+    if (core_judge && core_reset_edges == 1) begin
+      core_reset_seen();
+    end
+
+    // ------------------------------------------------------------------------
+    // Drivers
+    // ------------------------------------------------------------------------
+    if (!rd_req_valid || rd_req_ready === 1'b1) begin
+      if (lookup_queue.size() > 0 && (!rd_req_valid || rd_req_ready === 1'b1)) begin
+        pick = lookup_queue.pop_front();
+        rd_req_valid  <= 1'b1;
+        rd_req_tag    <= pick[38:3];
+        rd_req_sector <= pick[2:0];
+      end else if (lookup_percent != 0 && lookup_pool.size() > 0 && core_random.chance(lookup_percent)) begin
+        rd_req_valid  <= 1'b1;
+        rd_req_tag    <= core_random.chance(10) ? {16'hDEAD, 20'(core_random.next())} :
+                                                  lookup_pool[core_random.below(lookup_pool.size())];
+        rd_req_sector <= 3'(core_random.below(8));
+      end else begin
+        rd_req_valid <= 1'b0;
+      end
+    end
+    rd_rsp_ready <= core_random.chance(lookup_ready_percent);
+
+    if (!dr_req_valid || dr_req_ready === 1'b1) begin
+      case (dr_req_mode)
+        ALWAYS:  dr_req_valid <= 1'b1;
+        RANDOM:  dr_req_valid <= core_random.chance(dr_req_percent);
+        default: dr_req_valid <= 1'b0;
+      endcase
+    end
+    case (dr_ready_mode)
+      ALWAYS:  dr_ready <= 1'b1;
+      RANDOM:  dr_ready <= core_random.chance(dr_ready_percent);
+      default: dr_ready <= 1'b0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  function automatic logic [35:0] fresh_tag();
+    tag_count++;
+    return {tag_prefix, 16'(tag_count * 16'h9E37)};
+  endfunction
+
+  function automatic hwb_packet write(int stream, logic [35:0] tag, logic [7:0] mask, logic [7:0] bad_crc = 0);
+    hwb_packet p;
+    p = model.new_write(3'(stream), tag, mask, bad_crc);
+    host_queue.push_back(p);
+    return p;
+  endfunction
+
+  function automatic hwb_packet configure(logic [15:0] map, int age, int threshold, int beats = 1);
+    hwb_packet p;
+    p = model.new_config(map, age, threshold, beats);
+    host_queue.push_back(p);
+    return p;
+  endfunction
+
+  function automatic void lookup(logic [35:0] tag, int sector);
+    lookup_queue.push_back({tag, 3'(sector)});
+  endfunction
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic host_wait(int cycles);
+    repeat (cycles) @(posedge host_clk);
+  endtask
+
+  // Poll each core cycle; report and give up after the limit.
+  task automatic wait_host_idle(int limit = 200000);
+    int n;
+    n = 0;
+    while (host_queue.size() != 0 || host_packet != null) begin
+      @(posedge core_clk);
+      if (++n > limit) begin
+        report_error("host packets not all sent");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_acked(int limit = 50000);
+    int n;
+    n = 0;
+    wait_host_idle();
+    while (model.unacked() != 0) begin
+      @(posedge core_clk);
+      if (++n > limit) begin
+        report_error($sformatf("%0d packets not acknowledged", model.unacked()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_lookups(int limit = 50000);
+    int n;
+    n = 0;
+    while (lookup_queue.size() != 0 || lookup_busy || rd_req_valid) begin
+      @(posedge core_clk);
+      if (++n > limit) begin
+        report_error("lookups not answered");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_empty(int limit = 100000);
+    int n;
+    n = 0;
+    wait_acked();
+    while (!(st_free_units == 6'd32 && drain_requests.size() == 0)) begin
+      @(posedge core_clk);
+      if (++n > limit) begin
+        report_error($sformatf("buffer not empty: %0d free units", st_free_units));
+        return;
+      end
+    end
+    core_wait(4);
+  endtask
+
+  // Drain whatever is left, with age drains after 256 cycles
+  task automatic drain_everything();
+    dr_req_mode   = ALWAYS;
+    dr_ready_mode = ALWAYS;
+    if (!pf_active) begin
+      void'(configure(model.stream_map, 1, 0));
+    end
+    wait_empty();
+    wait_lookups();
+  endtask
+
+  function automatic bit drained(logic [35:0] tag);
+    foreach (finished_transfers[i]) begin
+      foreach (finished_transfers[i].unit_tags[k]) begin
+        if (finished_transfers[i].unit_tags[k] == tag) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int transfers_with(logic [35:0] tag);
+    int n;
+    n = 0;
+    foreach (finished_transfers[i]) begin
+      foreach (finished_transfers[i].unit_tags[k]) begin
+        if (finished_transfers[i].unit_tags[k] == tag) begin
+          n++;
+        end
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic drain_request transfer_of(logic [35:0] tag);
+    foreach (finished_transfers[i]) begin
+      foreach (finished_transfers[i].unit_tags[k]) begin
+        if (finished_transfers[i].unit_tags[k] == tag) begin
+          return finished_transfers[i];
+        end
+      end
+    end
+    return null;
+  endfunction
+
+  task automatic wait_paused(hwb_packet p, int limit = 100000);
+    int n;
+    n = 0;
+    while (!(host_packet == p && host_beat == p.pause_beat && !wr_tvalid)) begin
+      @(posedge core_clk);
+      if (++n > limit) begin
+        report_error($sformatf("packet %0d never reached its pause", p.number));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until the transfer of the given tag reaches the given unit index.
+  task automatic wait_drain_unit(logic [35:0] tag, int unit, int limit = 100000);
+    int n;
+    n = 0;
+    while (1) begin
+      if (drain_requests.size() > 0 && drain_requests[0].beats >= unit * BEATS_PER_UNIT + 1 &&
+          drain_requests[0].unit_tags.size() > 0 && drain_requests[0].unit_tags[0] == tag) begin
+        return;
+      end
+      @(posedge core_clk);
+      if (++n > limit) begin
+        report_error($sformatf("transfer of tag %09h never reached unit %0d", tag, unit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    if (model.counters_exact) begin
+      if (st_crc_errors != model.crc_acked) begin
+        report_error($sformatf("st_crc_errors %0d, expected %0d", st_crc_errors, model.crc_acked));
+      end
+      if (st_frame_errors != model.frame_acked) begin
+        report_error($sformatf("st_frame_errors %0d, expected %0d", st_frame_errors, model.frame_acked));
+      end
+    end
+  endtask
+
+  task automatic assert_reset(bit core, bit host, int host_cycles);
+    #(core_period * 0.37);
+    if (core) begin
+      core_rst_n = 1'b0;
+    end
+    if (host) begin
+      host_rst_n = 1'b0;
+    end
+    host_wait(host_cycles);
+    #(host_period * 0.41);
+    core_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Background traffic
+  // --------------------------------------------------------------------------
+
+  bit traffic_on = 1'b0;
+
+  // Full-unit writes to fresh tags, with some partial rewrites of recent tags
+  // when rewrite_percent is not zero.
+  task automatic traffic(int streams, int rewrite_percent);
+    logic [35:0] tag;
+    logic [7:0]  mask;
+    int          stream;
+    while (traffic_on) begin
+      if (host_queue.size() < 2) begin
+        stream = test_random.below(streams);
+        if (lookup_pool.size() > 0 && test_random.chance(rewrite_percent)) begin
+          tag  = lookup_pool[test_random.below(lookup_pool.size())];
+          mask = 8'(1 << test_random.below(8)) | 8'(1 << test_random.below(8));
+        end else begin
+          tag  = fresh_tag();
+          mask = 8'hFF;
+          lookup_pool.push_back(tag);
+          if (lookup_pool.size() > 24) begin
+            void'(lookup_pool.pop_front());
+          end
+        end
+        void'(write(stream, tag, mask));
+      end
+      core_wait(1);
+    end
+  endtask
+
+  task automatic abort_host();
+    host_abort = 1'b1;
+    while (host_abort) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic void expect_lookup(logic [55:0] result, logic [35:0] tag, int sector, bit hit, int version,
+                                        bit miss_allowed = 0);
+    if (result[35:0] != tag || result[38:36] != 3'(sector)) begin
+      report_error("lookup results out of order");
+    end else if (result[55] != hit && !(miss_allowed && !result[55])) begin
+      report_error($sformatf("lookup tag %09h sector %0d: hit %0d, expected %0d", tag, sector, result[55], hit));
+    end else if (result[55] && hit && int'(result[54:39]) != version) begin
+      report_error($sformatf("lookup tag %09h sector %0d: version %0d, expected %0d", tag, sector,
+                             result[54:39], version));
+    end
+  endfunction
+
+  // Wait for a transfer that holds the tag and return it.
+  task automatic check_page(logic [35:0] tags [$], int unit_count, logic [7:0] last_valid, string what);
+    drain_request t;
+    t = transfer_of(tags[0]);
+    if (t == null) begin
+      report_error($sformatf("%s: page never drained", what));
+      return;
+    end
+    if (t.unit_tags.size() != unit_count) begin
+      report_error($sformatf("%s: %0d units drained, expected %0d", what, t.unit_tags.size(), unit_count));
+      return;
+    end
+    for (int i = 0; i < unit_count; i++) begin
+      if (t.unit_tags[i] != tags[i]) begin
+        report_error($sformatf("%s: unit %0d is tag %09h, expected %09h", what, i, t.unit_tags[i], tags[i]));
+      end
+    end
+    if (t.unit_valids[unit_count - 1] != last_valid) begin
+      report_error($sformatf("%s: last unit sector_valid %02h, expected %02h", what, t.unit_valids[unit_count - 1],
+                             last_valid));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained writes and the three figures
+  // --------------------------------------------------------------------------
+
+  task automatic sustained(string name, int stream_count, int stream_step, int units, output real in_rate,
+                           output real out_rate);
+    hwb_packet sent [$];
+    int        first;
+    int        last;
+    unit_end_cycles.delete();
+    for (int i = 0; i < units; i++) begin
+      sent.push_back(write((i % stream_count) * stream_step, fresh_tag(), 8'hFF));
+    end
+    wait_empty();
+    first    = 16;
+    last     = units - 9;
+    in_rate  = real'(sent[last].ack_cycle - sent[first].ack_cycle) / (last - first);
+    out_rate = 0.0;
+    if (unit_end_cycles.size() != units) begin
+      report_error($sformatf("%s: %0d units drained, %0d written", name, unit_end_cycles.size(), units));
+    end else begin
+      out_rate = real'(unit_end_cycles[last] - unit_end_cycles[first]) / (last - first);
+    end
+    $display("%s: %0.2f cycles a unit in, %0.2f out", name, in_rate, out_rate);
+  endtask
+
+  task automatic test_workload();
+    real in_banks;
+    real out_banks;
+    real in_shared;
+    real out_shared;
+    real in_rate;
+    real out_rate;
+    model.strict  = 1'b1;
+    dr_req_mode   = ALWAYS;
+    dr_ready_mode = ALWAYS;
+
+    sustained("one stream a bank", 4, 1, 96, in_banks, out_banks);
+    sustained("two streams in bank 0", 2, 4, 96, in_shared, out_shared);
+
+    in_rate  = (in_banks > in_shared) ? in_banks : in_shared;
+    out_rate = (out_banks > out_shared) ? out_banks : out_shared;
+    $display("FIGURE in_cycles_per_unit %0.2f", in_rate);
+    $display("FIGURE out_cycles_per_unit %0.2f", out_rate);
+    $display("FIGURE drain_latency_cycles %0d", max_latency);
+    if (in_rate > 256.0) begin
+      report_error($sformatf("in_cycles_per_unit %0.2f misses 256", in_rate));
+    end
+    if (out_rate > 256.0 || out_rate == 0.0) begin
+      report_error($sformatf("out_cycles_per_unit %0.2f misses 256", out_rate));
+    end
+    if (max_latency > 8 || latency_samples == 0) begin
+      report_error($sformatf("drain_latency_cycles %0d misses 8", max_latency));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Merges and lookups during writes and drains
+  // --------------------------------------------------------------------------
+
+  task automatic test_merge_lookup();
+    logic [35:0] tags [4][4];
+    int          order [$];
+    int          stream;
+    int          index;
+    int          full_done [4];
+    logic [7:0]  mask;
+    model.strict         = 1'b1;
+    dr_req_mode          = RANDOM;
+    dr_req_percent       = 20;
+    dr_ready_mode        = RANDOM;
+    dr_ready_percent     = 85;
+    lookup_percent       = 20;
+    lookup_ready_percent = 70;
+    host_stall_percent   = 8;
+    void'(configure(RESET_STREAM_MAP, 8, 0));
+
+    for (int round = 0; round < 5; round++) begin
+      lookup_pool.delete();
+      for (int s = 0; s < 4; s++) begin
+        full_done[s] = 0;
+        for (int j = 0; j < 4; j++) begin
+          tags[s][j] = fresh_tag();
+          lookup_pool.push_back(tags[s][j]);
+        end
+      end
+
+      // 16 full writes that make four ready pages, 12 partial rewrites among them
+      order.delete();
+      for (int i = 0; i < 16; i++) begin
+        order.push_back(0);
+      end
+      for (int i = 0; i < 12; i++) begin
+        order.insert(test_random.below(order.size() + 1), 1);
+      end
+      foreach (order[i]) begin
+        stream = test_random.below(4);
+        if (order[i] == 0) begin
+          while (full_done[stream] == 4) begin
+            stream = (stream + 1) % 4;
+          end
+          void'(write(stream, tags[stream][full_done[stream]], 8'hFF));
+          full_done[stream]++;
+        end else begin
+          index = test_random.below(4);
+          mask  = 8'(1 << test_random.below(8));
+          if (test_random.chance(50)) begin
+            mask = mask | 8'(1 << test_random.below(8));
+          end
+          void'(write(stream, tags[stream][index], mask));
+        end
+        while (host_queue.size() > 1) begin
+          core_wait(1);
+        end
+      end
+      wait_empty();
+    end
+    host_stall_percent = 0;
+    wait_lookups();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration: age drains, remap, unchanged map
+  // --------------------------------------------------------------------------
+
+  task automatic test_remap_age();
+    hwb_packet    first [4];
+    hwb_packet    second [4];
+    hwb_packet    a;
+    hwb_packet    b;
+    hwb_packet    c;
+    hwb_packet    d;
+    hwb_packet    e;
+    hwb_packet    f;
+    hwb_packet    g;
+    drain_request t;
+    logic [15:0]  map;
+    model.strict   = 1'b1;
+    dr_req_mode    = ALWAYS;
+    dr_ready_mode  = ALWAYS;
+    lookup_percent = 5;
+
+    // Partial pages drain once older than 2 x 256 cycles
+    void'(configure(RESET_STREAM_MAP, 2, 0));
+    wait_acked();
+    for (int s = 0; s < 4; s++) begin
+      first[s]  = write(s, fresh_tag(), 8'(1 << s) | 8'h10);
+      second[s] = write(s, fresh_tag(), 8'h81);
+      lookup_pool.push_back(first[s].tag);
+      lookup_pool.push_back(second[s].tag);
+    end
+    wait_empty();
+    for (int s = 0; s < 4; s++) begin
+      check_page('{first[s].tag, second[s].tag}, 2, 8'h81, $sformatf("aged page of stream %0d", s));
+      t = transfer_of(first[s].tag);
+      if (t != null && t.accept_cycle <= first[s].start_cycle + 2 * 256) begin
+        report_error($sformatf("page of stream %0d drained %0d cycles after its first write, limit 512", s,
+                               t.accept_cycle - first[s].start_cycle));
+      end
+      if (t != null && t.accept_cycle > first[s].start_cycle + 2 * 256 + 3000) begin
+        report_error($sformatf("aged page of stream %0d drained late", s));
+      end
+    end
+
+    // A CONFIG that keeps a stream's bank leaves its page open
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    a = write(0, fresh_tag(), 8'h0F);
+    b = write(0, fresh_tag(), 8'h03);
+    c = write(2, fresh_tag(), 8'hFF);
+    d = write(2, fresh_tag(), 8'hFF);
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    wait_acked();
+    core_wait(2000);
+    if (drained(a.tag) || drained(c.tag)) begin
+      report_error("a partial page drained with age drains off and no remap");
+    end
+
+    // Remap stream 0 to bank 1: its open page closes and drains
+    map      = RESET_STREAM_MAP;
+    map[1:0] = 2'd1;
+    void'(configure(map, 0, 0));
+    e = write(0, fresh_tag(), 8'hFF);
+    void'(write(0, a.tag, 8'hF0));
+    wait_acked();
+    core_wait(3000);
+    check_page('{a.tag, b.tag}, 2, 8'h03, "page closed by the remap");
+    if (drained(e.tag)) begin
+      report_error("new partial page of the remapped stream drained");
+    end
+    if (drained(c.tag)) begin
+      report_error("page of stream 2 drained though its bank did not change");
+    end
+
+    // Stream 2 fills its page, which then drains whole
+    f = write(2, fresh_tag(), 8'hFF);
+    g = write(2, fresh_tag(), 8'hFF);
+    wait_acked();
+    core_wait(2000);
+    check_page('{c.tag, d.tag, f.tag, g.tag}, 4, 8'hFF, "stream 2 page");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Forced drains and two copies of one tag
+  // --------------------------------------------------------------------------
+
+  task automatic test_forced();
+    logic [35:0] x;
+    logic [35:0] w [4];
+    hwb_packet   x_first;
+    hwb_packet   x_last;
+    hwb_packet   y [9];
+    hwb_packet   z [4];
+    hwb_packet   w_first;
+    hwb_packet   w_copy;
+    logic [55:0] result;
+    model.strict   = 1'b0;
+    dr_req_mode    = OFF;
+    dr_ready_mode  = ALWAYS;
+    lookup_percent = 0;
+
+    // Journal threshold 8: tag x at the journal head is forced while it is
+    // being rewritten, and later rewrites make a newer copy.
+    void'(configure(RESET_STREAM_MAP, 0, 8));
+    x       = fresh_tag();
+    x_first = write(0, x, 8'h03);
+    for (int i = 0; i < 7; i++) begin
+      y[i] = write(1, fresh_tag(), 8'h01);
+      void'(write(0, x, 8'h01));
+    end
+    x_last = write(0, x, 8'h05);
+    wait_acked();
+
+    lookup(x, 0);
+    lookup(x, 1);
+    lookup(x, 2);
+    wait_lookups();
+    result = lookup_results[lookup_results.size() - 3];
+    expect_lookup(result, x, 0, 1, x_last.version[0]);
+    result = lookup_results[lookup_results.size() - 2];
+    expect_lookup(result, x, 1, 1, x_first.version[1]);
+    result = lookup_results[lookup_results.size() - 1];
+    expect_lookup(result, x, 2, 1, x_last.version[2]);
+
+    // Bank 1 full: y[8] waits for a slot, and every packet behind it waits
+    host_backpressure = 1'b0;
+    y[7] = write(1, fresh_tag(), 8'h01);
+    y[8] = write(1, fresh_tag(), 8'h01);
+    for (int i = 0; i < 4; i++) begin
+      z[i] = write(2 + i % 2, fresh_tag(), 8'hFF);
+    end
+    core_wait(3000);
+    if (!y[7].acked) begin
+      report_error("write into the last free slot not acknowledged");
+    end
+    if (y[8].acked || z[0].acked) begin
+      report_error("command acknowledged while its bank had no free slot");
+    end
+    if (!host_backpressure) begin
+      report_error("wr_tready never fell while a command waited");
+    end
+    if (finished_transfers.size() != 0 || drain_requests.size() != 0) begin
+      report_error("transfer without a drain request");
+    end
+
+    // Fabric resumes: forced pages first, the older copy of x before the newer
+    dr_req_mode = ALWAYS;
+    wait_acked();
+    drain_everything();
+    if (finished_transfers.size() < 2) begin
+      report_error("forced pages did not drain");
+    end else begin
+      if (!(finished_transfers[0].unit_tags[0] == x || finished_transfers[1].unit_tags[0] == x)) begin
+        report_error("forced page of tag x was not among the first two transfers");
+      end
+      if (!(finished_transfers[0].unit_tags[0] == y[0].tag || finished_transfers[1].unit_tags[0] == y[0].tag)) begin
+        report_error("forced page of bank 1 was not among the first two transfers");
+      end
+    end
+    if (transfers_with(x) != 2) begin
+      report_error($sformatf("tag x drained %0d times, expected 2 copies", transfers_with(x)));
+    end
+
+    // A newer copy made while the older drains answers lookups
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    for (int i = 0; i < 4; i++) begin
+      w[i] = fresh_tag();
+      if (i == 0) begin
+        w_first = write(3, w[i], 8'hFF);
+      end else begin
+        void'(write(3, w[i], 8'hFF));
+      end
+    end
+    wait_drain_unit(w[0], 0);
+    dr_ready_mode = OFF;
+    w_copy = write(3, w[0], 8'h81);
+    wait_acked();
+    lookup(w[0], 0);
+    lookup(w[0], 5);
+    lookup(w[0], 7);
+    wait_lookups();
+    expect_lookup(lookup_results[lookup_results.size() - 3], w[0], 0, 1, w_copy.version[0]);
+    expect_lookup(lookup_results[lookup_results.size() - 2], w[0], 5, 1, w_first.version[5], 1);
+    expect_lookup(lookup_results[lookup_results.size() - 1], w[0], 7, 1, w_copy.version[7]);
+    dr_ready_mode = ALWAYS;
+    drain_everything();
+    if (transfers_with(w[0]) != 2) begin
+      report_error($sformatf("tag w drained %0d times, expected 2 copies", transfers_with(w[0])));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Host errors
+  // --------------------------------------------------------------------------
+
+  task automatic test_errors();
+    hwb_packet   a;
+    hwb_packet   b;
+    hwb_packet   c;
+    hwb_packet   d;
+    hwb_packet   e;
+    hwb_packet   h;
+    hwb_packet   k;
+    hwb_packet   unit3;
+    logic [35:0] page [$];
+    int          n;
+    model.strict   = 1'b1;
+    dr_req_mode    = ALWAYS;
+    dr_ready_mode  = ALWAYS;
+    lookup_percent = 0;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+
+    // A rewrite whose sector fails its CRC keeps the old data (R1)
+    a = write(0, fresh_tag(), 8'hFF);
+    wait_acked();
+    b = write(0, a.tag, 8'h0F, 8'h04);
+    lookup(a.tag, 2);
+    lookup(a.tag, 3);
+    lookup(a.tag, 2);
+    wait_acked();
+    wait_lookups();
+    lookup(a.tag, 2);
+    lookup(a.tag, 1);
+    wait_lookups();
+    n = lookup_results.size();
+    expect_lookup(lookup_results[n - 2], a.tag, 2, 1, a.version[2]);
+    expect_lookup(lookup_results[n - 1], a.tag, 1, 1, b.version[1]);
+
+    // Early tlast inside a sector and on a sector's last beat, late tlast
+    c = write(1, fresh_tag(), 8'hFF);
+    model.set_tlast(c, 3 * HOST_BEATS + 5);
+    d = write(1, fresh_tag(), 8'h0F);
+    model.set_tlast(d, 2 * HOST_BEATS);
+    e = write(2, fresh_tag(), 8'h03);
+    model.set_tlast(e, 2 * HOST_BEATS + 5);
+    void'(write(2, fresh_tag(), 8'h01));
+
+    // Bad opcodes, an empty mask and a long CONFIG, which must not turn age drains on
+    host_queue.push_back(model.new_bad_opcode(4'd7, 3));
+    host_queue.push_back(model.new_bad_opcode(4'd0, 1));
+    host_queue.push_back(model.new_bad_opcode(4'd15, 20));
+    void'(write(3, fresh_tag(), 8'h00));
+    void'(configure(RESET_STREAM_MAP, 1, 0, 2));
+    h = write(3, fresh_tag(), 8'h01);
+
+    // Every sector of a new unit fails: the unit is freed without a drain
+    k = write(3, fresh_tag(), 8'h03, 8'h03);
+    wait_acked();
+    core_wait(1500);
+    if (drained(h.tag)) begin
+      report_error("long CONFIG changed the age limit");
+    end
+    lookup(c.tag, 2);
+    lookup(c.tag, 3);
+    lookup(d.tag, 1);
+    lookup(d.tag, 2);
+    lookup(e.tag, 1);
+    lookup(k.tag, 0);
+    wait_lookups();
+    n = lookup_results.size();
+    expect_lookup(lookup_results[n - 6], c.tag, 2, 1, c.version[2]);
+    expect_lookup(lookup_results[n - 5], c.tag, 3, 0, 0);
+    expect_lookup(lookup_results[n - 4], d.tag, 1, 1, d.version[1]);
+    expect_lookup(lookup_results[n - 3], d.tag, 2, 0, 0);
+    expect_lookup(lookup_results[n - 2], e.tag, 1, 1, e.version[1]);
+    expect_lookup(lookup_results[n - 1], k.tag, 0, 0, 0);
+    check_counters();
+
+    // Early drain whose fourth unit loses sector 5 to a CRC error (R13)
+    page.delete();
+    for (int i = 0; i < 3; i++) begin
+      page.push_back(fresh_tag());
+      void'(write(2, page[i], 8'hFF));
+    end
+    page.push_back(fresh_tag());
+    unit3 = write(2, page[3], 8'hFF, 8'h20);
+    unit3.pause_beat   = 3 * HOST_BEATS;
+    unit3.pause_cycles = 700;
+    wait_empty();
+    check_page(page, 4, 8'hDF, "early drain with a CRC error in unit 3");
+    if (transfer_of(page[0]) != null && transfer_of(page[0]).accept_cycle > unit3.ack_cycle) begin
+      report_error("ready page waited for its fourth unit to complete");
+    end
+
+    // Same with an early tlast in the fourth unit
+    page.delete();
+    for (int i = 0; i < 3; i++) begin
+      page.push_back(fresh_tag());
+      void'(write(2, page[i], 8'hFF));
+    end
+    page.push_back(fresh_tag());
+    unit3 = write(2, page[3], 8'hFF);
+    model.set_tlast(unit3, 4 * HOST_BEATS + 3);
+    unit3.pause_beat   = 2 * HOST_BEATS;
+    unit3.pause_cycles = 700;
+    wait_empty();
+    check_page(page, 4, 8'h0F, "early drain with an early tlast in unit 3");
+    if (drained(k.tag)) begin
+      report_error("unit whose every sector failed was drained");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic core_reset_pulse(int cycles);
+    #(core_period * 0.31);
+    core_rst_n = 1'b0;
+    core_wait(cycles);
+    #(core_period * 0.23);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    int n;
+    model.strict         = 1'b0;
+    dr_req_mode          = ALWAYS;
+    dr_ready_mode        = RANDOM;
+    dr_ready_percent     = 90;
+    lookup_percent       = 20;
+    lookup_ready_percent = 80;
+    host_stall_percent   = 3;
+    void'(configure(RESET_STREAM_MAP, 3, 0));
+    traffic_on = 1'b1;
+    fork
+      traffic(8, 20);
+    join_none
+
+    // During a transfer, a packet and a lookup
+    n = 0;
+    while (!(drain_requests.size() > 0 && drain_requests[0].beats > 300 && host_packet != null && host_beat > 20)) begin
+      core_wait(1);
+      if (++n > 60000) begin
+        report_error("no transfer to reset into");
+        break;
+      end
+    end
+    lookup(lookup_pool[0], 1);
+    core_reset_pulse(12);
+    void'(configure(RESET_STREAM_MAP, 3, 0));
+    core_wait(3000);
+
+    // During a lookup response with the fabric stalled
+    dr_ready_mode = OFF;
+    n = 0;
+    while (!(lookup_busy && lookup_beats > 4)) begin
+      if (lookup_queue.size() == 0) begin
+        lookup(lookup_pool[lookup_pool.size() - 1], 0);
+      end
+      core_wait(1);
+      if (++n > 20000) begin
+        report_error("no lookup response to reset into");
+        break;
+      end
+    end
+    core_reset_pulse(9);
+    dr_ready_mode = RANDOM;
+    void'(configure(RESET_STREAM_MAP, 3, 0));
+    core_wait(3000);
+
+    // Both domains together
+    #(core_period * 0.5);
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    host_wait(10);
+    #(host_period * 0.3);
+    host_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    void'(configure(RESET_STREAM_MAP, 3, 0));
+    core_wait(3000);
+
+    traffic_on = 1'b0;
+    host_stall_percent = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Host reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic host_reset_pulse(int cycles);
+    #(host_period * 0.27);
+    host_rst_n = 1'b0;
+    host_wait(cycles);
+    #(host_period * 0.19);
+    host_rst_n = 1'b1;
+  endtask
+
+  task automatic test_host_reset();
+    hwb_packet   cut;
+    hwb_packet   next;
+    hwb_packet   unit3;
+    logic [35:0] busy_page [$];
+    logic [35:0] page [$];
+    int          n;
+    model.strict         = 1'b0;
+    dr_req_mode          = ALWAYS;
+    dr_ready_mode        = ALWAYS;
+    lookup_percent       = 10;
+    lookup_ready_percent = 80;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+
+    // Mid-packet, with a transfer running: complete sectors stand, no ack
+    for (int i = 0; i < 4; i++) begin
+      busy_page.push_back(fresh_tag());
+      lookup_pool.push_back(busy_page[i]);
+      void'(write(1, busy_page[i], 8'hFF));
+    end
+    cut = write(0, fresh_tag(), 8'hFF);
+    cut.pause_beat   = 3 * HOST_BEATS + 8;
+    cut.pause_cycles = 100000;
+    lookup_pool.push_back(cut.tag);
+    wait_paused(cut);
+    wait_drain_unit(busy_page[0], 1);
+    next = write(0, fresh_tag(), 8'h01);
+    host_wait(10);
+    host_reset_pulse(10);
+    wait_acked();
+    lookup(cut.tag, 1);
+    lookup(cut.tag, 3);
+    wait_lookups();
+    n = lookup_results.size();
+    expect_lookup(lookup_results[n - 2], cut.tag, 1, 1, cut.version[1]);
+    expect_lookup(lookup_results[n - 1], cut.tag, 3, 0, 0);
+    if (cut.acked) begin
+      report_error("packet cut by the host reset was acknowledged");
+    end
+
+    // Early drain whose fourth unit loses sectors 3 to 7 to the host reset (R13)
+    for (int i = 0; i < 3; i++) begin
+      page.push_back(fresh_tag());
+      void'(write(2, page[i], 8'hFF));
+    end
+    page.push_back(fresh_tag());
+    unit3 = write(2, page[3], 8'hFF);
+    unit3.pause_beat   = 3 * HOST_BEATS;
+    unit3.pause_cycles = 100000;
+    wait_paused(unit3);
+    wait_drain_unit(page[0], 3);
+    core_wait(200);
+    host_reset_pulse(12);
+    wait_empty();
+    check_page(page, 4, 8'h07, "early drain cut by a host reset");
+
+    // Idle host, a packet offered during the reset
+    next = write(3, fresh_tag(), 8'h0F);
+    next.pause_beat   = 0;
+    next.pause_cycles = 100000;
+    wait_paused(next);
+    host_reset_pulse(9);
+    next.pause_cycles = 0;
+    wait_acked();
+    if (!next.acked) begin
+      report_error("packet offered during the host reset was not acknowledged");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Power fail
+  // --------------------------------------------------------------------------
+
+  task automatic power_fail_now();
+    #(core_period * 0.43);
+    pf_n          = 1'b0;
+    pf_active     = 1'b1;
+    pf_fall_cycle = core_cycle;
+    model.power_fail();
+  endtask
+
+  task automatic wait_flush_done(int limit = 60000);
+    int n;
+    n = 0;
+    while (!flush_done_seen) begin
+      core_wait(1);
+      if (++n > limit) begin
+        report_error("st_flush_done never rose");
+        return;
+      end
+    end
+    core_wait(20);
+  endtask
+
+  task automatic recover();
+    pf_n         = 1'b1;
+    host_clk_run = 1'b1;
+    abort_host();
+    assert_reset(1, 1, 10);
+    core_wait(8);
+  endtask
+
+  task automatic test_power_fail();
+    hwb_packet    pending [$];
+    hwb_packet    unit3;
+    logic [35:0]  page [$];
+    int           number [logic [35:0]];
+    int           previous;
+    drain_request t;
+    model.strict         = 1'b1;
+    dr_req_mode          = ALWAYS;
+    dr_ready_mode        = ALWAYS;
+    lookup_ready_percent = 100;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+
+    // Partial pages and an early drain waiting on its fourth unit
+    pending.push_back(write(0, fresh_tag(), 8'h0F));
+    pending.push_back(write(0, fresh_tag(), 8'hF0));
+    pending.push_back(write(1, fresh_tag(), 8'hFF));
+    pending.push_back(write(3, fresh_tag(), 8'h3C));
+    for (int i = 0; i < 3; i++) begin
+      page.push_back(fresh_tag());
+      void'(write(2, page[i], 8'hFF));
+    end
+    page.push_back(fresh_tag());
+    unit3 = write(2, page[3], 8'hFF);
+    unit3.pause_beat   = 3 * HOST_BEATS + 7;
+    unit3.pause_cycles = 1000000;
+    foreach (pending[i]) begin
+      lookup_pool.push_back(pending[i].tag);
+    end
+
+    // Host clock stops in mid-packet, then the power fails (R3)
+    wait_paused(unit3);
+    wait_drain_unit(page[0], 3);
+    core_wait(100);
+    host_clk_run = 1'b0;
+    core_wait(10);
+    lookup_percent = 10;
+    power_fail_now();
+    lookup(pending[2].tag, 4);
+    wait_flush_done();
+    lookup_percent = 0;
+    wait_lookups();
+    check_page(page, 4, 8'h07, "transfer running at the power fail");
+    t = transfer_of(page[0]);
+    if (t != null && t.flush) begin
+      report_error("transfer running at the power fail is marked flush");
+    end
+    foreach (pending[i]) begin
+      t = transfer_of(pending[i].tag);
+      if (t == null || !t.flush || t.unit_tags.size() != 1) begin
+        report_error($sformatf("unit %0d not flushed as a transfer of its own", i));
+      end
+    end
+    for (int i = 0; i + 1 < pending.size(); i++) begin
+      if (transfer_of(pending[i].tag) != null && transfer_of(pending[i + 1].tag) != null &&
+          transfer_of(pending[i].tag).accept_cycle > transfer_of(pending[i + 1].tag).accept_cycle) begin
+        report_error("flush not in allocation order");
+      end
+    end
+    model.final_check();
+    recover();
+
+    // Power fail with the host clock running, under traffic and a transfer
+    lookup_pool.delete();
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    lookup_percent = 15;
+    traffic_on     = 1'b1;
+    fork
+      traffic(4, 0);
+    join_none
+    while (!(finished_transfers.size() > 2 && drain_requests.size() > 0 && drain_requests[0].beats > 200)) begin
+      core_wait(1);
+    end
+    power_fail_now();
+    core_wait(600);
+    traffic_on = 1'b0;
+    wait_flush_done();
+    lookup_percent = 0;
+    wait_lookups();
+    model.final_check();
+
+    // Flush order is allocation order; each tag was written once
+    foreach (model.packets[i]) begin
+      if (!number.exists(model.packets[i].tag)) begin
+        number[model.packets[i].tag] = i;
+      end
+    end
+    previous = -1;
+    foreach (finished_transfers[i]) begin
+      if (finished_transfers[i].flush) begin
+        if (number[finished_transfers[i].unit_tags[0]] <= previous) begin
+          report_error("flush not in allocation order");
+        end
+        previous = number[finished_transfers[i].unit_tags[0]];
+      end
+    end
+    recover();
+    void'(write(1, fresh_tag(), 8'hFF));
+    wait_acked();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : run
+    real value;
+    int  host_ps;
+
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", value)) begin
+      core_period = value;
+      host_period = 2.0 * value;
+    end
+    if ($value$plusargs("host_ps=%d", host_ps)) begin
+      host_period = host_ps / 1000.0;
+    end
+
+    crc_setup();
+    crc_self_check();
+    model       = new();
+    test_random = new(seed * 3 + 1);
+    host_random = new(seed * 5 + 2);
+    core_random = new(seed * 7 + 3);
+    tag_prefix  = 20'(test_random.next());
+    $display("run %s seed %0d core %0.3f ns host %0.3f ns", test_name, seed, core_period, host_period);
+
+    run_clocks();
+    fork
+      begin
+        wait (core_cycle >= limit_cycles);
+        report_error($sformatf("watchdog: run not finished after %0d core cycles", limit_cycles));
+        finish_run();
+      end
+    join_none
+
+    // Power-on reset of both domains
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    host_wait(12);
+    #(host_period * 0.29);
+    host_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    core_wait(8);
+
+    case (test_name)
+      "workload":     test_workload();
+      "merge_lookup": test_merge_lookup();
+      "remap_age":    test_remap_age();
+      "forced":       test_forced();
+      "errors":       test_errors();
+      "core_reset":   test_core_reset();
+      "host_reset":   test_host_reset();
+      "power_fail":   test_power_fail();
+      default:        report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!pf_active) begin
+      drain_everything();
+    end
+    model.final_check();
+    check_counters();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("%0d packets, %0d acknowledged, %0d units drained in %0d transfers, %0d lookups, %0d core cycles",
+             model.packets.size(), model.acks, model.drained_units, finished_transfers.size(), lookups_done,
+             core_cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL  %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+endmodule
