@@ -28,6 +28,9 @@ export TMPDIR  := /tmp
 # a local file in its build folder.
 func_sdc        = $(firstword $(wildcard constraints/$(1).func.sdc) $(BUILD)/$(1)/local.func.sdc)
 
+# Further make includes of the tools, such as the equivalence proof
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------

@@ -27,12 +27,24 @@ set sram_height [um [$sram getHeight]]
 
 lassign [design_areas] cell_area macro_area
 
-# The width is set by the slot pairs along each edge, the height by the
-# utilization over macros and cells.
+# Slot pairs in columns along each edge. The low macro of a pair is mirrored
+# so that its pins face the high macro across the slot channel, and both sit
+# where their pins land on M4 and M5 tracks. The width is set by the
+# columns, the height by the utilization over macros and cells.
+set track      0.048
 set pair_width [expr {2 * $sram_width + $slot_channel}]
-set width      [round_up [expr {$slots_per_row * $pair_width + ($slots_per_row - 1) * $slot_gap}] $site_width]
-set height     [expr {($macro_area + $cell_area) / ($utilization * $width)}]
-set height     [round_up [expr {max($height, 2 * $sram_height + 20.0)}] $row_height]
+set low_x      {}
+set high_x     {}
+for {set column 0} {$column < $slots_per_row} {incr column} {
+  set x    [expr {$column * ($pair_width + $slot_gap)}]
+  set low  [expr {[round_up [expr {$x - 0.008}] $track] + 0.008}]
+  set high [round_up [expr {$low + $sram_width + $slot_channel}] $track]
+  lappend low_x  $low
+  lappend high_x $high
+}
+set width  [round_up [expr {[lindex $high_x end] + $sram_width}] $site_width]
+set height [expr {($macro_area + $cell_area) / ($utilization * $width)}]
+set height [round_up [expr {max($height, 2 * $sram_height + 20.0)}] $row_height]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
         $cell_area $macro_area $width $height]
@@ -40,14 +52,15 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
 
+# Scan cells take the place of the plain flip-flops before any register is
+# given a region.
+source flow/lib/scan_swap.tcl
+
 # ============================================================================
 # Slot macros
 # ============================================================================
 # Slots 0 to 3 stand along the south edge and 4 to 7 along the north edge,
-# both rows flush with the core edge. The low macro of a slot is mirrored so
-# that its pins face the high macro across the slot channel. Macros sit on
-# the M4 and M5 track grid, so every pin is on a track.
-set track 0.048
+# both rows flush with the core edge.
 set north [round_down [expr {$height - $sram_height}] $track]
 
 foreach inst $srams {
@@ -56,13 +69,11 @@ foreach inst $srams {
   }
   set column [expr {$slot % $slots_per_row}]
   set y      [expr {$slot < $slots_per_row ? 0.0 : $north}]
-  set x      [expr {$column * ($pair_width + $slot_gap)}]
-
   if {$half eq "low"} {
-    set x      [expr {[round_up [expr {$x - 0.008}] $track] + 0.008}]
+    set x      [lindex $low_x $column]
     set orient MY
   } else {
-    set x      [round_up [expr {$x + $sram_width + $slot_channel}] $track]
+    set x      [lindex $high_x $column]
     set orient R0
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -81,11 +92,49 @@ set band_high [expr {$north - $row_halo}]
 foreach y_low [list 0.0 $north] {
   set y_high [expr {$y_low + $sram_height}]
   for {set column 0} {$column < $slots_per_row} {incr column} {
-    set x_low  [expr {$column * ($pair_width + $slot_gap) + $sram_width}]
-    set x_high [expr {$x_low + $slot_channel}]
+    set x_low  [expr {[lindex $low_x $column] + $sram_width}]
+    set x_high [lindex $high_x $column]
     create_blockage -soft -region [list $x_low $y_low $x_high $y_high]
   }
 }
+
+# ============================================================================
+# Slot registers
+# ============================================================================
+# The address and enable registers of each slot are held in a region at the
+# mouth of its channel, so that their nets reach the slot's two macros only
+# and never cross the band.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set mouth_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $slot_registers [$inst getName] -> slot]} {
+    dict lappend mouth_registers $slot $inst
+  }
+}
+
+dict for {slot registers} $mouth_registers {
+  set column [expr {$slot % $slots_per_row}]
+  set x_low  [expr {[lindex $low_x $column] + $sram_width - $mouth_margin}]
+  set x_high [expr {[lindex $high_x $column] + $mouth_margin}]
+  if {$slot < $slots_per_row} {
+    set y_low  $band_low
+    set y_high [expr {$band_low + $mouth_depth}]
+  } else {
+    set y_low  [expr {$band_high - $mouth_depth}]
+    set y_high $band_high
+  }
+
+  set region [odb::dbRegion_create $block slot_$slot]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region slot_$slot]
+  foreach inst $registers {
+    $group addInst $inst
+  }
+}
+puts "floorplan: [llength [join [dict values $mouth_registers]]] slot registers held at the channel mouths"
 
 # ============================================================================
 # Pins
@@ -113,9 +162,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 tap_bare_rows $tap_master $tap_distance
 
 # ============================================================================
-# Scan cells and power grid
+# Power grid
 # ============================================================================
-source flow/lib/scan_swap.tcl
 source flow/hwb_bank/pdn.tcl
 
 write_db  $build/2_floorplan.odb

@@ -12,10 +12,13 @@ set blocks {}
 set utilization    0.52
 set sram_master    fakeram_256x64
 set slot_pattern   {(\d+)[^0-9]*\.u_sram_(low|high)}
+set slot_registers {(\d+)[^0-9]*\.u_slot\.slot_(addr|ce|we)_q}
 set slots_per_row  4
 set slot_channel   13.5
 set slot_gap       0.5
 set row_halo       2.0
+set mouth_depth    6.0
+set mouth_margin   4.0
 set pin_margin     2.0
 set tap_master     TAPCELL_ASAP7_75t_R
 set tap_distance   25

@@ -26,29 +26,29 @@ set bank        [[ord::get_db] findMaster $bank_master]
 set bank_width  [um [$bank getWidth]]
 set bank_height [um [$bank getHeight]]
 
-# Two rows of banks fill the height with one channel between them. The
-# width follows from the aspect ratio, and the west strip gives way if the
-# east strip would fall under its least width.
-set height  [round_down [expr {2 * $bank_height + $bank_channel}] $row_height]
-set width   [round_up [expr {$aspect * $height}] $site_width]
-set west    $west_strip
-set east    [expr {$width - $west - 2 * $bank_width - $bank_channel}]
-if {$east < $east_least} {
-  set west [expr {$width - 2 * $bank_width - $bank_channel - $east_least}]
-  set east $east_least
-}
-if {$west < $west_least} {
-  error "floorplan: west strip of $west um is under $west_least um"
-}
-set west [round_down $west $track]
-set east [expr {$width - $west - 2 * $bank_width - $bank_channel}]
+# The width holds the west strip, two banks, the channel and the least east
+# strip, and the height follows from the aspect ratio. Where the banks are
+# taller than that height allows, the width grows with them and the east
+# strip takes the rest. A south strip under the banks takes what the
+# aspect ratio leaves over the two bank rows.
+set rows_height [expr {2 * $bank_height + $bank_channel}]
+set least_width [expr {$west_strip + 2 * $bank_width + $bank_channel + $east_least}]
+set width       [round_up [expr {max($least_width, $aspect * $rows_height)}] $site_width]
+set height      [round_up [expr {$width / $aspect}] $row_height]
+set west        [round_down $west_strip $track]
+set east        [expr {$width - $west - 2 * $bank_width - $bank_channel}]
+set south       [round_down [expr {$height - $rows_height}] $track]
 
 lassign [design_areas] cell_area macro_area
-puts [format "floorplan: outline %.3f x %.3f um, west %.2f um, east %.2f um, cells %.1f um2, macros %.1f um2" \
-        $width $height $west $east $cell_area $macro_area]
+puts [format "floorplan: outline %.3f x %.3f um, west %.2f, east %.2f, south %.2f um, cells %.1f um2, macros %.1f um2" \
+        $width $height $west $east $south $cell_area $macro_area]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
+
+# Scan cells take the place of the plain flip-flops before any register is
+# given a region.
+source flow/lib/scan_swap.tcl
 
 # ============================================================================
 # Banks
@@ -65,13 +65,13 @@ foreach inst $banks {
     error "floorplan: [$inst getName] names no bank"
   }
   set x      [expr {$index % 2 ? $east_column : $west}]
-  set y      [expr {$index < 2 ? 0.0 : $north}]
+  set y      [expr {$index < 2 ? $south : $north}]
   set orient [expr {$index < 2 ? "R0" : "MX"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
-set channel_low  $bank_height
+set channel_low  [expr {$south + $bank_height}]
 set channel_high $north
 
 # ============================================================================
@@ -85,7 +85,7 @@ set fifos       [instances_of $fifo_master]
 set fifo        [[ord::get_db] findMaster $fifo_master]
 set fifo_height [um [$fifo getHeight]]
 set fifo_stack  [expr {[llength $fifos] * $fifo_height + ([llength $fifos] - 1) * $fifo_gap}]
-set fifo_low    [round_down [expr {($channel_low - $fifo_stack) / 2}] $track]
+set fifo_low    [round_down [expr {$south + ($bank_height - $fifo_stack) / 2}] $track]
 set fifo_x      [round_up $fifo_column $track]
 
 set y $fifo_low
@@ -112,7 +112,7 @@ set read_pins  [ports_of {rd_*}]
 set_io_pin_constraint -pin_names $write_pins -region left:$fifo_low-$fifo_high
 set_io_pin_constraint -pin_names $read_pins  -region left:[expr {$fifo_high + $pin_margin}]-[expr {$journal_low - $pin_margin}]
 set_io_pin_constraint -pin_names [ports_of $east_pins]  -region right:$pin_margin-[expr {$height - $pin_margin}]
-set_io_pin_constraint -pin_names [ports_of $south_pins] -region bottom:$pin_margin-[expr {$west - $pin_margin}]
+set_io_pin_constraint -pin_names [ports_of $south_pins] -region bottom:$pin_margin-[expr {$width - $pin_margin}]
 
 # The clock enters at the southwest corner, next to the PHY that sends it.
 place_pin -pin_name $clock_pin -layer M5 -location [list [round_down $pin_margin $track] 0] -force_to_die_boundary
@@ -127,9 +127,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 tap_bare_rows $tap_master $tap_distance
 
 # ============================================================================
-# Scan cells and power grid
+# Power grid
 # ============================================================================
-source flow/lib/scan_swap.tcl
 source flow/hwb_top/pdn.tcl
 
 write_db  $build/2_floorplan.odb

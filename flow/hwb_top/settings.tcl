@@ -17,7 +17,6 @@ set bank_pattern   {u_bank_(\d+)}
 set bank_channel   12.0
 set west_strip     50.0
 set east_least     18.0
-set west_least     40.0
 set fifo_master    fakeregfile_64x64
 set fifo_column    14.0
 set fifo_gap       2.0
