@@ -2,7 +2,10 @@
 # ci.mk  Checks run on every landing
 # ============================================================================
 
+# The Makefile may have taken in the equivalence rules already.
+ifeq ($(EQUIV),)
 include tools/equiv.mk
+endif
 
 BUILD          ?= build
 CI_OUT         := $(BUILD)/ci

@@ -12,27 +12,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "hwb_tb",
     "instance": "dut.u_bank_0",
-    "files": [],
+    "files": [
+      "rtl/hwb_sync2.sv",
+      "rtl/hwb_reset_sync.sv",
+      "rtl/hwb_regfile_64x64.sv",
+      "rtl/hwb_wr_fifo.sv",
+      "rtl/hwb_beat_buffer.sv",
+      "rtl/hwb_gearbox.sv",
+      "rtl/hwb_config.sv",
+      "rtl/hwb_hazard_table.sv",
+      "rtl/hwb_journal.sv",
+      "rtl/hwb_sequencer.sv",
+      "rtl/hwb_drain_out.sv",
+      "rtl/hwb_lookup.sv",
+      "rtl/hwb_status.sv",
+      "rtl/hwb_top.sv",
+      "tb/hwb_ref_model.sv",
+      "tb/hwb_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=merge_lookup",
+      "+test=remap_age",
+      "+test=forced",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=power_fail"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [
-    {"name": "fakeram_256x64", "model": ["tb/models/fakeram_256x64.sv"]}
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "tb/models/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": [
+        "tb/models/fakeregfile_64x64.sv"
+      ]
+    }
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/hwb_bank/settings.tcl",
-    "sdc": ["constraints/hwb_bank.func.sdc"]
+    "sdc": [
+      "constraints/hwb_bank.func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

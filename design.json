@@ -1,0 +1,103 @@
+{
+  "top": "hwb_top",
+  "files": [
+    "rtl/hwb_pkg.sv",
+    "rtl/hwb_clock_gate.sv",
+    "rtl/hwb_sync2.sv",
+    "rtl/hwb_reset_sync.sv",
+    "rtl/hwb_sram_256x64.sv",
+    "rtl/hwb_regfile_64x64.sv",
+    "rtl/hwb_slot.sv",
+    "rtl/hwb_bank_write.sv",
+    "rtl/hwb_bank_drain.sv",
+    "rtl/hwb_bank_lookup.sv",
+    "rtl/hwb_bank.sv",
+    "rtl/hwb_wr_fifo.sv",
+    "rtl/hwb_beat_buffer.sv",
+    "rtl/hwb_gearbox.sv",
+    "rtl/hwb_config.sv",
+    "rtl/hwb_hazard_table.sv",
+    "rtl/hwb_journal.sv",
+    "rtl/hwb_sequencer.sv",
+    "rtl/hwb_drain_out.sv",
+    "rtl/hwb_lookup.sv",
+    "rtl/hwb_status.sv",
+    "rtl/hwb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hwb_tb",
+    "files": [
+      "tb/hwb_ref_model.sv",
+      "tb/hwb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=merge_lookup",
+      "+test=remap_age",
+      "+test=forced",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=power_fail"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/hwb_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "tb/models/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": [
+        "tb/models/fakeregfile_64x64.sv"
+      ]
+    },
+    {
+      "name": "hwb_bank",
+      "design": "designs/hwb_bank.json"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hwb_top/settings.tcl",
+    "sdc": [
+      "constraints/hwb_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
