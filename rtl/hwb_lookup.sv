@@ -1,0 +1,269 @@
+// ============================================================================
+// hwb_lookup.sv  Read lookup, copy walk and response buffer
+// ============================================================================
+
+module hwb_lookup
+  import hwb_pkg::*;
+(
+  input  logic                            core_clk,
+  input  logic                            core_rst_n,
+  input  logic                            scan_en,
+
+  // Port
+  input  logic                            rd_req_valid,
+  output logic                            rd_req_ready,
+  input  logic [TAG_W-1:0]                rd_req_tag,
+  input  logic [SECTOR_W-1:0]             rd_req_sector,
+  output logic                            rd_rsp_valid,
+  input  logic                            rd_rsp_ready,
+  output logic                            rd_rsp_hit,
+  output logic                            rd_rsp_poison,
+  output logic [CORE_W-1:0]               rd_rsp_data,
+  output logic                            rd_rsp_last,
+
+  // Table compare port and entry state
+  output logic [TAG_W-1:0]                compare_tag,
+  input  logic [UNITS-1:0]                compare_newest,
+  input  logic [UNITS-1:0][SECTORS-1:0]   entry_mask,
+  input  logic [UNITS-1:0]                entry_wait_older,
+  input  logic [UNITS-1:0][ENTRY_W-1:0]   entry_older,
+
+  // Sector being written
+  input  logic                            write_active,
+  input  logic [ENTRY_W-1:0]              write_entry,
+  input  logic [SECTOR_W-1:0]             write_sector,
+
+  // Entry holds
+  output logic                            hold_all,
+  output logic                            hold_valid,
+  output logic [ENTRY_W-1:0]              hold_entry,
+  output logic                            read_busy,
+  output logic [SECTOR_W-1:0]             read_sector,
+
+  // Banks
+  output logic [BANKS-1:0]                lk_valid,
+  input  logic [BANKS-1:0]                lk_ready,
+  output logic [SLOT_W-1:0]               lk_slot,
+  output logic [SECTOR_W-1:0]             lk_sector,
+  output logic                            lk_hold,
+  input  logic [BANKS-1:0]                lo_valid,
+  input  logic [BANKS-1:0][CORE_W-1:0]    lo_data,
+  input  logic [BANKS-1:0]                lo_last,
+  input  logic [BANKS-1:0]                lo_poison,
+  input  logic [BANKS-1:0]                lo_busy
+);
+
+  // Five beats can still arrive after lk_hold rises (see the drain buffer).
+  localparam int DEPTH    = 8;
+  localparam int HOLD_AT  = 3;
+  localparam int BUFFER_W = CORE_W + 3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    COMPARE,
+    RESOLVE,
+    ISSUE,
+    READ,
+    MISS,
+    RESPOND
+  } state_t;
+
+  state_t              state;
+  state_t              state_next;
+  logic [TAG_W-1:0]    tag_q;
+  logic [SECTOR_W-1:0] sector_q;
+  logic [ENTRY_W-1:0]  current;
+  logic                reading;
+  logic [ENTRY_W-1:0]  newest;
+  logic                accept;
+  logic                response_end;
+  logic                sector_held;
+  logic                has_sector;
+  logic [BANK_W-1:0]   bank;
+
+  assign accept       = rd_req_valid & rd_req_ready;
+  assign response_end = rd_rsp_valid & rd_rsp_ready & rd_rsp_last;
+  assign compare_tag  = tag_q;
+  assign bank         = current[ENTRY_W-1 -: BANK_W];
+  assign has_sector   = entry_mask[current][sector_q];
+  assign sector_held  = write_active & (write_entry == current) & (write_sector == sector_q);
+
+  always_comb begin
+    newest = '0;
+    for (int e = 0; e < UNITS; e++) begin
+      newest = newest | (compare_newest[e] ? ENTRY_W'(e) : '0);
+    end
+  end
+
+  // ==========================================================================
+  // Lookup state machine
+  // ==========================================================================
+  logic bank_taken;
+
+  assign bank_taken = |(lk_valid & lk_ready);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (accept) begin
+          state_next = COMPARE;
+        end
+      end
+
+      COMPARE: begin
+        state_next = (compare_newest != '0) ? RESOLVE : MISS;
+      end
+
+      // Walk from the newest copy to older ones until one holds the sector.
+      // A sector whose beats are being written now is waited for.
+      RESOLVE: begin
+        if (!sector_held) begin
+          if (has_sector) begin
+            state_next = ISSUE;
+          end else if (!entry_wait_older[current]) begin
+            state_next = MISS;
+          end
+        end
+      end
+
+      ISSUE: begin
+        if (bank_taken) begin
+          state_next = READ;
+        end
+      end
+
+      READ: begin
+        if (lo_valid[bank] && lo_last[bank]) begin
+          state_next = RESPOND;
+        end
+      end
+
+      MISS: begin
+        state_next = RESPOND;
+      end
+
+      RESPOND: begin
+        if (response_end) begin
+          state_next = IDLE;
+        end
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      state        <= IDLE;
+      rd_req_ready <= 1'b0;
+      tag_q        <= '0;
+      sector_q     <= '0;
+      current      <= '0;
+      reading      <= 1'b0;
+    end else begin
+      state        <= state_next;
+      rd_req_ready <= (state_next == IDLE) & ~accept;
+      if (state == RESOLVE && state_next == ISSUE) begin
+        reading <= 1'b1;
+      end else if (state_next == IDLE) begin
+        reading <= 1'b0;
+      end
+      if (accept) begin
+        tag_q    <= rd_req_tag;
+        sector_q <= rd_req_sector;
+      end
+      if (state == COMPARE) begin
+        current <= newest;
+      end else if (state == RESOLVE && !sector_held && !has_sector && entry_wait_older[current]) begin
+        current <= entry_older[current];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Holds on table entries
+  // ==========================================================================
+  // Frees wait during the walk, and the entry read stays held until its
+  // response has left. A merge into the sector waits from the cycle the read
+  // is decided until the bank has read it, because a rewrite announced after
+  // the read started would tear it.
+  assign hold_all    = (state == COMPARE) | (state == RESOLVE);
+  assign hold_valid  = reading | lo_busy[bank];
+  assign hold_entry  = current;
+  assign read_busy   = (state == RESOLVE) | (state == ISSUE) | (state == READ);
+  assign read_sector = sector_q;
+
+  // ==========================================================================
+  // Bank command
+  // ==========================================================================
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lk_valid  <= '0;
+      lk_slot   <= '0;
+      lk_sector <= '0;
+    end else begin
+      if (state == RESOLVE && state_next == ISSUE) begin
+        lk_valid        <= '0;
+        lk_valid[bank]  <= 1'b1;
+        lk_slot         <= current[SLOT_W-1:0];
+        lk_sector       <= sector_q;
+      end else if (bank_taken) begin
+        lk_valid <= '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Response buffer
+  // ==========================================================================
+  logic                   push;
+  logic [BUFFER_W-1:0]    push_data;
+  logic [BUFFER_W-1:0]    out_beat;
+  logic [$clog2(DEPTH):0] stored;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      push      <= 1'b0;
+      push_data <= '0;
+    end else begin
+      push <= ((state == READ) & lo_valid[bank]) | (state == MISS);
+      if (state == MISS) begin
+        push_data <= {1'b1, 1'b0, 1'b0, {CORE_W{1'b0}}};
+      end else if (lo_valid[bank]) begin
+        push_data <= {lo_last[bank], lo_poison[bank], 1'b1, lo_data[bank]};
+      end
+    end
+  end
+
+  hwb_beat_buffer #(
+    .WIDTH (BUFFER_W),
+    .DEPTH (DEPTH)
+  ) u_buffer (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .push      (push),
+    .push_data (push_data),
+    .out_valid (rd_rsp_valid),
+    .out_data  (out_beat),
+    .out_ready (rd_rsp_ready),
+    .count     (stored)
+  );
+
+  assign rd_rsp_data   = out_beat[CORE_W-1:0];
+  assign rd_rsp_hit    = out_beat[CORE_W];
+  assign rd_rsp_poison = out_beat[CORE_W+1];
+  assign rd_rsp_last   = out_beat[CORE_W+2];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lk_hold <= 1'b0;
+    end else begin
+      lk_hold <= stored >= ($clog2(DEPTH)+1)'(HOLD_AT);
+    end
+  end
+
+endmodule
