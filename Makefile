@@ -28,8 +28,10 @@ export TMPDIR  := /tmp
 # a local file in its build folder.
 func_sdc        = $(firstword $(wildcard constraints/$(1).func.sdc) $(BUILD)/$(1)/local.func.sdc)
 
-# Further make includes of the tools, such as the equivalence proof
+# Further make includes of the tools, such as the equivalence proof, and
+# the landing checks
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+include $(wildcard ci.mk)
 
 # ----------------------------------------------------------------------------
 # Content stamps

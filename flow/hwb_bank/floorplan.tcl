@@ -83,20 +83,8 @@ foreach inst $srams {
 # ============================================================================
 # Channels
 # ============================================================================
-# Cells stay out of the slot channels, which carry the macro wires. Their
-# rows keep taps so that fill and hold buffers can go in later, and the
-# blockages are soft because a hard one may not cover the fixed taps.
 set band_low  [expr {$sram_height + $row_halo}]
 set band_high [expr {$north - $row_halo}]
-
-foreach y_low [list 0.0 $north] {
-  set y_high [expr {$y_low + $sram_height}]
-  for {set column 0} {$column < $slots_per_row} {incr column} {
-    set x_low  [expr {[lindex $low_x $column] + $sram_width}]
-    set x_high [lindex $high_x $column]
-    create_blockage -soft -region [list $x_low $y_low $x_high $y_high]
-  }
-}
 
 # ============================================================================
 # Slot registers
@@ -155,11 +143,37 @@ place_pin -pin_name $clock_pin -layer M5 -location [list [round_down [expr {$wid
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # ============================================================================
-# Taps
+# Taps and channel blockages
 # ============================================================================
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $row_halo -halo_width_y $row_halo
 tap_bare_rows $tap_master $tap_distance
+
+# The slot channels carry the macro wires and hold no cells. Their short
+# rows keep the taps at both ends, so that fill can go in later, and a hard
+# blockage covers the rest of each row. It stops short of the taps because
+# the legalizer refuses fixed cells under a hard blockage.
+foreach y_low [list 0.0 $north] {
+  set y_high [expr {$y_low + $sram_height}]
+  for {set column 0} {$column < $slots_per_row} {incr column} {
+    set x_low  [expr {[lindex $low_x $column] + $sram_width}]
+    set x_high [lindex $high_x $column]
+    set centre [expr {($x_low + $x_high) / 2}]
+    foreach inst [instances_of $tap_master] {
+      set box [$inst getBBox]
+      if {[um [$box yMin]] < $y_low || [um [$box yMax]] > $y_high} {
+        continue
+      }
+      if {[um [$box xMax]] <= $centre && [um [$box xMax]] > $x_low} {
+        set x_low [um [$box xMax]]
+      }
+      if {[um [$box xMin]] >= $centre && [um [$box xMin]] < $x_high} {
+        set x_high [um [$box xMin]]
+      }
+    }
+    create_blockage -region [list $x_low $y_low $x_high $y_high]
+  }
+}
 
 # ============================================================================
 # Power grid

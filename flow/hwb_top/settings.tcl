@@ -5,8 +5,7 @@
 set design hwb_top
 set vts    {LVT RVT}
 
-set bank_views [file join [file dirname $::env(BUILD_DIR)] hwb_bank views]
-set blocks     [list hwb_bank $bank_views/hwb_bank.lef $bank_views/hwb_bank_CORNER.lib]
+set blocks {hwb_bank}
 
 # ----------------------------------------------------------------------------
 # Floorplan

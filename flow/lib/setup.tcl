@@ -37,8 +37,8 @@ if {[info exists database]} {
   foreach name $macros {
     read_lef $kit/lef/$name.lef
   }
-  foreach {block lef lib} $blocks {
-    read_lef $lef
+  foreach block $blocks {
+    read_lef [file join [file dirname $build] $block views $block.lef]
   }
 }
 
@@ -61,8 +61,8 @@ foreach vt $vts {
 foreach name $macros {
   read_liberty $kit/lib/$name.lib
 }
-foreach {block lef lib} $blocks {
-  read_liberty [string map [list CORNER [string tolower $corner]] $lib]
+foreach block $blocks {
+  read_liberty [file join [file dirname $build] $block views ${block}_[string tolower $corner].lib]
 }
 
 # ----------------------------------------------------------------------------
