@@ -5,6 +5,9 @@
 include = "signoff/hwb_top.limits.toml"
 design  = "design.json"
 
+[vars]
+bank_views = "build/hwb_bank/views"
+
 [files]
 synth = "build/hwb_top/1_synth.v"
 def   = "build/hwb_top/6_final.def"
@@ -59,9 +62,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "hwb_bank"
-lef  = "build/hwb_bank/views/hwb_bank.lef"
+lef  = "$bank_views/hwb_bank.lef"
 gds  = "build/hwb_bank/6_final.gds"
-lib  = { slow = "build/hwb_bank/views/hwb_bank_SS.lib", typical = "build/hwb_bank/views/hwb_bank_TT.lib", fast = "build/hwb_bank/views/hwb_bank_FF.lib" }
+lib  = { slow = "$bank_views/hwb_bank_ss.lib", typical = "$bank_views/hwb_bank_tt.lib", fast = "$bank_views/hwb_bank_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
