@@ -26,13 +26,14 @@ foreach vt $::env(SYNTH_VTS) {
 
 # The platform bars the fractional drives for pin access. Flip-flops without
 # a scan twin are barred so that every register can take a scan cell after
-# the floorplan; scan cells themselves come in only then.
+# the floorplan; scan cells themselves come in only then. The flip-flop with
+# an asynchronous clear stays free for the reset synchronizers alone, which
+# are the only registers that the RTL resets asynchronously.
 set_dont_use {
   *x1p*_ASAP7*
   *xp*_ASAP7*
   DFFHQx4_ASAP7*
   DFFLQx4_ASAP7*
-  DFFASRHQNx1_ASAP7*
   DHLx*_ASAP7*
   DLLx*_ASAP7*
   SDF*
