@@ -5,7 +5,8 @@
 # The kit has no scan cell with the pins of a plain flip-flop, so each one is
 # rebuilt under its own name with the scan twin of the same drive and Vt.
 # The enable joins scan_en now. Scan inputs stay open until the chains are
-# stitched by location after a first placement.
+# stitched by location after a first placement. The reset synchronizers keep
+# their flip-flops with asynchronous clear, which have no scan twin.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -42,7 +43,7 @@ foreach inst [$block getInsts] {
 
 set left 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFFHQN* [[$inst getMaster] getName]]} {
     incr left
   }
 }

@@ -73,7 +73,6 @@ set_dont_use {
   *xp*_ASAP7*
   DFFHQx4_ASAP7*
   DFFLQx4_ASAP7*
-  DFFASRHQNx1_ASAP7*
   DHLx*_ASAP7*
   DLLx*_ASAP7*
 }
