@@ -559,17 +559,16 @@ foreach inst $logic {
   }
 }
 
-set stitched 0
+set own_flops    0
+set open_chains  {}
 set chain_faults {}
-set on_chains 0
-set lengths {}
+set lengths      {}
 for {set chain 0} {$chain < $target(chains)} {incr chain} {
   lassign [trace_chain "scan_in\[$chain\]"] end flops blocks loop
   if {$end eq "open" && ![llength $flops] && ![llength $blocks]} {
-    lappend chain_faults "chain $chain not stitched"
+    lappend open_chains $chain
     continue
   }
-  incr stitched
   if {$end ne "scan_out\[$chain\]"} {
     lappend chain_faults "chain $chain ends at $end $loop"
   }
@@ -580,7 +579,7 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
   if {$level eq "hwb_top"} {
     set bank [expr {$chain / 4}]
     if {$chain < 16 && $blocks ne [list "u_bank_$bank/scan_in\[[expr {$chain % 4}]\]"]} {
-      lappend chain_faults "chain $chain passes $blocks, not u_bank_$bank"
+      lappend chain_faults "chain $chain passes '$blocks', not u_bank_$bank"
     }
     if {$chain >= 16 && [llength $blocks]} {
       lappend chain_faults "chain $chain enters a bank"
@@ -590,19 +589,24 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
       lappend chain_faults "chain $chain on $clocks, not $domain"
     }
   }
-  incr on_chains [llength $flops]
+  incr own_flops [llength $flops]
   lappend lengths [llength $flops]
 }
 
-if {$stitched == 0} {
-  set passed [expr {$scan_rule ne "stitched"}]
-  result scan $passed "$scan_flops scan flip-flops, chains not stitched yet"
+# The chains of this level are stitched once any of them holds a flip-flop.
+# At the top, the bank chains pass through the banks' own pins from the start.
+if {$own_flops == 0} {
+  set passed [expr {$scan_rule ne "stitched" && ![llength $chain_faults]}]
+  result scan $passed "$scan_flops scan flip-flops, chains not stitched yet [join $chain_faults {; }]"
 } else {
-  if {$on_chains != $scan_flops} {
-    lappend chain_faults "[expr {$scan_flops - $on_chains}] scan flip-flops on no chain"
+  if {[llength $open_chains]} {
+    lappend chain_faults "chains $open_chains not stitched"
+  }
+  if {$own_flops != $scan_flops} {
+    lappend chain_faults "[expr {$scan_flops - $own_flops}] scan flip-flops on no chain"
   }
   result scan [expr {![llength $chain_faults]}] \
-    "$stitched of $target(chains) chains, lengths $lengths; [join [lrange $chain_faults 0 5] {; }]"
+    "[expr {$target(chains) - [llength $open_chains]}] of $target(chains) chains, lengths $lengths; [join [lrange $chain_faults 0 5] {; }]"
 }
 
 # ============================================================================
