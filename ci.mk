@@ -51,8 +51,9 @@ ci-equiv: equiv-bank
 ci-early-bank: $(BUILD)/hwb_bank/3_place.odb
 	signoff run signoff/hwb_bank.toml --early $(BUILD)/hwb_bank/3_place.def --out $(CI_OUT)/early/hwb_bank
 
-ci-early-top: $(BUILD)/hwb_top/1_synth.v
-	signoff run signoff/hwb_top.toml --early $< --out $(CI_OUT)/early/hwb_top
+# The top is timed through the bank's views at every corner.
+ci-early-top: $(BUILD)/hwb_top/1_synth.v $(foreach corner,ss tt ff,$(BUILD)/hwb_bank/views/hwb_bank_$(corner).lib)
+	signoff run signoff/hwb_top.toml --early $(BUILD)/hwb_top/1_synth.v --out $(CI_OUT)/early/hwb_top
 
 # ----------------------------------------------------------------------------
 # Floorplan targets and the withdrawn SRAM
