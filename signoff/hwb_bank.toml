@@ -56,6 +56,19 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+
+# ----------------------------------------------------------------------------
+# Faults for the project's own checks
+# ----------------------------------------------------------------------------
+# A netlist that still instances the withdrawn 256x128 SRAM must fail the
+# project's own check.
+[[fault]]
+name    = "withdrawn_sram"
+build   = "cp tests/cases/withdrawn_bad.v build/hwb_bank/1_synth.v"
+command = "scripts/check_withdrawn.sh build/hwb_bank/1_synth.v"
+says    = "instances fakeram_256x128"
+needs   = ["build/hwb_bank/1_synth.v"]
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
