@@ -53,6 +53,9 @@ set wr_out [get_ports wr_tready]
 
 set_input_delay  {*}$host_side -max 1000 $wr_in
 set_input_delay  {*}$host_side -min 0    $wr_in
+
+# The stream's sender samples wr_tready across the same distance that its
+# data comes, so wr_tready takes the inputs' 1,000 ps as well.
 set_output_delay {*}$host_side -max 1000 $wr_out
 set_output_delay {*}$host_side -min 0    $wr_out
 
