@@ -249,7 +249,7 @@ package hwb_ref_model_pkg;
         data[255:192] = mix64({32'h00C0_F1C0, id, 16'(beat), 8'h0});
         return;
       end
-      if (opcode != OP_WRITE || beat >= expected_beats) begin
+      if (opcode != OP_WRITE || mask == 0 || beat >= expected_beats) begin
         data = {mix64({tag, id, 12'(beat), 8'h11}), mix64({tag, id, 12'(beat), 8'h22}),
                 mix64({tag, id, 12'(beat), 8'h33}), mix64({tag, id, 12'(beat), 8'h44})};
         return;
@@ -295,9 +295,11 @@ package hwb_ref_model_pkg;
   class tag_history;
     logic [7:0] streams;
     longint     drain_starts [$];
+    longint     last_unit_end;
 
     function new();
-      streams = 0;
+      streams       = 0;
+      last_unit_end = -1;
     endfunction
   endclass
 
@@ -489,6 +491,9 @@ package hwb_ref_model_pkg;
       p.cut       = 1;
       p.droppable = 1;
       counters_exact = 0;
+      if (!p.framing) begin
+        frame_possible++;
+      end
       for (int s = 0; s < SECTORS; s++) begin
         if (p.mask[s]) begin
           h = history(p.tag, s);
@@ -517,6 +522,9 @@ package hwb_ref_model_pkg;
       p.cut_by_core = 1;
       p.droppable   = 1;
       counters_exact = 0;
+      if (!p.framing) begin
+        frame_possible++;
+      end
       for (int s = 0; s < SECTORS; s++) begin
         if (p.mask[s]) begin
           h = history(p.tag, s);
@@ -550,18 +558,35 @@ package hwb_ref_model_pkg;
     function void ack(logic [7:0] id, logic error, longint cycle);
       hwb_packet     p;
       sector_history h;
-      while (outstanding.size() > 0 && outstanding[0].droppable && outstanding[0].id != id) begin
+      // Handles are tested one at a time: the simulator need not stop an && chain early.
+      while (outstanding.size() > 0) begin
+        if (!outstanding[0].droppable || outstanding[0].id == id) begin
+          break;
+        end
         drop_packet(outstanding.pop_front());
       end
       if (outstanding.size() == 0) begin
         report_error($sformatf("acknowledgement id %0d with no packet outstanding", id));
         return;
       end
-      p = outstanding.pop_front();
-      if (p.id != id) begin
-        report_error($sformatf("acknowledgement id %0d, expected %0d (packet %0d)", id, p.id, p.number));
-        return;
+      if (outstanding[0].id != id) begin
+        report_error($sformatf("acknowledgement id %0d, expected %0d (packet %0d, started at cycle %0d, sent %0d)",
+                               id, outstanding[0].id, outstanding[0].number, outstanding[0].start_cycle,
+                               outstanding[0].sent));
+        // resynchronize on a later packet with this id, so one loss reports once
+        for (int i = 1; i < outstanding.size(); i++) begin
+          if (outstanding[i].id == id) begin
+            for (int k = 0; k < i; k++) begin
+              drop_packet(outstanding.pop_front());
+            end
+            break;
+          end
+        end
+        if (outstanding[0].id != id) begin
+          return;
+        end
       end
+      p = outstanding.pop_front();
       if (p.cut) begin
         report_error($sformatf("packet %0d acknowledged although it was cut short", p.number));
       end
@@ -661,9 +686,14 @@ package hwb_ref_model_pkg;
     // Drain
     // ------------------------------------------------------------------------
 
-    function void drain_started(logic [35:0] tag, longint cycle);
+    // An older copy of the tag must have left before this page was accepted.
+    function void drain_started(logic [35:0] tag, longint cycle, longint accept_cycle);
       void'(tag_record(tag));
       tags[tag].drain_starts.push_back(cycle);
+      if (tags[tag].last_unit_end >= accept_cycle) begin
+        report_error($sformatf("tag %09h: page accepted at cycle %0d before the older copy left at cycle %0d",
+                               tag, accept_cycle, tags[tag].last_unit_end));
+      end
     endfunction
 
     // Newest version that had to be written before the given cycle
@@ -684,6 +714,9 @@ package hwb_ref_model_pkg;
       string         where;
       drained_units++;
       where = $sformatf("drained unit tag %09h", tag);
+      if (tags.exists(tag)) begin
+        tags[tag].last_unit_end = end_cycle;
+      end
       if (!tags.exists(tag)) begin
         report_error($sformatf("%s: tag never written", where));
         return;

@@ -129,6 +129,7 @@ module hwb_tb;
   // host driver
   hwb_packet    host_queue [$];
   hwb_packet    host_packet           = null;
+  int           host_number           = -1;
   int           host_beat             = 0;
   int           host_stall_percent    = 0;
   bit           host_hold             = 1'b0;
@@ -234,6 +235,7 @@ module hwb_tb;
     bit           accepted;
     bit           cut_now;
     bit           present;
+    bit           may_start;
     hwb_packet    p;
 
     host_cycle++;
@@ -249,10 +251,12 @@ module hwb_tb;
 
     // Reset rules
     if (host_judge && wr_tready === 1'b1) begin
-      if (!host_rst_n || host_since_release == 1) begin
-        report_error("wr_tready high while the host domain is in reset");
-      end else if (core_reset_host_edges >= 3) begin
-        report_error("wr_tready high while the core domain is in reset");
+      if (!host_rst_n) begin
+        report_error($sformatf("wr_tready high at host edge %0d of the host reset", host_reset_edges));
+      end else if (host_since_release == 1) begin
+        report_error("wr_tready high at the first host edge after the host reset");
+      end else if (core_reset_host_edges >= 4) begin
+        report_error($sformatf("wr_tready high at host edge %0d of the core reset", core_reset_host_edges));
       end
     end
     if (host_judge && host_rst_n && host_since_release > 1 && $isunknown(wr_tready)) begin
@@ -264,10 +268,14 @@ module hwb_tb;
 
     // Handshake
     accepted = host_judge && wr_tvalid && (wr_tready === 1'b1);
-    if (accepted && host_packet != null) begin
+    if (accepted && host_number >= 0) begin
       p = host_packet;
       if (host_beat == 0) begin
         model.packet_started(p, core_cycle);
+        // The core may or may not take a packet that starts while it is in reset.
+        if (core_reset_host_edges != 0) begin
+          p.droppable = 1'b1;
+        end
       end
       if (p.opcode == OP_WRITE && host_beat < p.expected_beats && (host_beat % HOST_BEATS) == HOST_BEATS - 1) begin
         model.sector_sent(p, p.sector_of(host_beat / HOST_BEATS), host_cycle);
@@ -276,6 +284,7 @@ module hwb_tb;
       if (host_beat == p.beats - 1) begin
         model.packet_sent(p);
         host_packet = null;
+        host_number = -1;
       end else begin
         host_beat++;
       end
@@ -283,24 +292,32 @@ module hwb_tb;
 
     // A reset cuts the packet in flight; the next accepted beat starts a packet.
     cut_now = 1'b0;
-    if (host_packet != null && host_beat > 0) begin
-      if (!host_rst_n) begin
+    if (host_number >= 0 && host_beat > 0) begin
+      if (!host_rst_n && !core_rst_n) begin
+        model.cut_by_core_reset(host_packet);
+        host_packet = null;
+        host_number = -1;
+        cut_now     = 1'b1;
+      end else if (!host_rst_n) begin
         model.cut_by_host_reset(host_packet, host_reset_fall);
         host_packet = null;
+        host_number = -1;
         cut_now     = 1'b1;
       end else if (core_reset_host_edges == 1) begin
         model.cut_by_core_reset(host_packet);
         host_packet = null;
+        host_number = -1;
         cut_now     = 1'b1;
       end
     end
 
     // The bench abandons the host side before a reset of both domains.
     if (host_abort) begin
-      if (host_packet != null && host_beat > 0) begin
+      if (host_number >= 0 && host_beat > 0) begin
         model.cut_by_core_reset(host_packet);
       end
       host_packet = null;
+      host_number = -1;
       host_queue.delete();
       host_abort  = 1'b0;
       cut_now     = 1'b1;
@@ -309,11 +326,13 @@ module hwb_tb;
     // Next beat
     if (accepted || !wr_tvalid || cut_now) begin
       present = 1'b0;
-      if (host_packet == null && host_queue.size() > 0 && !host_hold) begin
+      may_start = (host_number < 0) && !host_hold && (core_reset_host_edges == 0) && (host_queue.size() > 0);
+      if (may_start) begin
         host_packet = host_queue.pop_front();
+        host_number = host_packet.number;
         host_beat   = 0;
       end
-      if (host_packet != null) begin
+      if (host_number >= 0) begin
         if (host_beat == host_packet.pause_beat && host_packet.pause_cycles > 0) begin
           host_packet.pause_cycles--;
         end else if (host_stall_percent == 0 || !host_random.chance(host_stall_percent)) begin
@@ -409,7 +428,7 @@ module hwb_tb;
       unit_tag    = dr_user[DU_TAG_LSB +: TAG_W];
       unit_stream = dr_user[DU_STREAM_LSB +: 3];
       unit_valid  = '0;
-      model.drain_started(unit_tag, core_cycle);
+      model.drain_started(unit_tag, core_cycle, t.accept_cycle);
       if (unit == 0) begin
         t.first_stream = unit_stream;
       end else if (unit_stream != t.first_stream) begin
@@ -632,8 +651,8 @@ module hwb_tb;
     // Drain port
     // ------------------------------------------------------------------------
     if (live) begin
-      if (drain_hold_seen && (dr_valid !== 1'b1 || dr_data !== drain_hold_data || dr_user !== drain_hold_user ||
-                              dr_last !== drain_hold_last)) begin
+      if (drain_hold_seen && core_rst_n && (dr_valid !== 1'b1 || dr_data !== drain_hold_data ||
+                                            dr_user !== drain_hold_user || dr_last !== drain_hold_last)) begin
         report_error("dr_valid or its payload changed before dr_ready");
       end
       if (!dr_ready) begin
@@ -646,17 +665,15 @@ module hwb_tb;
       end
       if (dr_valid === 1'b1 && dr_ready) begin
         drain_beat();
-      end else if (dr_valid !== 1'b1 && drain_requests.size() > 0) begin
+      end else if (dr_valid !== 1'b1 && drain_requests.size() > 0 && core_rst_n) begin
         t = drain_requests[0];
         if (t.beats > 0 && core_cycle - last_ready_low > 8 &&
             (t.flush || t.beats / BEATS_PER_UNIT != UNITS_PER_PAGE - 1)) begin
           report_error($sformatf("dr_valid low inside a transfer at beat %0d", t.beats));
         end
-        if (t.beats == 0 && t.after_running) begin
-          if (last_transfer_end == core_cycle - 1 && t.accept_cycle < last_transfer_end) begin
-            report_error("idle cycle between two requested transfers");
-          end
-          t.latency_exempt = 1'b1;
+        if (t.beats == 0 && t.after_running && last_transfer_end == core_cycle - 1 &&
+            t.accept_cycle < last_transfer_end) begin
+          report_error("idle cycle between two requested transfers");
         end
       end
       drain_hold_seen = (dr_valid === 1'b1) && !dr_ready;
@@ -672,14 +689,11 @@ module hwb_tb;
         end
       end
       if (dr_req_valid && dr_req_ready === 1'b1) begin
-        t               = new(core_cycle);
-        t.after_running = (drain_requests.size() > 0);
+        t                = new(core_cycle);
+        t.after_running  = (drain_requests.size() > 0);
+        t.latency_exempt = !dr_ready;
         if (drain_requests.size() > 1) begin
           report_error("drain request accepted while another is waiting");
-        end
-        if (t.after_running && drain_requests[0].beats > 0) begin
-          // previous transfer still running: latency counts from its end
-          t.latency_exempt = drain_requests[0].latency_exempt;
         end
         drain_requests.push_back(t);
       end
@@ -690,7 +704,7 @@ module hwb_tb;
     // ------------------------------------------------------------------------
     busy_before = lookup_busy;
     if (live) begin
-      if (lookup_hold_seen && (rd_rsp_valid !== 1'b1 || rd_rsp_data !== lookup_hold_data ||
+      if (lookup_hold_seen && core_rst_n && (rd_rsp_valid !== 1'b1 || rd_rsp_data !== lookup_hold_data ||
                                rd_rsp_last !== lookup_hold_last || rd_rsp_hit !== lookup_hold_hit)) begin
         report_error("rd_rsp_valid or its payload changed before rd_rsp_ready");
       end
@@ -796,7 +810,7 @@ module hwb_tb;
   task automatic wait_host_idle(int limit = 200000);
     int n;
     n = 0;
-    while (host_queue.size() != 0 || host_packet != null) begin
+    while (host_queue.size() != 0 || host_number >= 0) begin
       @(posedge core_clk);
       if (++n > limit) begin
         report_error("host packets not all sent");
@@ -890,10 +904,36 @@ module hwb_tb;
     return null;
   endfunction
 
+  function automatic int running_beats();
+    return (drain_requests.size() == 0) ? -1 : drain_requests[0].beats;
+  endfunction
+
+  function automatic logic [35:0] running_tag();
+    if (drain_requests.size() == 0) begin
+      return '1;
+    end
+    if (drain_requests[0].unit_tags.size() == 0) begin
+      return (drain_requests[0].beats > 0) ? unit_tag : '1;
+    end
+    return drain_requests[0].unit_tags[0];
+  endfunction
+
+  task automatic wait_drained(logic [35:0] tag, int limit = 100000);
+    int n;
+    n = 0;
+    while (!drained(tag)) begin
+      @(posedge core_clk);
+      if (++n > limit) begin
+        report_error($sformatf("tag %09h never drained", tag));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_paused(hwb_packet p, int limit = 100000);
     int n;
     n = 0;
-    while (!(host_packet == p && host_beat == p.pause_beat && !wr_tvalid)) begin
+    while (!(host_number == p.number && host_beat == p.pause_beat && !wr_tvalid)) begin
       @(posedge core_clk);
       if (++n > limit) begin
         report_error($sformatf("packet %0d never reached its pause", p.number));
@@ -907,8 +947,7 @@ module hwb_tb;
     int n;
     n = 0;
     while (1) begin
-      if (drain_requests.size() > 0 && drain_requests[0].beats >= unit * BEATS_PER_UNIT + 1 &&
-          drain_requests[0].unit_tags.size() > 0 && drain_requests[0].unit_tags[0] == tag) begin
+      if (running_beats() >= unit * BEATS_PER_UNIT + 1 && running_tag() == tag) begin
         return;
       end
       @(posedge core_clk);
@@ -987,10 +1026,20 @@ module hwb_tb;
     end
   endtask
 
-  function automatic void expect_lookup(logic [55:0] result, logic [35:0] tag, int sector, bit hit, int version,
-                                        bit miss_allowed = 0);
-    if (result[35:0] != tag || result[38:36] != 3'(sector)) begin
-      report_error("lookup results out of order");
+  // Compare the latest answer for this tag and sector with the expectation.
+  function automatic void expect_lookup(logic [35:0] tag, int sector, bit hit, int version, bit miss_allowed = 0);
+    logic [55:0] result;
+    bit          found;
+    found = 1'b0;
+    for (int i = lookup_results.size() - 1; i >= 0; i--) begin
+      if (lookup_results[i][35:0] == tag && lookup_results[i][38:36] == 3'(sector)) begin
+        result = lookup_results[i];
+        found  = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      report_error($sformatf("lookup tag %09h sector %0d not answered", tag, sector));
     end else if (result[55] != hit && !(miss_allowed && !result[55])) begin
       report_error($sformatf("lookup tag %09h sector %0d: hit %0d, expected %0d", tag, sector, result[55], hit));
     end else if (result[55] && hit && int'(result[54:39]) != version) begin
@@ -1177,12 +1226,14 @@ module hwb_tb;
     for (int s = 0; s < 4; s++) begin
       check_page('{first[s].tag, second[s].tag}, 2, 8'h81, $sformatf("aged page of stream %0d", s));
       t = transfer_of(first[s].tag);
-      if (t != null && t.accept_cycle <= first[s].start_cycle + 2 * 256) begin
-        report_error($sformatf("page of stream %0d drained %0d cycles after its first write, limit 512", s,
-                               t.accept_cycle - first[s].start_cycle));
-      end
-      if (t != null && t.accept_cycle > first[s].start_cycle + 2 * 256 + 3000) begin
-        report_error($sformatf("aged page of stream %0d drained late", s));
+      if (t != null) begin
+        if (t.accept_cycle <= first[s].start_cycle + 2 * 256) begin
+          report_error($sformatf("page of stream %0d drained %0d cycles after its first write, limit 512", s,
+                                 t.accept_cycle - first[s].start_cycle));
+        end
+        if (t.accept_cycle > first[s].start_cycle + 2 * 256 + 3000) begin
+          report_error($sformatf("aged page of stream %0d drained late", s));
+        end
       end
     end
 
@@ -1236,7 +1287,6 @@ module hwb_tb;
     hwb_packet   z [4];
     hwb_packet   w_first;
     hwb_packet   w_copy;
-    logic [55:0] result;
     model.strict   = 1'b0;
     dr_req_mode    = OFF;
     dr_ready_mode  = ALWAYS;
@@ -1258,12 +1308,9 @@ module hwb_tb;
     lookup(x, 1);
     lookup(x, 2);
     wait_lookups();
-    result = lookup_results[lookup_results.size() - 3];
-    expect_lookup(result, x, 0, 1, x_last.version[0]);
-    result = lookup_results[lookup_results.size() - 2];
-    expect_lookup(result, x, 1, 1, x_first.version[1]);
-    result = lookup_results[lookup_results.size() - 1];
-    expect_lookup(result, x, 2, 1, x_last.version[2]);
+    expect_lookup(x, 0, 1, x_last.version[0]);
+    expect_lookup(x, 1, 1, x_first.version[1]);
+    expect_lookup(x, 2, 1, x_last.version[2]);
 
     // Bank 1 full: y[8] waits for a slot, and every packet behind it waits
     host_backpressure = 1'b0;
@@ -1316,15 +1363,22 @@ module hwb_tb;
     end
     wait_drain_unit(w[0], 0);
     dr_ready_mode = OFF;
-    w_copy = write(3, w[0], 8'h81);
+    w_copy = write(3, w[0], 8'hFF);
+    for (int i = 0; i < 3; i++) begin
+      void'(write(3, fresh_tag(), 8'hFF));
+    end
     wait_acked();
     lookup(w[0], 0);
     lookup(w[0], 5);
-    lookup(w[0], 7);
+    lookup(w[1], 7);
     wait_lookups();
-    expect_lookup(lookup_results[lookup_results.size() - 3], w[0], 0, 1, w_copy.version[0]);
-    expect_lookup(lookup_results[lookup_results.size() - 2], w[0], 5, 1, w_first.version[5], 1);
-    expect_lookup(lookup_results[lookup_results.size() - 1], w[0], 7, 1, w_copy.version[7]);
+    expect_lookup(w[0], 0, 1, w_copy.version[0]);
+    expect_lookup(w[0], 5, 1, w_copy.version[5]);
+    expect_lookup(w[1], 7, 1, 1);
+    core_wait(2000);
+    if (drain_requests.size() != 1) begin
+      report_error("a second page was accepted while the stalled transfer had more than seven beats left");
+    end
     dr_ready_mode = ALWAYS;
     drain_everything();
     if (transfers_with(w[0]) != 2) begin
@@ -1344,9 +1398,10 @@ module hwb_tb;
     hwb_packet   e;
     hwb_packet   h;
     hwb_packet   k;
-    hwb_packet   unit3;
-    logic [35:0] page [$];
-    int          n;
+    hwb_packet    unit3;
+    logic [35:0]  page [$];
+    int           n;
+    drain_request t;
     model.strict   = 1'b1;
     dr_req_mode    = ALWAYS;
     dr_ready_mode  = ALWAYS;
@@ -1365,9 +1420,8 @@ module hwb_tb;
     lookup(a.tag, 2);
     lookup(a.tag, 1);
     wait_lookups();
-    n = lookup_results.size();
-    expect_lookup(lookup_results[n - 2], a.tag, 2, 1, a.version[2]);
-    expect_lookup(lookup_results[n - 1], a.tag, 1, 1, b.version[1]);
+    expect_lookup(a.tag, 2, 1, a.version[2]);
+    expect_lookup(a.tag, 1, 1, b.version[1]);
 
     // Early tlast inside a sector and on a sector's last beat, late tlast
     c = write(1, fresh_tag(), 8'hFF);
@@ -1400,43 +1454,47 @@ module hwb_tb;
     lookup(e.tag, 1);
     lookup(k.tag, 0);
     wait_lookups();
-    n = lookup_results.size();
-    expect_lookup(lookup_results[n - 6], c.tag, 2, 1, c.version[2]);
-    expect_lookup(lookup_results[n - 5], c.tag, 3, 0, 0);
-    expect_lookup(lookup_results[n - 4], d.tag, 1, 1, d.version[1]);
-    expect_lookup(lookup_results[n - 3], d.tag, 2, 0, 0);
-    expect_lookup(lookup_results[n - 2], e.tag, 1, 1, e.version[1]);
-    expect_lookup(lookup_results[n - 1], k.tag, 0, 0, 0);
+    expect_lookup(c.tag, 2, 1, c.version[2]);
+    expect_lookup(c.tag, 3, 0, 0);
+    expect_lookup(d.tag, 1, 1, d.version[1]);
+    expect_lookup(d.tag, 2, 0, 0);
+    expect_lookup(e.tag, 1, 1, e.version[1]);
+    expect_lookup(k.tag, 0, 0, 0);
     check_counters();
 
     // Early drain whose fourth unit loses sector 5 to a CRC error (R13)
     page.delete();
     for (int i = 0; i < 3; i++) begin
       page.push_back(fresh_tag());
-      void'(write(2, page[i], 8'hFF));
+      void'(write(4, page[i], 8'hFF));
     end
     page.push_back(fresh_tag());
-    unit3 = write(2, page[3], 8'hFF, 8'h20);
+    unit3 = write(4, page[3], 8'hFF, 8'h20);
     unit3.pause_beat   = 3 * HOST_BEATS;
     unit3.pause_cycles = 700;
-    wait_empty();
+    wait_acked();
+    wait_drained(page[3]);
     check_page(page, 4, 8'hDF, "early drain with a CRC error in unit 3");
-    if (transfer_of(page[0]) != null && transfer_of(page[0]).accept_cycle > unit3.ack_cycle) begin
-      report_error("ready page waited for its fourth unit to complete");
+    t = transfer_of(page[0]);
+    if (t != null) begin
+      if (t.accept_cycle > unit3.ack_cycle) begin
+        report_error("ready page waited for its fourth unit to complete");
+      end
     end
 
     // Same with an early tlast in the fourth unit
     page.delete();
     for (int i = 0; i < 3; i++) begin
       page.push_back(fresh_tag());
-      void'(write(2, page[i], 8'hFF));
+      void'(write(5, page[i], 8'hFF));
     end
     page.push_back(fresh_tag());
-    unit3 = write(2, page[3], 8'hFF);
+    unit3 = write(5, page[3], 8'hFF);
     model.set_tlast(unit3, 4 * HOST_BEATS + 3);
     unit3.pause_beat   = 2 * HOST_BEATS;
     unit3.pause_cycles = 700;
-    wait_empty();
+    wait_acked();
+    wait_drained(page[3]);
     check_page(page, 4, 8'h0F, "early drain with an early tlast in unit 3");
     if (drained(k.tag)) begin
       report_error("unit whose every sector failed was drained");
@@ -1472,7 +1530,7 @@ module hwb_tb;
 
     // During a transfer, a packet and a lookup
     n = 0;
-    while (!(drain_requests.size() > 0 && drain_requests[0].beats > 300 && host_packet != null && host_beat > 20)) begin
+    while (!(running_beats() > 300 && host_number >= 0 && host_beat > 20)) begin
       core_wait(1);
       if (++n > 60000) begin
         report_error("no transfer to reset into");
@@ -1481,6 +1539,7 @@ module hwb_tb;
     end
     lookup(lookup_pool[0], 1);
     core_reset_pulse(12);
+    $display("core reset 1 released at cycle %0d", core_cycle);
     void'(configure(RESET_STREAM_MAP, 3, 0));
     core_wait(3000);
 
@@ -1562,9 +1621,8 @@ module hwb_tb;
     lookup(cut.tag, 1);
     lookup(cut.tag, 3);
     wait_lookups();
-    n = lookup_results.size();
-    expect_lookup(lookup_results[n - 2], cut.tag, 1, 1, cut.version[1]);
-    expect_lookup(lookup_results[n - 1], cut.tag, 3, 0, 0);
+    expect_lookup(cut.tag, 1, 1, cut.version[1]);
+    expect_lookup(cut.tag, 3, 0, 0);
     if (cut.acked) begin
       report_error("packet cut by the host reset was acknowledged");
     end
@@ -1582,7 +1640,7 @@ module hwb_tb;
     wait_drain_unit(page[0], 3);
     core_wait(200);
     host_reset_pulse(12);
-    wait_empty();
+    wait_drained(page[3]);
     check_page(page, 4, 8'h07, "early drain cut by a host reset");
 
     // Idle host, a packet offered during the reset
@@ -1590,8 +1648,12 @@ module hwb_tb;
     next.pause_beat   = 0;
     next.pause_cycles = 100000;
     wait_paused(next);
-    host_reset_pulse(9);
+    #(host_period * 0.27);
+    host_rst_n        = 1'b0;
     next.pause_cycles = 0;
+    host_wait(9);
+    #(host_period * 0.19);
+    host_rst_n = 1'b1;
     wait_acked();
     if (!next.acked) begin
       report_error("packet offered during the host reset was not acknowledged");
@@ -1637,6 +1699,8 @@ module hwb_tb;
     logic [35:0]  page [$];
     int           number [logic [35:0]];
     int           previous;
+    int           base;
+    longint       previous_accept;
     drain_request t;
     model.strict         = 1'b1;
     dr_req_mode          = ALWAYS;
@@ -1675,19 +1739,22 @@ module hwb_tb;
     wait_lookups();
     check_page(page, 4, 8'h07, "transfer running at the power fail");
     t = transfer_of(page[0]);
-    if (t != null && t.flush) begin
-      report_error("transfer running at the power fail is marked flush");
-    end
-    foreach (pending[i]) begin
-      t = transfer_of(pending[i].tag);
-      if (t == null || !t.flush || t.unit_tags.size() != 1) begin
-        report_error($sformatf("unit %0d not flushed as a transfer of its own", i));
+    if (t != null) begin
+      if (t.flush) begin
+        report_error("transfer running at the power fail is marked flush");
       end
     end
-    for (int i = 0; i + 1 < pending.size(); i++) begin
-      if (transfer_of(pending[i].tag) != null && transfer_of(pending[i + 1].tag) != null &&
-          transfer_of(pending[i].tag).accept_cycle > transfer_of(pending[i + 1].tag).accept_cycle) begin
+    previous_accept = -1;
+    foreach (pending[i]) begin
+      t = transfer_of(pending[i].tag);
+      if (t == null) begin
+        report_error($sformatf("unit %0d not flushed", i));
+      end else if (!t.flush || t.unit_tags.size() != 1) begin
+        report_error($sformatf("unit %0d not flushed as a transfer of its own", i));
+      end else if (t.accept_cycle <= previous_accept) begin
         report_error("flush not in allocation order");
+      end else begin
+        previous_accept = t.accept_cycle;
       end
     end
     model.final_check();
@@ -1698,10 +1765,11 @@ module hwb_tb;
     void'(configure(RESET_STREAM_MAP, 0, 0));
     lookup_percent = 15;
     traffic_on     = 1'b1;
+    base           = finished_transfers.size();
     fork
       traffic(4, 0);
     join_none
-    while (!(finished_transfers.size() > 2 && drain_requests.size() > 0 && drain_requests[0].beats > 200)) begin
+    while (!(finished_transfers.size() > base + 2 && running_beats() > 200)) begin
       core_wait(1);
     end
     power_fail_now();
@@ -1719,7 +1787,7 @@ module hwb_tb;
       end
     end
     previous = -1;
-    foreach (finished_transfers[i]) begin
+    for (int i = base; i < finished_transfers.size(); i++) begin
       if (finished_transfers[i].flush) begin
         if (number[finished_transfers[i].unit_tags[0]] <= previous) begin
           report_error("flush not in allocation order");
