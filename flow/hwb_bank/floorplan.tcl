@@ -130,8 +130,9 @@ puts "floorplan: [llength [join [dict values $mouth_registers]]] slot registers 
 set west [ports_of $west_pins]
 set east [ports_of $east_pins]
 
-set pin_low  [expr {$band_low + $pin_margin}]
-set pin_high [expr {$band_high - $pin_margin}]
+# Side pins take the whole edge between the macro rows, every second track.
+set pin_low  [expr {$sram_height + $pin_margin}]
+set pin_high [expr {$north - $pin_margin}]
 set_io_pin_constraint -pin_names $west -region left:$pin_low-$pin_high
 set_io_pin_constraint -pin_names $east -region right:$pin_low-$pin_high
 

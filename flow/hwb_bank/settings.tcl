@@ -19,7 +19,7 @@ set slot_gap       0.5
 set row_halo       2.0
 set mouth_depth    6.0
 set mouth_margin   4.0
-set pin_margin     2.0
+set pin_margin     0.5
 set tap_master     TAPCELL_ASAP7_75t_R
 set tap_distance   25
 
