@@ -119,7 +119,7 @@ module hwb_tb;
   localparam int RANDOM = 2;
 
   hwb_model     model;
-  hwb_random    test_random;
+  hwb_random    stimulus;
   hwb_random    host_random;
   hwb_random    core_random;
 
@@ -1001,10 +1001,10 @@ module hwb_tb;
     int          stream;
     while (traffic_on) begin
       if (host_queue.size() < 2) begin
-        stream = test_random.below(streams);
-        if (lookup_pool.size() > 0 && test_random.chance(rewrite_percent)) begin
-          tag  = lookup_pool[test_random.below(lookup_pool.size())];
-          mask = 8'(1 << test_random.below(8)) | 8'(1 << test_random.below(8));
+        stream = stimulus.below(streams);
+        if (lookup_pool.size() > 0 && stimulus.chance(rewrite_percent)) begin
+          tag  = lookup_pool[stimulus.below(lookup_pool.size())];
+          mask = 8'(1 << stimulus.below(8)) | 8'(1 << stimulus.below(8));
         end else begin
           tag  = fresh_tag();
           mask = 8'hFF;
@@ -1164,10 +1164,10 @@ module hwb_tb;
         order.push_back(0);
       end
       for (int i = 0; i < 12; i++) begin
-        order.insert(test_random.below(order.size() + 1), 1);
+        order.insert(stimulus.below(order.size() + 1), 1);
       end
       foreach (order[i]) begin
-        stream = test_random.below(4);
+        stream = stimulus.below(4);
         if (order[i] == 0) begin
           while (full_done[stream] == 4) begin
             stream = (stream + 1) % 4;
@@ -1175,10 +1175,10 @@ module hwb_tb;
           void'(write(stream, tags[stream][full_done[stream]], 8'hFF));
           full_done[stream]++;
         end else begin
-          index = test_random.below(4);
-          mask  = 8'(1 << test_random.below(8));
-          if (test_random.chance(50)) begin
-            mask = mask | 8'(1 << test_random.below(8));
+          index = stimulus.below(4);
+          mask  = 8'(1 << stimulus.below(8));
+          if (stimulus.chance(50)) begin
+            mask = mask | 8'(1 << stimulus.below(8));
           end
           void'(write(stream, tags[stream][index], mask));
         end
@@ -1800,6 +1800,89 @@ module hwb_tb;
     wait_acked();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Random mix of everything but resets and power fail
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    logic [35:0] pool [$];
+    logic [35:0] tag;
+    logic [7:0]  mask;
+    logic [7:0]  bad;
+    logic [15:0] map;
+    hwb_packet   p;
+    int          action;
+    int          packets;
+    model.strict         = 1'b0;
+    lookup_percent       = 15;
+    lookup_ready_percent = 75;
+    host_stall_percent   = 4;
+    dr_req_mode          = RANDOM;
+    dr_req_percent       = 30;
+    dr_ready_mode        = RANDOM;
+    dr_ready_percent     = 85;
+    packets              = 320;
+    void'($value$plusargs("packets=%d", packets));
+
+    // Fabric stalls for 1,500 cycles in every 6,000
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        core_wait(4500);
+        dr_req_mode = OFF;
+        core_wait(1500);
+        dr_req_mode = RANDOM;
+      end
+    join_none
+
+    for (int i = 0; i < packets; i++) begin
+      action = stimulus.below(100);
+
+      // Stream map, age limit and journal threshold change under traffic
+      if (action < 4) begin
+        map = RESET_STREAM_MAP;
+        if (stimulus.chance(60)) begin
+          map = 16'(stimulus.next());
+        end
+        void'(configure(map, stimulus.below(3) * 2, stimulus.chance(50) ? 0 : 6 + stimulus.below(30)));
+
+      // Framing errors
+      end else if (action < 7) begin
+        host_queue.push_back(model.new_bad_opcode(4'(3 + stimulus.below(13)), 1 + stimulus.below(4)));
+      end else if (action < 8) begin
+        void'(write(stimulus.below(8), fresh_tag(), 8'h00));
+
+      // Writes: rewrites of known tags or fresh ones, some with errors
+      end else begin
+        if (pool.size() > 0 && stimulus.chance(55)) begin
+          tag = pool[stimulus.below(pool.size())];
+        end else begin
+          tag = fresh_tag();
+          pool.push_back(tag);
+          lookup_pool.push_back(tag);
+          if (pool.size() > 24) begin
+            void'(pool.pop_front());
+            void'(lookup_pool.pop_front());
+          end
+        end
+        mask = stimulus.chance(45) ? 8'hFF : (8'(1 << stimulus.below(8)) | 8'(1 << stimulus.below(8)));
+        bad  = stimulus.chance(6) ? (mask & 8'(1 << stimulus.below(8))) : 8'h00;
+        p    = write(stimulus.below(8), tag, mask, bad);
+        if (stimulus.chance(4)) begin
+          model.set_tlast(p, 1 + stimulus.below(p.expected_beats - 1));
+        end else if (stimulus.chance(4)) begin
+          model.set_tlast(p, p.expected_beats + 1 + stimulus.below(4));
+        end
+      end
+
+      while (host_queue.size() > 2) begin
+        core_wait(1);
+      end
+    end
+    traffic_on         = 1'b0;
+    host_stall_percent = 0;
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1823,17 +1906,27 @@ module hwb_tb;
     crc_setup();
     crc_self_check();
     model       = new();
-    test_random = new(seed * 3 + 1);
+    stimulus    = new(seed * 3 + 1);
     host_random = new(seed * 5 + 2);
     core_random = new(seed * 7 + 3);
-    tag_prefix  = 20'(test_random.next());
+    tag_prefix  = 20'(stimulus.next());
     $display("run %s seed %0d core %0.3f ns host %0.3f ns", test_name, seed, core_period, host_period);
 
     run_clocks();
+    case (test_name)
+      "workload": limit_cycles = 150000;
+      "random":   limit_cycles = 250000;
+      default:    limit_cycles = 150000;
+    endcase
     fork
       begin
         wait (core_cycle >= limit_cycles);
         report_error($sformatf("watchdog: run not finished after %0d core cycles", limit_cycles));
+        finish_run();
+      end
+      begin
+        wait (error_count >= 50);
+        $display("stopped after %0d errors", error_count);
         finish_run();
       end
     join_none
@@ -1856,6 +1949,7 @@ module hwb_tb;
       "core_reset":   test_core_reset();
       "host_reset":   test_host_reset();
       "power_fail":   test_power_fail();
+      "random":       test_random();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
 
