@@ -4,3 +4,7 @@ synthesis-1,hwb_top,1_synth,-227.0,-134789.5,,,,6380.5,b958f5a
 bank-place-1,hwb_bank,3_place,-602.4,-53407.9,-6.7,153,,1955.3,0ca94fc
 top-place-1,hwb_top,3_place,-357.2,-82433.1,53.7,480,,8313.8,0ca94fc
 top-place-2,hwb_top,3_place,-298.7,-59047.8,44.0,1021,,8321.0,35565bb
+bank-place-2,hwb_bank,3_place,78.0,0.0,-6.9,2522,,1287.2,c83dd4f
+top-place-3,hwb_top,3_place,-150.5,-43251.0,14.2,1383,,7354.5,c83dd4f
+top-place-4,hwb_top,3_place,-89.2,-20293.1,24.4,975,,7572.8,c83dd4f
+top-place-5,hwb_top,3_place,-43.9,-8811.0,33.3,229,,7050.8,dd6b9be
