@@ -4,8 +4,8 @@ Top placement with the hazard table held in the west strip
 1. Trial
 --------
 
-The plan keeps the hazard table as one compact block in the west strip. In
-top-place-2 its registers had been spread along the middle channel, and the
+The plan keeps the hazard table as one compact block in the west strip. After
+top-place-2 its registers were spread along the middle channel, and the
 paths from the gearbox command through the compare to the table were
 600 to 690 um long. A trial held all 2,393 table registers in an inclusive
 region of the west strip, east of the FIFO column and level with the middle
@@ -13,7 +13,7 @@ channel. Both runs below used the same netlist (working-tree RTL, 35,742
 cells before the scan exchange).
 
 ===================  ==================  ==================
-Figure               Table held          Table free
+Figure               top-place-3, held   top-place-4, free
 ===================  ==================  ==================
 core_clk WNS         -150.5 ps           -89.2 ps
 core_clk TNS         -43,251 ps          -20,293 ps
@@ -30,8 +30,8 @@ region was not kept.
 2. Result
 ---------
 
-The committed flow then placed the next netlist of the RTL working tree,
-with setup WNS -43.9 ps and TNS -8,811 ps on core_clk over 509 endpoints,
+In top-place-5 the committed flow placed the next netlist of the RTL working
+tree, with setup WNS -43.9 ps and TNS -8,811 ps on core_clk over 509 endpoints,
 within the aim of -56 ps. host_clk has +825 ps. The worst groups are listed
 below.
 
