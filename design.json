@@ -62,10 +62,12 @@
       "+test=merge_lookup",
       "+test=remap_age",
       "+test=forced",
+      "+test=journal",
       "+test=errors",
       "+test=core_reset",
       "+test=host_reset",
-      "+test=power_fail"
+      "+test=power_fail",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
