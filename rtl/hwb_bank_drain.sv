@@ -35,6 +35,8 @@ module hwb_bank_drain
 );
 
   localparam int INDEX_W = BEAT_W - SECTOR_W;
+  localparam int GROUPS  = 4;
+  localparam int GROUP_W = CORE_W / GROUPS;
 
   // ---------------------------------------------------------------------------
   // Input registers
@@ -65,13 +67,17 @@ module hwb_bank_drain
   // Read issue
   // ---------------------------------------------------------------------------
   // An idle scheduler issues beat 0 straight from the input register to keep
-  // the command-to-beat latency at three cycles.
+  // the command-to-beat latency at three cycles. A running unit reads its
+  // pending bits from a copy taken one cycle earlier. The copy can miss only a
+  // sector that turns pending while its unit drains, and no control message
+  // does that to a unit after its drain command.
   logic                command_valid;
   logic                run_valid_q;
   logic [SLOT_W-1:0]   run_slot_q;
   logic [BEAT_W-1:0]   run_beat_q;
   logic                queue_valid_q;
   logic [SLOT_W-1:0]   queue_slot_q;
+  logic [SECTORS-1:0]  run_pending_q;
   logic                active_valid;
   logic [SLOT_W-1:0]   active_slot;
   logic [BEAT_W-1:0]   active_beat;
@@ -86,7 +92,7 @@ module hwb_bank_drain
   assign active_slot    = run_valid_q ? run_slot_q : dc_slot_q;
   assign active_beat    = run_valid_q ? run_beat_q : '0;
   assign active_sector  = active_beat[BEAT_W-1 -: SECTOR_W];
-  assign active_pending = pending[active_slot][active_sector];
+  assign active_pending = run_valid_q ? run_pending_q[active_sector] : pending[dc_slot_q][0];
   assign request        = active_valid & ~dc_hold_q & ~active_pending;
 
   always_comb begin
@@ -155,6 +161,16 @@ module hwb_bank_drain
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_pending_q <= '0;
+    end else if (!run_valid_q || last_issue) begin
+      run_pending_q <= queue_valid_q ? pending[queue_slot_q] : pending[dc_slot_q];
+    end else begin
+      run_pending_q <= pending[run_slot_q];
+    end
+  end
+
   assign dc_ready = dc_ready_q;
 
   // ---------------------------------------------------------------------------
@@ -166,7 +182,7 @@ module hwb_bank_drain
   logic                read_written;
   logic                read_poison;
   logic                data_valid_q;
-  logic [SLOTS-1:0]    data_select_q;
+  logic [GROUPS-1:0][SLOTS-1:0] data_select_q;
   logic [BEAT_W-1:0]   data_beat_q;
   logic                data_written_q;
   logic                data_poison_q;
@@ -192,8 +208,10 @@ module hwb_bank_drain
       data_beat_q    <= read_beat_q;
       data_written_q <= read_written;
       data_poison_q  <= read_poison;
-      for (int s = 0; s < SLOTS; s++) begin
-        data_select_q[s] <= read_valid_q & read_written & (read_slot_q == SLOT_W'(s));
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          data_select_q[g][s] <= read_valid_q & read_written & (read_slot_q == SLOT_W'(s));
+        end
       end
     end
   end
@@ -201,31 +219,36 @@ module hwb_bank_drain
   // ---------------------------------------------------------------------------
   // Slot mux
   // ---------------------------------------------------------------------------
-  // An unwritten sector selects no slot and leaves as zero data.
+  // An unwritten sector selects no slot and leaves as zero data. The select
+  // is held in one copy for each group of 32 data bits to limit its fan-out.
   logic [CORE_W-1:0] mux_data;
 
   always_comb begin
     mux_data = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      mux_data = mux_data | (read_data[s] & {CORE_W{data_select_q[s]}});
+      for (int g = 0; g < GROUPS; g++) begin
+        mux_data[g*GROUP_W +: GROUP_W] = mux_data[g*GROUP_W +: GROUP_W] | (read_data[s][g*GROUP_W +: GROUP_W] & {GROUP_W{data_select_q[g][s]}});
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // CRC regeneration
   // ---------------------------------------------------------------------------
-  localparam logic [31:0] CRC_INIT_TERM = crc32_128(CRC_INIT, '0);
-
   logic        data_first;
   logic        data_last;
-  logic [31:0] crc_feedback;
   logic [31:0] crc_next;
   logic [31:0] crc_state_q;
 
   assign data_first   = data_beat_q[INDEX_W-1:0] == '0;
   assign data_last    = data_beat_q[INDEX_W-1:0] == '1;
-  assign crc_feedback = data_first ? CRC_INIT_TERM : crc32_128(crc_state_q, '0);
-  assign crc_next     = crc_feedback ^ crc32_128(32'h0, mux_data);
+
+  hwb_bank_crc u_crc (
+    .first      (data_first),
+    .state      (crc_state_q),
+    .data       (mux_data),
+    .state_next (crc_next)
+  );
 
   // ---------------------------------------------------------------------------
   // Output registers

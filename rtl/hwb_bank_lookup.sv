@@ -32,6 +32,8 @@ module hwb_bank_lookup
 );
 
   localparam int INDEX_W = BEAT_W - SECTOR_W;
+  localparam int GROUPS  = 4;
+  localparam int GROUP_W = CORE_W / GROUPS;
 
   // ---------------------------------------------------------------------------
   // Input registers
@@ -64,19 +66,21 @@ module hwb_bank_lookup
   // ---------------------------------------------------------------------------
   // The lookup yields to a write or a drain read on its slot and waits while
   // its sector is pending, so it never returns a sector torn by a rewrite
-  // that was announced before it started.
+  // that was announced before it started. The pending bit is sampled one
+  // cycle ahead to keep it off the issue path.
   logic                command_valid;
   logic                run_valid_q;
   logic [SLOT_W-1:0]   run_slot_q;
   logic [SECTOR_W-1:0] run_sector_q;
   logic [INDEX_W-1:0]  run_index_q;
+  logic                run_blocked_q;
   logic                request;
   logic [SLOTS-1:0]    claim;
   logic                issue;
   logic                last_issue;
 
   assign command_valid  = lk_valid_q & lk_offered_q;
-  assign request        = run_valid_q & ~lk_hold_q & ~pending[run_slot_q][run_sector_q];
+  assign request        = run_valid_q & ~lk_hold_q & ~run_blocked_q;
   assign lookup_address = {run_sector_q, run_index_q};
 
   always_comb begin
@@ -105,22 +109,27 @@ module hwb_bank_lookup
   // may have taken shows up in the input register only then.
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_valid_q  <= 1'b0;
-      run_slot_q   <= '0;
-      run_sector_q <= '0;
-      run_index_q  <= '0;
-      lk_ready_q   <= 1'b0;
-      lo_busy_q    <= 1'b0;
+      run_valid_q   <= 1'b0;
+      run_slot_q    <= '0;
+      run_sector_q  <= '0;
+      run_index_q   <= '0;
+      run_blocked_q <= 1'b0;
+      lk_ready_q    <= 1'b0;
+      lo_busy_q     <= 1'b0;
     end else begin
       run_valid_q <= run_valid_next;
       lk_ready_q  <= ~busy_next & ~lk_ready_q;
       lo_busy_q   <= busy_next;
       if (command_valid) begin
-        run_slot_q   <= lk_slot_q;
-        run_sector_q <= lk_sector_q;
-        run_index_q  <= '0;
-      end else if (issue) begin
-        run_index_q <= run_index_q + 1'b1;
+        run_slot_q    <= lk_slot_q;
+        run_sector_q  <= lk_sector_q;
+        run_index_q   <= '0;
+        run_blocked_q <= pending[lk_slot_q][lk_sector_q];
+      end else begin
+        run_blocked_q <= pending[run_slot_q][run_sector_q];
+        if (issue) begin
+          run_index_q <= run_index_q + 1'b1;
+        end
       end
     end
   end
@@ -134,7 +143,7 @@ module hwb_bank_lookup
   logic                read_last_q;
   logic [SLOT_W-1:0]   read_slot_q;
   logic [SECTOR_W-1:0] read_sector_q;
-  logic [SLOTS-1:0]    data_select_q;
+  logic [GROUPS-1:0][SLOTS-1:0] data_select_q;
   logic                data_last_q;
   logic                data_poison_q;
 
@@ -156,8 +165,10 @@ module hwb_bank_lookup
       data_valid_q  <= read_valid_q;
       data_last_q   <= read_last_q;
       data_poison_q <= poison[read_slot_q][read_sector_q];
-      for (int s = 0; s < SLOTS; s++) begin
-        data_select_q[s] <= read_valid_q & (read_slot_q == SLOT_W'(s));
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          data_select_q[g][s] <= read_valid_q & (read_slot_q == SLOT_W'(s));
+        end
       end
     end
   end
@@ -175,7 +186,9 @@ module hwb_bank_lookup
   always_comb begin
     mux_data = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      mux_data = mux_data | (read_data[s] & {CORE_W{data_select_q[s]}});
+      for (int g = 0; g < GROUPS; g++) begin
+        mux_data[g*GROUP_W +: GROUP_W] = mux_data[g*GROUP_W +: GROUP_W] | (read_data[s][g*GROUP_W +: GROUP_W] & {GROUP_W{data_select_q[g][s]}});
+      end
     end
   end
 

@@ -92,12 +92,7 @@ module hwb_bank_write
   // ---------------------------------------------------------------------------
   // Write data and sector CRC
   // ---------------------------------------------------------------------------
-  // The initial value enters after the feedback term, so the loop holds
-  // only the XOR tree.
-  localparam logic [31:0] CRC_INIT_TERM = crc32_128(CRC_INIT, '0);
-
   logic                data_clk;
-  logic [31:0]         check_feedback;
   logic [31:0]         check_state_next;
   logic [31:0]         check_state_q;
   logic [31:0]         check_expected_q;
@@ -113,8 +108,12 @@ module hwb_bank_write
     .gated_clk   (data_clk)
   );
 
-  assign check_feedback   = wr_first ? CRC_INIT_TERM : crc32_128(check_state_q, '0);
-  assign check_state_next = check_feedback ^ crc32_128(32'h0, wr_data_q);
+  hwb_bank_crc u_check_crc (
+    .first      (wr_first),
+    .state      (check_state_q),
+    .data       (wr_data_q),
+    .state_next (check_state_next)
+  );
 
   always_ff @(posedge data_clk) begin
     write_data       <= wr_data_q;
