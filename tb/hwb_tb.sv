@@ -1387,6 +1387,77 @@ module hwb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Journal full: a head unit stays while 255 later units pass
+  // --------------------------------------------------------------------------
+
+  task automatic test_journal();
+    hwb_packet    head;
+    hwb_packet    last [11];
+    hwb_packet    waiting;
+    logic [35:0]  spare [$];
+    int           base;
+    model.strict   = 1'b1;
+    dr_req_mode    = ALWAYS;
+    dr_ready_mode  = ALWAYS;
+    lookup_percent = 0;
+
+    // Threshold 255 forces the head only when 255 entries are in use
+    void'(configure(RESET_STREAM_MAP, 0, 255));
+    head = write(0, fresh_tag(), 8'h01);
+    for (int i = 0; i < 240; i++) begin
+      void'(write(1 + i % 3, fresh_tag(), 8'hFF));
+      while (host_queue.size() > 2) begin
+        core_wait(1);
+      end
+    end
+    wait_acked();
+    while (st_free_units != 6'd31 || drain_requests.size() != 0) begin
+      core_wait(1);
+    end
+
+    // The request left pending takes one more page, then the fabric stops
+    dr_req_mode = OFF;
+    base        = finished_transfers.size();
+    for (int i = 0; i < 4; i++) begin
+      spare.push_back(fresh_tag());
+      void'(write(1, spare[i], 8'hFF));
+    end
+    wait_drained(spare[3]);
+    if (dr_req_valid) begin
+      report_error("drain request still pending after the spare page");
+    end
+
+    // Entries 246 to 256: the head is forced at 255 but cannot leave, and
+    // the next unit waits although its bank has free slots.
+    for (int i = 0; i < 11; i++) begin
+      last[i] = write(2 + i % 2, fresh_tag(), 8'h01);
+    end
+    waiting = write(1, fresh_tag(), 8'h01);
+    core_wait(2500);
+    foreach (last[i]) begin
+      if (!last[i].acked) begin
+        report_error($sformatf("unit %0d allocated before the journal was full not acknowledged", 246 + i));
+      end
+    end
+    if (waiting.acked) begin
+      report_error("unit allocated with all 256 journal entries in use");
+    end
+    if (finished_transfers.size() != base + 1) begin
+      report_error("transfer without a drain request");
+    end
+
+    // Fabric resumes: the forced head leaves first and frees the journal
+    dr_req_mode = ALWAYS;
+    wait_acked();
+    core_wait(2000);
+    if (finished_transfers.size() < base + 2) begin
+      report_error("forced head page did not drain");
+    end else if (finished_transfers[base + 1].unit_tags[0] != head.tag) begin
+      report_error("first transfer after the stall is not the forced head page");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Host errors
   // --------------------------------------------------------------------------
 
@@ -1945,6 +2016,7 @@ module hwb_tb;
       "merge_lookup": test_merge_lookup();
       "remap_age":    test_remap_age();
       "forced":       test_forced();
+      "journal":      test_journal();
       "errors":       test_errors();
       "core_reset":   test_core_reset();
       "host_reset":   test_host_reset();
