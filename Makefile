@@ -59,7 +59,7 @@ kit:            $(KIT)/macros.txt
 synth-bank:     $(BUILD)/hwb_bank/1_synth.v
 floorplan-bank: $(BUILD)/hwb_bank/2_floorplan.odb
 place-bank:     $(BUILD)/hwb_bank/3_place.odb
-views-bank:     $(BANK_VIEWS)/hwb_bank.lef $(BANK_VIEWS)/hwb_bank_ss.lib $(BANK_VIEWS)/hwb_bank_ff.lib
+views-bank:     $(BANK_VIEWS)/hwb_bank.lef $(addprefix $(BANK_VIEWS)/hwb_bank_,ss.lib ff.lib tt.lib)
 synth-top:      $(BUILD)/hwb_top/1_synth.v
 floorplan-top:  $(BUILD)/hwb_top/2_floorplan.odb
 place-top:      $(BUILD)/hwb_top/3_place.odb

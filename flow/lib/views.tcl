@@ -9,8 +9,8 @@ source flow/hwb_bank/settings.tcl
 
 set view     $::env(VIEW)
 set database $::env(BUILD_DIR)/$::env(STAGE).odb
-if {$view eq "ff"} {
-  set corner FF
+if {$view ne "lef"} {
+  set corner [string toupper $view]
 }
 source flow/lib/setup.tcl
 
