@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Synthesis and layout of the write buffer, bank and top
+# Makefile  Synthesis and layout of the bank and the top
 # ============================================================================
 
 include tools/tools.mk

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl  Top power grid: rails, M5 straps, M8 and M9 mesh
+# pdn.tcl  Top power grid with an M8 and M9 mesh
 # ============================================================================
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

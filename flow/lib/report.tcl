@@ -3,20 +3,17 @@
 # ============================================================================
 
 proc clock_slack {clock delay} {
-  set paths [find_timing_paths -path_group $clock -path_delay $delay \
-               -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   set worst 0.0
-  set total 0.0
-  foreach path $paths {
-    set slack [get_property $path slack]
-    set total [expr {$total + $slack}]
-    if {$slack < $worst} {
-      set worst $slack
-    }
-  }
-  set ends [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]
+  set ends  [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]
   if {[llength $ends] > 0} {
     set worst [get_property [lindex $ends 0] slack]
+  }
+
+  set total 0.0
+  set paths [find_timing_paths -path_group $clock -path_delay $delay \
+               -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    set total [expr {$total + [get_property $path slack]}]
   }
   return [list $worst $total [llength $paths]]
 }

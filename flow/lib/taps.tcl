@@ -1,5 +1,5 @@
 # ============================================================================
-# taps.tcl  Well taps for rows that the tap placer passes over
+# taps.tcl  Well taps for rows that the tap placer misses
 # ============================================================================
 
 # The tap placer leaves rows shorter than about 14 um beside macros without
