@@ -1,0 +1,6 @@
+# ============================================================================
+# bank_order.sed  Lookup and drain commands bypass the write port
+# ============================================================================
+# model: hwb_messages.m
+# expect: that is not held
+s/^\(  FIX_BANK_IN_ORDER *\): true;/\1: false;/

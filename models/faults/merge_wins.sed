@@ -1,0 +1,6 @@
+# ============================================================================
+# merge_wins.sed  Accept wins over a merge or join
+# ============================================================================
+# model: hwb_pipeline.m
+# expect: invariant
+s/^\(  FIX_MERGE_WINS *\): true;/\1: false;/
