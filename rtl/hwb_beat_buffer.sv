@@ -87,13 +87,33 @@ module hwb_beat_buffer #(
   // ==========================================================================
   // Output register
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  logic [WIDTH-1:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int r = 0; r < DEPTH; r++) begin
+      head = head | (row[r] & {WIDTH{read_ptr == PTR_W'(r)}});
+    end
+  end
+
+  // The ready input arrives late, so it only enables the gate of the output
+  // group.
+  logic out_clk;
+
+  hwb_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data  <= '0;
-    end else if (load) begin
+    end else begin
       out_valid <= push | ~empty;
-      out_data  <= empty ? push_data : row[read_ptr];
+      out_data  <= empty ? push_data : head;
     end
   end
 

@@ -50,17 +50,17 @@ module hwb_drain_out
   input  logic [BANKS-1:0]                do_written
 );
 
-  // A bank issues its last reads at most four cycles after dc_hold rises, and
-  // those beats reach the buffer five edges later. HOLD_AT leaves room for
-  // them, and the beats still stored when the hold is released cover the six
-  // cycles until new reads arrive.
-  localparam int DEPTH       = 12;
-  localparam int HOLD_AT     = 7;
-  localparam int LEAD        = 5;
+  // Five beats still reach the buffer after dc_hold is set: three in the
+  // bank's read pipeline and the reads the bank issues before its own hold
+  // register turns. HOLD_AT leaves room for them, and the five beats stored
+  // when the hold is released cover the cycles until new reads arrive, so the
+  // output keeps its rate.
+  localparam int DEPTH       = 11;
+  localparam int HOLD_AT     = 6;
   localparam int HISTORY     = 4;
   localparam int DESCRIPTORS = 4;
-  localparam int BUFFER_W    = CORE_W + DR_USER_W + 1;
   localparam int DESC_W      = $clog2(DESCRIPTORS);
+  localparam int PTR_W       = $clog2(DEPTH);
   localparam int XFER_BEATS  = UNITS_PER_PAGE * BEATS_PER_UNIT;
   localparam int REM_W       = $clog2(2 * XFER_BEATS) + 1;
 
@@ -68,15 +68,20 @@ module hwb_drain_out
   // Request register and ready
   // ==========================================================================
   logic             port_beat;
+  logic             port_beat_q;
+  logic             port_last_q;
   logic [1:0]       transfers;
   logic [REM_W-1:0] remaining;
-  logic [REM_W-1:0] remaining_after;
+  logic [REM_W-1:0] left;
   logic             room;
 
-  assign taken           = dr_req_valid & dr_req_ready;
-  assign port_beat       = dr_valid & dr_ready;
-  assign remaining_after = remaining - REM_W'(port_beat);
-  assign room            = (transfers == 2'd0) | ((transfers == 2'd1) & (remaining_after <= REM_W'(7)));
+  // dr_ready arrives late, so the beat counts take it a cycle later and it
+  // only picks between the two prepared limits here.
+  assign taken     = dr_req_valid & dr_req_ready;
+  assign port_beat = dr_valid & dr_ready;
+  assign left      = remaining - REM_W'(port_beat_q);
+  assign room      = (transfers == 2'd0)
+                   | ((transfers == 2'd1) & (port_beat ? (left <= REM_W'(8)) : (left <= REM_W'(7))));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -97,11 +102,15 @@ module hwb_drain_out
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      transfers <= '0;
-      remaining <= '0;
+      transfers   <= '0;
+      remaining   <= '0;
+      port_beat_q <= 1'b0;
+      port_last_q <= 1'b0;
     end else begin
-      remaining <= remaining_after + added;
-      case ({request, port_beat & dr_last})
+      port_beat_q <= port_beat;
+      port_last_q <= port_beat & dr_last;
+      remaining   <= left + added;
+      case ({request, port_last_q})
         2'b10:   transfers <= transfers + 1'b1;
         2'b01:   transfers <= transfers - 1'b1;
         default: transfers <= transfers;
@@ -112,6 +121,9 @@ module hwb_drain_out
   // ==========================================================================
   // Unit descriptors
   // ==========================================================================
+  // A descriptor is written when its unit is issued to a bank and freed when
+  // the unit's last beat loads the output register. The beats in the buffer
+  // carry only its index.
   typedef struct packed {
     logic [BANK_W-1:0]   bank;
     logic [ENTRY_W-1:0]  entry;
@@ -124,26 +136,37 @@ module hwb_drain_out
 
   descriptor_t [DESCRIPTORS-1:0] descriptor;
   logic [DESC_W-1:0]             desc_write;
-  logic [DESC_W-1:0]             desc_read;
-  logic [DESC_W:0]               desc_count;
+  logic [DESC_W-1:0]             desc_arrive;
+  logic [DESC_W-1:0]             desc_out;
+  logic [DESC_W:0]               desc_used;
+  logic [DESC_W:0]               desc_pending;
+  /* verilator lint_off UNUSEDSIGNAL */
   descriptor_t                   head;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                          head_valid;
   logic                          head_end;
+  logic                          out_end;
   logic [BANK_W-1:0]             last_bank;
 
-  assign head       = descriptor[desc_read];
-  assign head_valid = desc_count != '0;
+  assign head       = descriptor[desc_arrive];
+  assign head_valid = desc_pending != '0;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      descriptor <= '0;
-      desc_write <= '0;
-      desc_read  <= '0;
-      desc_count <= '0;
-      last_bank  <= '0;
-    end else begin
-      if (unit_issue) begin
-        descriptor[desc_write] <= '{
+  for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_descriptor
+    logic        desc_clk;
+    descriptor_t desc_q;
+
+    hwb_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      ((unit_issue & (desc_write == DESC_W'(d))) | ~core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk) begin
+      if (!core_rst_n) begin
+        desc_q <= '0;
+      end else begin
+        desc_q <= '{
           bank:   unit_bank,
           entry:  unit_entry,
           tag:    unit_tag,
@@ -152,119 +175,258 @@ module hwb_drain_out
           flush:  unit_flush,
           last:   unit_last
         };
-        desc_write <= desc_write + 1'b1;
-        last_bank  <= unit_bank;
       end
-      if (head_end) begin
-        desc_read <= desc_read + 1'b1;
-      end
-      case ({unit_issue, head_end})
-        2'b10:   desc_count <= desc_count + 1'b1;
-        2'b01:   desc_count <= desc_count - 1'b1;
-        default: desc_count <= desc_count;
-      endcase
     end
-  end
 
-  // ==========================================================================
-  // Bank mux register
-  // ==========================================================================
-  logic                    mux_valid;
-  logic [BUFFER_W-1:0]     mux_beat;
-  logic                    arrive;
-  logic [BANK_W-1:0]       bank;
-  logic [DR_USER_W-1:0]    user;
-  logic [BEAT_W:0]         arrived;
-
-  assign bank     = head.bank;
-  assign arrive   = head_valid & do_valid[bank];
-  assign head_end = arrive & do_unit_end[bank];
-
-  always_comb begin
-    user                                  = '0;
-    user[DU_TAG_LSB +: TAG_W]             = head.tag;
-    user[DU_STREAM_LSB +: STREAM_W]       = head.stream;
-    user[DU_SECTOR_LSB +: SECTOR_W]       = do_sector[bank];
-    user[DU_UNIT_LSB +: 2]                = head.index;
-    user[DU_CRC_LSB +: 32]                = do_sector_end[bank] ? do_crc[bank] : '0;
-    user[DU_POISON_BIT]                   = do_poison[bank];
-    user[DU_VALID_BIT]                    = do_written[bank];
-    user[DU_FLUSH_BIT]                    = head.flush;
-    user[DU_UNIT_END_BIT]                 = do_unit_end[bank];
+    assign descriptor[d] = desc_q;
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      mux_valid       <= 1'b0;
-      mux_beat        <= '0;
+      desc_write   <= '0;
+      desc_arrive  <= '0;
+      desc_out     <= '0;
+      desc_used    <= '0;
+      desc_pending <= '0;
+      last_bank    <= '0;
+    end else begin
+      if (unit_issue) begin
+        desc_write <= desc_write + 1'b1;
+        last_bank  <= unit_bank;
+      end
+      if (head_end) begin
+        desc_arrive <= desc_arrive + 1'b1;
+      end
+      if (out_end) begin
+        desc_out <= desc_out + 1'b1;
+      end
+      desc_used    <= desc_used + (DESC_W+1)'(unit_issue) - (DESC_W+1)'(out_end);
+      desc_pending <= desc_pending + (DESC_W+1)'(unit_issue) - (DESC_W+1)'(head_end);
+    end
+  end
+
+  // ==========================================================================
+  // Bank mux
+  // ==========================================================================
+  // The banks' drain outputs are registers, so the 4:1 mux feeds the buffer
+  // rows and the output registers directly.
+  typedef struct packed {
+    logic [DESC_W-1:0]   desc;
+    logic [SECTOR_W-1:0] sector;
+    logic                sector_end;
+    logic                unit_end;
+    logic                poison;
+    logic                written;
+  } side_t;
+
+  localparam int ROW_W = CORE_W + $bits(side_t);
+
+  logic              mux_valid;
+  logic [CORE_W-1:0] mux_data;
+  side_t             mux_side;
+  logic [31:0]       mux_crc;
+  logic [BANK_W-1:0] bank;
+  logic [BEAT_W:0]   arrived;
+
+  assign bank      = head.bank;
+  assign mux_valid = head_valid & do_valid[bank];
+  assign head_end  = mux_valid & do_unit_end[bank];
+  assign mux_data  = do_data[bank];
+  assign mux_crc   = do_crc[bank];
+  assign mux_side  = '{
+    desc:       desc_arrive,
+    sector:     do_sector[bank],
+    sector_end: do_sector_end[bank],
+    unit_end:   do_unit_end[bank],
+    poison:     do_poison[bank],
+    written:    do_written[bank]
+  };
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
       unit_done       <= 1'b0;
       unit_done_entry <= '0;
       arrived         <= '0;
     end else begin
-      mux_valid       <= arrive;
       unit_done       <= head_end;
       unit_done_entry <= head.entry;
-      if (arrive) begin
-        mux_beat <= {head.last & do_unit_end[bank], user, do_data[bank]};
-      end
       if (head_end) begin
         arrived <= '0;
-      end else if (arrive) begin
+      end else if (mux_valid) begin
         arrived <= arrived + 1'b1;
       end
     end
   end
 
   // ==========================================================================
-  // Drain buffer and output registers
+  // Drain buffer
   // ==========================================================================
-  logic [$clog2(DEPTH):0] stored;
-  logic [BUFFER_W-1:0]    out_beat;
+  // The buffer rows hold the data and the per-beat flags. A sector's CRC
+  // comes with its last beat, and sector ends are 32 beats apart, so one
+  // holding register serves the rows.
+  logic [PTR_W-1:0]  write_ptr;
+  logic [PTR_W-1:0]  read_ptr;
+  logic [PTR_W:0]    stored;
+  logic              empty;
+  logic              load;
+  logic              store;
+  logic              from_store;
+  logic [31:0]       crc_hold;
 
-  hwb_beat_buffer #(
-    .WIDTH (BUFFER_W),
-    .DEPTH (DEPTH)
-  ) u_buffer (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .push      (mux_valid),
-    .push_data (mux_beat),
-    .out_valid (dr_valid),
-    .out_data  (out_beat),
-    .out_ready (dr_ready),
-    .count     (stored)
+  // dr_ready only picks between the counts prepared for a load of the
+  // output registers and for a hold.
+  logic [PTR_W:0] stored_load;
+  logic [PTR_W:0] stored_hold;
+
+  assign stored_load = (stored == '0) ? stored : (mux_valid ? stored : stored - 1'b1);
+  assign stored_hold = mux_valid ? stored + 1'b1 : stored;
+  assign empty       = stored == '0;
+  assign load       = ~dr_valid | dr_ready;
+  assign from_store = load & ~empty;
+  assign store      = mux_valid & ~(load & empty);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      stored    <= '0;
+      crc_hold  <= '0;
+    end else begin
+      if (store) begin
+        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (from_store) begin
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      stored <= load ? stored_load : stored_hold;
+      if (store && mux_side.sector_end) begin
+        crc_hold <= mux_crc;
+      end
+    end
+  end
+
+  logic [DEPTH-1:0][ROW_W-1:0] row;
+
+  for (genvar r = 0; r < DEPTH; r++) begin : g_row
+    logic             row_clk;
+    logic [ROW_W-1:0] row_q;
+
+    hwb_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      ((store & (write_ptr == PTR_W'(r))) | ~core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (!core_rst_n) begin
+        row_q <= '0;
+      end else begin
+        row_q <= {mux_side, mux_data};
+      end
+    end
+
+    assign row[r] = row_q;
+  end
+
+  // ==========================================================================
+  // Output registers
+  // ==========================================================================
+  logic [ROW_W-1:0]     stored_beat;
+  logic [CORE_W-1:0]    next_data;
+  side_t                next_side;
+  logic [31:0]          next_crc;
+  /* verilator lint_off UNUSEDSIGNAL */
+  descriptor_t          next_desc;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [DR_USER_W-1:0] next_user;
+
+  always_comb begin
+    stored_beat = '0;
+    for (int r = 0; r < DEPTH; r++) begin
+      stored_beat = stored_beat | (row[r] & {ROW_W{read_ptr == PTR_W'(r)}});
+    end
+  end
+
+  assign {next_side, next_data} = empty ? {mux_side, mux_data} : stored_beat;
+  assign next_crc               = empty ? mux_crc : crc_hold;
+  assign next_desc              = descriptor[next_side.desc];
+  assign out_end                = load & (mux_valid | ~empty) & next_side.unit_end;
+
+  always_comb begin
+    next_user                            = '0;
+    next_user[DU_TAG_LSB +: TAG_W]       = next_desc.tag;
+    next_user[DU_STREAM_LSB +: STREAM_W] = next_desc.stream;
+    next_user[DU_SECTOR_LSB +: SECTOR_W] = next_side.sector;
+    next_user[DU_UNIT_LSB +: 2]          = next_desc.index;
+    next_user[DU_CRC_LSB +: 32]          = next_side.sector_end ? next_crc : '0;
+    next_user[DU_POISON_BIT]             = next_side.poison;
+    next_user[DU_VALID_BIT]              = next_side.written;
+    next_user[DU_FLUSH_BIT]              = next_desc.flush;
+    next_user[DU_UNIT_END_BIT]           = next_side.unit_end;
+  end
+
+  // dr_ready arrives late, so it only enables the gate of the output group.
+  logic out_clk;
+
+  hwb_clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (load | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
   );
 
-  assign dr_data = out_beat[CORE_W-1:0];
-  assign dr_user = out_beat[CORE_W +: DR_USER_W];
-  assign dr_last = out_beat[BUFFER_W-1];
+  always_ff @(posedge out_clk) begin
+    if (!core_rst_n) begin
+      dr_valid <= 1'b0;
+      dr_data  <= '0;
+      dr_user  <= '0;
+      dr_last  <= 1'b0;
+    end else begin
+      dr_valid <= mux_valid | ~empty;
+      dr_data  <= next_data;
+      dr_user  <= next_user;
+      dr_last  <= next_side.unit_end & next_desc.last;
+    end
+  end
 
   // ==========================================================================
   // Hold and issue window
   // ==========================================================================
-  // A unit for another bank is issued only when the unit ahead of it has
-  // LEAD beats left to reach the mux and no hold has touched its last reads,
-  // so its first beat lands right behind the last beat of the other bank.
+  // A unit for another bank is issued only when the unit ahead of it has at
+  // most one read left to issue, so the new bank's first read follows the
+  // last read of the other one and the two never meet at the mux. The reads
+  // of the unit ahead that are in flight are those of the last four cycles
+  // that no hold stopped; its last sector has no pending wait.
   logic [HISTORY-1:0] hold_history;
+  logic [2:0]         in_flight;
+  logic [BEAT_W:0]    to_arrive;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       dc_hold      <= 1'b0;
       hold_history <= '0;
     end else begin
-      dc_hold      <= stored >= ($clog2(DEPTH)+1)'(HOLD_AT);
+      dc_hold      <= stored >= (PTR_W+1)'(HOLD_AT);
       hold_history <= {hold_history[HISTORY-2:0], dc_hold};
     end
   end
 
-  assign issue_bank = last_bank;
-  assign issue_same = desc_count < (DESC_W+1)'(DESCRIPTORS);
-  assign issue_any  = (desc_count == '0)
-                    | ((desc_count == (DESC_W+1)'(1))
-                       & ((BEAT_W+1)'(BEATS_PER_UNIT) - arrived <= (BEAT_W+1)'(LEAD))
-                       & ~dc_hold & (hold_history == '0));
+  always_comb begin
+    in_flight = '0;
+    for (int i = 0; i < HISTORY; i++) begin
+      in_flight = in_flight + (hold_history[i] ? 3'd0 : 3'd1);
+    end
+  end
 
-  assign idle = (desc_count == '0) & ~mux_valid & (stored == '0) & ~dr_valid & (transfers == '0);
+  assign to_arrive  = (BEAT_W+1)'(BEATS_PER_UNIT) - arrived;
+  assign issue_bank = last_bank;
+  assign issue_same = desc_used < (DESC_W+1)'(DESCRIPTORS);
+  assign issue_any  = issue_same
+                    & ((desc_pending == '0)
+                       | ((desc_pending == (DESC_W+1)'(1))
+                          & (to_arrive <= (BEAT_W+1)'(in_flight) + (dc_hold ? '0 : (BEAT_W+1)'(1)))));
+
+  assign idle = (desc_used == '0) & ~mux_valid & empty & ~dr_valid & (transfers == '0);
 
 endmodule

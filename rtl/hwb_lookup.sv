@@ -53,9 +53,11 @@ module hwb_lookup
   input  logic [BANKS-1:0]                lo_busy
 );
 
-  // Five beats can still arrive after lk_hold rises (see the drain buffer).
-  localparam int DEPTH    = 8;
-  localparam int HOLD_AT  = 3;
+  // The bank's beats enter the buffer straight from its lookup port, so five
+  // can still arrive after lk_hold is set: three in the bank's read pipeline
+  // and the reads it issues before its own hold register turns.
+  localparam int DEPTH    = 6;
+  localparam int HOLD_AT  = 1;
   localparam int BUFFER_W = CORE_W + 3;
 
   typedef enum logic [2:0] {
@@ -165,10 +167,10 @@ module hwb_lookup
       reading      <= 1'b0;
     end else begin
       state        <= state_next;
-      rd_req_ready <= (state_next == IDLE) & ~accept;
+      rd_req_ready <= ((state == IDLE) & ~accept) | ((state == RESPOND) & response_end);
       if (state == RESOLVE && state_next == ISSUE) begin
         reading <= 1'b1;
-      end else if (state_next == IDLE) begin
+      end else if (response_end) begin
         reading <= 1'b0;
       end
       if (accept) begin
@@ -224,19 +226,9 @@ module hwb_lookup
   logic [BUFFER_W-1:0]    out_beat;
   logic [$clog2(DEPTH):0] stored;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      push      <= 1'b0;
-      push_data <= '0;
-    end else begin
-      push <= ((state == READ) & lo_valid[bank]) | (state == MISS);
-      if (state == MISS) begin
-        push_data <= {1'b1, 1'b0, 1'b0, {CORE_W{1'b0}}};
-      end else if (lo_valid[bank]) begin
-        push_data <= {lo_last[bank], lo_poison[bank], 1'b1, lo_data[bank]};
-      end
-    end
-  end
+  assign push      = ((state == READ) & lo_valid[bank]) | (state == MISS);
+  assign push_data = (state == MISS) ? {1'b1, 1'b0, 1'b0, {CORE_W{1'b0}}}
+                                     : {lo_last[bank], lo_poison[bank], 1'b1, lo_data[bank]};
 
   hwb_beat_buffer #(
     .WIDTH (BUFFER_W),
