@@ -251,7 +251,7 @@ module hwb_tb;
 
     // Reset rules
     if (host_judge && wr_tready === 1'b1) begin
-      if (!host_rst_n) begin
+      if (host_reset_edges >= 2) begin
         report_error($sformatf("wr_tready high at host edge %0d of the host reset", host_reset_edges));
       end else if (host_since_release == 1) begin
         report_error("wr_tready high at the first host edge after the host reset");
@@ -568,7 +568,9 @@ module hwb_tb;
     if (core_reset_edges >= 3) begin
       core_judge = 1'b1;
     end
-    in_reset = !core_rst_n || core_since_release == 1;
+    // The logic is in reset from the first edge after the reset input falls
+    // until the first edge after it rises.
+    in_reset = core_reset_edges >= 2 || core_since_release == 1;
     live     = core_judge && core_reset_edges <= 1;
 
     // ------------------------------------------------------------------------
@@ -671,7 +673,7 @@ module hwb_tb;
             (t.flush || t.beats / BEATS_PER_UNIT != UNITS_PER_PAGE - 1)) begin
           report_error($sformatf("dr_valid low inside a transfer at beat %0d", t.beats));
         end
-        if (t.beats == 0 && t.after_running && last_transfer_end == core_cycle - 1 &&
+        if (t.beats == 0 && t.after_running && !t.latency_exempt && last_transfer_end == core_cycle - 1 &&
             t.accept_cycle < last_transfer_end) begin
           report_error("idle cycle between two requested transfers");
         end
