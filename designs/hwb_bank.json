@@ -5,6 +5,7 @@
     "rtl/hwb_clock_gate.sv",
     "rtl/hwb_sram_256x64.sv",
     "rtl/hwb_slot.sv",
+    "rtl/hwb_bank_crc.sv",
     "rtl/hwb_bank_write.sv",
     "rtl/hwb_bank_drain.sv",
     "rtl/hwb_bank_lookup.sv",
