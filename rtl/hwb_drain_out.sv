@@ -244,12 +244,8 @@ module hwb_drain_out
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      unit_done       <= 1'b0;
-      unit_done_entry <= '0;
-      arrived         <= '0;
+      arrived <= '0;
     end else begin
-      unit_done       <= head_end;
-      unit_done_entry <= head.entry;
       if (head_end) begin
         arrived <= '0;
       end else if (mux_valid) begin
@@ -376,17 +372,33 @@ module hwb_drain_out
     .gated_clk   (out_clk)
   );
 
+  logic [ENTRY_W-1:0] out_entry;
+
   always_ff @(posedge out_clk) begin
     if (!core_rst_n) begin
-      dr_valid <= 1'b0;
-      dr_data  <= '0;
-      dr_user  <= '0;
-      dr_last  <= 1'b0;
+      dr_valid  <= 1'b0;
+      dr_data   <= '0;
+      dr_user   <= '0;
+      dr_last   <= 1'b0;
+      out_entry <= '0;
     end else begin
-      dr_valid <= mux_valid | ~empty;
-      dr_data  <= next_data;
-      dr_user  <= next_user;
-      dr_last  <= next_side.unit_end & next_desc.last;
+      dr_valid  <= mux_valid | ~empty;
+      dr_data   <= next_data;
+      dr_user   <= next_user;
+      dr_last   <= next_side.unit_end & next_desc.last;
+      out_entry <= next_desc.entry;
+    end
+  end
+
+  // A unit counts as drained when its last beat has left the port, so a
+  // newer copy of its tag becomes eligible only then.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      unit_done       <= 1'b0;
+      unit_done_entry <= '0;
+    end else begin
+      unit_done       <= port_beat & dr_user[DU_UNIT_END_BIT];
+      unit_done_entry <= out_entry;
     end
   end
 

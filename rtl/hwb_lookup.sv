@@ -87,7 +87,16 @@ module hwb_lookup
   assign response_end = rd_rsp_valid & rd_rsp_ready & rd_rsp_last;
   assign compare_tag  = tag_q;
   assign bank         = current[ENTRY_W-1 -: BANK_W];
-  assign has_sector   = entry_mask[current][sector_q];
+  // The sector is picked out of every mask first, so the walk selects one bit.
+  logic [UNITS-1:0] holds_sector;
+
+  always_comb begin
+    for (int e = 0; e < UNITS; e++) begin
+      holds_sector[e] = entry_mask[e][sector_q];
+    end
+  end
+
+  assign has_sector   = holds_sector[current];
   assign sector_held  = write_active & (write_entry == current) & (write_sector == sector_q);
 
   always_comb begin
