@@ -93,6 +93,7 @@ module hwb_bank_write
   // Write data and sector CRC
   // ---------------------------------------------------------------------------
   logic                data_clk;
+  logic [CORE_W-1:0]   write_data_q;
   logic [31:0]         check_state_next;
   logic [31:0]         check_state_q;
   logic [31:0]         check_expected_q;
@@ -116,7 +117,7 @@ module hwb_bank_write
   );
 
   always_ff @(posedge data_clk) begin
-    write_data       <= wr_data_q;
+    write_data_q     <= wr_data_q;
     check_state_q    <= check_state_next;
     check_expected_q <= wr_crc_q;
     check_slot_q     <= wr_slot_q;
@@ -131,6 +132,7 @@ module hwb_bank_write
     end
   end
 
+  assign write_data     = write_data_q;
   assign check_mismatch = (check_state_q ^ CRC_XOR) != check_expected_q;
 
   // ---------------------------------------------------------------------------
