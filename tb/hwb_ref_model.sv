@@ -197,7 +197,6 @@ package hwb_ref_model_pkg;
     longint      start_cycle;
     longint      ack_cycle;
     longint      sector_end_host [SECTORS];
-    int          beats_sent;
 
     function new();
       pause_beat   = -1;
@@ -326,10 +325,8 @@ package hwb_ref_model_pkg;
     int            frame_possible;
     bit            counters_exact;
 
-    // configuration as last acknowledged
-    int            age_limit;
+    // stream map as last acknowledged
     logic [15:0]   stream_map;
-    int            threshold;
 
     int            acks;
     int            drained_units;
@@ -343,9 +340,7 @@ package hwb_ref_model_pkg;
       frame_acked    = 0;
       frame_possible = 0;
       counters_exact = 1;
-      age_limit      = RESET_AGE_LIMIT;
       stream_map     = RESET_STREAM_MAP;
-      threshold      = RESET_THRESHOLD;
       acks           = 0;
       drained_units  = 0;
       power_failed   = 0;
@@ -604,8 +599,6 @@ package hwb_ref_model_pkg;
       frame_acked += p.framing;
       if (p.opcode == OP_CONFIG && !p.framing) begin
         stream_map = p.config_word[15:0];
-        age_limit  = p.config_word[31:16];
-        threshold  = (p.config_word[39:32] == 0) ? 240 : p.config_word[39:32];
       end
       if (p.opcode == OP_WRITE) begin
         for (int s = 0; s < SECTORS; s++) begin
@@ -669,9 +662,7 @@ package hwb_ref_model_pkg;
       end
       counters_exact = 0;
       power_failed   = 0;
-      age_limit      = RESET_AGE_LIMIT;
       stream_map     = RESET_STREAM_MAP;
-      threshold      = RESET_THRESHOLD;
     endfunction
 
     function void power_fail();
@@ -851,7 +842,6 @@ package hwb_ref_model_pkg;
     bit         latency_exempt;
     bit         after_running;
     bit         flush;
-    longint     first_cycle;
     logic [2:0] first_stream;
     logic [35:0] unit_tags [$];
     logic [7:0]  unit_valids [$];
@@ -864,7 +854,6 @@ package hwb_ref_model_pkg;
       latency_exempt = 0;
       after_running  = 0;
       flush          = 0;
-      first_cycle    = NEVER;
       first_stream   = 0;
     endfunction
   endclass

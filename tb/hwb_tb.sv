@@ -132,7 +132,6 @@ module hwb_tb;
   int           host_number           = -1;
   int           host_beat             = 0;
   int           host_stall_percent    = 0;
-  bit           host_hold             = 1'b0;
   int           host_reset_edges      = 0;
   int           host_since_release    = 0;
   int           core_reset_host_edges = 0;
@@ -280,7 +279,6 @@ module hwb_tb;
       if (p.opcode == OP_WRITE && host_beat < p.expected_beats && (host_beat % HOST_BEATS) == HOST_BEATS - 1) begin
         model.sector_sent(p, p.sector_of(host_beat / HOST_BEATS), host_cycle);
       end
-      p.beats_sent++;
       if (host_beat == p.beats - 1) begin
         model.packet_sent(p);
         host_packet = null;
@@ -326,7 +324,7 @@ module hwb_tb;
     // Next beat
     if (accepted || !wr_tvalid || cut_now) begin
       present = 1'b0;
-      may_start = (host_number < 0) && !host_hold && (core_reset_host_edges == 0) && (host_queue.size() > 0);
+      may_start = (host_number < 0) && (core_reset_host_edges == 0) && (host_queue.size() > 0);
       if (may_start) begin
         host_packet = host_queue.pop_front();
         host_number = host_packet.number;
@@ -380,7 +378,6 @@ module hwb_tb;
 
     // First beat
     if (b == 0) begin
-      t.first_cycle = core_cycle;
       t.flush       = dr_user[DU_FLUSH_BIT];
       latency       = int'(core_cycle - t.accept_cycle);
       if (!t.latency_exempt) begin
@@ -1474,7 +1471,6 @@ module hwb_tb;
     hwb_packet   k;
     hwb_packet    unit3;
     logic [35:0]  page [$];
-    int           n;
     drain_request t;
     model.strict   = 1'b1;
     dr_req_mode    = ALWAYS;
@@ -1668,7 +1664,6 @@ module hwb_tb;
     hwb_packet   unit3;
     logic [35:0] busy_page [$];
     logic [35:0] page [$];
-    int          n;
     model.strict         = 1'b0;
     dr_req_mode          = ALWAYS;
     dr_ready_mode        = ALWAYS;
