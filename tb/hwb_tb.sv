@@ -1048,7 +1048,7 @@ module hwb_tb;
     end
   endfunction
 
-  // Wait for a transfer that holds the tag and return it.
+  // Units of the page that holds tags[0], and sector_valid of its last unit
   task automatic check_page(logic [35:0] tags [$], int unit_count, logic [7:0] last_valid, string what);
     drain_request t;
     t = transfer_of(tags[0]);
@@ -1462,13 +1462,13 @@ module hwb_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_errors();
-    hwb_packet   a;
-    hwb_packet   b;
-    hwb_packet   c;
-    hwb_packet   d;
-    hwb_packet   e;
-    hwb_packet   h;
-    hwb_packet   k;
+    hwb_packet    a;
+    hwb_packet    b;
+    hwb_packet    c;
+    hwb_packet    d;
+    hwb_packet    e;
+    hwb_packet    h;
+    hwb_packet    k;
     hwb_packet    unit3;
     logic [35:0]  page [$];
     drain_request t;
@@ -1478,7 +1478,7 @@ module hwb_tb;
     lookup_percent = 0;
     void'(configure(RESET_STREAM_MAP, 0, 0));
 
-    // A rewrite whose sector fails its CRC keeps the old data (R1)
+    // A rewrite whose sector fails its CRC keeps the old data
     a = write(0, fresh_tag(), 8'hFF);
     wait_acked();
     b = write(0, a.tag, 8'h0F, 8'h04);
@@ -1532,7 +1532,7 @@ module hwb_tb;
     expect_lookup(k.tag, 0, 0, 0);
     check_counters();
 
-    // Early drain whose fourth unit loses sector 5 to a CRC error (R13)
+    // Early drain whose fourth unit loses sector 5 to a CRC error
     page.delete();
     for (int i = 0; i < 3; i++) begin
       page.push_back(fresh_tag());
@@ -1696,7 +1696,7 @@ module hwb_tb;
       report_error("packet cut by the host reset was acknowledged");
     end
 
-    // Early drain whose fourth unit loses sectors 3 to 7 to the host reset (R13)
+    // Early drain whose fourth unit loses sectors 3 to 7 to the host reset
     for (int i = 0; i < 3; i++) begin
       page.push_back(fresh_tag());
       void'(write(2, page[i], 8'hFF));
@@ -1794,7 +1794,7 @@ module hwb_tb;
       lookup_pool.push_back(pending[i].tag);
     end
 
-    // Host clock stops in mid-packet, then the power fails (R3)
+    // Host clock stops in mid-packet, then the power fails
     wait_paused(unit3);
     wait_drain_unit(page[0], 3);
     core_wait(100);
@@ -1849,7 +1849,7 @@ module hwb_tb;
     wait_lookups();
     model.final_check();
 
-    // Flush order is allocation order; each tag was written once
+    // Flush order is allocation order, and each tag was written once
     foreach (model.packets[i]) begin
       if (!number.exists(model.packets[i].tag)) begin
         number[model.packets[i].tag] = i;
