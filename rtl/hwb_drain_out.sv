@@ -228,11 +228,38 @@ module hwb_drain_out
   logic [BANK_W-1:0] bank;
   logic [BEAT_W:0]   arrived;
 
-  assign bank      = head.bank;
+  // The bank of the unit at the head is kept in a register of its own, so
+  // the wide mux selects from a flop rather than through the descriptors.
+  logic [DESC_W-1:0] next_arrive;
+
+  assign next_arrive = desc_arrive + 1'b1;
+
+  logic [BANKS-1:0] bank_select;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bank        <= '0;
+      bank_select <= BANKS'(1);
+    end else if ((head_end && desc_pending == (DESC_W+1)'(1)) || desc_pending == '0) begin
+      bank        <= unit_bank;
+      bank_select <= BANKS'(1) << unit_bank;
+    end else if (head_end) begin
+      bank        <= descriptor[next_arrive].bank;
+      bank_select <= BANKS'(1) << descriptor[next_arrive].bank;
+    end
+  end
+
+  always_comb begin
+    mux_data = '0;
+    mux_crc  = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      mux_data = mux_data | (do_data[b] & {CORE_W{bank_select[b]}});
+      mux_crc  = mux_crc  | (do_crc[b]  & {32{bank_select[b]}});
+    end
+  end
+
   assign mux_valid = head_valid & do_valid[bank];
   assign head_end  = mux_valid & do_unit_end[bank];
-  assign mux_data  = do_data[bank];
-  assign mux_crc   = do_crc[bank];
   assign mux_side  = '{
     desc:       desc_arrive,
     sector:     do_sector[bank],
