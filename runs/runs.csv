@@ -8,3 +8,5 @@ bank-place-2,hwb_bank,3_place,78.0,0.0,-6.9,2522,,1287.2,c83dd4f
 top-place-3,hwb_top,3_place,-150.5,-43251.0,14.2,1383,,7354.5,c83dd4f
 top-place-4,hwb_top,3_place,-89.2,-20293.1,24.4,975,,7572.8,c83dd4f
 top-place-5,hwb_top,3_place,-43.9,-8811.0,33.3,229,,7050.8,dd6b9be
+top-place-6,hwb_top,3_place,-35.7,-148.7,27.2,440,,6972.3,306361f
+top-place-7,hwb_top,3_place,-120.2,-13134.5,31.1,1220,,6940.4,306361f
