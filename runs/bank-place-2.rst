@@ -22,16 +22,16 @@ between the two macro rows with a 0.5 um margin, every second M4 track.
 
 The table below compares the two bank placements.
 
-===================  ==============  ==============
-Figure               bank-place-1    bank-place-2
-===================  ==============  ==============
-Cells (synthesis)    10,785          6,683
-Outline              189.32 x 130.95 189.32 x 124.47
-core_clk WNS         -602.4 ps       +78.0 ps
-core_clk TNS         -53,408 ps      0 ps
-Hold WNS (ideal)     -6.7 ps         -6.9 ps
-Overflow (tracks)    153             2,522
-===================  ==============  ==============
+===================  ==================  ==================
+Figure               bank-place-1        bank-place-2
+===================  ==================  ==================
+Cells (synthesis)    10,785              6,683
+Outline              189.32 x 130.95 um  189.32 x 124.47 um
+core_clk WNS         -602.4 ps           +78.0 ps
+core_clk TNS         -53,408 ps          0 ps
+Hold WNS (ideal)     -6.7 ps             -6.9 ps
+Overflow (tracks)    153                 2,522
+===================  ==================  ==================
 
 Setup is met. The overflow counts tracks over the adjusted capacity, and
 every edge still has free tracks. It is almost all horizontal and spread

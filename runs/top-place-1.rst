@@ -57,16 +57,16 @@ free tracks left. Even at 0.75 the west strip holds only 4,010 of the
 The failing paths fall into the groups below. Each needs an RTL change or a
 smaller top, and none is a matter of placement alone.
 
-===================================  ============================  ========  =====  =========
-Endpoint                             Start                         Slack ps  Gates  Wire um
-===================================  ============================  ========  =====  =========
-``u_drain_out.descriptor``           ``dr_req_valid`` (port)       -298.7    15     397
-``u_table.ct_valid``                 ``u_gearbox.cmd_tag``         -162.4    17     603
-``u_sequencer.dc_valid``, ``dc_slot``  ``dr_req_valid`` (port)     -151.8    11     354
-``u_drain_out.dr_req_ready``         ``u_table.packet_entry``      -136.4    16     354
-``u_table.open``                     ``u_journal.head_unit``       -118.6    18     381
-``u_journal.flush_entry``            journal SRAM ``rd_out``       -116.6    11     588
-===================================  ============================  ========  =====  =========
+======================================  ============================  ========  =====  =========
+Endpoint                                Start                         Slack ps  Gates  Wire um
+======================================  ============================  ========  =====  =========
+``u_drain_out.descriptor``              ``dr_req_valid`` (port)       -298.7    15     397
+``u_table.ct_valid``                    ``u_gearbox.cmd_tag``         -162.4    17     603
+``u_sequencer.dc_valid``, ``dc_slot``   ``dr_req_valid`` (port)       -151.8    11     354
+``u_drain_out.dr_req_ready``            ``u_table.packet_entry``      -136.4    16     354
+``u_table.open``                        ``u_journal.head_unit``       -118.6    18     381
+``u_journal.flush_entry``               journal SRAM ``rd_out``       -116.6    11     588
+======================================  ============================  ========  =====  =========
 
 The drain request enters on the east edge with 610 ps of its cycle spent
 outside, and goes to the sequencer in the west strip and back to the drain

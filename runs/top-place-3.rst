@@ -35,14 +35,14 @@ tree, with setup WNS -43.9 ps and TNS -8,811 ps on core_clk over 509 endpoints,
 within the aim of -56 ps. host_clk has +825 ps. The worst groups are listed
 below.
 
-===================================  ==========================  ========  =====  =======
-Endpoint                             Start                       Slack ps  Gates  Wire um
-===================================  ==========================  ========  =====  =======
-``u_table.has_newer``, ``mask``      ``u_bank_3/lo_busy``        -43.9     20     317
-``u_drain_out.last_bank``            ``dr_req_valid`` (port)     -41.4     5      337
-``u_drain_out.g_descriptor[*]``      ``u_sequencer.leader_slot`` -31.4     22     291
-``dr_valid`` (port)                  ``u_core_reset.sync_n``     -30.5     1      395
-===================================  ==========================  ========  =====  =======
+===================================  ============================  ========  =====  =======
+Endpoint                             Start                         Slack ps  Gates  Wire um
+===================================  ============================  ========  =====  =======
+``u_table.has_newer``, ``mask``      ``u_bank_3/lo_busy``          -43.9     20     317
+``u_drain_out.last_bank``            ``dr_req_valid`` (port)       -41.4     5      337
+``u_drain_out.g_descriptor[*]``      ``u_sequencer.leader_slot``   -31.4     22     291
+``dr_valid`` (port)                  ``u_core_reset.sync_n``       -30.5     1      395
+===================================  ============================  ========  =====  =======
 
 The reset synchronizer gates ``dr_valid`` and ``dr_req_ready`` without a
 register, across the whole die from the southwest corner to the east edge.

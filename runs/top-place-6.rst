@@ -9,12 +9,12 @@ In top-place-6 the committed flow placed the current working-tree netlist
 -148.7 ps on 8 endpoints, and host_clk WNS +821.2 ps. Two of the misses are
 port paths of the drain port whose registers stood far from the east edge:
 
-===================================  =====================  ========  =====  =======
-Endpoint                             Start                  Slack ps  Gates  Wire um
-===================================  =====================  ========  =====  =======
-``u_drain_out.dr_req_ready``         ``dr_ready`` (port)    -35.7     4      433
-``dr_req_ready`` (port)              ``u_drain_out.dr_req_ready``  -8.7  1   452
-===================================  =====================  ========  =====  =======
+=================================  ==================================  ========  =====  =======
+Endpoint                           Start                               Slack ps  Gates  Wire um
+=================================  ==================================  ========  =====  =======
+``u_drain_out.dr_req_ready``       ``dr_ready`` (port)                 -35.7     4      433
+``dr_req_ready`` (port)            ``u_drain_out.dr_req_ready``        -8.7      1      452
+=================================  ==================================  ========  =====  =======
 
 2. Trial
 --------
