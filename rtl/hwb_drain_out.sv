@@ -286,7 +286,8 @@ module hwb_drain_out
   // ==========================================================================
   // The buffer rows hold the data and the per-beat flags. A sector's CRC
   // comes with its last beat, and sector ends are 32 beats apart, so one
-  // holding register serves the rows.
+  // holding register serves the rows. It takes every sector end, stored or
+  // not, to keep dr_ready off its enable.
   logic [PTR_W-1:0]  write_ptr;
   logic [PTR_W-1:0]  read_ptr;
   logic [PTR_W:0]    stored;
@@ -322,7 +323,7 @@ module hwb_drain_out
         read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       stored <= load ? stored_load : stored_hold;
-      if (store && mux_side.sector_end) begin
+      if (mux_valid && mux_side.sector_end) begin
         crc_hold <= mux_crc;
       end
     end
