@@ -57,7 +57,9 @@
       "+test=core_reset",
       "+test=host_reset",
       "+test=power_fail",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=26",
+      "+test=random +seed=34"
     ]
   },
   "spec": "doc/spec.rst",
