@@ -74,6 +74,7 @@ module hwb_hazard_table
   output logic [UNITS-1:0]                entry_full_write,
   output logic [UNITS-1:0][SECTORS-1:0]   entry_mask,
   output logic [UNITS-1:0]                entry_wait_older,
+  output logic [UNITS-1:0]                entry_drained,
   output logic [UNITS-1:0][ENTRY_W-1:0]   entry_older,
   output logic [UNITS-1:0][JIDX_W-1:0]    entry_jidx,
   output logic [UNITS-1:0][TAG_W-1:0]     entry_tag,
@@ -587,9 +588,11 @@ module hwb_hazard_table
   // ==========================================================================
   // Outputs
   // ==========================================================================
+  // A unit whose last beat has left the drain port is not seen by lookups:
+  // its data is with the fabric, and a new hit would keep it from being freed.
   always_comb begin
     for (int e = 0; e < UNITS; e++) begin
-      compare_newest[e] = valid[e] & ~has_newer[e] & (tag[e] == compare_tag);
+      compare_newest[e] = valid[e] & ~drained[e] & ~has_newer[e] & (tag[e] == compare_tag);
     end
   end
 
@@ -599,6 +602,7 @@ module hwb_hazard_table
   assign entry_full_write = full_write;
   assign entry_mask       = mask;
   assign entry_wait_older = wait_older;
+  assign entry_drained    = drained;
   assign entry_older      = older;
   assign entry_jidx       = jidx;
   assign entry_tag        = tag;

@@ -26,6 +26,7 @@ module hwb_lookup
   input  logic [UNITS-1:0]                compare_newest,
   input  logic [UNITS-1:0][SECTORS-1:0]   entry_mask,
   input  logic [UNITS-1:0]                entry_wait_older,
+  input  logic [UNITS-1:0]                entry_drained,
   input  logic [UNITS-1:0][ENTRY_W-1:0]   entry_older,
 
   // Sector being written
@@ -127,9 +128,12 @@ module hwb_lookup
       end
 
       // Walk from the newest copy to older ones until one holds the sector.
-      // A sector whose beats are being written now is waited for.
+      // A sector whose beats are being written now is waited for. Copies
+      // older than a drained one have drained as well.
       RESOLVE: begin
-        if (!sector_held) begin
+        if (entry_drained[current]) begin
+          state_next = MISS;
+        end else if (!sector_held) begin
           if (has_sector) begin
             state_next = ISSUE;
           end else if (!entry_wait_older[current]) begin
@@ -188,7 +192,8 @@ module hwb_lookup
       end
       if (state == COMPARE) begin
         current <= newest;
-      end else if (state == RESOLVE && !sector_held && !has_sector && entry_wait_older[current]) begin
+      end else if (state == RESOLVE && !entry_drained[current] && !sector_held && !has_sector
+                   && entry_wait_older[current]) begin
         current <= entry_older[current];
       end
     end

@@ -245,6 +245,7 @@ module hwb_top
   logic [UNITS-1:0]                entry_full_write;
   logic [UNITS-1:0][SECTORS-1:0]   entry_mask;
   logic [UNITS-1:0]                entry_wait_older;
+  logic [UNITS-1:0]                entry_drained;
   logic [UNITS-1:0][ENTRY_W-1:0]   entry_older;
   logic [UNITS-1:0][JIDX_W-1:0]    entry_jidx;
   logic [UNITS-1:0][TAG_W-1:0]     entry_tag;
@@ -347,6 +348,7 @@ module hwb_top
     .entry_full_write (entry_full_write),
     .entry_mask       (entry_mask),
     .entry_wait_older (entry_wait_older),
+    .entry_drained    (entry_drained),
     .entry_older      (entry_older),
     .entry_jidx       (entry_jidx),
     .entry_tag        (entry_tag),
@@ -598,6 +600,7 @@ module hwb_top
     .compare_newest   (compare_newest),
     .entry_mask       (entry_mask),
     .entry_wait_older (entry_wait_older),
+    .entry_drained    (entry_drained),
     .entry_older      (entry_older),
     .write_active     (write_active),
     .write_entry      (write_entry),
