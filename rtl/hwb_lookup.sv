@@ -54,11 +54,14 @@ module hwb_lookup
   input  logic [BANKS-1:0]                lo_busy
 );
 
-  // The bank's beats enter the buffer straight from its lookup port, so five
-  // can still arrive after lk_hold is set: three in the bank's read pipeline
-  // and the reads it issues before its own hold register turns.
-  localparam int DEPTH    = 6;
-  localparam int HOLD_AT  = 1;
+  // lk_hold set in one cycle stops the bank's reads two cycles later, and a
+  // read reaches the buffer three cycles after its issue. The hold is let go
+  // only while the rows and the output register have room for every read
+  // that the last five hold decisions allowed, so two rows suffice at the
+  // cost of half the beat rate on long responses.
+  localparam int DEPTH    = 2;
+  localparam int CAPACITY = DEPTH + 1;
+  localparam int HISTORY  = 5;
   localparam int BUFFER_W = CORE_W + 3;
 
   typedef enum logic [2:0] {
@@ -264,11 +267,26 @@ module hwb_lookup
   assign rd_rsp_poison = out_beat[CORE_W+1];
   assign rd_rsp_last   = out_beat[CORE_W+2];
 
+  logic [HISTORY-2:0] hold_history;
+  logic [2:0]         in_flight;
+  logic [2:0]         occupied;
+
+  always_comb begin
+    in_flight = lk_hold ? 3'd0 : 3'd1;
+    for (int i = 0; i < HISTORY - 1; i++) begin
+      in_flight = in_flight + (hold_history[i] ? 3'd0 : 3'd1);
+    end
+  end
+
+  assign occupied = 3'(stored) + (rd_rsp_valid ? 3'd1 : 3'd0);
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      lk_hold <= 1'b0;
+      lk_hold      <= 1'b1;
+      hold_history <= '1;
     end else begin
-      lk_hold <= stored >= ($clog2(DEPTH)+1)'(HOLD_AT);
+      lk_hold      <= 4'(occupied) + 4'(in_flight) + 4'd1 > 4'(CAPACITY);
+      hold_history <= {hold_history[HISTORY-3:0], lk_hold};
     end
   end
 
