@@ -1329,6 +1329,9 @@ module hwb_tb;
     if (!host_backpressure) begin
       report_error("wr_tready never fell while a command waited");
     end
+    if (st_free_units != 6'd22) begin
+      report_error($sformatf("%0d free units with two copies of x and eight units in bank 1, expected 22", st_free_units));
+    end
     if (finished_transfers.size() != 0 || drain_requests.size() != 0) begin
       report_error("transfer without a drain request");
     end
@@ -1516,6 +1519,9 @@ module hwb_tb;
     core_wait(1500);
     if (drained(h.tag)) begin
       report_error("long CONFIG changed the age limit");
+    end
+    if (st_free_units != 6'd26) begin
+      report_error($sformatf("%0d free units with six units buffered, expected 26", st_free_units));
     end
     lookup(c.tag, 2);
     lookup(c.tag, 3);
