@@ -260,8 +260,16 @@ module hwb_hazard_table
   assign drop_bit    = sector_drop     ? SECTORS'(1) << beat_sector : '0;
   assign end_valid   = pkt_end & active[pkt_parity];
   assign end_shared  = active[~pkt_parity] & (packet_entry[~pkt_parity] == end_entry);
-  assign empty_end   = ((mask[end_entry] | ((beat_valid && beat_entry == end_entry) ? end_bit : '0)) == '0)
-                     & ~draining[end_entry] & ~mark[end_entry] & ~end_shared;
+  logic [UNITS-1:0] stays;
+
+  always_comb begin
+    for (int e = 0; e < UNITS; e++) begin
+      stays[e] = (mask[e] != '0) | draining[e] | mark[e];
+    end
+  end
+
+  assign empty_end   = ~stays[end_entry] & ~(beat_valid & beat_sector_end & (beat_entry == end_entry))
+                     & ~end_shared;
   assign packet_free = end_valid & empty_end;
 
   // A drained unit waits for its packet end as well: an early drain can read
