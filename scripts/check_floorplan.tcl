@@ -5,6 +5,8 @@
 # ============================================================================
 # Targets
 # ============================================================================
+# The outline is rounded to whole rows and sites and the macros to the track
+# grid, so utilization may lie 2 points and the aspect 0.02 off the target.
 set targets(hwb_bank) {
   utilization      0.52
   utilization_tol  0.02
@@ -59,10 +61,6 @@ proc result {rule passed text} {
     puts [format "  FAIL  %-13s %s" $rule $text]
     incr ::failures
   }
-}
-
-proc note {rule text} {
-  puts [format "  note  %-13s %s" $rule $text]
 }
 
 # ============================================================================
