@@ -117,6 +117,7 @@ module hwb_tb;
   localparam int OFF    = 0;
   localparam int ALWAYS = 1;
   localparam int RANDOM = 2;
+  localparam int ONCE   = 3;
 
   hwb_model     model;
   hwb_random    stimulus;
@@ -757,9 +758,14 @@ module hwb_tb;
     end
     rd_rsp_ready <= core_random.chance(lookup_ready_percent);
 
+    // A one-shot request stops the fabric once it is taken.
+    if (dr_req_valid && dr_req_ready === 1'b1 && dr_req_mode == ONCE) begin
+      dr_req_mode = OFF;
+    end
     if (!dr_req_valid || dr_req_ready === 1'b1) begin
       case (dr_req_mode)
         ALWAYS:  dr_req_valid <= 1'b1;
+        ONCE:    dr_req_valid <= 1'b1;
         RANDOM:  dr_req_valid <= core_random.chance(dr_req_percent);
         default: dr_req_valid <= 1'b0;
       endcase
@@ -1876,6 +1882,302 @@ module hwb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Cases from the protocol models
+  // --------------------------------------------------------------------------
+
+  // Drain everything with one request at a time, so no request is left
+  // pending once the buffer is empty.
+  task automatic drain_single(int limit = 100000);
+    int idle;
+    int n;
+    idle = 0;
+    n    = 0;
+    void'(configure(model.stream_map, 1, 0));
+    wait_acked();
+    while (1) begin
+      core_wait(1);
+      idle = (drain_requests.size() != 0 || dr_req_valid) ? 0 : idle + 1;
+      if (idle > 16 && st_free_units == 6'd32) begin
+        break;
+      end
+      if (idle > 16) begin
+        dr_req_mode = ONCE;
+        idle        = 0;
+      end
+      if (++n > limit) begin
+        report_error("buffer not drained with single requests");
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_page(int stream, logic [35:0] tags [$]);
+    foreach (tags[i]) begin
+      void'(write(stream, tags[i], 8'hFF));
+    end
+  endtask
+
+  function automatic void fresh_tags(ref logic [35:0] tags [$], input int count);
+    tags.delete();
+    for (int i = 0; i < count; i++) begin
+      tags.push_back(fresh_tag());
+    end
+  endfunction
+
+  task automatic wait_started(hwb_packet p);
+    while (!p.started) begin
+      core_wait(1);
+    end
+  endtask
+
+  task automatic model_early_drain(int stream, logic [7:0] bad, logic [7:0] valid, string name);
+    logic [35:0] page [$];
+    hwb_packet   unit3;
+    int          n;
+    fresh_tags(page, 4);
+    for (int i = 0; i < 3; i++) begin
+      void'(write(stream, page[i], 8'hFF));
+    end
+    unit3 = write(stream, page[3], 8'hFF, bad);
+    unit3.pause_beat   = 3 * HOST_BEATS;
+    unit3.pause_cycles = 500;
+    dr_req_mode = ONCE;
+    n = 0;
+    while (!unit3.acked) begin
+      core_wait(1);
+      if (running_tag() == page[0] && st_free_units == 6'd32) begin
+        report_error($sformatf("%s: fourth unit freed before its packet was acknowledged", name));
+        break;
+      end
+      if (++n > 20000) begin
+        report_error($sformatf("%s: fourth unit never acknowledged", name));
+        break;
+      end
+    end
+    wait_drained(page[3]);
+    check_page(page, 4, valid, name);
+    drain_single();
+  endtask
+
+  task automatic test_model();
+    logic [35:0]  x;
+    logic [35:0]  page [$];
+    logic [35:0]  other [$];
+    hwb_packet    first;
+    hwb_packet    good;
+    hwb_packet    p;
+    hwb_packet    a;
+    hwb_packet    c;
+    hwb_packet    d;
+    drain_request t;
+    int           base;
+    model.strict         = 1'b0;
+    dr_req_mode          = OFF;
+    dr_ready_mode        = ALWAYS;
+    lookup_percent       = 0;
+    lookup_ready_percent = 100;
+
+    // newest_copy_dropped: X forced, a newer copy whose sectors all fail, then a good one
+    void'(configure(RESET_STREAM_MAP, 0, 3));
+    x     = fresh_tag();
+    first = write(3, x, 8'h03);
+    void'(write(4, fresh_tag(), 8'h01));
+    void'(write(5, fresh_tag(), 8'h01));
+    void'(write(3, x, 8'h03, 8'h03));
+    good = write(3, x, 8'h01);
+    wait_acked();
+    lookup(x, 0);
+    lookup(x, 1);
+    wait_lookups();
+    expect_lookup(x, 0, 1, good.version[0]);
+    expect_lookup(x, 1, 1, first.version[1]);
+    if (st_free_units != 6'd28) begin
+      report_error($sformatf("newest_copy_dropped: %0d free units, expected 28", st_free_units));
+    end
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    drain_single();
+    if (transfers_with(x) != 2) begin
+      report_error($sformatf("newest_copy_dropped: tag x drained %0d times, expected 2", transfers_with(x)));
+    end
+
+    // early_drain_catches_write and early_drain_all_bad
+    model.strict = 1'b1;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    model_early_drain(1, 8'h00, 8'hFF, "early_drain_catches_write");
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    model_early_drain(2, 8'hFF, 8'h00, "early_drain_all_bad");
+
+    // merge_at_accept: the request rises around the cycle in which a rewrite merges
+    for (int k = 0; k < 12; k++) begin
+      void'(configure(RESET_STREAM_MAP, 0, 0));
+      fresh_tags(page, 4);
+      write_page(6, page);
+      wait_acked();
+      p = write(6, page[k % 3], 8'(1 << (k % 8)));
+      wait_started(p);
+      core_wait(20 + 4 * k);
+      dr_req_mode = ONCE;
+      wait_drained(page[3]);
+      drain_single();
+    end
+
+    // join_at_accept: an aged one-unit page and a second unit allocated as the request rises
+    for (int k = 0; k < 8; k++) begin
+      void'(configure(RESET_STREAM_MAP, 1, 0));
+      fresh_tags(page, 2);
+      void'(write(7, page[0], 8'h01));
+      wait_acked();
+      core_wait(400);
+      p = write(7, page[1], 8'h03);
+      wait_started(p);
+      core_wait(24 + 5 * k);
+      dr_req_mode = ONCE;
+      wait_drained(page[0]);
+      drain_single();
+      if (!drained(page[1])) begin
+        report_error("join_at_accept: second unit never drained");
+      end
+    end
+
+    // new_copy_joins_chosen_page: the older copy of x is in the last beats of
+    // a stalled transfer while its newer copy completes another page.
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    x = fresh_tag();
+    fresh_tags(page, 3);
+    page.push_back(x);
+    write_page(1, page);
+    dr_req_mode = ONCE;
+    while (!(running_tag() == page[0] && running_beats() >= UNITS_PER_PAGE * BEATS_PER_UNIT - 6)) begin
+      core_wait(1);
+    end
+    dr_ready_mode = OFF;
+    fresh_tags(other, 3);
+    other.push_back(x);
+    write_page(5, other);
+    wait_acked();
+    dr_req_mode = ONCE;
+    core_wait(1500);
+    if (drain_requests.size() != 1) begin
+      report_error("new_copy_joins_chosen_page: page accepted while the older copy of its tag was buffered");
+    end
+    dr_ready_mode = ALWAYS;
+    wait_drained(x);
+    drain_single();
+    check_page(other, 4, 8'hFF, "new_copy_joins_chosen_page");
+
+    // back_to_back_requests: three ready pages, requests held high
+    for (int s = 0; s < 3; s++) begin
+      fresh_tags(page, 4);
+      write_page(s == 0 ? 0 : s + 1, page);
+    end
+    wait_acked();
+    base        = finished_transfers.size();
+    dr_req_mode = ALWAYS;
+    wait_empty();
+    if (finished_transfers.size() != base + 3) begin
+      report_error($sformatf("back_to_back_requests: %0d transfers, expected 3", finished_transfers.size() - base));
+    end
+
+    // rewrite_under_lookup: the rewrite waits for the lookup that reads its sector
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    p = write(0, fresh_tag(), 8'hFF);
+    wait_acked();
+    lookup_ready_percent = 0;
+    lookup(p.tag, 4);
+    while (!lookup_busy) begin
+      core_wait(1);
+    end
+    good = write(0, p.tag, 8'h10);
+    core_wait(400);
+    lookup_ready_percent = 100;
+    wait_lookups();
+    expect_lookup(p.tag, 4, 1, p.version[4]);
+    wait_acked();
+    lookup(p.tag, 4);
+    wait_lookups();
+    expect_lookup(p.tag, 4, 1, good.version[4]);
+
+    // lookup_after_open: lookups back to back while a one-sector write lands
+    p = write(1, fresh_tag(), 8'h04);
+    wait_started(p);
+    for (int i = 0; i < 60; i++) begin
+      lookup(p.tag, 2);
+    end
+    wait_acked();
+    wait_lookups();
+    lookup(p.tag, 2);
+    wait_lookups();
+    expect_lookup(p.tag, 2, 1, p.version[2]);
+    drain_everything();
+
+    // flush_after_drain_end: power fails as a transfer ends
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    a = write(0, fresh_tag(), 8'h01);
+    c = write(3, fresh_tag(), 8'h0F);
+    fresh_tags(page, 4);
+    write_page(2, page);
+    base = finished_transfers.size();
+    while (finished_transfers.size() == base) begin
+      core_wait(1);
+    end
+    power_fail_now();
+    wait_flush_done();
+    if (transfers_with(page[0]) != 1 || transfers_with(a.tag) != 1 || transfers_with(c.tag) != 1) begin
+      report_error("flush_after_drain_end: a unit drained twice or not at all");
+    end
+    model.final_check();
+    recover();
+
+    // journal_slot_reuse: B's slot goes to D while A is buffered, then power fails
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    dr_req_mode = ALWAYS;
+    a = write(0, fresh_tag(), 8'h01);
+    fresh_tags(page, 4);
+    write_page(1, page);
+    c = write(2, fresh_tag(), 8'h01);
+    wait_drained(page[3]);
+    d = write(1, fresh_tag(), 8'h01);
+    wait_acked();
+    base = finished_transfers.size();
+    power_fail_now();
+    wait_flush_done();
+    if (finished_transfers.size() != base + 3) begin
+      report_error($sformatf("journal_slot_reuse: %0d units flushed, expected 3", finished_transfers.size() - base));
+    end else if (finished_transfers[base].unit_tags[0] != a.tag || finished_transfers[base + 1].unit_tags[0] != c.tag ||
+                 finished_transfers[base + 2].unit_tags[0] != d.tag) begin
+      report_error("journal_slot_reuse: flush order is not A, C, D");
+    end
+    model.final_check();
+    recover();
+
+    // lookup_of_drained_unit: x drains, a newer copy is flushed, lookups run throughout
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    dr_req_mode = ALWAYS;
+    x = fresh_tag();
+    page.delete();
+    page.push_back(x);
+    for (int i = 0; i < 3; i++) begin
+      page.push_back(fresh_tag());
+    end
+    write_page(1, page);
+    wait_drain_unit(x, 1);
+    good = write(1, x, 8'h01);
+    for (int i = 0; i < 80; i++) begin
+      lookup(x, 0);
+    end
+    wait_acked();
+    power_fail_now();
+    wait_flush_done();
+    for (int i = 0; i < 20; i++) begin
+      lookup(x, 0);
+    end
+    wait_lookups();
+    expect_lookup(x, 0, 0, 0);
+    model.final_check();
+    recover();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random mix of everything but resets and power fail
   // --------------------------------------------------------------------------
 
@@ -2026,6 +2328,7 @@ module hwb_tb;
       "host_reset":   test_host_reset();
       "power_fail":   test_power_fail();
       "random":       test_random();
+      "model":        test_model();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
 
