@@ -6,8 +6,9 @@ source flow/hwb_bank/settings.tcl
 set database $::env(BUILD_DIR)/2_floorplan.odb
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
 
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjust} $layer_adjust {
@@ -18,6 +19,11 @@ foreach {layer adjust} $layer_adjust {
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+scan_stitch $scan_chains $scan_first $scan_band
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
@@ -32,6 +38,7 @@ check_placement -verbose
 
 write_db  $build/3_place.odb
 write_def $build/3_place.def
+scan_write_chains $build/scan_chains.tsv $scan_chains
 
 # ----------------------------------------------------------------------------
 # Reports

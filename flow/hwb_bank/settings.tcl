@@ -44,3 +44,30 @@ set signal_layers  M2-M5
 set clock_layers   M4-M5
 set place_density  0.60
 set layer_adjust   {M2 0.5 M3 0.3 M4 0.3 M5 0.3}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains    {core_clk {0 1 2 3}}
+set scan_first     {\.meta[\[$_]}
+set scan_band      10.0
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set repair_corners {SS FF}
+set clock_wire     M5
+set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root     BUFx12f_ASAP7_75t_L
+set max_skew       30
+set hold_margin    10
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+set route_threads  8
+set fill_cells     {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+                    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set gds_empty      {fakeram.*}

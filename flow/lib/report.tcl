@@ -74,3 +74,24 @@ proc report_stage {stage} {
   report_logic_depth_histogram -exclude_buffers -exclude_inverters > $reports/${stage}_depth.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }
+
+# Latency and skew of each clock, corner by corner, macros' own tree delay
+# included
+proc report_clocks {stage corners} {
+  global reports
+  set file $reports/${stage}_clock.txt
+  set out  [open $file w]
+  close $out
+  foreach corner $corners {
+    set scene [string tolower $corner]
+    if {[llength $corners] == 1} {
+      report_clock_latency -include_internal_latency -digits 1 >> $file
+      report_clock_skew -setup -include_internal_latency -digits 1 >> $file
+      report_clock_skew -hold -include_internal_latency -digits 1 >> $file
+    } else {
+      report_clock_latency -scenes $scene -include_internal_latency -digits 1 >> $file
+      report_clock_skew -setup -scenes $scene -include_internal_latency -digits 1 >> $file
+      report_clock_skew -hold -scenes $scene -include_internal_latency -digits 1 >> $file
+    }
+  }
+}

@@ -43,27 +43,42 @@ if {[info exists database]} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views at the slow corner
+# Timing views
 # ----------------------------------------------------------------------------
-if {![info exists corner]} {
-  set corner SS
+# One corner (SS unless a stage names another), or the corners a stage lists
+# for hold repair at SS and FF together.
+if {![info exists corners]} {
+  if {![info exists corner]} {
+    set corner SS
+  }
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
 }
 
-foreach vt $vts {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
-    read_liberty $lib
+foreach corner $corners {
+  set scope {}
+  if {[llength $corners] > 1} {
+    set scope [list -corner [string tolower $corner]]
+  }
+  foreach vt $vts {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+      read_liberty {*}$scope $lib
+    }
+  }
+
+  # The SRAMs have one typical view, which stands for every corner and takes
+  # the larger derate in the constraints.
+  foreach name $macros {
+    read_liberty {*}$scope $kit/lib/$name.lib
+  }
+  foreach block $blocks {
+    read_liberty {*}$scope [file join [file dirname $build] $block views ${block}_[string tolower $corner].lib]
   }
 }
-
-# The SRAMs have one typical view, which stands for every corner and takes
-# the larger derate in the constraints.
-foreach name $macros {
-  read_liberty $kit/lib/$name.lib
-}
-foreach block $blocks {
-  read_liberty [file join [file dirname $build] $block views ${block}_[string tolower $corner].lib]
-}
+set corner [lindex $corners 0]
 
 # ----------------------------------------------------------------------------
 # Cells barred from repair
@@ -92,4 +107,26 @@ proc check_withdrawn {names} {
       error "setup: [$inst getName] instances the withdrawn macro $master"
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Flow constraints
+# ----------------------------------------------------------------------------
+# The layout reads the functional constraints with scan_en left free, so
+# that hold repair also covers the shift paths into the scan inputs. A copy
+# without the case analysis on scan_en goes into the build folder.
+proc read_flow_sdc {} {
+  global build
+  set source [open $::env(SDC_FILE)]
+  set text   [read $source]
+  close $source
+
+  set copy [open $build/flow.sdc w]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*set_case_analysis\s.*scan_en} $line]} {
+      puts $copy $line
+    }
+  }
+  close $copy
+  read_sdc $build/flow.sdc
 }

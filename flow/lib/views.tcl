@@ -1,15 +1,15 @@
 # ============================================================================
-# views.tcl  Abstract LEF or one corner's Liberty of a block
+# views.tcl  Abstract, one corner's Liberty, or one mode's SDC
 # ============================================================================
 
 # One session writes one view, with one corner loaded, because a session
 # with several corners gives every Liberty view the slow clock-to-output.
 
-source flow/hwb_bank/settings.tcl
+source flow/$::env(LEVEL)/settings.tcl
 
 set view     $::env(VIEW)
 set database $::env(BUILD_DIR)/$::env(STAGE).odb
-if {$view ne "lef"} {
+if {$view in {ss tt ff}} {
   set corner [string toupper $view]
 }
 source flow/lib/setup.tcl
@@ -26,22 +26,49 @@ if {$view eq "lef"} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing view
+# Constraints and parasitics
 # ----------------------------------------------------------------------------
-# The constraints are read without their driving cells, which the model
-# would otherwise count into every arc from the clock port.
+# Behind the tree the constraints count port delays from the built tree, and
+# the routed stages are timed on their extracted parasitics.
+set routed [expr {[file exists $build/$::env(STAGE).spef]}]
+if {$::env(STAGE) ni {2_floorplan 3_place}} {
+  set ::clock_tree_built 1
+}
+
+# The timing views read the constraints without their driving cells, which
+# the model would otherwise count into every arc from the clock port.
 set source [open $::env(SDC_FILE)]
 set text   [read $source]
 close $source
 
-set copy [open $views/$design.$view.sdc w]
+set copy [open $views/$design.$view.in.sdc w]
 foreach line [split $text \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
+  if {$view eq "func" || $view eq "shift" || ![string match "set_driving_cell*" [string trim $line]]} {
     puts $copy $line
   }
 }
 close $copy
 
-read_sdc $views/$design.$view.sdc
-estimate_parasitics -placement
+read_sdc $views/$design.$view.in.sdc
+file delete $views/$design.$view.in.sdc
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
+  read_spef $build/$::env(STAGE).spef
+} else {
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Mode constraints
+# ----------------------------------------------------------------------------
+if {$view in {func shift}} {
+  write_sdc -no_timestamp $views/$design.$view.sdc
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
