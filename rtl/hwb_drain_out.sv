@@ -200,7 +200,11 @@ module hwb_drain_out
       if (out_end) begin
         desc_out <= desc_out + 1'b1;
       end
-      desc_used    <= desc_used + (DESC_W+1)'(unit_issue) - (DESC_W+1)'(out_end);
+      case ({unit_issue, out_end})
+        2'b10:   desc_used <= desc_used + 1'b1;
+        2'b01:   desc_used <= desc_used - 1'b1;
+        default: desc_used <= desc_used;
+      endcase
       desc_pending <= desc_pending + (DESC_W+1)'(unit_issue) - (DESC_W+1)'(head_end);
     end
   end

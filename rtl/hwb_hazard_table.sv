@@ -512,32 +512,44 @@ module hwb_hazard_table
   // ==========================================================================
   // Bank control message
   // ==========================================================================
-  logic               message;
   logic [1:0]         message_op;
-  logic [ENTRY_W-1:0] message_entry;
+  logic [SLOT_W-1:0]  message_slot;
   logic [SECTORS-1:0] message_mask;
 
   always_comb begin
-    message       = 1'b0;
-    message_op    = CT_OPEN;
-    message_entry = packet_entry[send_parity];
-    message_mask  = cmd_mask;
+    message_op   = CT_OPEN;
+    message_slot = packet_entry[send_parity][SLOT_W-1:0];
+    message_mask = cmd_mask;
     if (send_packet) begin
-      message      = 1'b1;
       message_op   = next_free[send_parity] ? CT_FREE : CT_ABANDON;
       message_mask = next_mask[send_parity];
     end else if (alloc_fire) begin
-      message       = 1'b1;
-      message_op    = CT_OPEN;
-      message_entry = alloc_index;
+      message_op   = CT_OPEN;
+      message_slot = alloc_index[SLOT_W-1:0];
     end else if (merge_fire) begin
-      message       = 1'b1;
-      message_op    = CT_MERGE;
-      message_entry = hit_index;
+      message_op   = CT_MERGE;
+      message_slot = hit_index[SLOT_W-1:0];
     end else if (drain_free) begin
-      message       = 1'b1;
-      message_op    = CT_FREE;
-      message_entry = drain_free_entry;
+      message_op   = CT_FREE;
+      message_slot = drain_free_entry[SLOT_W-1:0];
+    end
+  end
+
+  // The bank of each source is decoded early, so the late fire signals only
+  // pick one of them.
+  logic [BANKS-1:0] message_bank;
+  logic [BANKS-1:0] hit_bank;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      hit_bank[b] = |hit[b*SLOTS +: SLOTS];
+    end
+    if (send_packet) begin
+      message_bank = BANKS'(1) << packet_entry[send_parity][ENTRY_W-1 -: BANK_W];
+    end else begin
+      message_bank = ({BANKS{alloc_fire}} & (BANKS'(1) << bank))
+                   | ({BANKS{merge_fire}} & hit_bank)
+                   | ({BANKS{drain_free}} & (BANKS'(1) << drain_free_entry[ENTRY_W-1 -: BANK_W]));
     end
   end
 
@@ -548,11 +560,9 @@ module hwb_hazard_table
       ct_slot  <= '0;
       ct_mask  <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        ct_valid[b] <= message & (message_entry[ENTRY_W-1 -: BANK_W] == BANK_W'(b));
-      end
+      ct_valid <= message_bank;
       ct_op   <= message_op;
-      ct_slot <= message_entry[SLOT_W-1:0];
+      ct_slot <= message_slot;
       ct_mask <= message_mask;
     end
   end

@@ -452,11 +452,25 @@ module hwb_sequencer
   logic [STAMP_W-1:0] age;
   logic               scan_next;
 
-  assign age         = now - stamp;
+  // The SRAM's read data is registered before the age is worked out.
+  logic               stamp_ready;
+  logic [STAMP_W-1:0] stamp_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stamp_ready <= 1'b0;
+      stamp_q     <= '0;
+    end else begin
+      stamp_ready <= stamp_valid;
+      stamp_q     <= stamp;
+    end
+  end
+
+  assign age         = now - stamp_q;
   assign stamp_now   = now;
   assign stamp_read  = page_live[scan] & ~scan_wait;
   assign stamp_index = entry_jidx[scan];
-  assign scan_next   = (~page_live[scan] & ~scan_wait) | stamp_valid;
+  assign scan_next   = (~page_live[scan] & ~scan_wait) | stamp_ready;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -498,7 +512,7 @@ module hwb_sequencer
         scan      <= scan + 1'b1;
         scan_wait <= 1'b0;
       end
-      if (stamp_valid && scan_fresh && page_live[scan]) begin
+      if (stamp_ready && scan_fresh && page_live[scan]) begin
         if (age[STAMP_W-1]) begin
           page_sat[scan] <= 1'b1;
         end
