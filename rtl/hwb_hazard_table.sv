@@ -339,7 +339,7 @@ module hwb_hazard_table
   end
 
   assign drain_free = (free_ready != '0) & ~hold_all & ~packet_free & ~send_packet;
-  assign stall      = (free_ready != '0) | send_packet | pf_seen;
+  assign stall      = ((free_ready != '0) & ~hold_all) | send_packet | pf_seen;
   assign free_now   = packet_free | drain_free;
   assign free_entry = packet_free ? end_entry : drain_free_entry;
 
