@@ -47,6 +47,11 @@ load_ff = 10.0
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The bank's bench is the top's, whose FIFO holds the register files.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
