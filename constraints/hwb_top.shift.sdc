@@ -36,6 +36,9 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
+# Inputs are driven as by a mid-size buffer of the neighbouring block. An
+# output sees 10 fF, the input of such a buffer (0.5 fF) and about 55 um of
+# wire at 0.17 fF/um ahead of it.
 set driver BUFx4_ASAP7_75t_R
 set load   10
 
