@@ -192,6 +192,10 @@ module hwb_tb;
   logic         lookup_hold_last;
   logic         lookup_hold_hit;
 
+  // status
+  logic [15:0]  crc_reported          = '1;
+  logic [15:0]  frame_reported        = '1;
+
   // power fail
   bit           pf_active             = 1'b0;
   longint       pf_fall_cycle         = 0;
@@ -614,11 +618,16 @@ module hwb_tb;
       if (st_free_units > 6'd32) begin
         report_error($sformatf("st_free_units %0d", st_free_units));
       end
-      if (st_crc_errors < model.crc_acked || st_crc_errors > model.crc_possible) begin
+      // Each wrong counter value is reported once.
+      if ((st_crc_errors < model.crc_acked || st_crc_errors > model.crc_possible) &&
+          st_crc_errors != crc_reported) begin
+        crc_reported = st_crc_errors;
         report_error($sformatf("st_crc_errors %0d outside %0d to %0d", st_crc_errors, model.crc_acked,
                                model.crc_possible));
       end
-      if (st_frame_errors < model.frame_acked || st_frame_errors > model.frame_possible) begin
+      if ((st_frame_errors < model.frame_acked || st_frame_errors > model.frame_possible) &&
+          st_frame_errors != frame_reported) begin
+        frame_reported = st_frame_errors;
         report_error($sformatf("st_frame_errors %0d outside %0d to %0d", st_frame_errors, model.frame_acked,
                                model.frame_possible));
       end
