@@ -79,65 +79,65 @@ needs   = ["build/hwb_bank/1_synth.v"]
 # ----------------------------------------------------------------------------
 # The top feeds each bank strap through a via stack wherever one of its M8
 # straps crosses it, every 21.6 um along the strap. The sources are those
-# landings as bank 0 (south row, R0, 12.816 um above the die edge) sees them,
-# one row of landings after another, so the drop along the straps between
-# landings is counted here.
+# landings as bank 0 (south row, R0) sees them, one row of landings after
+# another, so the drop along the straps between landings is counted here.
+# scripts/power_sources.tcl writes them from the top's and the bank's DEF.
 [power]
 sources.VDD = [
-  ["M5", 1.548, 17.384], ["M5", 6.924, 17.384], ["M5", 12.3, 17.384], ["M5", 17.676, 17.384], ["M5", 23.052, 17.384], ["M5", 28.428, 17.384], ["M5", 33.804, 17.384],
-  ["M5", 39.18, 17.384], ["M5", 44.556, 17.384], ["M5", 49.932, 17.384], ["M5", 55.308, 17.384], ["M5", 60.684, 17.384], ["M5", 66.06, 17.384], ["M5", 71.436, 17.384],
-  ["M5", 76.812, 17.384], ["M5", 82.188, 17.384], ["M5", 87.564, 17.384], ["M5", 92.94, 17.384], ["M5", 98.316, 17.384], ["M5", 103.692, 17.384], ["M5", 109.068, 17.384],
-  ["M5", 114.444, 17.384], ["M5", 119.82, 17.384], ["M5", 125.196, 17.384], ["M5", 130.572, 17.384], ["M5", 135.948, 17.384], ["M5", 141.324, 17.384], ["M5", 146.7, 17.384],
-  ["M5", 152.076, 17.384], ["M5", 157.452, 17.384], ["M5", 162.828, 17.384], ["M5", 168.204, 17.384], ["M5", 173.58, 17.384], ["M5", 178.956, 17.384], ["M5", 184.332, 17.384],
-  ["M5", 1.548, 38.984], ["M5", 6.924, 38.984], ["M5", 12.3, 38.984], ["M5", 17.676, 38.984], ["M5", 23.052, 38.984], ["M5", 28.428, 38.984], ["M5", 33.804, 38.984],
-  ["M5", 39.18, 38.984], ["M5", 44.556, 38.984], ["M5", 49.932, 38.984], ["M5", 55.308, 38.984], ["M5", 60.684, 38.984], ["M5", 66.06, 38.984], ["M5", 71.436, 38.984],
-  ["M5", 76.812, 38.984], ["M5", 82.188, 38.984], ["M5", 87.564, 38.984], ["M5", 92.94, 38.984], ["M5", 98.316, 38.984], ["M5", 103.692, 38.984], ["M5", 109.068, 38.984],
-  ["M5", 114.444, 38.984], ["M5", 119.82, 38.984], ["M5", 125.196, 38.984], ["M5", 130.572, 38.984], ["M5", 135.948, 38.984], ["M5", 141.324, 38.984], ["M5", 146.7, 38.984],
-  ["M5", 152.076, 38.984], ["M5", 157.452, 38.984], ["M5", 162.828, 38.984], ["M5", 168.204, 38.984], ["M5", 173.58, 38.984], ["M5", 178.956, 38.984], ["M5", 184.332, 38.984],
-  ["M5", 1.548, 60.584], ["M5", 6.924, 60.584], ["M5", 12.3, 60.584], ["M5", 17.676, 60.584], ["M5", 23.052, 60.584], ["M5", 28.428, 60.584], ["M5", 33.804, 60.584],
-  ["M5", 39.18, 60.584], ["M5", 44.556, 60.584], ["M5", 49.932, 60.584], ["M5", 55.308, 60.584], ["M5", 60.684, 60.584], ["M5", 66.06, 60.584], ["M5", 71.436, 60.584],
-  ["M5", 76.812, 60.584], ["M5", 82.188, 60.584], ["M5", 87.564, 60.584], ["M5", 92.94, 60.584], ["M5", 98.316, 60.584], ["M5", 103.692, 60.584], ["M5", 109.068, 60.584],
-  ["M5", 114.444, 60.584], ["M5", 119.82, 60.584], ["M5", 125.196, 60.584], ["M5", 130.572, 60.584], ["M5", 135.948, 60.584], ["M5", 141.324, 60.584], ["M5", 146.7, 60.584],
-  ["M5", 152.076, 60.584], ["M5", 157.452, 60.584], ["M5", 162.828, 60.584], ["M5", 168.204, 60.584], ["M5", 173.58, 60.584], ["M5", 178.956, 60.584], ["M5", 184.332, 60.584],
-  ["M5", 1.548, 82.184], ["M5", 6.924, 82.184], ["M5", 12.3, 82.184], ["M5", 17.676, 82.184], ["M5", 23.052, 82.184], ["M5", 28.428, 82.184], ["M5", 33.804, 82.184],
-  ["M5", 39.18, 82.184], ["M5", 44.556, 82.184], ["M5", 49.932, 82.184], ["M5", 55.308, 82.184], ["M5", 60.684, 82.184], ["M5", 66.06, 82.184], ["M5", 71.436, 82.184],
-  ["M5", 76.812, 82.184], ["M5", 82.188, 82.184], ["M5", 87.564, 82.184], ["M5", 92.94, 82.184], ["M5", 98.316, 82.184], ["M5", 103.692, 82.184], ["M5", 109.068, 82.184],
-  ["M5", 114.444, 82.184], ["M5", 119.82, 82.184], ["M5", 125.196, 82.184], ["M5", 130.572, 82.184], ["M5", 135.948, 82.184], ["M5", 141.324, 82.184], ["M5", 146.7, 82.184],
-  ["M5", 152.076, 82.184], ["M5", 157.452, 82.184], ["M5", 162.828, 82.184], ["M5", 168.204, 82.184], ["M5", 173.58, 82.184], ["M5", 178.956, 82.184], ["M5", 184.332, 82.184],
-  ["M5", 1.548, 103.784], ["M5", 6.924, 103.784], ["M5", 12.3, 103.784], ["M5", 17.676, 103.784], ["M5", 23.052, 103.784], ["M5", 28.428, 103.784], ["M5", 33.804, 103.784],
-  ["M5", 39.18, 103.784], ["M5", 44.556, 103.784], ["M5", 49.932, 103.784], ["M5", 55.308, 103.784], ["M5", 60.684, 103.784], ["M5", 66.06, 103.784], ["M5", 71.436, 103.784],
-  ["M5", 76.812, 103.784], ["M5", 82.188, 103.784], ["M5", 87.564, 103.784], ["M5", 92.94, 103.784], ["M5", 98.316, 103.784], ["M5", 103.692, 103.784], ["M5", 109.068, 103.784],
-  ["M5", 114.444, 103.784], ["M5", 119.82, 103.784], ["M5", 125.196, 103.784], ["M5", 130.572, 103.784], ["M5", 135.948, 103.784], ["M5", 141.324, 103.784], ["M5", 146.7, 103.784],
-  ["M5", 152.076, 103.784], ["M5", 157.452, 103.784], ["M5", 162.828, 103.784], ["M5", 168.204, 103.784], ["M5", 173.58, 103.784], ["M5", 178.956, 103.784], ["M5", 184.332, 103.784],
-  ["M5", 1.548, 125.384], ["M5", 6.924, 125.384], ["M5", 12.3, 125.384], ["M5", 17.676, 125.384], ["M5", 23.052, 125.384], ["M5", 28.428, 125.384], ["M5", 33.804, 125.384],
-  ["M5", 39.18, 125.384], ["M5", 44.556, 125.384], ["M5", 49.932, 125.384], ["M5", 55.308, 125.384], ["M5", 60.684, 125.384], ["M5", 66.06, 125.384], ["M5", 71.436, 125.384],
-  ["M5", 76.812, 125.384], ["M5", 82.188, 125.384], ["M5", 87.564, 125.384], ["M5", 92.94, 125.384], ["M5", 98.316, 125.384], ["M5", 103.692, 125.384], ["M5", 109.068, 125.384],
-  ["M5", 114.444, 125.384], ["M5", 119.82, 125.384], ["M5", 125.196, 125.384], ["M5", 130.572, 125.384], ["M5", 135.948, 125.384], ["M5", 141.324, 125.384], ["M5", 146.7, 125.384],
-  ["M5", 152.076, 125.384], ["M5", 157.452, 125.384], ["M5", 162.828, 125.384], ["M5", 168.204, 125.384], ["M5", 173.58, 125.384], ["M5", 178.956, 125.384], ["M5", 184.332, 125.384],
+  ["M5", 1.548, 4.424], ["M5", 6.924, 4.424], ["M5", 12.3, 4.424], ["M5", 17.676, 4.424], ["M5", 23.052, 4.424], ["M5", 28.428, 4.424], ["M5", 33.804, 4.424],
+  ["M5", 39.18, 4.424], ["M5", 44.556, 4.424], ["M5", 49.932, 4.424], ["M5", 55.308, 4.424], ["M5", 60.684, 4.424], ["M5", 66.06, 4.424], ["M5", 71.436, 4.424],
+  ["M5", 76.812, 4.424], ["M5", 82.188, 4.424], ["M5", 87.564, 4.424], ["M5", 92.94, 4.424], ["M5", 98.316, 4.424], ["M5", 103.692, 4.424], ["M5", 109.068, 4.424],
+  ["M5", 114.444, 4.424], ["M5", 119.82, 4.424], ["M5", 125.196, 4.424], ["M5", 130.572, 4.424], ["M5", 135.948, 4.424], ["M5", 141.324, 4.424], ["M5", 146.7, 4.424],
+  ["M5", 152.076, 4.424], ["M5", 157.452, 4.424], ["M5", 162.828, 4.424], ["M5", 168.204, 4.424], ["M5", 173.58, 4.424], ["M5", 178.956, 4.424], ["M5", 184.332, 4.424],
+  ["M5", 1.548, 26.024], ["M5", 6.924, 26.024], ["M5", 12.3, 26.024], ["M5", 17.676, 26.024], ["M5", 23.052, 26.024], ["M5", 28.428, 26.024], ["M5", 33.804, 26.024],
+  ["M5", 39.18, 26.024], ["M5", 44.556, 26.024], ["M5", 49.932, 26.024], ["M5", 55.308, 26.024], ["M5", 60.684, 26.024], ["M5", 66.06, 26.024], ["M5", 71.436, 26.024],
+  ["M5", 76.812, 26.024], ["M5", 82.188, 26.024], ["M5", 87.564, 26.024], ["M5", 92.94, 26.024], ["M5", 98.316, 26.024], ["M5", 103.692, 26.024], ["M5", 109.068, 26.024],
+  ["M5", 114.444, 26.024], ["M5", 119.82, 26.024], ["M5", 125.196, 26.024], ["M5", 130.572, 26.024], ["M5", 135.948, 26.024], ["M5", 141.324, 26.024], ["M5", 146.7, 26.024],
+  ["M5", 152.076, 26.024], ["M5", 157.452, 26.024], ["M5", 162.828, 26.024], ["M5", 168.204, 26.024], ["M5", 173.58, 26.024], ["M5", 178.956, 26.024], ["M5", 184.332, 26.024],
+  ["M5", 1.548, 47.624], ["M5", 6.924, 47.624], ["M5", 12.3, 47.624], ["M5", 17.676, 47.624], ["M5", 23.052, 47.624], ["M5", 28.428, 47.624], ["M5", 33.804, 47.624],
+  ["M5", 39.18, 47.624], ["M5", 44.556, 47.624], ["M5", 49.932, 47.624], ["M5", 55.308, 47.624], ["M5", 60.684, 47.624], ["M5", 66.06, 47.624], ["M5", 71.436, 47.624],
+  ["M5", 76.812, 47.624], ["M5", 82.188, 47.624], ["M5", 87.564, 47.624], ["M5", 92.94, 47.624], ["M5", 98.316, 47.624], ["M5", 103.692, 47.624], ["M5", 109.068, 47.624],
+  ["M5", 114.444, 47.624], ["M5", 119.82, 47.624], ["M5", 125.196, 47.624], ["M5", 130.572, 47.624], ["M5", 135.948, 47.624], ["M5", 141.324, 47.624], ["M5", 146.7, 47.624],
+  ["M5", 152.076, 47.624], ["M5", 157.452, 47.624], ["M5", 162.828, 47.624], ["M5", 168.204, 47.624], ["M5", 173.58, 47.624], ["M5", 178.956, 47.624], ["M5", 184.332, 47.624],
+  ["M5", 1.548, 69.224], ["M5", 6.924, 69.224], ["M5", 12.3, 69.224], ["M5", 17.676, 69.224], ["M5", 23.052, 69.224], ["M5", 28.428, 69.224], ["M5", 33.804, 69.224],
+  ["M5", 39.18, 69.224], ["M5", 44.556, 69.224], ["M5", 49.932, 69.224], ["M5", 55.308, 69.224], ["M5", 60.684, 69.224], ["M5", 66.06, 69.224], ["M5", 71.436, 69.224],
+  ["M5", 76.812, 69.224], ["M5", 82.188, 69.224], ["M5", 87.564, 69.224], ["M5", 92.94, 69.224], ["M5", 98.316, 69.224], ["M5", 103.692, 69.224], ["M5", 109.068, 69.224],
+  ["M5", 114.444, 69.224], ["M5", 119.82, 69.224], ["M5", 125.196, 69.224], ["M5", 130.572, 69.224], ["M5", 135.948, 69.224], ["M5", 141.324, 69.224], ["M5", 146.7, 69.224],
+  ["M5", 152.076, 69.224], ["M5", 157.452, 69.224], ["M5", 162.828, 69.224], ["M5", 168.204, 69.224], ["M5", 173.58, 69.224], ["M5", 178.956, 69.224], ["M5", 184.332, 69.224],
+  ["M5", 1.548, 90.824], ["M5", 6.924, 90.824], ["M5", 12.3, 90.824], ["M5", 17.676, 90.824], ["M5", 23.052, 90.824], ["M5", 28.428, 90.824], ["M5", 33.804, 90.824],
+  ["M5", 39.18, 90.824], ["M5", 44.556, 90.824], ["M5", 49.932, 90.824], ["M5", 55.308, 90.824], ["M5", 60.684, 90.824], ["M5", 66.06, 90.824], ["M5", 71.436, 90.824],
+  ["M5", 76.812, 90.824], ["M5", 82.188, 90.824], ["M5", 87.564, 90.824], ["M5", 92.94, 90.824], ["M5", 98.316, 90.824], ["M5", 103.692, 90.824], ["M5", 109.068, 90.824],
+  ["M5", 114.444, 90.824], ["M5", 119.82, 90.824], ["M5", 125.196, 90.824], ["M5", 130.572, 90.824], ["M5", 135.948, 90.824], ["M5", 141.324, 90.824], ["M5", 146.7, 90.824],
+  ["M5", 152.076, 90.824], ["M5", 157.452, 90.824], ["M5", 162.828, 90.824], ["M5", 168.204, 90.824], ["M5", 173.58, 90.824], ["M5", 178.956, 90.824], ["M5", 184.332, 90.824],
+  ["M5", 1.548, 112.424], ["M5", 6.924, 112.424], ["M5", 12.3, 112.424], ["M5", 17.676, 112.424], ["M5", 23.052, 112.424], ["M5", 28.428, 112.424], ["M5", 33.804, 112.424],
+  ["M5", 39.18, 112.424], ["M5", 44.556, 112.424], ["M5", 49.932, 112.424], ["M5", 55.308, 112.424], ["M5", 60.684, 112.424], ["M5", 66.06, 112.424], ["M5", 71.436, 112.424],
+  ["M5", 76.812, 112.424], ["M5", 82.188, 112.424], ["M5", 87.564, 112.424], ["M5", 92.94, 112.424], ["M5", 98.316, 112.424], ["M5", 103.692, 112.424], ["M5", 109.068, 112.424],
+  ["M5", 114.444, 112.424], ["M5", 119.82, 112.424], ["M5", 125.196, 112.424], ["M5", 130.572, 112.424], ["M5", 135.948, 112.424], ["M5", 141.324, 112.424], ["M5", 146.7, 112.424],
+  ["M5", 152.076, 112.424], ["M5", 157.452, 112.424], ["M5", 162.828, 112.424], ["M5", 168.204, 112.424], ["M5", 173.58, 112.424], ["M5", 178.956, 112.424], ["M5", 184.332, 112.424],
 ]
 sources.VSS = [
-  ["M5", 1.212, 14.184], ["M5", 6.588, 14.184], ["M5", 11.964, 14.184], ["M5", 17.34, 14.184], ["M5", 33.468, 14.184], ["M5", 38.844, 14.184], ["M5", 44.22, 14.184],
-  ["M5", 49.596, 14.184], ["M5", 54.972, 14.184], ["M5", 60.348, 14.184], ["M5", 65.724, 14.184], ["M5", 76.476, 14.184], ["M5", 81.852, 14.184], ["M5", 87.228, 14.184],
-  ["M5", 92.604, 14.184], ["M5", 97.98, 14.184], ["M5", 103.356, 14.184], ["M5", 108.732, 14.184], ["M5", 124.86, 14.184], ["M5", 130.236, 14.184], ["M5", 135.612, 14.184],
-  ["M5", 140.988, 14.184], ["M5", 146.364, 14.184], ["M5", 151.74, 14.184], ["M5", 157.116, 14.184], ["M5", 173.244, 14.184], ["M5", 178.62, 14.184], ["M5", 183.996, 14.184],
-  ["M5", 1.212, 35.784], ["M5", 6.588, 35.784], ["M5", 11.964, 35.784], ["M5", 17.34, 35.784], ["M5", 33.468, 35.784], ["M5", 38.844, 35.784], ["M5", 44.22, 35.784],
-  ["M5", 49.596, 35.784], ["M5", 54.972, 35.784], ["M5", 60.348, 35.784], ["M5", 65.724, 35.784], ["M5", 76.476, 35.784], ["M5", 81.852, 35.784], ["M5", 87.228, 35.784],
-  ["M5", 92.604, 35.784], ["M5", 97.98, 35.784], ["M5", 103.356, 35.784], ["M5", 108.732, 35.784], ["M5", 124.86, 35.784], ["M5", 130.236, 35.784], ["M5", 135.612, 35.784],
-  ["M5", 140.988, 35.784], ["M5", 146.364, 35.784], ["M5", 151.74, 35.784], ["M5", 157.116, 35.784], ["M5", 173.244, 35.784], ["M5", 178.62, 35.784], ["M5", 183.996, 35.784],
-  ["M5", 1.212, 57.384], ["M5", 6.588, 57.384], ["M5", 11.964, 57.384], ["M5", 17.34, 57.384], ["M5", 33.468, 57.384], ["M5", 38.844, 57.384], ["M5", 44.22, 57.384],
-  ["M5", 49.596, 57.384], ["M5", 54.972, 57.384], ["M5", 60.348, 57.384], ["M5", 65.724, 57.384], ["M5", 76.476, 57.384], ["M5", 81.852, 57.384], ["M5", 87.228, 57.384],
-  ["M5", 92.604, 57.384], ["M5", 97.98, 57.384], ["M5", 103.356, 57.384], ["M5", 108.732, 57.384], ["M5", 124.86, 57.384], ["M5", 130.236, 57.384], ["M5", 135.612, 57.384],
-  ["M5", 140.988, 57.384], ["M5", 146.364, 57.384], ["M5", 151.74, 57.384], ["M5", 157.116, 57.384], ["M5", 173.244, 57.384], ["M5", 178.62, 57.384], ["M5", 183.996, 57.384],
-  ["M5", 1.212, 78.984], ["M5", 6.588, 78.984], ["M5", 11.964, 78.984], ["M5", 17.34, 78.984], ["M5", 33.468, 78.984], ["M5", 38.844, 78.984], ["M5", 44.22, 78.984],
-  ["M5", 49.596, 78.984], ["M5", 54.972, 78.984], ["M5", 60.348, 78.984], ["M5", 65.724, 78.984], ["M5", 76.476, 78.984], ["M5", 81.852, 78.984], ["M5", 87.228, 78.984],
-  ["M5", 92.604, 78.984], ["M5", 97.98, 78.984], ["M5", 103.356, 78.984], ["M5", 108.732, 78.984], ["M5", 124.86, 78.984], ["M5", 130.236, 78.984], ["M5", 135.612, 78.984],
-  ["M5", 140.988, 78.984], ["M5", 146.364, 78.984], ["M5", 151.74, 78.984], ["M5", 157.116, 78.984], ["M5", 173.244, 78.984], ["M5", 178.62, 78.984], ["M5", 183.996, 78.984],
-  ["M5", 1.212, 100.584], ["M5", 6.588, 100.584], ["M5", 11.964, 100.584], ["M5", 17.34, 100.584], ["M5", 33.468, 100.584], ["M5", 38.844, 100.584], ["M5", 44.22, 100.584],
-  ["M5", 49.596, 100.584], ["M5", 54.972, 100.584], ["M5", 60.348, 100.584], ["M5", 65.724, 100.584], ["M5", 76.476, 100.584], ["M5", 81.852, 100.584], ["M5", 87.228, 100.584],
-  ["M5", 92.604, 100.584], ["M5", 97.98, 100.584], ["M5", 103.356, 100.584], ["M5", 108.732, 100.584], ["M5", 124.86, 100.584], ["M5", 130.236, 100.584], ["M5", 135.612, 100.584],
-  ["M5", 140.988, 100.584], ["M5", 146.364, 100.584], ["M5", 151.74, 100.584], ["M5", 157.116, 100.584], ["M5", 173.244, 100.584], ["M5", 178.62, 100.584], ["M5", 183.996, 100.584],
-  ["M5", 1.212, 122.184], ["M5", 6.588, 122.184], ["M5", 11.964, 122.184], ["M5", 17.34, 122.184], ["M5", 33.468, 122.184], ["M5", 38.844, 122.184], ["M5", 44.22, 122.184],
-  ["M5", 49.596, 122.184], ["M5", 54.972, 122.184], ["M5", 60.348, 122.184], ["M5", 65.724, 122.184], ["M5", 76.476, 122.184], ["M5", 81.852, 122.184], ["M5", 87.228, 122.184],
-  ["M5", 92.604, 122.184], ["M5", 97.98, 122.184], ["M5", 103.356, 122.184], ["M5", 108.732, 122.184], ["M5", 124.86, 122.184], ["M5", 130.236, 122.184], ["M5", 135.612, 122.184],
-  ["M5", 140.988, 122.184], ["M5", 146.364, 122.184], ["M5", 151.74, 122.184], ["M5", 157.116, 122.184], ["M5", 173.244, 122.184], ["M5", 178.62, 122.184], ["M5", 183.996, 122.184],
+  ["M5", 1.212, 1.224], ["M5", 6.588, 1.224], ["M5", 11.964, 1.224], ["M5", 17.34, 1.224], ["M5", 33.468, 1.224], ["M5", 38.844, 1.224], ["M5", 44.22, 1.224],
+  ["M5", 49.596, 1.224], ["M5", 54.972, 1.224], ["M5", 60.348, 1.224], ["M5", 65.724, 1.224], ["M5", 76.476, 1.224], ["M5", 81.852, 1.224], ["M5", 87.228, 1.224],
+  ["M5", 92.604, 1.224], ["M5", 97.98, 1.224], ["M5", 103.356, 1.224], ["M5", 108.732, 1.224], ["M5", 124.86, 1.224], ["M5", 130.236, 1.224], ["M5", 135.612, 1.224],
+  ["M5", 140.988, 1.224], ["M5", 146.364, 1.224], ["M5", 151.74, 1.224], ["M5", 157.116, 1.224], ["M5", 173.244, 1.224], ["M5", 178.62, 1.224], ["M5", 183.996, 1.224],
+  ["M5", 1.212, 22.824], ["M5", 6.588, 22.824], ["M5", 11.964, 22.824], ["M5", 17.34, 22.824], ["M5", 33.468, 22.824], ["M5", 38.844, 22.824], ["M5", 44.22, 22.824],
+  ["M5", 49.596, 22.824], ["M5", 54.972, 22.824], ["M5", 60.348, 22.824], ["M5", 65.724, 22.824], ["M5", 76.476, 22.824], ["M5", 81.852, 22.824], ["M5", 87.228, 22.824],
+  ["M5", 92.604, 22.824], ["M5", 97.98, 22.824], ["M5", 103.356, 22.824], ["M5", 108.732, 22.824], ["M5", 124.86, 22.824], ["M5", 130.236, 22.824], ["M5", 135.612, 22.824],
+  ["M5", 140.988, 22.824], ["M5", 146.364, 22.824], ["M5", 151.74, 22.824], ["M5", 157.116, 22.824], ["M5", 173.244, 22.824], ["M5", 178.62, 22.824], ["M5", 183.996, 22.824],
+  ["M5", 1.212, 44.424], ["M5", 6.588, 44.424], ["M5", 11.964, 44.424], ["M5", 17.34, 44.424], ["M5", 33.468, 44.424], ["M5", 38.844, 44.424], ["M5", 44.22, 44.424],
+  ["M5", 49.596, 44.424], ["M5", 54.972, 44.424], ["M5", 60.348, 44.424], ["M5", 65.724, 44.424], ["M5", 76.476, 44.424], ["M5", 81.852, 44.424], ["M5", 87.228, 44.424],
+  ["M5", 92.604, 44.424], ["M5", 97.98, 44.424], ["M5", 103.356, 44.424], ["M5", 108.732, 44.424], ["M5", 124.86, 44.424], ["M5", 130.236, 44.424], ["M5", 135.612, 44.424],
+  ["M5", 140.988, 44.424], ["M5", 146.364, 44.424], ["M5", 151.74, 44.424], ["M5", 157.116, 44.424], ["M5", 173.244, 44.424], ["M5", 178.62, 44.424], ["M5", 183.996, 44.424],
+  ["M5", 1.212, 66.024], ["M5", 6.588, 66.024], ["M5", 11.964, 66.024], ["M5", 17.34, 66.024], ["M5", 33.468, 66.024], ["M5", 38.844, 66.024], ["M5", 44.22, 66.024],
+  ["M5", 49.596, 66.024], ["M5", 54.972, 66.024], ["M5", 60.348, 66.024], ["M5", 65.724, 66.024], ["M5", 76.476, 66.024], ["M5", 81.852, 66.024], ["M5", 87.228, 66.024],
+  ["M5", 92.604, 66.024], ["M5", 97.98, 66.024], ["M5", 103.356, 66.024], ["M5", 108.732, 66.024], ["M5", 124.86, 66.024], ["M5", 130.236, 66.024], ["M5", 135.612, 66.024],
+  ["M5", 140.988, 66.024], ["M5", 146.364, 66.024], ["M5", 151.74, 66.024], ["M5", 157.116, 66.024], ["M5", 173.244, 66.024], ["M5", 178.62, 66.024], ["M5", 183.996, 66.024],
+  ["M5", 1.212, 87.624], ["M5", 6.588, 87.624], ["M5", 11.964, 87.624], ["M5", 17.34, 87.624], ["M5", 33.468, 87.624], ["M5", 38.844, 87.624], ["M5", 44.22, 87.624],
+  ["M5", 49.596, 87.624], ["M5", 54.972, 87.624], ["M5", 60.348, 87.624], ["M5", 65.724, 87.624], ["M5", 76.476, 87.624], ["M5", 81.852, 87.624], ["M5", 87.228, 87.624],
+  ["M5", 92.604, 87.624], ["M5", 97.98, 87.624], ["M5", 103.356, 87.624], ["M5", 108.732, 87.624], ["M5", 124.86, 87.624], ["M5", 130.236, 87.624], ["M5", 135.612, 87.624],
+  ["M5", 140.988, 87.624], ["M5", 146.364, 87.624], ["M5", 151.74, 87.624], ["M5", 157.116, 87.624], ["M5", 173.244, 87.624], ["M5", 178.62, 87.624], ["M5", 183.996, 87.624],
+  ["M5", 1.212, 109.224], ["M5", 6.588, 109.224], ["M5", 11.964, 109.224], ["M5", 17.34, 109.224], ["M5", 33.468, 109.224], ["M5", 38.844, 109.224], ["M5", 44.22, 109.224],
+  ["M5", 49.596, 109.224], ["M5", 54.972, 109.224], ["M5", 60.348, 109.224], ["M5", 65.724, 109.224], ["M5", 76.476, 109.224], ["M5", 81.852, 109.224], ["M5", 87.228, 109.224],
+  ["M5", 92.604, 109.224], ["M5", 97.98, 109.224], ["M5", 103.356, 109.224], ["M5", 108.732, 109.224], ["M5", 124.86, 109.224], ["M5", 130.236, 109.224], ["M5", 135.612, 109.224],
+  ["M5", 140.988, 109.224], ["M5", 146.364, 109.224], ["M5", 151.74, 109.224], ["M5", 157.116, 109.224], ["M5", 173.244, 109.224], ["M5", 178.62, 109.224], ["M5", 183.996, 109.224],
 ]

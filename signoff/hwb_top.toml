@@ -109,23 +109,38 @@ reason = "FIFO sideband, CRC and command words are written on host_clk and read 
 # ----------------------------------------------------------------------------
 # One bump of each rail stands on every M9 strap of that rail at every second
 # M8 strap of the same rail, so the bumps of one rail are 43.2 um apart both
-# ways. One row of bumps after another.
+# ways. One row of bumps after another, as scripts/power_sources.tcl writes
+# them from the top's and the bank's DEF.
 [power]
 sources.VDD = [
-  ["M9", 14, 8.6], ["M9", 57.2, 8.6], ["M9", 100.4, 8.6], ["M9", 143.6, 8.6], ["M9", 186.8, 8.6], ["M9", 230, 8.6], ["M9", 273.2, 8.6], ["M9", 316.4, 8.6], ["M9", 359.6, 8.6], ["M9", 402.8, 8.6], ["M9", 446, 8.6],
-  ["M9", 14, 51.8], ["M9", 57.2, 51.8], ["M9", 100.4, 51.8], ["M9", 143.6, 51.8], ["M9", 186.8, 51.8], ["M9", 230, 51.8], ["M9", 273.2, 51.8], ["M9", 316.4, 51.8], ["M9", 359.6, 51.8], ["M9", 402.8, 51.8], ["M9", 446, 51.8],
-  ["M9", 14, 95], ["M9", 57.2, 95], ["M9", 100.4, 95], ["M9", 143.6, 95], ["M9", 186.8, 95], ["M9", 230, 95], ["M9", 273.2, 95], ["M9", 316.4, 95], ["M9", 359.6, 95], ["M9", 402.8, 95], ["M9", 446, 95],
-  ["M9", 14, 138.2], ["M9", 57.2, 138.2], ["M9", 100.4, 138.2], ["M9", 143.6, 138.2], ["M9", 186.8, 138.2], ["M9", 230, 138.2], ["M9", 273.2, 138.2], ["M9", 316.4, 138.2], ["M9", 359.6, 138.2], ["M9", 402.8, 138.2], ["M9", 446, 138.2],
-  ["M9", 14, 181.4], ["M9", 57.2, 181.4], ["M9", 100.4, 181.4], ["M9", 143.6, 181.4], ["M9", 186.8, 181.4], ["M9", 230, 181.4], ["M9", 273.2, 181.4], ["M9", 316.4, 181.4], ["M9", 359.6, 181.4], ["M9", 402.8, 181.4], ["M9", 446, 181.4],
-  ["M9", 14, 224.6], ["M9", 57.2, 224.6], ["M9", 100.4, 224.6], ["M9", 143.6, 224.6], ["M9", 186.8, 224.6], ["M9", 230, 224.6], ["M9", 273.2, 224.6], ["M9", 316.4, 224.6], ["M9", 359.6, 224.6], ["M9", 402.8, 224.6], ["M9", 446, 224.6],
-  ["M9", 14, 267.8], ["M9", 57.2, 267.8], ["M9", 100.4, 267.8], ["M9", 143.6, 267.8], ["M9", 186.8, 267.8], ["M9", 230, 267.8], ["M9", 273.2, 267.8], ["M9", 316.4, 267.8], ["M9", 359.6, 267.8], ["M9", 402.8, 267.8], ["M9", 446, 267.8],
+  ["M9", 14, 8.6], ["M9", 57.2, 8.6], ["M9", 100.4, 8.6], ["M9", 143.6, 8.6], ["M9", 186.8, 8.6], ["M9", 230, 8.6], ["M9", 273.2, 8.6],
+  ["M9", 316.4, 8.6], ["M9", 359.6, 8.6], ["M9", 402.8, 8.6], ["M9", 446, 8.6],
+  ["M9", 14, 51.8], ["M9", 57.2, 51.8], ["M9", 100.4, 51.8], ["M9", 143.6, 51.8], ["M9", 186.8, 51.8], ["M9", 230, 51.8], ["M9", 273.2, 51.8],
+  ["M9", 316.4, 51.8], ["M9", 359.6, 51.8], ["M9", 402.8, 51.8], ["M9", 446, 51.8],
+  ["M9", 14, 95], ["M9", 57.2, 95], ["M9", 100.4, 95], ["M9", 143.6, 95], ["M9", 186.8, 95], ["M9", 230, 95], ["M9", 273.2, 95],
+  ["M9", 316.4, 95], ["M9", 359.6, 95], ["M9", 402.8, 95], ["M9", 446, 95],
+  ["M9", 14, 138.2], ["M9", 57.2, 138.2], ["M9", 100.4, 138.2], ["M9", 143.6, 138.2], ["M9", 186.8, 138.2], ["M9", 230, 138.2], ["M9", 273.2, 138.2],
+  ["M9", 316.4, 138.2], ["M9", 359.6, 138.2], ["M9", 402.8, 138.2], ["M9", 446, 138.2],
+  ["M9", 14, 181.4], ["M9", 57.2, 181.4], ["M9", 100.4, 181.4], ["M9", 143.6, 181.4], ["M9", 186.8, 181.4], ["M9", 230, 181.4], ["M9", 273.2, 181.4],
+  ["M9", 316.4, 181.4], ["M9", 359.6, 181.4], ["M9", 402.8, 181.4], ["M9", 446, 181.4],
+  ["M9", 14, 224.6], ["M9", 57.2, 224.6], ["M9", 100.4, 224.6], ["M9", 143.6, 224.6], ["M9", 186.8, 224.6], ["M9", 230, 224.6], ["M9", 273.2, 224.6],
+  ["M9", 316.4, 224.6], ["M9", 359.6, 224.6], ["M9", 402.8, 224.6], ["M9", 446, 224.6],
+  ["M9", 14, 267.8], ["M9", 57.2, 267.8], ["M9", 100.4, 267.8], ["M9", 143.6, 267.8], ["M9", 186.8, 267.8], ["M9", 230, 267.8], ["M9", 273.2, 267.8],
+  ["M9", 316.4, 267.8], ["M9", 359.6, 267.8], ["M9", 402.8, 267.8], ["M9", 446, 267.8],
 ]
 sources.VSS = [
-  ["M9", 10.8, 5.4], ["M9", 54, 5.4], ["M9", 97.2, 5.4], ["M9", 140.4, 5.4], ["M9", 183.6, 5.4], ["M9", 226.8, 5.4], ["M9", 270, 5.4], ["M9", 313.2, 5.4], ["M9", 356.4, 5.4], ["M9", 399.6, 5.4], ["M9", 442.8, 5.4],
-  ["M9", 10.8, 48.6], ["M9", 54, 48.6], ["M9", 97.2, 48.6], ["M9", 140.4, 48.6], ["M9", 183.6, 48.6], ["M9", 226.8, 48.6], ["M9", 270, 48.6], ["M9", 313.2, 48.6], ["M9", 356.4, 48.6], ["M9", 399.6, 48.6], ["M9", 442.8, 48.6],
-  ["M9", 10.8, 91.8], ["M9", 54, 91.8], ["M9", 97.2, 91.8], ["M9", 140.4, 91.8], ["M9", 183.6, 91.8], ["M9", 226.8, 91.8], ["M9", 270, 91.8], ["M9", 313.2, 91.8], ["M9", 356.4, 91.8], ["M9", 399.6, 91.8], ["M9", 442.8, 91.8],
-  ["M9", 10.8, 135], ["M9", 54, 135], ["M9", 97.2, 135], ["M9", 140.4, 135], ["M9", 183.6, 135], ["M9", 226.8, 135], ["M9", 270, 135], ["M9", 313.2, 135], ["M9", 356.4, 135], ["M9", 399.6, 135], ["M9", 442.8, 135],
-  ["M9", 10.8, 178.2], ["M9", 54, 178.2], ["M9", 97.2, 178.2], ["M9", 140.4, 178.2], ["M9", 183.6, 178.2], ["M9", 226.8, 178.2], ["M9", 270, 178.2], ["M9", 313.2, 178.2], ["M9", 356.4, 178.2], ["M9", 399.6, 178.2], ["M9", 442.8, 178.2],
-  ["M9", 10.8, 221.4], ["M9", 54, 221.4], ["M9", 97.2, 221.4], ["M9", 140.4, 221.4], ["M9", 183.6, 221.4], ["M9", 226.8, 221.4], ["M9", 270, 221.4], ["M9", 313.2, 221.4], ["M9", 356.4, 221.4], ["M9", 399.6, 221.4], ["M9", 442.8, 221.4],
-  ["M9", 10.8, 264.6], ["M9", 54, 264.6], ["M9", 97.2, 264.6], ["M9", 140.4, 264.6], ["M9", 183.6, 264.6], ["M9", 226.8, 264.6], ["M9", 270, 264.6], ["M9", 313.2, 264.6], ["M9", 356.4, 264.6], ["M9", 399.6, 264.6], ["M9", 442.8, 264.6],
+  ["M9", 10.8, 5.4], ["M9", 54, 5.4], ["M9", 97.2, 5.4], ["M9", 140.4, 5.4], ["M9", 183.6, 5.4], ["M9", 226.8, 5.4], ["M9", 270, 5.4],
+  ["M9", 313.2, 5.4], ["M9", 356.4, 5.4], ["M9", 399.6, 5.4], ["M9", 442.8, 5.4],
+  ["M9", 10.8, 48.6], ["M9", 54, 48.6], ["M9", 97.2, 48.6], ["M9", 140.4, 48.6], ["M9", 183.6, 48.6], ["M9", 226.8, 48.6], ["M9", 270, 48.6],
+  ["M9", 313.2, 48.6], ["M9", 356.4, 48.6], ["M9", 399.6, 48.6], ["M9", 442.8, 48.6],
+  ["M9", 10.8, 91.8], ["M9", 54, 91.8], ["M9", 97.2, 91.8], ["M9", 140.4, 91.8], ["M9", 183.6, 91.8], ["M9", 226.8, 91.8], ["M9", 270, 91.8],
+  ["M9", 313.2, 91.8], ["M9", 356.4, 91.8], ["M9", 399.6, 91.8], ["M9", 442.8, 91.8],
+  ["M9", 10.8, 135], ["M9", 54, 135], ["M9", 97.2, 135], ["M9", 140.4, 135], ["M9", 183.6, 135], ["M9", 226.8, 135], ["M9", 270, 135],
+  ["M9", 313.2, 135], ["M9", 356.4, 135], ["M9", 399.6, 135], ["M9", 442.8, 135],
+  ["M9", 10.8, 178.2], ["M9", 54, 178.2], ["M9", 97.2, 178.2], ["M9", 140.4, 178.2], ["M9", 183.6, 178.2], ["M9", 226.8, 178.2], ["M9", 270, 178.2],
+  ["M9", 313.2, 178.2], ["M9", 356.4, 178.2], ["M9", 399.6, 178.2], ["M9", 442.8, 178.2],
+  ["M9", 10.8, 221.4], ["M9", 54, 221.4], ["M9", 97.2, 221.4], ["M9", 140.4, 221.4], ["M9", 183.6, 221.4], ["M9", 226.8, 221.4], ["M9", 270, 221.4],
+  ["M9", 313.2, 221.4], ["M9", 356.4, 221.4], ["M9", 399.6, 221.4], ["M9", 442.8, 221.4],
+  ["M9", 10.8, 264.6], ["M9", 54, 264.6], ["M9", 97.2, 264.6], ["M9", 140.4, 264.6], ["M9", 183.6, 264.6], ["M9", 226.8, 264.6], ["M9", 270, 264.6],
+  ["M9", 313.2, 264.6], ["M9", 356.4, 264.6], ["M9", 399.6, 264.6], ["M9", 442.8, 264.6],
 ]
