@@ -63,7 +63,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "hwb_bank"
 lef  = "$bank_views/hwb_bank.lef"
-gds  = "build/hwb_bank/6_final.gds"
+gds  = "$bank_views/hwb_bank.gds"
 lib  = { slow = "$bank_views/hwb_bank_ss.lib", typical = "$bank_views/hwb_bank_tt.lib", fast = "$bank_views/hwb_bank_ff.lib" }
 
 # ----------------------------------------------------------------------------
