@@ -156,6 +156,8 @@ module hwb_wr_fifo
   logic [HOST_W-1:0]    in_data;
   logic [COMMAND_W-1:0] in_user;
   logic                 group_end;
+  logic                 restart_pending;
+  logic                 restart;
 
   assign accept    = wr_tvalid & wr_tready;
   assign group_end = (in_count == 4'd15) | wr_tlast;
@@ -172,7 +174,10 @@ module hwb_wr_fifo
       in_count  <= '0;
     end else begin
       in_valid <= accept;
-      if (accept) begin
+      if (restart) begin
+        in_packet <= 1'b0;
+        in_count  <= '0;
+      end else if (accept) begin
         in_start  <= ~in_packet;
         in_first  <= (in_count == 4'd0);
         in_end    <= group_end;
@@ -205,8 +210,9 @@ module hwb_wr_fifo
   // Entry write
   // ==========================================================================
 
-  // A host reset alone rewinds the write pointer to the last committed group,
-  // which the core has never seen, and keeps everything committed.
+  // A host reset alone or a framing restart rewinds the write pointer to the
+  // end of the last committed group, which drops a partial group that the
+  // core has never seen and keeps everything committed.
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] commit_ptr;
   logic             commit;
@@ -214,7 +220,7 @@ module hwb_wr_fifo
   always_ff @(posedge host_clk) begin
     if (!host_ptr_rst_n) begin
       write_ptr <= '0;
-    end else if (!host_rst_n) begin
+    end else if (!host_rst_n || restart) begin
       write_ptr <= commit_ptr;
     end else if (in_valid) begin
       write_ptr <= write_ptr + 1'b1;
@@ -335,6 +341,24 @@ module hwb_wr_fifo
   end
 
   // ==========================================================================
+  // Framing restart after a core reset
+  // ==========================================================================
+
+  // The host side drops its partial packet once it sees the core in reset. It
+  // waits for the beats already accepted to leave the check stage, and
+  // wr_tready stays low until the last restart, which comes after the core is
+  // seen out of reset.
+  assign restart = restart_pending & ~in_valid & ~check_valid;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_rst_n) begin
+      restart_pending <= 1'b0;
+    end else begin
+      restart_pending <= core_reset_seen | (restart_pending & ~restart);
+    end
+  end
+
+  // ==========================================================================
   // Group commit
   // ==========================================================================
 
@@ -403,7 +427,7 @@ module hwb_wr_fifo
   always_ff @(posedge host_clk) begin
     if (!host_ptr_rst_n) begin
       command_write <= '0;
-    end else if (!host_rst_n) begin
+    end else if (!host_rst_n || restart) begin
       command_write <= command_commit;
     end else if (command_push) begin
       command_write <= command_write + 1'b1;
@@ -466,6 +490,7 @@ module hwb_wr_fifo
   assign entries_used  = write_ptr - read_ptr_host;
   assign commands_used = command_write - command_read_host;
   assign ready_next    = ~core_reset_seen
+                       & ~(restart_pending & ~restart)
                        & ~pf_host
                        & (entries_used <= PTR_W'(FIFO_DEPTH - 3))
                        & (commands_used <= CMD_PTR_W'(COMMANDS - 3));
