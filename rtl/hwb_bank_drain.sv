@@ -141,8 +141,9 @@ module hwb_bank_drain
     end
   end
 
-  // A command may land in the input register in the cycle after any cycle
-  // with ready high, so ready counts it before it is seen.
+  // A command offered while ready is high lands in the input register a cycle
+  // later, so ready counts it before it is seen. It then waits in the queue
+  // while a unit runs.
   always_ff @(posedge clk) begin
     if (reset) begin
       run_valid_q   <= 1'b0;
@@ -157,7 +158,7 @@ module hwb_bank_drain
       run_beat_q    <= run_beat_next;
       queue_valid_q <= queue_valid_next;
       queue_slot_q  <= queue_slot_next;
-      dc_ready_q    <= ~queue_valid_next & ~(run_valid_next & dc_ready_q);
+      dc_ready_q    <= ~queue_valid_next & ~(run_valid_next & dc_ready_q & dc_valid);
     end
   end
 
