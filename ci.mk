@@ -59,7 +59,7 @@ ci-early-top: $(BUILD)/hwb_top/1_synth.v $(foreach corner,ss tt ff,$(BUILD)/hwb_
 # Floorplan targets and the withdrawn SRAM
 # ----------------------------------------------------------------------------
 ci-floorplan: $(BUILD)/hwb_bank/3_place.odb $(BUILD)/hwb_bank/1_synth.v
-	CHECK_LEVEL=hwb_bank CHECK_LAYOUT=$(BUILD)/hwb_bank/3_place.def $(FLOORPLAN_CHECK)
+	CHECK_LEVEL=hwb_bank CHECK_SCAN=stitched CHECK_LAYOUT=$(BUILD)/hwb_bank/3_place.def $(FLOORPLAN_CHECK)
 
 ci-withdrawn: $(BUILD)/hwb_bank/1_synth.v $(BUILD)/hwb_top/1_synth.v $(BUILD)/equiv/hwb_bank/in/net.v
 	scripts/check_withdrawn.sh $^

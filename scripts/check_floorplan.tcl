@@ -440,44 +440,48 @@ proc single_output {inst} {
   return $outputs
 }
 
-# The scan input that the net feeds: {inst pin}, or a port.
-proc next_stage {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    set pin    [[$iterm getMTerm] getName]
-    if {[is_scan_flop $master] && $pin eq "SI"} {
-      return [list flop $inst]
-    }
-    if {[$master isBlock] && [string match scan_in* $pin]} {
-      return [list block $inst $pin]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$iterm isInputSignal] && ![$master isBlock] && ![$master isSequential] && [llength [single_output $inst]] == 1} {
-      set inputs 0
-      foreach other [$inst getITerms] {
-        if {[$other isInputSignal]} {
-          incr inputs
+# The next stage that a net feeds, through buffers, inverters and lockup
+# latches: {port NAME}, {flop INST} or {block INST PIN}. The search goes by
+# breadth, so a chain's own buffers are found before the functional fan-out
+# of its last flip-flop leads anywhere.
+proc next_stage {start} {
+  set waiting [list $start]
+  set seen    [dict create]
+  for {set depth 0} {$depth < 8 && [llength $waiting]} {incr depth} {
+    set onward {}
+    foreach net $waiting {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          return [list port [$bterm getName]]
         }
       }
-      if {$inputs == 1} {
-        return [list buffer $inst]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set pin    [[$iterm getMTerm] getName]
+        if {[is_scan_flop $master] && $pin eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[$master isBlock] && [string match scan_in* $pin]} {
+          return [list block $inst $pin]
+        }
+        set outputs [single_output $inst]
+        set inputs  [llength [lmap other [$inst getITerms] { if {![$other isInputSignal]} continue; set other }]]
+        set passes  [expr {![$master isBlock] && ![$master isSequential] && $inputs == 1}]
+        set latch   [expr {[string match DLL* [$master getName]] && $pin eq "D"}]
+        if {($passes || $latch) && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+          lappend onward [[lindex $outputs 0] getNet]
+        }
       }
     }
-    if {[$iterm isInputSignal] && [string match DLL* [$master getName]] && [[$iterm getMTerm] getName] eq "D"} {
-      return [list buffer $inst]
-    }
+    set waiting $onward
   }
   return {}
 }
@@ -535,9 +539,6 @@ proc trace_chain {port} {
         lappend blocks "[$inst getName]/$pin"
         set out [string map {scan_in scan_out} $pin]
         set net [[$inst findITerm $out] getNet]
-      }
-      buffer {
-        set net [[lindex [single_output [lindex $next 1]] 0] getNet]
       }
       default {
         return [list open $flops $blocks ""]
