@@ -447,7 +447,7 @@ proc single_output {inst} {
 proc next_stage {start} {
   set waiting [list $start]
   set seen    [dict create]
-  for {set depth 0} {$depth < 8 && [llength $waiting]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $waiting]} {incr depth} {
     set onward {}
     foreach net $waiting {
       if {[dict exists $seen $net]} {
