@@ -9,6 +9,10 @@ SHELL          := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Stage files reached through pattern rules (a picture's DEF, a GDS's
+# database) are never removed as intermediates.
+.SECONDARY:
+
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 BUILD          := build
 KIT            := $(BUILD)/kit
@@ -241,3 +245,25 @@ endef
 
 $(eval $(call view_rules,hwb_bank,$(BANK_VIEWS_FROM)))
 $(eval $(call view_rules,hwb_top,$(VIEW_STAGE)))
+
+# ----------------------------------------------------------------------------
+# Flat clock latency of the top
+# ----------------------------------------------------------------------------
+# Insertion and skew of core_clk from its pin to every register and memory
+# clock pin, through the banks, at the slow and the fast corner
+.PHONY: flat-clock
+flat-clock: $(addprefix $(BUILD)/hwb_top/reports/flat_clock_,ss.txt ff.txt)
+
+$(BUILD)/hwb_top/reports/flat_clock_%.txt: $(BUILD)/hwb_top/$(VIEW_STAGE).odb $(BUILD)/hwb_bank/$(BANK_VIEWS_FROM).odb flow/lib/flat_clock.tcl
+	CORNER=$* TOP_DIR=$(BUILD)/hwb_top BANK_DIR=$(BUILD)/hwb_bank STAGE=$(VIEW_STAGE) REPORT=$@ \
+	SDC_FILE=$(call func_sdc,hwb_top) $(call lay_out,flow/lib/flat_clock.tcl,$(BUILD)/hwb_top/logs/flat_clock_$*.log)
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the run records
+# ----------------------------------------------------------------------------
+.PHONY: pictures
+pictures: runs/hwb_bank_layout.png runs/hwb_top_layout.png
+
+runs/%_layout.png: $(BUILD)/%/6_final.def flow/lib/picture.tcl
+	PICTURE_WIDTH=640 PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(abspath $(wildcard $(BANK_VIEWS)/*.lef))" \
+	$(PICTURE) flow/lib/picture.tcl > $(BUILD)/$*/logs/layout_picture.log 2>&1

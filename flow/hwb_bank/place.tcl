@@ -28,6 +28,9 @@ scan_stitch $scan_chains $scan_first $scan_band
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# Every port meets a buffer before any logic, scan ports included.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -21,5 +21,8 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 }
 read_def $def
 
-
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} $image
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} $image

@@ -66,23 +66,27 @@ proc scan_clock_of {inst} {
 }
 
 # The second stage of a synchronizer: the one register whose D pin the first
-# stage reaches, directly or through one inverter or buffer
+# stage reaches, directly or through one gate (the synchronous reset or an
+# inverter)
 proc scan_next_stage {inst} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
     return NULL
   }
-  set stages {}
+  set stages [dict create]
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
       continue
     }
-    set load [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[$load getMaster] getName]]} {
-      lappend stages $load
+    set load   [$iterm getInst]
+    set master [$load getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        dict set stages $load 1
+      }
       continue
     }
-    if {[llength [scan_signal_iterms $load INPUT]] != 1} {
+    if {[$master isBlock]} {
       continue
     }
     foreach out [scan_signal_iterms $load OUTPUT] {
@@ -92,15 +96,15 @@ proc scan_next_stage {inst} {
       }
       foreach far [$next getITerms] {
         if {[[$far getMTerm] getName] eq "D" && [string match SDFH* [[[$far getInst] getMaster] getName]]} {
-          lappend stages [$far getInst]
+          dict set stages [$far getInst] 1
         }
       }
     }
   }
-  if {[llength $stages] != 1} {
+  if {[dict size $stages] != 1} {
     return NULL
   }
-  return [lindex $stages 0]
+  return [lindex [dict keys $stages] 0]
 }
 
 # ============================================================================
@@ -346,6 +350,9 @@ proc scan_write_chains {file chains {blocks {}}} {
       set last [$object getName]
       set net  [[$object findITerm QN] getNet]
     }
+    # Names as the Verilog netlist spells them, without odb's escapes
+    set first [string map {\\ ""} $first]
+    set last  [string map {\\ ""} $last]
     puts $out [join [list $number $clock $length $parity $first $last] \t]
   }
   close $out
