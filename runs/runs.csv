@@ -10,3 +10,7 @@ top-place-4,hwb_top,3_place,-89.2,-20293.1,24.4,975,,7572.8,c83dd4f
 top-place-5,hwb_top,3_place,-43.9,-8811.0,33.3,229,,7050.8,dd6b9be
 top-place-6,hwb_top,3_place,-35.7,-148.7,27.2,440,,6972.3,306361f
 top-place-7,hwb_top,3_place,-120.2,-13134.5,31.1,1220,,6940.4,306361f
+bank-route-1,hwb_bank,4_cts,119.9,0.0,10.2,,,1375.8,57d2c48
+bank-route-1,hwb_bank,5_route,103.2,0.0,13.0,2704,0,1392.7,57d2c48
+bank-signoff-1,hwb_bank,signoff,116.6,0.0,9.9,,0,1300.8,1163387
+bank-signoff-2,hwb_bank,signoff,125.5,0.0,12.6,,0,1294.8,57d2c48
