@@ -13,21 +13,22 @@ const
   PAGE_UNITS : 2;
   JOURNAL    : 4;
   THRESHOLD  : 3;
+  FLUSH_STALL : 4;
 
   -- Set to false to leave a source of stimulus out of a run.
   LOOKUPS    : true;
   POWER_FAIL : true;
   EARLY_END  : true;
+  BAD_CRC    : true;
 
   -- Set to false to take the fix out again and see its counterexample.
   FIX_MERGE_WINS   : true;
-  FIX_READY_QUEUE  : true;
   FIX_ACCEPT_ONCE  : true;
   FIX_RECHECK_AGE  : true;
-  FIX_HOLD_BYPASS  : true;
+  FIX_DRAINED_MISS : true;
   FIX_WRITE_WAITS  : true;
   FIX_JOURNAL_JIDX : true;
-  FIX_FREE_AFTER_WRITE : true;
+  FIX_NEWEST_RELEASE   : true;
 
 type
   TagId      : scalarset(TAGS);
@@ -135,8 +136,9 @@ var
   flush_valid : boolean;
   flush_slot  : SlotId;
 
-  pf_pin  : boolean;
-  pf_seen : boolean;
+  pf_pin      : boolean;
+  pf_seen     : boolean;
+  flush_stall : 0..FLUSH_STALL;
 
 -- ============================================================================
 -- Helpers
@@ -178,6 +180,13 @@ begin
     end;
   end;
   return false;
+end;
+
+-- A unit whose last beat has left is not seen by lookups. The fabric holds its
+-- data, and new hits would keep the entry from being freed.
+function Visible(e : SlotId) : boolean;
+begin
+  return entry[e].valid & !(FIX_DRAINED_MISS & entry[e].drained);
 end;
 
 function Live(j : JournalId) : boolean;
@@ -301,7 +310,7 @@ begin
       undefine entry[f].older;
     end;
   end;
-  if entry[e].wait_older then
+  if entry[e].wait_older & FIX_NEWEST_RELEASE then
     entry[entry[e].older].has_newer := false;
   end;
 
@@ -429,7 +438,8 @@ ruleset input : Input; t : TagId; first : SectorId; last : SectorId; data : Sect
 rule "clock"
   (input != InCommand | (gear.state = GearIdle & !pf_pin & first <= last)) &
   (input != InData | (data != DataNone & gear.state = GearPacket & gear.data = DataNone &
-                      !Empty(gear.todo) & (data != DataEnd | EARLY_END))) &
+                      !Empty(gear.todo) & (data != DataEnd | EARLY_END) &
+                      (data != DataBad | BAD_CRC))) &
   (input != InRequest | !dr_req) &
   (input != InProbe | (lookup.state = LookupIdle & LOOKUPS & last = 0)) &
   (input = InCommand | input = InProbe | (first = 0 & last = 0)) &
@@ -460,6 +470,7 @@ var
   p            : PageId;
   s            : SectorId;
   start        : Transfer;
+  progress     : boolean;
 begin
   -- ==========================================================================
   -- Inputs
@@ -481,6 +492,12 @@ begin
     lookup.sector := first;
   else
   end;
+
+  -- The fabric keeps requesting during the flush, which must then finish.
+  if pf_seen then
+    dr_req := true;
+  end;
+  progress := gear.state != GearIdle | xfer.active | flush_valid;
 
   -- ==========================================================================
   -- Decisions on the registers of this cycle
@@ -567,7 +584,7 @@ begin
   else
     ready := choice_valid &
              (!xfer.active |
-              (xfer.index = xfer.count - 1 & (!queued.active | !FIX_READY_QUEUE)));
+              (xfer.index = xfer.count - 1 & !queued.active));
   end;
   accept := dr_req & ready;
   if accept & !pf_seen then
@@ -605,9 +622,9 @@ begin
   lookup_hit := false;
   if lookup.state = LookupRequest then
     for c : SlotId do
-      if entry[c].valid & entry[c].tag = lookup.tag & entry[c].mask[lookup.sector] then
+      if Visible(c) & entry[c].tag = lookup.tag & entry[c].mask[lookup.sector] then
         if !(exists d : SlotId do
-               d != c & entry[d].valid & entry[d].tag = lookup.tag &
+               d != c & Visible(d) & entry[d].tag = lookup.tag &
                entry[d].mask[lookup.sector] & Newer(c, d)
              end) then
           lookup_hit  := true;
@@ -627,8 +644,7 @@ begin
 
   for f : SlotId do
     drained[f] := entry[f].valid & entry[f].drained & !entry[f].held &
-                  !(FIX_FREE_AFTER_WRITE & entry[f].wip) &
-                  !(FIX_HOLD_BYPASS & lookup_hit & lookup_slot = f);
+                  !entry[f].wip;
   end;
 
   -- ==========================================================================
@@ -920,6 +936,18 @@ begin
   else
   end;
 
+  if flush = FlushWalk & flush_left > 0 then
+    progress := true;
+  end;
+  if pf_seen & flush != FlushDone & !progress then
+    if flush_stall = FLUSH_STALL - 1 then
+      error "power-fail flush stalls";
+    end;
+    flush_stall := flush_stall + 1;
+  else
+    flush_stall := 0;
+  end;
+
   if pf_pin & !pf_seen then
     pf_seen := true;
     flush   := FlushWait;
@@ -978,8 +1006,9 @@ begin
   flush_valid := false;
   undefine flush_slot;
 
-  pf_pin  := false;
-  pf_seen := false;
+  pf_pin      := false;
+  pf_seen     := false;
+  flush_stall := 0;
 end;
 
 -- ============================================================================
@@ -1035,6 +1064,3 @@ invariant "flush done leaves nothing buffered"
 -- ============================================================================
 liveness "every buffered unit drains"
   forall e : SlotId do !entry[e].valid end;
-
-liveness "power-fail flush finishes"
-  flush = FlushDone & forall e : SlotId do !entry[e].valid end;
