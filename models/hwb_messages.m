@@ -25,6 +25,7 @@ const
   FIX_NEWEST_RELEASE    : true;
   FIX_BANK_IN_ORDER     : true;
   FIX_FREE_AFTER_WRITE  : true;
+  FIX_DRAINED_MISS      : true;
 
 type
   TagId      : scalarset(TAGS);
@@ -295,6 +296,11 @@ end;
 function Valid(e : SlotId) : boolean;
 begin
   return entry[e].state != Free;
+end;
+
+function Visible(e : SlotId) : boolean;
+begin
+  return Valid(e) & !(FIX_DRAINED_MISS & entry[e].state = Drained);
 end;
 
 function Complete(e : SlotId) : boolean;
@@ -642,9 +648,9 @@ ruleset t : TagId; s : SectorId do
   begin
     hit := false;
     for c : SlotId do
-      if Valid(c) & entry[c].tag = t & entry[c].mask[s] then
+      if Visible(c) & entry[c].tag = t & entry[c].mask[s] then
         if !(exists d : SlotId do
-               d != c & Valid(d) & entry[d].tag = t & entry[d].mask[s] & Newer(c, d)
+               d != c & Visible(d) & entry[d].tag = t & entry[d].mask[s] & Newer(c, d)
              end) then
           hit := true;
           e   := c;
