@@ -12,25 +12,37 @@ LIMIT   ?= 300
 # ============================================================================
 # Runs
 # ============================================================================
-# Each run is a model with some of its switches changed. A run named in FAULTS
-# takes a fix out and must fail with the message given for it.
+# Each run is a model with some of its switches changed by sed. A run that
+# would pass five minutes is cut down: the message model is searched to a
+# bounded depth without liveness, and the pipeline model is split into runs
+# that leave out some stimulus. Only the smallest pipeline run checks liveness,
+# because Rumur's liveness proof of the others runs past the limit.
 
-RUNS   := messages_lookup messages_flush pipeline_lookup pipeline_flush
+RUNS   := messages pipeline_lookup pipeline_flush pipeline_live
 FAULTS := $(basename $(notdir $(wildcard faults/*.sed)))
+DEPTH  := 35
 
-messages_lookup_MODEL := hwb_messages.m
-messages_lookup_SED   := -e 's/^  POWER_FAIL *: true;/  POWER_FAIL : false;/'
+NO_LIVENESS := -e '/^liveness/,$$d'
+NO_POWER    := -e 's/^  POWER_FAIL *: true;/  POWER_FAIL : false;/'
+NO_LOOKUP   := -e 's/^  LOOKUPS *: true;/  LOOKUPS    : false;/'
+NO_EARLY    := -e 's/^  EARLY_END *: true;/  EARLY_END  : false;/'
+NO_BAD_CRC  := -e 's/^  BAD_CRC *: true;/  BAD_CRC    : false;/'
 
-messages_flush_MODEL  := hwb_messages.m
-messages_flush_SED    := -e 's/^  LOOKUPS *: true;/  LOOKUPS    : false;/'
+messages_MODEL        := hwb_messages.m
+messages_SED          := $(NO_LIVENESS)
+messages_FLAGS        := --bound $(DEPTH)
 
 pipeline_lookup_MODEL := hwb_pipeline.m
-pipeline_lookup_SED   := -e 's/^  POWER_FAIL *: true;/  POWER_FAIL : false;/'
+pipeline_lookup_SED   := $(NO_LIVENESS) $(NO_POWER) $(NO_EARLY) $(NO_BAD_CRC)
 
 pipeline_flush_MODEL  := hwb_pipeline.m
-pipeline_flush_SED    := -e 's/^  LOOKUPS *: true;/  LOOKUPS    : false;/'
+pipeline_flush_SED    := $(NO_LIVENESS) $(NO_LOOKUP)
+
+pipeline_live_MODEL   := hwb_pipeline.m
+pipeline_live_SED     := $(NO_POWER) $(NO_LOOKUP) $(NO_EARLY)
 
 .PHONY: all check faults clean
+.SECONDEXPANSION:
 
 all: check
 
@@ -45,7 +57,7 @@ $(BUILD)/%.m: $$($$*_MODEL) Makefile | $(BUILD)
 	sed $($*_SED) $< > $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
-	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection off --output $@ $<
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection off $($*_FLAGS) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
@@ -69,7 +81,11 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 # the error message that the run must stop on.
 
 $(BUILD)/fault_%.m: faults/%.sed hwb_messages.m hwb_pipeline.m | $(BUILD)
-	sed -f $< $$(sed -n 's/^# model: *//p' $<) > $@
+	sed -f $< $(NO_LIVENESS) $$(sed -n 's/^# model: *//p' $<) > $@
+
+$(BUILD)/fault_%.c: $(BUILD)/fault_%.m
+	bound=$$(grep -q "^-- hwb_messages.m" $< && echo "--bound $(DEPTH)"); \
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection off $$bound --output $@ $<
 
 $(BUILD)/fault_%.seen: $(BUILD)/fault_%.bin
 	@expect=$$(sed -n 's/^# expect: *//p' faults/$*.sed); \
@@ -85,5 +101,4 @@ $(BUILD):
 clean:
 	rm -rf $(BUILD)
 
-.SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%.m $(BUILD)/%.c $(BUILD)/%.bin

@@ -2,5 +2,5 @@
 # empty_draining.sed  Empty unit freed at packet end while draining
 # ============================================================================
 # model: hwb_messages.m
-# expect: drained message for an entry that is not draining
+# expect: invariant "freed slot holds no live unit" failed
 s/^\(  FIX_EMPTY_DRAINING *\): true;/\1: false;/

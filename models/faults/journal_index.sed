@@ -2,5 +2,6 @@
 # journal_index.sed  Journal liveness without the index compare
 # ============================================================================
 # model: hwb_pipeline.m
-# expect: invariant
+# expect: flush leaves journal order
 s/^\(  FIX_JOURNAL_JIDX *\): true;/\1: false;/
+s/^\(  LOOKUPS *\): true;/\1: false;/

@@ -2,5 +2,5 @@
 # merge_wins.sed  Accept wins over a merge or join
 # ============================================================================
 # model: hwb_pipeline.m
-# expect: invariant
+# expect: invariant "draining unit has no write but the last" failed
 s/^\(  FIX_MERGE_WINS *\): true;/\1: false;/

@@ -1,6 +1,6 @@
 # ============================================================================
-# pipeline_free.sed  Drained unit freed during its own write
+# drained_miss.sed  Lookups still hit a unit that has drained
 # ============================================================================
 # model: hwb_pipeline.m
-# expect: free of a unit with a write in progress
-s/^\(  FIX_FREE_AFTER_WRITE *\): true;/\1: false;/
+# expect: invariant "freed slot holds no live unit" failed
+s/^\(  FIX_DRAINED_MISS *\): true;/\1: false;/
