@@ -35,6 +35,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Drivers and loads at every port
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"

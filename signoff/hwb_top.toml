@@ -24,26 +24,33 @@ sdc  = ["constraints/hwb_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/hwb_top.shift.sdc"]
 
+# ----------------------------------------------------------------------------
+# Bounds and port budgets beyond the specification's
+# ----------------------------------------------------------------------------
 [timing]
 max_delay_ns = 2.222
 
+# wr_tready takes the stream inputs' 1,000 ps
 [[timing.port]]
 name      = "wr_tready"
 modes     = ["func"]
 output_ns = [0.0, 1.0]
 
+# Idle scan ports take the status port's 500 ps
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# The tester's 2,000 ps of the shift period
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Drivers and loads at every port
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
