@@ -14,9 +14,15 @@ module hwb_gearbox
   input  logic                head_start,
   input  logic                head_good,
   input  logic                head_last,
-  input  logic [3:0]          head_length,
   input  logic [58:0]         head_command,
   input  logic [31:0]         head_crc,
+  input  logic                head_full,
+  input  logic                head_write,
+  input  logic                head_config,
+  input  logic                head_fast_start,
+  input  logic                head_fast_data,
+  input  logic [SECTOR_W-1:0] head_sector,
+  input  logic [SECTORS-1:0]  head_rest,
   output logic                head_take,
   input  logic                word_pending,
   output logic                word_read,
@@ -135,11 +141,14 @@ module hwb_gearbox
   logic [ID_W-1:0]     packet_id;
   logic                packet_parity;
   logic                unaccepted;
+  logic                unaccepted_q;
 
   logic                present_allowed;
   logic                next_pending;
   logic                cmd_accepted;
-  logic                handshake;
+  logic                cmd_accepted_q;
+  logic                cmd_valid_q;
+  logic                handshake_seen;
   logic                load_command;
   logic                present;
   logic                beat_opens;
@@ -163,38 +172,39 @@ module hwb_gearbox
   logic [3:0]         head_opcode;
   logic [SECTORS-1:0] head_mask;
   logic [ID_W-1:0]    head_id;
-  logic               head_full;
-  logic               is_write;
-  logic               is_config;
   logic               head_ready;
 
   assign head_opcode = head_command[CMD_OP_LSB +: 4];
   assign head_mask   = head_command[CMD_MASK_LSB +: SECTORS];
   assign head_id     = head_command[CMD_ID_LSB +: ID_W];
-  assign head_full   = head_length == 4'd15;
-  assign is_write    = (head_opcode == OP_WRITE) & (head_mask != '0);
-  assign is_config   = (head_opcode == OP_CONFIG) & (head_length == 4'd0) & head_last;
 
   // A first group that can be emitted before its command is accepted
-  assign head_ready  = head_valid & head_start & is_write & head_full & head_good;
+  assign head_ready  = head_valid & head_fast_start;
 
   // ==========================================================================
   // Command presentation
   // ==========================================================================
 
+  // cmd_ready arrives late from the table's tag compare, so only
+  // handshake_seen samples it. The other registers ignore the handshake, and
+  // handshake_seen corrects their outputs in the cycle after it.
+  assign cmd_valid    = cmd_valid_q & ~handshake_seen;
+  assign cmd_accepted = cmd_accepted_q | handshake_seen;
+  assign unaccepted   = unaccepted_q & ~handshake_seen;
+
   // The next WRITE command is presented once the first beat of the current
   // packet's last sector has left, or once a packet without such a sector has
   // ended. Control can then accept it while the last sector still streams.
-  assign handshake    = cmd_valid & cmd_ready;
-  assign load_command = head_valid & head_start & is_write & ~next_pending & ~cmd_valid
+  assign load_command = head_valid & head_write & ~next_pending & ~cmd_valid
                       & present_allowed & ~pf_seen;
   assign present      = load_command | ((state == CONFIG_LOAD) & ~pf_seen);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cmd_valid       <= 1'b0;
+      handshake_seen  <= 1'b0;
+      cmd_valid_q     <= 1'b0;
       cmd_parity      <= 1'b0;
-      cmd_accepted    <= 1'b0;
+      cmd_accepted_q  <= 1'b0;
       next_pending    <= 1'b0;
       present_allowed <= 1'b1;
       cmd_opcode      <= '0;
@@ -204,9 +214,11 @@ module hwb_gearbox
       cmd_id          <= '0;
       cmd_config      <= '0;
     end else begin
+      handshake_seen <= cmd_valid & cmd_ready;
+      cmd_accepted_q <= ~present & cmd_accepted;
+
       // Power fail withdraws a command that has not been accepted
-      cmd_valid    <= present | (cmd_valid & ~cmd_ready & ~pf_seen);
-      cmd_accepted <= ~present & (cmd_accepted | handshake);
+      cmd_valid_q <= present | (cmd_valid & ~pf_seen);
 
       if (present) begin
         cmd_parity <= ~cmd_parity;
@@ -249,20 +261,26 @@ module hwb_gearbox
   logic                base_framing;
   logic [3:0]          base_crc_errors;
   logic                base_emitted;
+  logic [SECTORS-1:0]  data_rest;
+  logic                rest_empty;
 
+  // The rest of the mask after this group is formed for both a packet start
+  // and a data group, and take_start only selects.
   assign start_parity    = load_command ? ~cmd_parity : cmd_parity;
   assign group_remaining = take_start ? head_mask : remaining;
-  assign group_sector    = take_start ? lowest(head_mask) : sector;
+  assign group_sector    = take_start ? head_sector : sector;
   assign group_parity    = take_start ? start_parity : packet_parity;
   assign base_framing    = ~take_start & framing;
   assign base_crc_errors = take_start ? '0 : crc_errors;
   assign base_emitted    = ~take_start & last_emitted;
-  assign remaining_after = group_remaining & ~(SECTORS'(1) << group_sector);
+  assign data_rest       = remaining & ~(SECTORS'(1) << sector);
+  assign remaining_after = take_start ? head_rest : data_rest;
+  assign rest_empty      = take_start ? (head_rest == '0) : (data_rest == '0);
 
   always_comb begin
     if (head_last) begin
       after_next = AFTER_END;
-    end else if (remaining_after == '0) begin
+    end else if (rest_empty) begin
       after_next = AFTER_SKIP;
     end else begin
       after_next = AFTER_DATA;
@@ -282,8 +300,8 @@ module hwb_gearbox
   logic   fast_data;
   logic   fast_start;
 
-  assign fast_data  = ~pf_seen & head_valid & ~head_start & head_full & head_good;
-  assign fast_start = ~pf_seen & head_ready & (next_pending | load_command);
+  assign fast_data  = ~pf_seen & head_valid & head_fast_data;
+  assign fast_start = ~pf_seen & head_ready & (next_pending | (~cmd_valid & present_allowed));
 
   always_comb begin
     state_step   = state;
@@ -317,11 +335,11 @@ module hwb_gearbox
         end else if (head_valid) begin
           if (!head_start) begin
             head_step = 1'b1;
-          end else if (is_write) begin
+          end else if (head_write) begin
             if (fast_start | (next_pending & cmd_accepted)) begin
               take_start = 1'b1;
             end
-          end else if (is_config) begin
+          end else if (head_config) begin
             if (present_allowed & ~cmd_valid) begin
               start_config = 1'b1;
               head_step    = 1'b1;
@@ -499,7 +517,7 @@ module hwb_gearbox
       last_emitted     <= 1'b0;
       packet_id        <= '0;
       packet_parity    <= 1'b0;
-      unaccepted       <= 1'b0;
+      unaccepted_q     <= 1'b0;
     end else begin
       state <= state_next;
 
@@ -537,8 +555,8 @@ module hwb_gearbox
       if (take_group) begin
         if (head_full) begin
           remaining    <= remaining_after;
-          sector       <= lowest(remaining_after);
-          framing      <= base_framing | (head_last ^ (remaining_after == '0));
+          sector       <= take_start ? lowest(head_rest) : lowest(data_rest);
+          framing      <= base_framing | (head_last ^ rest_empty);
           crc_errors   <= base_crc_errors + {3'd0, ~head_good};
           last_emitted <= base_emitted | (head_good & (after_next != AFTER_DATA));
         end else begin
@@ -569,11 +587,11 @@ module hwb_gearbox
 
       // The handshake may come in the same cycle as the first group
       if (abort) begin
-        unaccepted <= 1'b0;
+        unaccepted_q <= 1'b0;
       end else if (take_start) begin
-        unaccepted <= load_command | (cmd_valid & ~cmd_ready);
+        unaccepted_q <= load_command | cmd_valid;
       end else begin
-        unaccepted <= unaccepted & ~handshake;
+        unaccepted_q <= unaccepted;
       end
     end
   end
@@ -582,17 +600,20 @@ module hwb_gearbox
   // Beat pipeline
   // ==========================================================================
 
-  // Beats and drops pass a stage and the output registers, so they leave two
-  // cycles after issue. A beat issued before its command was accepted (early)
-  // waits in the stage, and the beat behind it in the skid register. Only the
-  // stage hold and beat_valid see cmd_ready.
+  // Beats and drops pass a stage register and the output registers, so they
+  // leave two cycles after issue. A beat issued before its command was
+  // accepted (early) waits in the output registers with beat_valid low, and
+  // the beat behind it waits in the stage.
   item_t issue_item;
   item_t stage;
-  item_t skid;
   logic  stage_valid;
-  logic  skid_valid;
-  logic  stage_hold;
-  logic  pop;
+  logic  stage_keep;
+  logic  load;
+  logic  beat_now;
+  logic  beat_wait;
+  logic  out_held;
+  logic  out_held_q;
+  logic  beat_valid_q;
   logic  beat_last_sector;
 
   always_comb begin
@@ -620,46 +641,56 @@ module hwb_gearbox
     end
   end
 
-  assign stage_valid = stage.beat | stage.drop;
-  assign skid_valid  = skid.beat | skid.drop;
-  assign stage_hold  = stage.early & unaccepted & ~handshake;
-  assign pop         = stage_valid & ~stage_hold;
+  // The stage keeps its beat only behind a held one, and the issue has
+  // stopped then.
+  assign stage_keep = stage_valid & out_held;
+  assign load       = stage_valid & ~out_held;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || abort) begin
-      stage <= '0;
-      skid  <= '0;
-    end else if (!stage_hold) begin
-      if (skid_valid) begin
-        stage <= skid;
-        skid  <= issue_item;
-      end else begin
-        stage <= issue_item;
-      end
-    end else if (issue_beat | issue_drop) begin
-      skid <= issue_item;
+      stage_valid <= 1'b0;
+    end else if (!stage_keep) begin
+      stage_valid <= issue_beat | issue_drop;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      beat_valid       <= 1'b0;
+      stage <= '0;
+    end else if (!stage_keep) begin
+      stage <= issue_item;
+    end
+  end
+
+  // A held beat leaves in the cycle after the handshake
+  assign out_held   = out_held_q & ~handshake_seen;
+  assign beat_valid = beat_valid_q | (out_held_q & handshake_seen);
+  assign beat_now   = load & stage.beat & ~(stage.early & unaccepted);
+  assign beat_wait  = (load & stage.beat & stage.early & unaccepted) | out_held;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      beat_valid_q     <= 1'b0;
+      out_held_q       <= 1'b0;
+      sector_drop      <= 1'b0;
       beat_parity      <= 1'b0;
       beat_sector      <= '0;
       beat_index       <= '0;
       beat_sector_end  <= 1'b0;
       beat_crc         <= '0;
       beat_last_sector <= 1'b0;
-      sector_drop      <= 1'b0;
     end else begin
-      beat_valid       <= pop & stage.beat;
-      beat_parity      <= stage.parity;
-      beat_sector      <= stage.sector;
-      beat_index       <= stage.index;
-      beat_sector_end  <= stage.sector_end;
-      beat_crc         <= stage.sector_end ? stage.crc : '0;
-      beat_last_sector <= stage.last_sector;
-      sector_drop      <= pop & stage.drop;
+      beat_valid_q <= beat_now;
+      out_held_q   <= beat_wait & ~abort;
+      sector_drop  <= load & stage.drop;
+      if (!out_held) begin
+        beat_parity      <= stage.parity;
+        beat_sector      <= stage.sector;
+        beat_index       <= stage.index;
+        beat_sector_end  <= stage_valid & stage.sector_end;
+        beat_crc         <= (stage_valid & stage.sector_end) ? stage.crc : '0;
+        beat_last_sector <= stage.last_sector;
+      end
     end
   end
 
@@ -669,7 +700,7 @@ module hwb_gearbox
 
   hwb_clock_gate u_gate_data (
     .clk         (core_clk),
-    .enable      (stage.beat | ~core_rst_n),
+    .enable      ((load & stage.beat) | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -735,6 +766,6 @@ module hwb_gearbox
 
   assign pkt_error = pkt_framing | (pkt_crc_errors != '0);
   assign idle      = ((state == IDLE) | (state == FLUSH)) & ~cmd_valid & ~next_pending
-                   & ~stage_valid & ~skid_valid & ~end_stage.valid & ~end_delay.valid & ~pkt_end;
+                   & ~stage_valid & ~out_held & ~end_stage.valid & ~end_delay.valid & ~pkt_end;
 
 endmodule

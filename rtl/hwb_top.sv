@@ -104,9 +104,15 @@ module hwb_top
   logic                head_start;
   logic                head_good;
   logic                head_last;
-  logic [3:0]          head_length;
   logic [58:0]         head_command;
   logic [31:0]         head_crc;
+  logic                head_full;
+  logic                head_write;
+  logic                head_config;
+  logic                head_fast_start;
+  logic                head_fast_data;
+  logic [SECTOR_W-1:0] head_sector;
+  logic [SECTORS-1:0]  head_rest;
   logic                head_take;
   logic                word_pending;
   logic                word_read;
@@ -132,9 +138,15 @@ module hwb_top
     .head_start      (head_start),
     .head_good       (head_good),
     .head_last       (head_last),
-    .head_length     (head_length),
     .head_command    (head_command),
     .head_crc        (head_crc),
+    .head_full       (head_full),
+    .head_write      (head_write),
+    .head_config     (head_config),
+    .head_fast_start (head_fast_start),
+    .head_fast_data  (head_fast_data),
+    .head_sector     (head_sector),
+    .head_rest       (head_rest),
     .head_take       (head_take),
     .word_pending    (word_pending),
     .word_read       (word_read),
@@ -178,9 +190,15 @@ module hwb_top
     .head_start      (head_start),
     .head_good       (head_good),
     .head_last       (head_last),
-    .head_length     (head_length),
     .head_command    (head_command),
     .head_crc        (head_crc),
+    .head_full       (head_full),
+    .head_write      (head_write),
+    .head_config     (head_config),
+    .head_fast_start (head_fast_start),
+    .head_fast_data  (head_fast_data),
+    .head_sector     (head_sector),
+    .head_rest       (head_rest),
     .head_take       (head_take),
     .word_pending    (word_pending),
     .word_read       (word_read),

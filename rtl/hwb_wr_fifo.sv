@@ -27,9 +27,15 @@ module hwb_wr_fifo
   output logic                 head_start,
   output logic                 head_good,
   output logic                 head_last,
-  output logic [3:0]           head_length,
   output logic [58:0]          head_command,
   output logic [31:0]          head_crc,
+  output logic                 head_full,
+  output logic                 head_write,
+  output logic                 head_config,
+  output logic                 head_fast_start,
+  output logic                 head_fast_data,
+  output logic [SECTOR_W-1:0]  head_sector,
+  output logic [SECTORS-1:0]   head_rest,
   input  logic                 head_take,
   output logic                 word_pending,
   input  logic                 word_read,
@@ -531,6 +537,8 @@ module hwb_wr_fifo
   logic [PTR_W-1:0]     group_read_next;
   logic [PTR_W-1:0]     group_read_gray;
   logic [ADDR_W-1:0]    head_addr;
+  logic [ADDR_W-1:0]    head_addr_next;
+  logic [3:0]           head_length;
   logic [PTR_W-1:0]     read_ptr_next;
   logic [CMD_PTR_W-1:0] command_read;
   logic [CMD_PTR_W-1:0] command_read_next;
@@ -552,6 +560,7 @@ module hwb_wr_fifo
   assign take              = head_take & head_valid;
   assign group_read_next   = group_read + 1'b1;
   assign read_ptr_next     = read_ptr + 1'b1;
+  assign head_addr_next    = head_addr + ADDR_W'(head_length) + 1'b1;
   assign command_read_next = command_read + 1'b1;
 
   always_ff @(posedge core_clk) begin
@@ -564,11 +573,11 @@ module hwb_wr_fifo
     end else if (take) begin
       group_read      <= group_read_next;
       group_read_gray <= group_read_next ^ (group_read_next >> 1);
-      head_addr       <= head_addr + ADDR_W'(head_length) + 1'b1;
+      head_addr       <= head_addr_next;
       if (head_start) begin
         command_read <= command_read_next;
       end
-      if (head_length == 4'd15) begin
+      if (head_full) begin
         crc_read <= crc_read + 1'b1;
       end
     end
@@ -592,29 +601,95 @@ module hwb_wr_fifo
     end
   end
 
+  // Head group decode
+  // The command is decoded here, ahead of the head registers, to keep the
+  // decode off the gearbox's take decision.
+  logic [INFO_W-1:0]    next_info;
+  logic [COMMAND_W-1:0] next_command;
+  logic [3:0]           next_opcode;
+  logic [SECTORS-1:0]   next_mask;
+  logic                 next_start;
+  logic                 next_good;
+  logic                 next_last;
+  logic [3:0]           next_length;
+  logic                 next_full;
+  logic                 next_write;
+  logic [SECTOR_W-1:0]  next_sector;
+
+  assign next_info    = info[head_addr];
+  assign next_command = command_store[command_read[CMD_PTR_W-2:0]];
+  assign next_opcode  = next_command[CMD_OP_LSB +: 4];
+  assign next_mask    = next_command[CMD_MASK_LSB +: SECTORS];
+  assign next_start   = next_info[6];
+  assign next_good    = next_info[5];
+  assign next_last    = next_info[4];
+  assign next_length  = next_info[3:0];
+  assign next_full    = next_length == 4'd15;
+  assign next_write   = next_start & (next_opcode == OP_WRITE) & (next_mask != '0);
+
+  always_comb begin
+    next_sector = '0;
+    for (int i = SECTORS - 1; i >= 0; i--) begin
+      if (next_mask[i]) begin
+        next_sector = SECTOR_W'(i);
+      end
+    end
+  end
+
   // Head group, loaded only while a committed group is visible. The command
   // and CRC stores are read with the pointers of before a take, and the cycle
   // after a take is never used because head_valid is low in it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      head_valid   <= 1'b0;
-      head_start   <= 1'b0;
-      head_good    <= 1'b0;
-      head_last    <= 1'b0;
-      head_length  <= '0;
-      head_command <= '0;
-      head_crc     <= '0;
+      head_valid      <= 1'b0;
+      head_start      <= 1'b0;
+      head_good       <= 1'b0;
+      head_last       <= 1'b0;
+      head_length     <= '0;
+      head_command    <= '0;
+      head_crc        <= '0;
+      head_full       <= 1'b0;
+      head_write      <= 1'b0;
+      head_config     <= 1'b0;
+      head_fast_start <= 1'b0;
+      head_fast_data  <= 1'b0;
+      head_sector     <= '0;
+      head_rest       <= '0;
     end else begin
       head_valid <= group_available & ~take;
       if (group_available) begin
-        {head_start, head_good, head_last, head_length} <= info[head_addr];
-        head_command <= command_store[command_read[CMD_PTR_W-2:0]];
-        head_crc     <= crc_store[crc_read];
+        {head_start, head_good, head_last, head_length} <= next_info;
+        head_command    <= next_command;
+        head_crc        <= crc_store[crc_read];
+        head_full       <= next_full;
+        head_write      <= next_write;
+        head_config     <= next_start & (next_opcode == OP_CONFIG) & (next_length == 4'd0) & next_last;
+        head_fast_start <= next_write & next_full & next_good;
+        head_fast_data  <= ~next_start & next_full & next_good;
+        head_sector     <= next_sector;
+        head_rest       <= next_mask & ~(SECTORS'(1) << next_sector);
       end
     end
   end
 
-  assign word_pending = read_ptr[ADDR_W-1:0] != head_addr;
+  // Words taken but not yet read
+  // word_pending is registered from the next values of read_ptr and head_addr.
+  // The four compares use registers alone, so take and word_next only select.
+  logic              pending_kept;
+  logic              pending_added;
+
+  assign pending_kept  = word_next ? (read_ptr_next[ADDR_W-1:0] != head_addr)
+                                   : (read_ptr[ADDR_W-1:0] != head_addr);
+  assign pending_added = word_next ? (read_ptr_next[ADDR_W-1:0] != head_addr_next)
+                                   : (read_ptr[ADDR_W-1:0] != head_addr_next);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_ptr_rst_n) begin
+      word_pending <= 1'b0;
+    end else begin
+      word_pending <= take ? pending_added : pending_kept;
+    end
+  end
 
   // The host reset status is delayed two more cycles, so a group committed just
   // before a host reset is seen before the reset is.
