@@ -61,9 +61,9 @@ package hwb_ref_model_pkg;
 
   // Every core beat names its tag, sector, version and beat index in the low
   // 64 bits, so a drained or looked-up sector tells which write it came from.
-  // The high 64 bits are a hash of the same fields.
+  // The fields are XORed with a hash of the beat's place, so that every data
+  // bit toggles, and the high 64 bits are a hash of all fields.
   localparam int VERSION_LSB = 40;
-  localparam int MARKER_BIT  = 39;
 
   function automatic logic [63:0] mix64(logic [63:0] value);
     logic [63:0] z;
@@ -73,16 +73,22 @@ package hwb_ref_model_pkg;
     return z ^ (z >> 31);
   endfunction
 
+  function automatic logic [63:0] place_mask(logic [35:0] tag, logic [2:0] sector, int beat);
+    return mix64({tag, sector, 5'(beat), 20'h3_C3C5});
+  endfunction
+
   function automatic logic [127:0] sector_beat(logic [35:0] tag, logic [2:0] sector, int version, int beat);
     logic [15:0] v;
     logic [4:0]  b;
     v = version[15:0];
     b = beat[4:0];
-    return {mix64({tag, sector, v, b, 4'h5}), 3'b000, b, v, 1'b1, sector, tag};
+    return {mix64({tag, sector, v, b, 4'h5}), {3'b000, b, v, 1'b1, sector, tag} ^ place_mask(tag, sector, beat)};
   endfunction
 
-  function automatic int beat_version(logic [127:0] data);
-    return int'(data[VERSION_LSB +: 16]);
+  function automatic int beat_version(logic [127:0] data, logic [35:0] tag, logic [2:0] sector, int beat);
+    logic [63:0] fields;
+    fields = data[63:0] ^ place_mask(tag, sector, beat);
+    return int'(fields[VERSION_LSB +: 16]);
   endfunction
 
   // ==========================================================================

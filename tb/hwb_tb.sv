@@ -444,7 +444,7 @@ module hwb_tb;
     if (sub == 0) begin
       sector_valid    = dr_user[DU_VALID_BIT];
       sector_poison   = dr_user[DU_POISON_BIT];
-      sector_version  = sector_valid ? beat_version(dr_data) : 0;
+      sector_version  = sector_valid ? beat_version(dr_data, unit_tag, 3'(sector), 0) : 0;
       sector_data_bad = 1'b0;
       sector_crc_acc  = CRC_INIT;
     end else if (dr_user[DU_VALID_BIT] !== sector_valid || dr_user[DU_POISON_BIT] !== sector_poison) begin
@@ -507,7 +507,7 @@ module hwb_tb;
     k = lookup_beats;
     if (k == 0) begin
       lookup_hit      = rd_rsp_hit;
-      lookup_version  = rd_rsp_hit ? beat_version(rd_rsp_data) : 0;
+      lookup_version  = rd_rsp_hit ? beat_version(rd_rsp_data, lookup_tag, lookup_sector, 0) : 0;
       lookup_data_bad = 1'b0;
     end else if (rd_rsp_hit !== lookup_hit) begin
       report_error("rd_rsp_hit changes inside a response");
@@ -1287,6 +1287,21 @@ module hwb_tb;
     wait_acked();
     core_wait(2000);
     check_page('{c.tag, d.tag, f.tag, g.tag}, 4, 8'hFF, "stream 2 page");
+
+    // Stream 3 moves to bank 0 and straight back: its closed page takes no new unit
+    a = write(3, fresh_tag(), 8'h01);
+    b = write(3, fresh_tag(), 8'h02);
+    map      = RESET_STREAM_MAP;
+    map[7:6] = 2'd0;
+    void'(configure(map, 0, 0));
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    e = write(3, fresh_tag(), 8'h04);
+    wait_acked();
+    core_wait(2000);
+    check_page('{a.tag, b.tag}, 2, 8'h02, "page closed by a remap and back");
+    if (drained(e.tag)) begin
+      report_error("new partial page after the remap back drained");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1402,6 +1417,31 @@ module hwb_tb;
     if (transfers_with(w[0]) != 2) begin
       report_error($sformatf("tag w drained %0d times, expected 2 copies", transfers_with(w[0])));
     end
+
+    // Every entry in use: two full but incomplete pages in each bank
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    lookup_pool.delete();
+    for (int i = 0; i < UNITS; i++) begin
+      lookup_pool.push_back(fresh_tag());
+      void'(write(i % STREAMS, lookup_pool[i], 8'(1 << (i % 8))));
+    end
+    wait_acked();
+    core_wait(200);
+    if (st_free_units != 6'd0) begin
+      report_error($sformatf("%0d free units with all 32 entries written", st_free_units));
+    end
+    if (drain_requests.size() != 0 || transfers_with(lookup_pool[0]) != 0) begin
+      report_error("a full page with incomplete units drained");
+    end
+    for (int i = 0; i < UNITS; i += 3) begin
+      lookup(lookup_pool[i], i % 8);
+    end
+    wait_lookups();
+    for (int i = 0; i < UNITS; i += 3) begin
+      expect_lookup(lookup_pool[i], i % 8, 1, 1);
+    end
+    void'(write(0, fresh_tag(), 8'h01));
+    wait_acked();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1590,6 +1630,31 @@ module hwb_tb;
     if (drained(k.tag)) begin
       report_error("unit whose every sector failed was drained");
     end
+
+    // Early drain in each bank, its fourth unit in slot 1 after another
+    // stream's unit there has left: sectors 1 to 7 are pending when read.
+    drain_everything();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      void'(configure(RESET_STREAM_MAP, 0, 0));
+      page.delete();
+      for (int i = 0; i < 4; i++) begin
+        page.push_back(fresh_tag());
+      end
+      void'(write(bank, page[0], 8'hFF));
+      h = write(bank + 4, fresh_tag(), 8'hFF);
+      void'(write(bank, page[1], 8'hFF));
+      void'(write(bank, page[2], 8'hFF));
+      wait_acked();
+      void'(configure(RESET_STREAM_MAP ^ (16'h1 << (2 * (bank + 4))), 0, 0));
+      wait_drained(h.tag);
+      void'(configure(RESET_STREAM_MAP, 0, 0));
+      unit3 = write(bank, page[3], 8'hFF);
+      unit3.pause_beat   = HOST_BEATS;
+      unit3.pause_cycles = 500;
+      wait_acked();
+      wait_drained(page[3]);
+      check_page(page, 4, 8'hFF, $sformatf("early drain in bank %0d", bank));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1651,6 +1716,14 @@ module hwb_tb;
     dr_ready_mode = RANDOM;
     void'(configure(RESET_STREAM_MAP, 3, 0));
     core_wait(3000);
+
+    // At spread times under traffic
+    for (int i = 0; i < 5; i++) begin
+      core_wait(700 + stimulus.below(900));
+      core_reset_pulse(8 + stimulus.below(8));
+      void'(configure(RESET_STREAM_MAP, 3, 0));
+    end
+    core_wait(2000);
 
     // Both domains together
     #(core_period * 0.5);
