@@ -27,7 +27,7 @@ module hwb_reset_sync (
     if (!rst_async_n) begin
       in_reset <= 1'b1;
     end else begin
-      in_reset <= ~sync_n[0];
+      in_reset <= ~sync_n[1];
     end
   end
 
