@@ -179,7 +179,9 @@ long CONFIG            As a bad opcode. The configuration is unchanged.
 =====================  =====================================================
 
 A WRITE whose sectors all fail leaves a new unit empty, and that unit is freed
-again without being drained.
+at its packet end without being drained. The exception is the fourth unit of a
+page that was already accepted for drain (section 6.2). That unit is sent with
+``sector_valid`` = 0 on every sector and freed after its last beat.
 
 4. Configuration registers
 ==========================
@@ -229,8 +231,19 @@ Two packets to a new tag in a row therefore make one unit.
 
 A sector enters the entry's mask when it completes with a good CRC. Only one
 packet is written at a time, in packet order. A unit is complete when its mask
-is 0xFF and no write to it is in progress. An entry whose mask is still 0 when
-its packet ends is freed, and its journal entry is released.
+is 0xFF and no write to it is in progress. A command that hits an entry whose
+previous write is still in progress waits until that packet has ended.
+
+An entry is freed, and ``st_free_units`` counts it, only when all of the
+following hold:
+
+* its last drain beat has been transferred (section 6.2), or it was never
+  drained and its mask is 0 at its packet end (section 3.5),
+* its packet has ended, so no write to it is in progress,
+* no lookup holds it (section 7).
+
+The fourth unit of a page drained early can send its last beat before its
+packet ends, and it then stays valid until the packet end.
 
 A write to a tag whose only copy is closed allocates a newer copy of the tag.
 The rules for two copies are in section 11 (R14).
@@ -266,19 +279,33 @@ remapped    The page was closed by a change of the stream map, and no unit has
 
 Forced pages are chosen first, then the eligible page whose first unit was
 allocated earliest. A ready page may therefore start while a full-unit write
-into its fourth unit is still in progress (section 6.2).
+into its fourth unit is still in progress (section 6.2). A page that is aged,
+forced or remapped and not also ready starts only when none of its units has a
+write in progress.
+
+The choice is registered, so it is one cycle old. The page is therefore checked
+again, with all the conditions above, in the cycle before it is offered on
+``dr_req_ready``. From that cycle until its acceptance has reached the table,
+no write merges into the page and no unit joins it (section 11). A page that
+has been accepted is never offered again.
 
 5.3 Forced drains
 -----------------
 
 A page is forced in two cases. When a command waits for a slot, the oldest
-page of the bank that is not yet accepted for drain is forced. When the journal
-holds at least the threshold number of entries, the page holding the unit at
-the journal head is forced. A forced page is closed to merges at once and to
-new units. The journal has 256 entries, one for each unit that has been
-allocated and not yet drained, and it frees an entry only when the units
-ahead of it are drained as well. A command waits for a journal entry only when
-all 256 are in use.
+page of the bank that is not yet accepted for drain is forced, whether it is
+full or not. When the journal holds at least the threshold number of entries,
+the page holding the unit at the journal head is forced. A forced page is
+closed to merges at once and to new units.
+
+The journal has 256 entries, written in allocation order, one for each
+allocated unit. Each entry names the unit's slot, and the table entry of that
+slot keeps the journal index it was allocated with. A journal entry is live
+while that table entry is valid and holds the same index. Its slot may meanwhile
+have been freed and taken by a later unit, which has an index of its own. The
+head passes dead entries only, so an entry is in use from its allocation until
+it and every entry ahead of it are dead. The threshold counts the entries in
+use. A command waits for a journal entry only when all 256 are in use.
 
 6. Drain port
 =============
@@ -302,10 +329,17 @@ Port              Dir   Width  Clock  Meaning
 ------------
 
 Each accepted request starts exactly one transfer. ``dr_req_ready`` is high
-only while the core is out of reset, an eligible page is chosen, and either no
-transfer is running or the running transfer has at most seven beats still to
-send after the current edge. At acceptance the page's units are closed and
-marked draining. The fabric may keep ``dr_req_valid`` high continuously.
+only while the core is out of reset, an eligible page is offered (section 5.2),
+and either no transfer is running or the running transfer has at most seven
+beats still to send after the current edge. A transfer counts as running from
+its acceptance to its last beat, so ``dr_req_ready`` is low while an accepted
+transfer waits to start, and at most one accepted transfer waits behind the
+one that is sending. ``dr_req_ready`` is also low for the two cycles after
+every handshake. At acceptance the page's units are closed and marked
+draining. The fabric may keep ``dr_req_valid`` high continuously.
+
+``dr_req_ready`` can fall without a handshake. The offer is withdrawn for at
+least one cycle when a write command meets the offered page (section 11).
 
 6.2 Transfers
 -------------
@@ -324,9 +358,16 @@ after a cycle in which ``dr_ready`` was low.
 A page that started while its fourth unit was being written reads each sector
 of that unit only after the sector is written. Each sector of that unit is
 then pending, written or abandoned. The transfer waits only for pending
-sectors. A sector that will never be written (its CRC failed, its packet was
-cut by a power fail or host reset, or the packet ended early) is abandoned and
-sent with ``dr_user[77]`` = 0.
+sectors. A sector that will never be written is abandoned and sent with
+``dr_user[77]`` = 0. A sector that fails its host CRC is abandoned as soon as
+it is discarded, and the sectors that a packet never wrote (early tlast, power
+fail, host reset) at its packet end. No sector stays pending after its packet
+has ended. If every sector fails, the unit is sent with ``dr_user[77]`` = 0 on
+all of them.
+
+A unit's entry is freed only after its last beat has been transferred and
+its packet has ended (section 5.1). The transfer itself never waits for the
+packet end.
 
 6.3 Drain latency
 -----------------
@@ -336,6 +377,11 @@ Count the rising edge at which a request is accepted as cycle 0. While
 ``dr_valid`` high at cycle 8 or earlier. When the previous transfer is still
 running, its remaining beats leave first, and the first beat of the new
 transfer follows its last beat with no idle cycle.
+
+As built, the first beat of a transfer taken while no other is sending is
+transferred at edge 6. It is transferred at edge 7 when the page's first unit
+lies in another bank than the unit ahead of it and waits for that unit's last
+reads, which keeps the two banks' beats apart at the drain mux.
 
 6.4 Sideband
 ------------
@@ -386,17 +432,36 @@ One lookup is handled at a time. ``rd_req_ready`` is low from the acceptance
 of a request until the last beat of its response has been transferred, and
 while the core is in reset.
 
-A lookup hits when a valid entry with the tag has the sector in its mask. When
-two copies hold the tag, the newest copy whose mask has the sector answers. A
-hit returns the sector's 32 beats in order, with ``rd_rsp_hit`` = 1,
-``rd_rsp_poison`` equal to the sector's poison bit on every beat, and
-``rd_rsp_last`` on beat 31. A miss returns one beat with ``rd_rsp_hit`` = 0,
-``rd_rsp_poison`` = 0, zero data and ``rd_rsp_last`` = 1.
+A lookup hits when a valid entry with the tag has the sector in its mask and
+the drain of that entry has not ended, that is, its last drain beat has not
+been transferred. When two copies hold the tag, the newest copy whose mask has
+the sector answers. A hit returns the sector's 32 beats in order, with
+``rd_rsp_hit`` = 1, ``rd_rsp_poison`` equal to the sector's poison bit on every
+beat, and ``rd_rsp_last`` on beat 31. A miss returns one beat with
+``rd_rsp_hit`` = 0, ``rd_rsp_poison`` = 0, zero data and ``rd_rsp_last`` = 1.
+
+A lookup accepted at or after the edge at which a unit's last drain beat is
+transferred does not see that unit, and misses unless a newer copy holds the
+sector. A lookup of a sector that the unit holds, accepted before that edge,
+hits. The data of a drained unit is
+with the fabric, so the host read must then be served from flash. The system
+must make data readable from flash once the fabric has accepted it, because
+the buffer keeps no copy that lookups can reach.
 
 A lookup of a sector that is being written is held until the sector completes
 (at most 32 core cycles after its write began) and then answers with the
-result. A response never mixes beats of two versions of a sector. An entry
-that a lookup holds is not freed until the response has ended.
+result. A lookup of a sector that an accepted write has yet to write is held
+in the bank until that sector is written or abandoned, which lasts as long as
+the host takes to deliver it. A response never mixes beats of two versions of
+a sector. An entry that a lookup holds is not freed until the response has
+ended.
+
+A write does not start a sector that a lookup is reading. A write command
+whose mask holds the sector that a lookup is reading from the same entry waits
+at compare-and-allocate until the bank has read that sector for the lookup.
+The packets behind it wait in the FIFO, and ``wr_tready`` falls when the FIFO
+is full. The bank stops reading while the response waits on ``rd_rsp_ready``,
+so holding ``rd_rsp_ready`` low can hold the write stream too.
 
 8. Status outputs
 =================
@@ -442,9 +507,11 @@ without waiting on ``host_clk``, which may have stopped.
    its transfer as usual.
 4. Every buffered unit is then drained in journal order, which is the order
    in which the units were allocated. A unit of the packet in progress comes
-   last. Each unit is a transfer of its own on the next request: 256 beats,
-   unit index 0, ``dr_user[78]`` = 1, and ``dr_last`` with ``dr_user[79]`` on
-   beat 255. Section 6 applies otherwise, including the latency.
+   last. A unit that has drained is not sent again, even when its slot now
+   holds a later unit (section 5.3). Each unit is a transfer of its own on the
+   next request: 256 beats, unit index 0, ``dr_user[78]`` = 1, and
+   ``dr_last`` with ``dr_user[79]`` on beat 255. Section 6 applies otherwise,
+   including the latency.
 
 ``st_flush_busy`` is high from the time the power fail is seen until nothing is
 buffered. ``st_flush_done`` then rises, with ``st_free_units`` = 32. Lookups
@@ -505,12 +572,19 @@ Meltemi-HWB design review.
    * - Write to a unit whose page is accepted for drain or forced
      - The entry is closed, so the write allocates a newer copy of the tag in
        the lowest free slot of its stream's bank. The older copy drains first.
-   * - Write meets the drain acceptance of the page holding its unit
-     - A merge in the cycle of acceptance wins, and the page is accepted later.
-       Seen at the ports the order is free: either the drained unit holds the
-       write's sectors or a newer copy does. A unit never drains while a write
-       to it is in progress, except a full-unit write to a ready page's fourth
-       unit.
+   * - Write meets the offer of the page holding its unit
+     - The command waits at compare-and-allocate and the offer is withdrawn:
+       ``dr_req_ready`` falls at the second edge after the command first meets
+       the page. The page can still be taken at that edge. The command then
+       merges if the page was not taken and allocates a newer copy if it was.
+       It waits one or two cycles, and three when the page is taken at that
+       edge. Seen at the ports the order is free: either the drained unit
+       holds the write's sectors or a newer copy does. A unit never drains
+       while a write to it is in progress, except a full-unit write to a ready
+       page's fourth unit.
+   * - New unit meets the offer of its stream's open page
+     - As above. The unit joins the page if the page was not taken and starts
+       a new page if it was.
    * - Drain start while unit 0, 1 or 2 has a write in progress
      - The page is not eligible and waits for the write to end.
    * - Drain of a fourth unit that is still being written
@@ -531,15 +605,25 @@ Meltemi-HWB design review.
      - Free: the response holds the old data or the new data. A lookup
        accepted after the write's acknowledgement returns the new data or
        newer.
+   * - Write of a sector that a lookup is reading
+     - The write waits until the bank has read the sector for the lookup,
+       which returns the old data. Packets behind it wait in the FIFO.
    * - Lookup and the allocation of a new tag
      - Free until the sector completes: miss, or hit with the new data.
    * - Lookup of a poisoned sector
      - Hit, with ``rd_rsp_poison`` = 1 and the data as read.
    * - Lookup and the drain of the unit that holds the sector
-     - Hit if accepted before the unit's first drain beat is transferred. Miss,
-       unless another copy has the sector, if accepted 8 or more cycles after
-       its last drain beat is transferred. Free in between. An entry is freed
-       only after its drain has ended and no lookup holds it.
+     - Hit if accepted before the edge at which the unit's last drain beat is
+       transferred. Miss, unless a newer copy has the sector, if accepted at
+       that edge or later. The host read is then served from flash
+       (section 7).
+   * - Drain end, packet end and lookup on one entry
+     - The entry is freed only once its last drain beat has been transferred,
+       its packet has ended and no lookup holds it, in whatever order these
+       come.
+   * - Packet leaves a unit empty after its page was accepted
+     - The unit is sent with ``sector_valid`` = 0 on every sector and freed
+       after its last beat.
    * - Command when the bank has no free slot
      - The command and all packets after it wait, and the bank's oldest page
        not yet accepted is forced. Writes to other banks wait too.
@@ -553,7 +637,8 @@ Meltemi-HWB design review.
        a command after it the new one.
    * - Two drain requests
      - Transfers run in acceptance order. The second request is accepted only
-       within the last seven beats of the first transfer.
+       within the last seven beats of the first transfer, never while an
+       accepted transfer waits to start.
    * - Power fail and a running drain
      - The running transfer and any accepted request complete as normal
        transfers. The flush follows (section 9).
@@ -562,6 +647,27 @@ Meltemi-HWB design review.
        packet is not acknowledged unless that sector was its last.
    * - Reset of one domain and traffic
      - Section 10.
+
+The rules that the Meltemi-HWB protocol models (section 7 there) set for the
+design appear at the ports in the sections below. Rules 1 and 5 concern the
+order of bank commands and the copy chain inside the design and show only
+through the outcomes above.
+
+======  ==========================================================  ==========
+Rule    Content                                                     Section
+======  ==========================================================  ==========
+2       free after last beat, packet end and lookup                 5.1, 6.2
+3       empty unit of an accepted page drains, then is freed        3.5, 6.2
+4       journal entry live only with its own index                  5.3, 9
+6, 7    offered page checked again and locked until accepted        5.2, 11
+8       no request taken while an accepted transfer waits           6.1
+9       write waits for a lookup reading its sector                 7, 11
+10      drained unit hidden from lookups                            7, 11
+11      failed sector abandoned at once                             6.2
+12      forced page is the bank's oldest, full or not               5.3
+13      fourth unit with a full-unit write only under the ready     5.2
+        rule
+======  ==========================================================  ==========
 
 12. Scan
 ========
