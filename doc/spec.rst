@@ -44,9 +44,11 @@ Module                 Clock       Function
 ``hwb_config``         core        stream map, age limit, journal threshold
 ``hwb_hazard_table``   core        32 entries, compare-and-allocate, second
                                    compare port for lookups, entry state
-``hwb_lookup``         core        lookup requests, response mux from the
-                                   banks
-``hwb_sequencer``      core        page readiness and age, drain choice,
+``hwb_lookup``         core        lookup requests, copy walk, response mux
+                                   from the banks
+``hwb_beat_buffer``    core        lookup response rows
+``hwb_sequencer``      core        page assembly (open page per stream,
+                                   members, age, readiness), drain choice,
                                    forced drains, power-fail flush
 ``hwb_journal``        core        circular log of units in one 256x64 SRAM
 ``hwb_drain_out``      core        drain request register, 4:1 bank mux,
@@ -65,7 +67,12 @@ Module                 Function
                        256x64 SRAMs (low and high 64 bits at one address)
 ``hwb_bank_drain``     drain scheduler, 8-way slot mux, CRC-32 regeneration
 ``hwb_bank_lookup``    lookup scheduler, 8-way slot mux
+``hwb_bank_crc``       CRC-32 update of one 128-bit beat as XOR matrices
 =====================  ===========================================================
+
+The bank holds no page state. Pages are assembled by the sequencer at the top,
+which already holds the table entries that a page's readiness is computed
+from.
 
 The wrappers are ``hwb_sram_256x64``, ``hwb_regfile_64x64``,
 ``hwb_clock_gate`` (kit ICG cell), ``hwb_sync2`` (two-flop synchronizer) and
@@ -108,44 +115,52 @@ lookup.
 3.2 Drain path
 --------------
 
-A drain request reaches the first output beat through eight registers. The
+A drain request reaches the first output beat through six registers. The
 table below counts from the edge at which the port handshake takes place.
 
-====  ==============================================  ==================
-Edge  Register                                        Place
-====  ==============================================  ==================
-0     request register, beside the ``dr_`` pins        east strip
-1     drain command register, from the choice          west strip
-      register, and draining marks in the table
-2     bank input register (``dc_``)                    bank, east edge
-3     slot address register                            bank, channel end
-4     SRAM read                                        slot macros
-5     slot mux register with CRC regeneration          bank logic band
-6     drain mux register, 4:1 over the banks           east strip
-7     output register, ``dr_valid`` rises              east strip
-8     first beat transferred                           port
-====  ==============================================  ==================
+====  ==============================================  ====================
+Edge  Register                                        Unit
+====  ==============================================  ====================
+0     drain command register (``dc_valid``,           ``hwb_sequencer``
+      ``dc_slot``), loaded at the handshake
+1     bank input register                             ``hwb_bank_drain``
+2     slot address register                           ``hwb_slot``
+3     SRAM read                                       slot macros
+4     slot mux register with CRC regeneration         ``hwb_bank_drain``
+5     output register, ``dr_valid`` rises             ``hwb_drain_out``
+6     first beat transferred                          port
+====  ==============================================  ====================
 
-The sequencer's choice is registered every cycle. ``dr_req_ready`` is driven
-from a register in the east strip and follows the rule of the Meltemi-HWB
-interface specification, section 6.1, so consecutive pages leave without a
-gap.
+The 4:1 bank mux feeds the output register directly while the drain buffer is
+empty. The first unit of a page is issued at the handshake only when the unit
+ahead, if it lies in another bank, has at most one read left to issue, so the
+beats of two banks never meet at the mux. Otherwise it issues a cycle later,
+and the first beat is transferred at edge 7. The bench measures 7 cycles
+(``drain_latency_cycles``) against the limit of 8.
 
-Because the table learns of an acceptance one cycle after the handshake, a
-merge into the offered page could otherwise meet the acceptance. When a
-command hits a unit of the page offered on ``dr_req_ready``, ``dr_req_ready``
-falls at the next edge and the command is held for two cycles, until no
-acceptance can still be on its way. It then merges if the page was not taken
-and allocates a newer copy if it was. The merge thus wins whenever the page
-is not yet accepted, and a unit is never drained with a write in progress.
+The sequencer's choice is registered every cycle. ``dr_req_ready`` is a
+register of ``hwb_drain_out`` and follows the rule of the Meltemi-HWB interface
+specification, section 6.1, so consecutive pages leave without a gap. The
+drain port registers are not held to the east strip, because the paths from
+the sequencer then fail (top-place-7).
+
+Because ``dr_req_ready`` is a register, a merge into the offered page cannot be
+made to win over a handshake in the same cycle. The offered page is locked
+instead, from the cycle before the offer until its acceptance has reached the
+table. A command that would merge into it or add a unit to it waits, and the
+offer is withdrawn at the next edge. The page can still be taken at that edge.
+The command then merges, or joins the page, if the page was not taken, and
+allocates a newer copy or starts a new page if it was. A unit is never drained
+with a write in progress, except a full-unit write into a ready page's fourth
+unit.
 
 A page may start once its first three units are complete and its fourth is
 allocated to a full-unit write. The drain reaches the fourth unit 768 cycles
 later and reads each of its sectors after that sector is written. Without this,
 two streams that share a bank fill all eight slots, and the next write waits
-for a slot to be read out. The drain buffer in the east strip holds the beats
-in flight when ``dr_ready`` falls, and ``dc_hold`` stops new reads while it is
-nearly full.
+for a slot to be read out. The drain buffer of 11 rows holds the beats in
+flight when ``dr_ready`` falls, and ``dc_hold`` stops new reads while 6 or more
+rows are used.
 
 3.3 Lookup path
 ---------------
@@ -154,7 +169,45 @@ A lookup goes from the ``rd_`` pins to the table's second compare port, which
 picks the newest copy that holds the sector. The read command goes to the
 bank's ``lk_`` port, and the 32 beats return on ``lo_`` through the lookup mux
 to the response register. ``lo_busy`` keeps the entry from being freed while
-the bank holds or runs the read.
+the bank holds or runs the read. The compare leaves out units whose last drain
+beat has left the port, and a walk that reaches such a copy answers a miss.
+While a lookup reads a sector, a command that would write that sector of the
+entry waits at compare-and-allocate.
+
+3.4 Ordering protocol
+---------------------
+
+The hazard table, the sequencer and the journal form an ordering protocol. It
+was model-checked in Murphi before its RTL was written, with one model of the
+messages between the units and one of the compare-and-allocate pipeline cycle
+by cycle. The models, their sizes and results are given in the Meltemi-HWB
+protocol models. The design follows the decisions below, which the Meltemi-HWB
+interface specification gives at the ports.
+
+* The control, write, drain and lookup commands of a bank leave the top through
+  one register stage each, so the bank acts on them in the order the table
+  decided them.
+* An entry is freed only when its last drain beat has left the port, its
+  packet has ended and no lookup holds it. An empty unit is freed at its
+  packet end unless its page is already accepted.
+* A sector that fails its host CRC is abandoned at once, and the sectors a
+  packet never wrote at its end, so no pending bit outlives its packet.
+* Each journal entry holds its unit's slot, and the table entry holds the
+  journal index. The head advance and the flush take an entry as live only
+  when the two agree.
+* The offered page is checked again for writes in progress and older copies,
+  is locked against merges and joins until its acceptance reaches the table,
+  and is never accepted twice. A command that meets the lock withdraws the
+  offer (section 3.2).
+* ``dr_req_ready`` stays low while an accepted transfer waits to start, so at
+  most one waits behind the running one.
+* A write does not start a sector that a lookup is reading. The write FIFO
+  absorbs the wait.
+* Lookups do not see a unit whose last beat has left the port. The data is
+  with the fabric, and a hit on it could keep the entry from being freed or
+  return a copy older than flash holds.
+* A command that finds no free slot forces the bank's oldest page that is not
+  accepted, full or not.
 
 4. Clocks and resets
 ====================
@@ -215,8 +268,9 @@ register-file model has the wrong ports.
 7. Floorplan
 ============
 
-Figures marked (est.) rest on the cell estimate of 0.096 um2 a cell and are
-replaced by those of the first synthesis.
+The outlines below are derived from the synthesized cell area, in the same
+way as the floorplan scripts derive them. The planning estimate of 0.096 um2 a
+cell is no longer used.
 
 7.1 Bank
 --------
@@ -225,20 +279,26 @@ The macros keep R0 or MY, because their pins are on M4 along one 42 um edge.
 The two macros of a slot face each other across a 13.5 um channel, one MY and
 one R0. Four such pairs stand along the north edge and four along the south
 edge. The logic band between the rows holds the slot registers at the channel
-ends, the write path, the read muxes and the page logic. The table below
-derives the outline.
+ends, the write path and the read muxes. The table below derives the outline
+from the synthesis of the bank after its timing rework (bank-place-2, kept
+through bank-route-1).
 
 ==============================  ===============================  ============
 Figure                          Arithmetic                       Value
 ==============================  ===============================  ============
-macro area                      16 x 16.72 x 42.00               11,236 um2
-cell area (est.)                25,000 x 0.096                   2,400 um2
-core area at 52%                (11,236 + 2,400) / 0.52          26,223 um2
+macro area                      16 x 16.72 x 42.00               11,235.8 um2
+cell area at synthesis          6,683 cells                      1,003 um2
+core area at 52%                (11,235.8 + 1,003) / 0.52        23,536 um2
 pair width                      2 x 16.72 + 13.5                 46.94 um
-width, 1.08 um between pairs    4 x 46.94 + 3 x 1.08             191.0 um
-height (est.)                   26,223 / 191.0, to whole rows    137.4 um
-logic band (est.)               137.4 - 2 x 42                   53.4 um
+width                           4 x 46.94 + 3 x 0.5, on the      189.32 um
+                                placement grid
+height                          23,536 / 189.32, up to whole     124.47 um
+                                0.27 um rows
+logic band                      124.47 - 2 x 42 - 2 x 2 (halo)   36.5 um
 ==============================  ===============================  ============
+
+The first bank RTL synthesized to 10,785 cells and 1,632.6 um2 and gave
+189.32 x 130.95 um (bank-place-1). The outline followed the smaller netlist.
 
 A slot channel carries the data, address and enables of both macros, 2 x 138
 = 276 wires, vertically to the logic band. The table below compares its tracks
@@ -253,87 +313,92 @@ Channel        M3      M5      Usable  Wires   Use
 =============  ======  ======  ======  ======  =======
 
 Rows shorter than 14 um beside macros get no taps from the flow, so the slot
-channels hold no cells unless taps are placed there by script.
+channels hold no cells. Hard blockages cover each channel row between its two
+end taps.
 
 The bank has 513 pins. Write, control and lookup pins are on the west edge and
-drain pins on the east edge, both on M4 within the logic band, because M1 to
-M4 are blocked over the macros. Leaving 2 um of row halo and 2 um of margin at
-each end of the band gives a pin span of 45.4 um, or 946 M4 tracks (est.). The
-clock pin is on M5 in the middle of the north edge. The pin counts are given
-below.
+drain pins on the east edge, both on M4 between the two macro rows, because
+M1 to M4 are blocked over the macros. With 0.5 um of margin at each end the
+span is 39.5 um, or 822 M4 tracks, of which every second one is used. The clock
+pin is on M5 in the middle of the north edge. The pin counts are given below.
 
 =====  ======================================================  =====  ===============
 Edge   Pins                                                    Count  Tracks a pin
 =====  ======================================================  =====  ===============
-west   ``wr_`` 173, ``ct_`` 14, ``lk_`` 9, ``lo_`` 132,        338    2.8 (est.)
+west   ``wr_`` 173, ``ct_`` 14, ``lk_`` 9, ``lo_`` 132,        338    2.4
        ``scan_`` 9, ``core_rst_n``
-east   ``dc_`` 6, ``do_`` 168                                  174    5.4 (est.)
+east   ``dc_`` 6, ``do_`` 168                                  174    4.7
 north  ``core_clk``                                            1
 =====  ======================================================  =====  ===============
 
 7.2 Top
 -------
 
-The top is about 1.6:1, with the banks in two rows of two and channels of 12 um
-between them. The south row is placed R0 and the north row MX, so that all four
-bank clock pins face the middle channel. The regions are listed below.
+The top has the banks in two rows of two, with channels of 12 um between them.
+The south row is placed R0 and the north row MX, so that all four bank clock
+pins face the middle channel. The regions are listed below.
 
-===========  =========  ============================================================
-Region       Width      Contents
-===========  =========  ============================================================
-west strip   50 um      FIFO macros in a column beside the ``wr_`` pins (MY, pins
-                        facing east), gearbox, hazard table as one compact block,
-                        lookup, sequencer, journal macro, status, synchronizers
-banks        2 x 191    bank 0 southwest, bank 1 southeast, bank 2 northwest,
-                        bank 3 northeast
-east strip   20 um      drain request register, drain mux, drain buffer and
-                        output registers beside the ``dr_`` pins
-===========  =========  ============================================================
+===========  =============  ==========================================================
+Region       Width          Contents
+===========  =============  ==========================================================
+west strip   49.97 um       FIFO macros in a column beside the ``wr_`` pins, journal
+                            macro in the northwest corner, gearbox, hazard table,
+                            lookup, sequencer, status, synchronizers
+banks        2 x 189.32 um  bank 0 southwest, bank 1 southeast, bank 2 northwest,
+                            bank 3 northeast
+east strip   18.06 um       no region. The drain output registers are placed
+                            freely (section 3.2).
+south strip  25.78 um       what the aspect ratio leaves under the bank rows
+===========  =============  ==========================================================
 
-The outline is derived below. The strips need 70 um together, slightly more
-than a ratio of exactly 1.6 leaves, so the top is 1.62:1.
+The outline is derived below. The strips and banks set the width, the aspect
+ratio sets the height, and the south strip takes the rest. These are the
+figures of the top floorplan in top-place-5 and top-place-6, on the bank of
+bank-place-2. Top-place-1 and top-place-2 had the first bank and a south strip
+of 12.82 um.
 
-==========================  ===============================  ============
-Figure                      Arithmetic                       Value
-==========================  ===============================  ============
-height (est.)               2 x 137.4 + 12                   286.9 um
-width at 1.6:1              1.6 x 286.9                      459.0 um
-strips together             459.0 - (2 x 191 + 12)           65.0 um
-east strip                  at least 18 (taps), chosen       20 um
-width                       50 + 2 x 191 + 12 + 20           464 um
-outline (est.)              464 x 286.9, 1.62:1              133,100 um2
-banks                       4 x 191 x 137.4                  79% of it
-top macros                  4 x 234.08 + 702.24              1,639 um2
-top cells (est.)            17,000 x 0.096                   1,632 um2
-==========================  ===============================  ============
+==========================  =================================  ============
+Figure                      Arithmetic                         Value
+==========================  =================================  ============
+width                       50 + 2 x 189.32 + 12 + 18, up to   458.68 um
+                            the 0.054 um site
+height                      458.68 / 1.6, up to whole rows     286.74 um
+aspect ratio                                                   1.600:1
+west strip                  50, down to the 0.048 um track     49.97 um
+east strip                  458.68 - 49.97 - 2 x 189.32 - 12   18.06 um
+bank rows                   2 x 124.47 + 12                    260.94 um
+south strip                 286.74 - 260.94, on the track      25.78 um
+outline                     458.68 x 286.74                    131,522 um2
+banks                       4 x 189.32 x 124.47                72% of it
+top macros                  4 x 234.08 + 702.24                1,639 um2
+top cells at synthesis      about 35,000 cells                 6,022 um2
+==========================  =================================  ============
 
 Top signals cross the banks on M6 and M7. In the middle vertical channel the
-pins of two banks meet within the 45.4 um pin span: 174 drain pins of the west
-bank and 338 pins of the east bank, 512 wires against 946 M4 and 709 M6 tracks
-in that span. Across the full height of a bank, M6 has 2,147 tracks for the 338
-wires that cross bank 0 or 2. Repeaters in the 12 um
-channels need taps placed by script.
+pins of two banks meet within the 39.5 um pin span: 174 drain pins of the west
+bank and 338 pins of the east bank, 512 wires against 822 M4 and 616 M6 tracks
+in that span. Across the full height of a bank, M6 has 1,944 tracks for the
+338 wires that cross bank 0 or 2. Repeaters in the 12 um channels need taps
+placed by script.
 
 7.3 Top pins
 ------------
 
-The top has 810 pins. Pins on the west and east edges are on M6 and those on
-the south edge on M7, above the banks' layers. The south pins sit within the
-west strip. The counts are given below.
+The top has 810 pins. Pins on the west and east edges are on M4 and those on
+the south edge on M5. The write pins and ``host_clk`` face the FIFO column and
+the lookup pins lie between the FIFO column and the journal. The south pins
+are spread along the whole south edge, and ``core_clk`` sits 2 um from the
+southwest corner. The counts are given below.
 
 =====  ==========================================================  =====
 Edge   Pins                                                        Count
 =====  ==========================================================  =====
 west   ``wr_`` 323, ``rd_`` 174, ``host_clk``                      498
 east   ``dr_`` 213                                                 213
-south  ``st_`` 50, ``pf_n``, ``scan_`` 45, ``core_clk`` at the     99
-       west end, ``core_rst_n``, ``host_rst_n``
+south  ``st_`` 50, ``pf_n``, ``scan_`` 45, ``core_clk``,           99
+       ``core_rst_n``, ``host_rst_n``
 north  none                                                        0
 =====  ==========================================================  =====
-
-On the west edge 498 pins use one M6 track in 9 (4,482 tracks over 286.9 um).
-On the south edge 99 pins use one M7 track in 7 of the 781 under the west
-strip.
 
 8. Clock tree
 =============
@@ -348,16 +413,17 @@ estimated below.
 =============================  ===========================  =========
 Segment                        Arithmetic                   Length
 =============================  ===========================  =========
-trunk to the middle channel    137.4 + 12 / 2               143 um
-across to the H centre         247 - 25                     222 um
-H branch to a bank pin         (348.5 - 145.5) / 2, plus 6  108 um
-bank pin to farthest sink      95.5 + 137.4                 233 um
-longest path (est.)                                         706 um
+trunk to the middle channel    25.78 + 124.47 + 12 / 2      156 um
+across to the H centre         245.3 - 25                   220 um
+H branch to a bank pin         (346.0 - 144.6) / 2, plus 6  107 um
+bank pin to farthest sink      94.7 + 124.47                219 um
+longest path (est.)                                         702 um
 =============================  ===========================  =========
 
 The trunk runs at x = 25 um, in the middle of the west strip, and the H centre
-lies in the vertical channel between the bank columns (x = 247 um). The top's own registers in the west strip sit next to the trunk,
-so their branches are delayed to balance with the bank sinks. The tree builder
+lies in the vertical channel between the bank columns (x = 245.3 um). The
+top's own registers in the west strip sit next to the trunk, so their branches
+are delayed to balance with the bank sinks. The tree builder
 is bounded by the skew limit rather than left to trade skew for slack.
 ``host_clk`` drives the host side of the FIFO in the west strip only.
 
@@ -366,7 +432,7 @@ is bounded by the skew limit rather than left to trade skew for slack.
 
 The supply is an M8 and M9 mesh fed from bumps. Over the banks it is joined to
 the banks' M5 straps by via stacks at most 25 um apart along every strap, so a
-137.4 um strap has at least six landings for each net.
+124.47 um strap has at least six landings for each net.
 
 The static IR drop limit of 3% of the supply is shared between the levels,
 because their drops add: 2% at the top and 1% in the bank. The bank's own drop
@@ -431,8 +497,9 @@ unrestricted.
 12. Budgets
 ===========
 
-The budgets are listed below. Cell counts are estimates and are counted at the
-first synthesis.
+The budgets are listed below. The cell figures of the plan are estimates
+(est.), and the counts are those of the synthesized netlists before scan,
+taps and repair.
 
 ======================  ======================  =====================================
 Figure                  Target                  Basis
@@ -448,3 +515,26 @@ drain latency           8 cycles                ``drain_latency_cycles``
 SLVT                    at most 32% of cells    own script
 IR drop                 2% top, 1% bank
 ======================  ======================  =====================================
+
+The cell counts at synthesis are compared with the estimates below.
+
+=========  ===========  ==================  ============================  ====================
+Level      Estimate     First synthesis     Now                           Record
+=========  ===========  ==================  ============================  ====================
+hwb_bank   25,000       10,785              6,683 (after timing rework)   synthesis-1,
+                                                                          bank-place-2
+hwb_top    17,000       41,513              about 35,000                  synthesis-1,
+                                                                          top-place-6
+in all     117,000      84,653              about 62,000
+=========  ===========  ==================  ============================  ====================
+
+The split differs from the estimate because the bank holds no page logic. The
+page state and the hazard table, both in flops, sit at the top, together with
+the host FIFO's 256-bit datapath and the drain buffer. The top therefore
+stands above the sign-off ceiling of 34,000 cells, and the bank far below its
+own. No logic is added to reach a size.
+
+``UNITS`` stays at 32. The 69 macros of the requirements follow from it: 8
+slots a bank of 2 macros each, 64 in the banks and 5 at the top. Any other
+value in the allowed range of 24 to 36 changes the macro count (36 gives 9
+slots and 18 macros a bank, 77 in all), while the rate does not depend on it.
