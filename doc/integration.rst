@@ -7,12 +7,13 @@ Meltemi-HWB integration notes
 
 Meltemi-HWB is hardened as ``hwb_top``, which holds four instances of the
 hardened partition ``hwb_bank``. The controller has one instance of it. Its
-outline is about 464 x 287 um (estimate until the first layout), with the
-write and lookup ports on the west edge, the drain port on the east edge and
-status, power fail, clock, resets and scan on the south edge. Its ports and
-behaviour are given in the Meltemi-HWB interface specification and its design
-in the Meltemi-HWB specification. None of the views below has been built yet,
-so no figure in these notes is measured.
+outline is 458.68 x 286.74 um, as floorplanned, with the write and lookup
+ports on the west edge, the drain port on the east edge and status, power
+fail, clock, resets and scan on the south edge. Its ports and behaviour are
+given in the Meltemi-HWB interface specification and its design in the
+Meltemi-HWB specification. The bank's views have been built from its signed-off
+layout. The top is not yet routed, so its views do not exist yet and no top
+figure in these notes is measured.
 
 2. Clocks
 =========
@@ -64,8 +65,8 @@ an access in the first cycle after a ready output rises is taken normally.
 =======
 
 The pins are placed by edge as listed below. Pins on the west and east edges
-are on M6 and pins on the south edge on M7, within the west 50 um of that
-edge. The north edge has no pins.
+are on M4 and pins on the south edge on M5, spread along the whole edge, with
+``core_clk`` 2 um from the southwest corner. The north edge has no pins.
 
 =====  ===================================================================  =====
 Edge   Ports                                                                Count
@@ -94,30 +95,38 @@ comes from the activity of the sustained testbench run.
 6. Hand-off views
 =================
 
-The Makefile builds the views below for each level from a clean checkout.
+``make views-bank`` and ``make views-top`` build the views below from a clean
+checkout. ``make`` builds the top's, and on the way the bank's LEF and
+Liberty views that the top reads. They are written to ``build/LEVEL/views/``,
+where LEVEL is ``hwb_bank`` or ``hwb_top``.
 ``hwb_top`` is delivered with the ``hwb_bank`` views it instances.
 
-============  =========================================  ===================
-View          Content                                    Levels
-============  =========================================  ===================
-GDS           merged layout with the kit's cells and     ``hwb_bank``,
-              macros                                     ``hwb_top``
-LEF           abstract: outline, pins, power pins and    ``hwb_bank``,
-              obstructions on the layers it uses         ``hwb_top``
-Liberty       timing of the ports, one file per corner:  ``hwb_bank``,
-              SS 0.63 V 100 C and FF                     ``hwb_top``
-netlist       Verilog after routing, with scan chains    ``hwb_bank``,
-              stitched                                   ``hwb_top``
-SPEF          parasitics per corner                      ``hwb_bank``,
-                                                         ``hwb_top``
-SDC           one file per mode, ``func`` and ``shift``  ``hwb_bank``,
-                                                         ``hwb_top``
-============  =========================================  ===================
+============  ===================================  =========================================
+View          Path under ``build/LEVEL/views/``    Content
+============  ===================================  =========================================
+GDS           ``LEVEL.gds``                        merged layout with the kit's cells, the
+                                                   macros and, for the top, the bank
+LEF           ``LEVEL.lef``                        abstract: outline, pins, power pins and
+                                                   obstructions on the layers it uses
+Liberty       ``LEVEL_ss.lib``, ``LEVEL_tt.lib``,  timing of the ports at SS 0.63 V 100 C,
+              ``LEVEL_ff.lib``                     typical and FF
+netlist       ``LEVEL.v``                          Verilog of the final layout, scan
+                                                   chains stitched
+SPEF          ``LEVEL_ss.spef``,                   parasitics of the final layout
+              ``LEVEL_tt.spef``,
+              ``LEVEL_ff.spef``
+SDC           ``LEVEL.func.sdc``,                  constraints of each mode, with the
+              ``LEVEL.shift.sdc``                  clocks propagated after the tree
+============  ===================================  =========================================
+
+The views come from the final stage (``6_final``). ``make VIEW_STAGE=6_eco
+views-top`` takes the top's from its ECO stage instead. The kit has one set of
+extraction rules, so the three SPEF files carry the same parasitics.
 
 The Liberty views are written from constraints without the driving-cell lines,
-so that the integrator's own drivers apply. The SRAM timing rests on typical
-views only, and the figures that depend on it are marked as estimates in the
-run records.
+so that the integrator's own drivers apply. The mode SDC files keep them. The
+SRAM timing rests on typical views only, and the figures that depend on it are
+marked as estimates in the run records.
 
 7. Integrator's part
 ====================
