@@ -111,11 +111,37 @@ set write_pins [ports_of {wr_* host_clk}]
 set read_pins  [ports_of {rd_*}]
 set_io_pin_constraint -pin_names $write_pins -region left:$fifo_low-$fifo_high
 set_io_pin_constraint -pin_names $read_pins  -region left:[expr {$fifo_high + $pin_margin}]-[expr {$journal_low - $pin_margin}]
-set_io_pin_constraint -pin_names [ports_of $east_pins]  -region right:$pin_margin-[expr {$height - $pin_margin}]
-set_io_pin_constraint -pin_names [ports_of $south_pins] -region bottom:$pin_margin-[expr {$width - $pin_margin}]
 
 # The clock enters at the southwest corner, next to the PHY that sends it.
 place_pin -pin_name $clock_pin -layer M5 -location [list [round_down $pin_margin $track] 0] -force_to_die_boundary
+
+# The drain and status pins stand at even steps along their edges. Left to
+# the pin placer they bunched beside their drivers, and the router left
+# over 200 markers among the drain pins in the narrow east strip.
+proc spread_pins {patterns side layer low high} {
+  global width
+  set names {}
+  foreach port [ports_of $patterns] {
+    lappend names [get_name $port]
+  }
+  set names [lsort -dictionary $names]
+  set pitch [expr {($high - $low) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set along [expr {$low + ($index + 0.5) * $pitch}]
+    if {$side eq "right"} {
+      set location [list $width $along]
+    } else {
+      set location [list $along 0]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  puts [format "floorplan: %d pins on the %s edge, %.2f um apart" [llength $names] $side $pitch]
+}
+
+spread_pins $east_pins right M4 $pin_margin [expr {$height - $pin_margin}]
+spread_pins $south_pins bottom M5 [expr {2 * $pin_margin + 1.0}] [expr {$width - $pin_margin}]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

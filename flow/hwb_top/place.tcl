@@ -6,8 +6,9 @@ source flow/hwb_top/settings.tcl
 set database $::env(BUILD_DIR)/2_floorplan.odb
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
 
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjust} $layer_adjust {
@@ -20,8 +21,16 @@ foreach {layer adjust} $layer_adjust {
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+scan_stitch $scan_chains $scan_first $scan_band
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# Every port meets a buffer before any logic, scan ports included.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -32,6 +41,9 @@ check_placement -verbose
 
 write_db  $build/3_place.odb
 write_def $build/3_place.def
+set inner  [scan_read_chains [file join [file dirname $build] hwb_bank scan_chains.tsv]]
+set traced [dict create core_clk [concat $bank_chains [dict get $scan_chains core_clk]] host_clk [dict get $scan_chains host_clk]]
+scan_write_chains $build/scan_chains.tsv $traced [dict create $bank_master $inner]
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -50,3 +50,42 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 set place_density  0.75
 set layer_adjust   {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 15 run through the banks, as the RTL connects them.
+set scan_chains    {core_clk {16 17 18 19} host_clk {20 21}}
+set bank_chains    {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set scan_first     {\.meta[\[$_]}
+set scan_band      10.0
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+set repair_corners {SS FF}
+set clock_wire     M5
+set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root     BUFx12f_ASAP7_75t_L
+set max_skew       40
+set hold_margin    10
+set bank_clock     core_clk
+
+# Trunk from the southwest pin up the west strip to the middle channel, and
+# an H from there to the four bank clock pins
+set trunk_x        20.0
+set trunk_step     70.0
+set delay_buffer   BUFx2_ASAP7_75t_L
+set delay_limit    12
+
+# Half the delay of one delay buffer at SS, about 22 ps
+set balance_tolerance 12.0
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+set route_threads  8
+set fill_cells     {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+                    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

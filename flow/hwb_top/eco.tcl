@@ -1,0 +1,67 @@
+# ============================================================================
+# eco.tcl  Top timing ECO on the routed database
+# ============================================================================
+
+source flow/hwb_top/settings.tcl
+set database $::env(BUILD_DIR)/6_final.odb
+set corners  $repair_corners
+source flow/lib/setup.tcl
+source flow/lib/report.tcl
+source flow/lib/eco.tcl
+
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjust} $layer_adjust {
+  set_global_routing_layer_adjustment $layer $adjust
+}
+
+# ============================================================================
+# Timing on sign-off parasitics
+# ============================================================================
+eco_read_parasitics $corners [file join [file dirname $build] signoff $design parasitics]
+report_stage 6_eco_before
+
+# ============================================================================
+# Repair
+# ============================================================================
+remove_fillers
+set before [eco_snapshot]
+
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set touched [eco_touched_nets $before]
+eco_destroy_wires $touched
+global_route -end_incremental
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+set_thread_count $route_threads
+detailed_route -output_drc $reports/6_eco_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+set_thread_count $::env(THREADS)
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db      $build/6_eco.odb
+write_def     $build/6_eco.def
+write_verilog $build/6_eco.v
+
+# ============================================================================
+# Reports
+# ============================================================================
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_eco.spef
+foreach corner $corners {
+  read_spef -corner [string tolower $corner] $build/6_eco.spef
+}
+report_stage 6_eco
+report_clocks 6_eco $corners

@@ -1,0 +1,127 @@
+# ============================================================================
+# clock.tcl  Hand-built clock trunks and their balance
+# ============================================================================
+
+# ============================================================================
+# Buffers and loads
+# ============================================================================
+# Takes the pin of each instance of the masters off its net. Returns the
+# pins as {instance pin net}.
+proc detach_macro_clocks {masters pin} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $iterm disconnect
+    lappend detached [list $inst $pin $net]
+  }
+  puts "clock: [llength $detached] block clock pins off the tree"
+  return $detached
+}
+
+# A clock buffer at a place in um, driven by a net; returns its output net
+proc clock_buffer {name master x y input} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set cell   [[ord::get_db] findMaster $master]
+  set inst   [odb::dbInst_create $block $cell $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Moves every input pin of one net to another, but for the pins listed
+proc move_loads {from to {keep {}}} {
+  set moved 0
+  foreach iterm [$from getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $iterm in $keep} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $to
+    incr moved
+  }
+  return $moved
+}
+
+# A buffer in front of one pin, placed beside it
+proc buffer_before {iterm name master} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  $iterm disconnect
+  set output [clock_buffer $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $net]
+  $iterm connect $output
+  return [[ord::get_db_block] findInst $name]
+}
+
+# ============================================================================
+# Latency
+# ============================================================================
+# Mean late arrival of the clock at a list of pin names
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Clock pins of the registers and memories of one clock, hardened blocks
+# left out
+proc clock_sinks {clock blocks} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ni {CLK clk rclk wclk}} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL" || [regexp {^(ICG|BUF|INV)} [$master getName]]} {
+        continue
+      }
+      set pin "[$inst getName]/[$mterm getName]"
+      set clocks [get_property [get_pins $pin] clocks]
+      foreach object $clocks {
+        if {[get_name $object] eq $clock} {
+          lappend sinks $pin
+          break
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Tree delay inside a hardened block, the mean of the least and largest
+# clock tree paths in its Liberty view
+proc block_tree_latency {lib} {
+  set channel [open $lib]
+  set text    [read $channel]
+  close $channel
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    # The dot stands for the opening brace of the table
+    set pattern "timing_type : $kind;\\s*cell_rise\\(\[^)\]*\\)\\s*.\\s*values\\(\"(\[0-9.eE+-\]+)"
+    if {![regexp $pattern $text -> value]} {
+      error "clock: no $kind in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
