@@ -1,0 +1,34 @@
+# ============================================================================
+# checks.mk  Own sign-off checks beyond the sign-off command
+# ============================================================================
+
+BUILD          ?= build
+CHECKS         := $(BUILD)/checks
+CHECK_CELLS    := $(CHECKS)/cells/asap7_cells.v
+
+# Netlists and chain tables of the stitched levels
+CHECK_STAGE    ?= 6_final
+BANK_NETLIST   ?= $(BUILD)/hwb_bank/$(CHECK_STAGE).v
+TOP_NETLIST    ?= $(BUILD)/hwb_top/$(CHECK_STAGE).v
+
+.PHONY: checks check-scan-bank check-scan-top
+
+checks: check-scan-bank check-scan-top
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+$(CHECK_CELLS): scripts/sim_cells.sh
+	scripts/sim_cells.sh $@
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+check-scan-bank: $(CHECK_CELLS)
+	SIMULATE='$(call simulate_gates,$(CHECKS)/scan/hwb_bank/files.f,scan_shift_tb)' \
+	scripts/check_scan_shift.sh hwb_bank $(CHECKS)/scan/hwb_bank $(BUILD)/hwb_bank/scan_chains.tsv $(BANK_NETLIST)
+
+# The top links the bank's netlist for each of its four copies.
+check-scan-top: $(CHECK_CELLS)
+	SIMULATE='$(call simulate_gates,$(CHECKS)/scan/hwb_top/files.f,scan_shift_tb)' \
+	scripts/check_scan_shift.sh hwb_top $(CHECKS)/scan/hwb_top $(BUILD)/hwb_top/scan_chains.tsv $(TOP_NETLIST) $(BANK_NETLIST)
