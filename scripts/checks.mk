@@ -11,9 +11,9 @@ CHECK_STAGE    ?= 6_final
 BANK_NETLIST   ?= $(BUILD)/hwb_bank/$(CHECK_STAGE).v
 TOP_NETLIST    ?= $(BUILD)/hwb_top/$(CHECK_STAGE).v
 
-.PHONY: checks check-scan-bank check-scan-top
+.PHONY: checks check-scan-bank check-scan-top check-reset-x
 
-checks: check-scan-bank check-scan-top
+checks: check-scan-bank check-scan-top check-reset-x
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -32,3 +32,10 @@ check-scan-bank: $(CHECK_CELLS)
 check-scan-top: $(CHECK_CELLS)
 	SIMULATE='$(call simulate_gates,$(CHECKS)/scan/hwb_top/files.f,scan_shift_tb)' \
 	scripts/check_scan_shift.sh hwb_top $(CHECKS)/scan/hwb_top $(BUILD)/hwb_top/scan_chains.tsv $(TOP_NETLIST) $(BANK_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation after reset
+# ----------------------------------------------------------------------------
+check-reset-x:
+	SIMULATE='$(call simulate_rtl,$(CHECKS)/reset/files.f,hwb_reset_x_tb)' \
+	scripts/check_reset_x.sh $(CHECKS)/reset
