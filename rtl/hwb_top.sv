@@ -61,6 +61,7 @@ module hwb_top
   logic core_reset_n;
   logic core_in_reset;
   logic host_reset_n;
+  logic host_ready;
   logic host_in_reset;
   logic pf_level;
   logic pf_seen;
@@ -125,7 +126,7 @@ module hwb_top
     .host_rst_n      (host_reset_n),
     .host_in_reset   (host_in_reset),
     .wr_tvalid       (wr_tvalid),
-    .wr_tready       (wr_tready),
+    .wr_tready       (host_ready),
     .wr_tdata        (wr_tdata),
     .wr_tuser        (wr_tuser),
     .wr_tlast        (wr_tlast),
@@ -840,6 +841,7 @@ module hwb_top
   assign rd_req_ready = lookup_ready   & core_reset_n;
   assign rd_rsp_valid = response_valid & core_reset_n;
   assign st_ack_valid = ack_valid      & core_reset_n;
+  assign wr_tready    = host_ready     & host_reset_n;
 
   // ==========================================================================
   // Scan
