@@ -60,7 +60,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=merge_lookup",
+      "+test=merge_lookup +host_ps=2236",
       "+test=remap_age",
       "+test=forced",
       "+test=journal",
@@ -68,9 +68,9 @@
       "+test=core_reset",
       "+test=host_reset",
       "+test=power_fail",
-      "+test=random",
       "+test=random +seed=26",
-      "+test=random +seed=34"
+      "+test=random +seed=34",
+      "+test=model"
     ]
   },
   "spec": "doc/spec.rst",
