@@ -14,4 +14,11 @@ simulate_gates  = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) 
 # file list, top module
 simulate_rtl    = poppy sim --timescale 1ns/1ps --threads $(THREADS) --seed 1 -f $(1) --top $(2)
 
-# Flat timing runs in the layout tool, through lay_out of tools.mk.
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# OpenSTA stands in for laypnr here. On the bank's own netlist, parasitics
+# and constraints, laypnr put the worst port path 10 ps (FF) and 23 ps
+# (shift, SS) away from the sign-off timer, as it derates the reference pin
+# of an output delay, where OpenSTA agreed within 1 ps.
+FLAT_TIMER      := sta -no_init -no_splash -threads $(THREADS) -exit
