@@ -39,6 +39,10 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
+source flow/lib/landing.tcl
+check_macros {R0 MX MY}
+check_supplies
+
 write_db  $build/3_place.odb
 write_def $build/3_place.def
 set inner  [scan_read_chains [file join [file dirname $build] hwb_bank scan_chains.tsv]]
