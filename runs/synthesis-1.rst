@@ -50,7 +50,29 @@ hwb_bank   -598      slot SRAM read data through the slot mux and the 128-bit
 hwb_top    -227      ``dr_req_valid`` into ``u_drain_out.descriptor``
 =========  ========  ============================================================
 
-4. Not checked
+4. Size decision
+----------------
+
+``UNITS`` stays at 32. The count that the estimates describe, 117,000 cells
+in all, is not reached at any allowed value: the banks hold far fewer cells
+than estimated (no page state, two 8-way muxes and three CRC-32 trees), and
+the cells of each level barely follow ``UNITS``, which sizes the table, the
+sequencer's entry state and the slots. Each step of ``UNITS`` by four adds or
+removes one slot a bank, so 24 and 36 would give 8 and 10 fewer or more
+SRAMs a level (53 or 77 macros), against the 69 macros that the requirements
+fix. No logic is added to reach a size.
+
+The table below gives the sizes at 32 units.
+
+=========  ==========  =======  ============
+Level      Cells       Macros   Copies
+=========  ==========  =======  ============
+hwb_bank   10,785      16       4
+hwb_top    41,513      5        1
+All        84,653      69
+=========  ==========  =======  ============
+
+5. Not checked
 --------------
 
 Equivalence of these netlists with the RTL was not run here.
