@@ -58,9 +58,8 @@ in all, is not reached at any allowed value: the banks hold far fewer cells
 than estimated (no page state, two 8-way muxes and three CRC-32 trees), and
 the cells of each level barely follow ``UNITS``, which sizes the table, the
 sequencer's entry state and the slots. Each step of ``UNITS`` by four adds or
-removes one slot a bank, so 24 and 36 would give 8 and 10 fewer or more
-SRAMs a level (53 or 77 macros), against the 69 macros that the requirements
-fix. No logic is added to reach a size.
+removes one slot a bank, that is two SRAMs a bank, so 24 and 36 would give
+53 and 77 macros against the 69 that the requirements fix. No logic is added to reach a size.
 
 The table below gives the sizes at 32 units.
 
