@@ -82,7 +82,7 @@ for mode in func shift; do
     FLAT_WORK=$session FLAT_REPORT=$session/verdicts.txt \
       $TIMER scripts/flat_timing.tcl > "$session/timing.log" 2>&1
     status=$?
-    grep '^read: ' "$session/timing.log" | grep -v '/lib/' | sed "s|^|$mode $corner |"
+    grep -E '^(read|flat): ' "$session/timing.log" | grep -v '/lib/' | sed "s|^|$mode $corner |"
     if [ -s "$session/verdicts.txt" ]; then
       cat "$session/verdicts.txt" | tee -a "$out/verdicts.txt"
     fi

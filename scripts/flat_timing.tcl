@@ -88,8 +88,113 @@ foreach name {fakeram_256x64 fakeregfile_64x64} {
 }
 
 # ============================================================================
+# Instances named after nets
+# ============================================================================
+# Where an instance bears the name of a net, the timer reads the nodes of
+# that net in the SPEF (net:1, net:2 ...) as pins of the instance and drops
+# them, so the net loses its parasitics. Such instances are renamed in
+# run-time copies of the netlist and the SPEF.
+proc rename_clashes {netlist spef tag} {
+  set channel [open $netlist]
+  set lines   [split [read $channel] \n]
+  close $channel
+
+  set nets      [dict create]
+  set instances [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*(?:wire|input|output|inout)\s+(?:\[[^]]*\]\s*)?([^\s;]+)\s*;} $line -> name]} {
+      dict set nets $name 1
+    } elseif {[regexp {^\s*([A-Za-z_]\w*)\s+(\S+)\s+\(} $line -> cell name] && $cell ne "module"} {
+      dict set instances $name 1
+    }
+  }
+  set clashes {}
+  foreach name [dict keys $instances] {
+    if {[dict exists $nets $name]} {
+      lappend clashes $name
+    }
+  }
+  if {![llength $clashes]} {
+    return [list $netlist $spef]
+  }
+  puts "flat: [llength $clashes] instances of $netlist share a net's name: [lrange $clashes 0 9]"
+  lappend ::clash_names {*}$clashes
+
+  # Netlist copy
+  set renamed [dict create]
+  foreach name $clashes {
+    dict set renamed $name ${name}_cell
+  }
+  set copy {}
+  foreach line $lines {
+    if {[regexp {^(\s*[A-Za-z_]\w*\s+)(\S+)(\s+\(.*)$} $line -> head name tail] && [dict exists $renamed $name]} {
+      set line $head[dict get $renamed $name]$tail
+    }
+    lappend copy $line
+  }
+  set new_netlist $::work/${tag}.v
+  set channel [open $new_netlist w]
+  puts -nonewline $channel [join $copy \n]
+  close $channel
+
+  # SPEF copy: of the two name-map entries of a clashing name, the one that
+  # heads no D_NET is the instance.
+  set channel [open $spef]
+  set text    [read $channel]
+  close $channel
+  set start [string first "\n*NAME_MAP" $text]
+  if {$start < 0} {
+    stop "$spef has no name map, so its instances can't be renamed"
+  }
+  set end [string first "\n*PORTS" $text $start]
+  set net_start [string first "\n*D_NET" $text $start]
+  if {$end < 0 || ($net_start >= 0 && $net_start < $end)} {
+    set end $net_start
+  }
+  set header [string range $text 0 $end]
+  set body   [string range $text [expr {$end + 1}] end]
+  set entries [dict create]
+  foreach line [split $header \n] {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name] && [dict exists $renamed $name]} {
+      dict lappend entries $name $index
+    }
+  }
+  foreach name $clashes {
+    set changed 0
+    if {[dict exists $entries $name]} {
+      foreach index [dict get $entries $name] {
+        if {[string first "*D_NET *$index " $body] < 0} {
+          set header [string map [list "\n*$index $name\n" "\n*$index [dict get $renamed $name]\n"] $header]
+          incr changed
+        }
+      }
+    }
+    if {$changed != 1} {
+      stop "instance $name is not told apart from its net in $spef"
+    }
+  }
+  set new_spef $::work/${tag}.spef
+  set channel [open $new_spef w]
+  puts -nonewline $channel $header
+  puts -nonewline $channel $body
+  close $channel
+  return [list $new_netlist $new_spef]
+}
+
+# ============================================================================
 # Netlists and parasitics
 # ============================================================================
+set clash_names {}
+if {$level eq "hwb_top"} {
+  lassign $netlists top_netlist bank_netlist
+  lassign [rename_clashes $top_netlist $spef_file top] top_netlist spef_file
+  lassign [rename_clashes $bank_netlist $bank_spef bank] bank_netlist bank_spef
+  set netlists [list $top_netlist $bank_netlist]
+} else {
+  lassign [rename_clashes [lindex $netlists 0] $spef_file bank] netlist spef_file
+  set netlists [list $netlist]
+}
+
 foreach netlist $netlists {
   read_verilog $netlist
 }
@@ -103,6 +208,9 @@ if {$level eq "hwb_top"} {
     }
     read_spef -path u_bank_$copy $bank_spef
   }
+}
+foreach file [glob -nocomplain $work/*.spef] {
+  file delete $file
 }
 
 set ::clock_tree_built 1
