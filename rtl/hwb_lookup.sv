@@ -55,13 +55,14 @@ module hwb_lookup
 );
 
   // lk_hold set in one cycle stops the bank's reads two cycles later, and a
-  // read reaches the buffer three cycles after its issue. The hold is let go
-  // only while the rows and the output register have room for every read
-  // that the last five hold decisions allowed, so two rows suffice at the
-  // cost of half the beat rate on long responses.
+  // read reaches the buffer four cycles after its issue, one of them in the
+  // return register. The hold is let go only while the rows and the output
+  // register have room for every read that the last six hold decisions
+  // allowed, so two rows suffice at the cost of half the beat rate on long
+  // responses.
   localparam int DEPTH    = 2;
   localparam int CAPACITY = DEPTH + 1;
-  localparam int HISTORY  = 5;
+  localparam int HISTORY  = 6;
   localparam int BUFFER_W = CORE_W + 3;
 
   typedef enum logic [2:0] {
@@ -111,6 +112,35 @@ module hwb_lookup
   end
 
   // ==========================================================================
+  // Bank return registers
+  // ==========================================================================
+  // The bank outputs start late and the far banks lie across the die, so
+  // each bank's return and busy flag are registered before any use.
+  logic [BANKS-1:0]             return_valid;
+  logic [BANKS-1:0][CORE_W-1:0] return_data;
+  logic [BANKS-1:0]             return_last;
+  logic [BANKS-1:0]             return_poison;
+  logic [BANKS-1:0]             bank_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      return_valid  <= '0;
+      return_last   <= '0;
+      return_poison <= '0;
+      bank_busy     <= '0;
+    end else begin
+      return_valid  <= lo_valid;
+      return_last   <= lo_last;
+      return_poison <= lo_poison;
+      bank_busy     <= lo_busy;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    return_data <= lo_data;
+  end
+
+  // ==========================================================================
   // Lookup state machine
   // ==========================================================================
   logic bank_taken;
@@ -152,7 +182,7 @@ module hwb_lookup
       end
 
       READ: begin
-        if (lo_valid[bank] && lo_last[bank]) begin
+        if (return_valid[bank] && return_last[bank]) begin
           state_next = RESPOND;
         end
       end
@@ -208,9 +238,10 @@ module hwb_lookup
   // Frees wait during the walk, and the entry read stays held until its
   // response has left. A merge into the sector waits from the cycle the read
   // is decided until the bank has read it, because a rewrite announced after
-  // the read started would tear it.
+  // the read started would tear it. The bank's busy flag arrives a cycle
+  // late, and reading covers it from the decision until the response ends.
   assign hold_all    = (state == COMPARE) | (state == RESOLVE);
-  assign hold_valid  = reading | lo_busy[bank];
+  assign hold_valid  = reading | bank_busy[bank];
   assign hold_entry  = current;
   assign read_busy   = (state == RESOLVE) | (state == ISSUE) | (state == READ);
   assign read_sector = sector_q;
@@ -218,20 +249,22 @@ module hwb_lookup
   // ==========================================================================
   // Bank command
   // ==========================================================================
+  // The command leaves from the ISSUE state's registers a cycle after the
+  // decision, which keeps the copy walk off the command register.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       lk_valid  <= '0;
       lk_slot   <= '0;
       lk_sector <= '0;
     end else begin
-      if (state == RESOLVE && state_next == ISSUE) begin
-        lk_valid        <= '0;
-        lk_valid[bank]  <= 1'b1;
-        lk_slot         <= current[SLOT_W-1:0];
-        lk_sector       <= sector_q;
-      end else if (bank_taken) begin
+      if (bank_taken) begin
         lk_valid <= '0;
+      end else if (state == ISSUE) begin
+        lk_valid       <= '0;
+        lk_valid[bank] <= 1'b1;
       end
+      lk_slot   <= current[SLOT_W-1:0];
+      lk_sector <= sector_q;
     end
   end
 
@@ -243,9 +276,9 @@ module hwb_lookup
   logic [BUFFER_W-1:0]    out_beat;
   logic [$clog2(DEPTH):0] stored;
 
-  assign push      = ((state == READ) & lo_valid[bank]) | (state == MISS);
+  assign push      = ((state == READ) & return_valid[bank]) | (state == MISS);
   assign push_data = (state == MISS) ? {1'b1, 1'b0, 1'b0, {CORE_W{1'b0}}}
-                                     : {lo_last[bank], lo_poison[bank], 1'b1, lo_data[bank]};
+                                     : {return_last[bank], return_poison[bank], 1'b1, return_data[bank]};
 
   hwb_beat_buffer #(
     .WIDTH (BUFFER_W),
