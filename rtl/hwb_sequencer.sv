@@ -661,11 +661,21 @@ module hwb_sequencer
   logic [ENTRY_W-1:0] early_entry;
   logic [BANK_W-1:0]  early_bank;
 
+  // The drain output counts a unit a cycle after its issue, so its window
+  // flags are not used in the cycle after an issue.
+  logic window_any;
+  logic window_same;
+  logic output_idle;
+
+  assign window_any  = issue_any  & ~unit_issue;
+  assign window_same = issue_same & ~unit_issue;
+  assign output_idle = drain_idle & ~unit_issue;
+
   assign early_entry = unit_list[0];
   assign early_bank  = bank_of(early_entry);
   assign early_ok    = dr_req_ready & ~request & ~xfer_valid[0] & (unit_count != '0)
                      & ~dc_valid[early_bank]
-                     & (issue_any | (issue_same & (early_bank == issue_bank)));
+                     & (window_any | (window_same & (early_bank == issue_bank)));
   assign early_issue = taken & early_ok;
 
   always_ff @(posedge core_clk) begin
@@ -701,21 +711,41 @@ module hwb_sequencer
   assign issue_to    = bank_of(issue_entry);
   assign issue_last  = lead_next == 2'(lead_count - 1'b1);
   assign issue       = lead_valid & ~dc_valid[issue_to]
-                     & (issue_any | (issue_same & (issue_to == issue_bank)));
+                     & (window_any | (window_same & (issue_to == issue_bank)));
 
   logic [ENTRY_W-1:0] out_entry;
+  logic               out_issue;
 
   // The early issue and the queue never issue in one cycle, so the fields
   // follow early_ok and only the enables see the late handshake.
-  assign out_entry   = early_ok ? early_entry : issue_entry;
-  assign unit_issue  = issue | early_issue;
-  assign unit_bank   = bank_of(out_entry);
-  assign unit_entry  = out_entry;
-  assign unit_tag    = entry_tag[out_entry];
-  assign unit_stream = entry_stream[out_entry];
-  assign unit_index  = (early_ok | lead_flush) ? 2'd0 : lead_next;
-  assign unit_flush  = early_ok ? choice_flush : lead_flush;
-  assign unit_last   = early_ok ? (unit_count == COUNT_W'(1)) : issue_last;
+  assign out_entry = early_ok ? early_entry : issue_entry;
+  assign out_issue = issue | early_issue;
+
+  // Unit descriptor register
+  // The drain output sits at the far edge, so the descriptor of an issued
+  // unit leaves from a register here, one cycle behind the bank command.
+  // Its first beat comes several cycles after that command.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      unit_issue  <= 1'b0;
+      unit_bank   <= '0;
+      unit_entry  <= '0;
+      unit_tag    <= '0;
+      unit_stream <= '0;
+      unit_index  <= '0;
+      unit_flush  <= 1'b0;
+      unit_last   <= 1'b0;
+    end else begin
+      unit_issue  <= out_issue;
+      unit_bank   <= bank_of(out_entry);
+      unit_entry  <= out_entry;
+      unit_tag    <= entry_tag[out_entry];
+      unit_stream <= entry_stream[out_entry];
+      unit_index  <= (early_ok | lead_flush) ? 2'd0 : lead_next;
+      unit_flush  <= early_ok ? choice_flush : lead_flush;
+      unit_last   <= early_ok ? (unit_count == COUNT_W'(1)) : issue_last;
+    end
+  end
 
   logic shift;
 
@@ -774,7 +804,7 @@ module hwb_sequencer
       dc_slot  <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (unit_issue && unit_bank == BANK_W'(b)) begin
+        if (out_issue && bank_of(out_entry) == BANK_W'(b)) begin
           dc_valid[b] <= 1'b1;
           dc_slot[b]  <= slot_of(out_entry);
         end else if (dc_ready[b]) begin
@@ -795,11 +825,11 @@ module hwb_sequencer
       flushing   <= 1'b0;
       flush_done <= 1'b0;
     end else begin
-      if (pf_seen && gear_idle && drain_idle && xfer_valid == '0 && !request && !dr_req_ready
+      if (pf_seen && gear_idle && output_idle && xfer_valid == '0 && !request && !dr_req_ready
           && dc_valid == '0) begin
         flushing <= 1'b1;
       end
-      if (flushing && flush_end && table_empty && drain_idle && xfer_valid == '0 && !request
+      if (flushing && flush_end && table_empty && output_idle && xfer_valid == '0 && !request
           && dc_valid == '0) begin
         flush_done <= 1'b1;
       end
