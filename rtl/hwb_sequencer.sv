@@ -803,10 +803,14 @@ module hwb_sequencer
       dc_valid <= '0;
       dc_slot  <= '0;
     end else begin
+      // The slot follows the issue candidate while the bank's command
+      // register is empty, so the late handshake reaches only dc_valid.
       for (int b = 0; b < BANKS; b++) begin
+        if (!dc_valid[b]) begin
+          dc_slot[b] <= slot_of(out_entry);
+        end
         if (out_issue && bank_of(out_entry) == BANK_W'(b)) begin
           dc_valid[b] <= 1'b1;
-          dc_slot[b]  <= slot_of(out_entry);
         end else if (dc_ready[b]) begin
           dc_valid[b] <= 1'b0;
         end
