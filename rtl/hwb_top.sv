@@ -73,6 +73,19 @@ module hwb_top
     .in_reset    (core_in_reset)
   );
 
+  // A second synchronizer of the core reset stands by the drain pins, so the
+  // gate on the drain handshake does not cross the die. It may release a
+  // cycle apart from the first, while the registers behind the port are
+  // still in reset, so the port shows nothing in either order.
+  logic drain_reset_n;
+
+  hwb_reset_sync u_drain_reset (
+    .clk         (core_clk),
+    .rst_async_n (core_rst_n),
+    .rst_n       (drain_reset_n),
+    .in_reset    ()
+  );
+
   hwb_reset_sync u_host_reset (
     .clk         (host_clk),
     .rst_async_n (host_rst_n),
@@ -836,8 +849,8 @@ module hwb_top
   // The synchronized reset asserts at once while the registers behind it
   // clear at the next edge, so the port valid and ready outputs are gated
   // with it to show no transfer in the cycle the reset arrives.
-  assign dr_req_ready = drain_ready    & core_reset_n;
-  assign dr_valid     = drain_valid    & core_reset_n;
+  assign dr_req_ready = drain_ready    & drain_reset_n;
+  assign dr_valid     = drain_valid    & drain_reset_n;
   assign rd_req_ready = lookup_ready   & core_reset_n;
   assign rd_rsp_valid = response_valid & core_reset_n;
   assign st_ack_valid = ack_valid      & core_reset_n;
