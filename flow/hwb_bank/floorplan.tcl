@@ -137,9 +137,10 @@ set_io_pin_constraint -pin_names $west -region left:$pin_low-$pin_high
 set_io_pin_constraint -pin_names $east -region right:$pin_low-$pin_high
 
 # The clock enters at the middle of the north edge on M5, which passes over
-# the macros.
+# the macros. The pin reaches 1 um into the bank, because the top's wire
+# onto a pin of the least length ran into the bank's obstruction beside it.
 place_pin -pin_name $clock_pin -layer M5 -location [list [round_down [expr {$width / 2}] $track] $height] \
-  -force_to_die_boundary
+  -pin_size $clock_pin_size -force_to_die_boundary
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

@@ -26,6 +26,7 @@ set tap_distance   25
 set west_pins      {wr_* ct_* lk_* lo_* core_rst_n scan_*}
 set east_pins      {dc_* do_*}
 set clock_pin      core_clk
+set clock_pin_size {0.024 1.0}
 
 # ----------------------------------------------------------------------------
 # Power grid

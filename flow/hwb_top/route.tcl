@@ -55,6 +55,16 @@ set_thread_count $route_threads
 detailed_route -output_drc $reports/5_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+# Scan hops between table registers on different gated branches lost up to
+# 54 ps of hold at FF once routed, after meeting it on global routes.
+repair_routed_timing -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+                 -top_routing_layer [lindex [split $signal_layers -] 1]]
 set_thread_count $::env(THREADS)
 
 set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]

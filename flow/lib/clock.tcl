@@ -25,13 +25,15 @@ proc detach_macro_clocks {masters pin} {
   return $detached
 }
 
-# A clock buffer at a place in um, driven by a net; returns its output net
+# A clock buffer at a place in um, driven by a net; returns its output net.
+# The net takes a name of its own, as a netlist cannot give a wire and an
+# instance one name.
 proc clock_buffer {name master x y input} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set cell   [[ord::get_db] findMaster $master]
   set inst   [odb::dbInst_create $block $cell $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
