@@ -38,26 +38,36 @@ for netlist in "${netlists[@]}"; do
   fi
 done
 
-# Parasitics older than their netlist belong to an earlier layout.
-newer_than() {
-  local spef=$1 netlist=$2
-  if [ ! -s "$spef" ]; then
-    fail "$spef is missing"
-  fi
-  if [ "$spef" -ot "$netlist" ]; then
-    fail "$spef is older than $netlist"
-  fi
+# Each corner's parasitics are the first candidate that is no older than
+# its netlist, since older ones belong to an earlier layout.
+pick_spef() {
+  local netlist=$1
+  shift
+  for spef in "$@"; do
+    if [ -s "$spef" ] && [ ! "$spef" -ot "$netlist" ]; then
+      echo "$spef"
+      return
+    fi
+  done
 }
 
 for corner in SS FF; do
   spef_name=FLAT_SPEF_$corner
-  newer_than "${!spef_name}" "${netlists[0]}"
+  spef=$(pick_spef "${netlists[0]}" ${!spef_name})
+  if [ -z "$spef" ]; then
+    fail "none of '${!spef_name}' is as new as ${netlists[0]}"
+  fi
+  printf -v "$spef_name" '%s' "$spef"
   if [ "$level" = hwb_top ]; then
     if [ ${#netlists[@]} -lt 2 ]; then
       fail "the top needs the bank's netlist after its own"
     fi
     bank_name=FLAT_BANK_SPEF_$corner
-    newer_than "${!bank_name}" "${netlists[1]}"
+    spef=$(pick_spef "${netlists[1]}" ${!bank_name})
+    if [ -z "$spef" ]; then
+      fail "none of '${!bank_name}' is as new as ${netlists[1]}"
+    fi
+    printf -v "$bank_name" '%s' "$spef"
   fi
 done
 

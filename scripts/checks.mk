@@ -43,9 +43,9 @@ check-reset-x:
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
-# Parasitics per corner from the last sign-off run where it left them, else
-# the flow's own extraction of the final layout
-flat_spef       = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef) $(BUILD)/$(1)/$(CHECK_STAGE).spef)
+# Parasitics per corner from the last sign-off run, unless it is older than
+# the netlist, else the flow's own extraction of the final layout
+flat_spef       = '$(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/$(CHECK_STAGE).spef'
 
 check-flat-bank:
 	TIMER='$(FLAT_TIMER)' FLAT_NETLISTS='$(BANK_NETLIST)' \
@@ -57,3 +57,40 @@ check-flat-top:
 	FLAT_SPEF_SS=$(call flat_spef,hwb_top,SS) FLAT_SPEF_FF=$(call flat_spef,hwb_top,FF) \
 	FLAT_BANK_SPEF_SS=$(call flat_spef,hwb_bank,SS) FLAT_BANK_SPEF_FF=$(call flat_spef,hwb_bank,FF) \
 	scripts/check_flat_timing.sh hwb_top $(CHECKS)/flat/hwb_top
+
+# ----------------------------------------------------------------------------
+# Each check on a bad input
+# ----------------------------------------------------------------------------
+# Every check must fail, and say why, on a chain table with one bank chain a
+# register too long, on the table's RTL with the tag gate's reset taken out
+# of its enable, and on the bank's functional constraints with a 950 ps
+# clock. A bad copy that equals its source means the source moved on.
+BAD            := $(CHECKS)/bad
+
+.PHONY: checks-bad
+
+checks-bad: $(CHECK_CELLS)
+	mkdir -p $(BAD)
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 3 { $$3 = $$3 + 1 } { print }' \
+	  $(BUILD)/hwb_bank/scan_chains.tsv > $(BAD)/scan_chains_long.tsv
+	! cmp -s $(BUILD)/hwb_bank/scan_chains.tsv $(BAD)/scan_chains_long.tsv
+	SIMULATE='$(call simulate_gates,$(BAD)/scan/files.f,scan_shift_tb)' \
+	scripts/check_scan_shift.sh hwb_bank $(BAD)/scan $(BAD)/scan_chains_long.tsv $(BANK_NETLIST) \
+	  > $(BAD)/scan.out || true
+	grep 'SCAN FAIL: chain 1:' $(BAD)/scan.out
+	grep '^SCAN SHIFT FAIL' $(BAD)/scan.out
+	sed '/g_tag/,/gated_clk/ s/((alloc_fire & alloc_select\[e\]) | ~core_rst_n)/(alloc_fire \& alloc_select[e])/' \
+	  rtl/hwb_hazard_table.sv > $(BAD)/hwb_hazard_table.sv
+	! cmp -s rtl/hwb_hazard_table.sv $(BAD)/hwb_hazard_table.sv
+	SIMULATE='$(call simulate_rtl,$(BAD)/reset/files.f,hwb_reset_x_tb)' \
+	scripts/check_reset_x.sh $(BAD)/reset $(BAD)/hwb_hazard_table.sv > $(BAD)/reset.out || true
+	grep 'u_table.tag is unknown' $(BAD)/reset.out
+	grep '^RESET X FAIL hwb_top' $(BAD)/reset.out
+	sed 's/-period 1111/-period 950/' constraints/hwb_bank.func.sdc > $(BAD)/hwb_bank.func.sdc
+	! cmp -s constraints/hwb_bank.func.sdc $(BAD)/hwb_bank.func.sdc
+	TIMER='$(FLAT_TIMER)' FLAT_NETLISTS='$(BANK_NETLIST)' FLAT_SDC_func=$(BAD)/hwb_bank.func.sdc \
+	FLAT_SPEF_SS=$(call flat_spef,hwb_bank,SS) FLAT_SPEF_FF=$(call flat_spef,hwb_bank,FF) \
+	scripts/check_flat_timing.sh hwb_bank $(BAD)/flat > $(BAD)/flat.out || true
+	grep 'func  SS  FAIL  setup' $(BAD)/flat.out
+	grep '^FLAT TIMING FAIL hwb_bank' $(BAD)/flat.out
+	@echo "CHECKS BAD PASS: each check failed on its bad input"
