@@ -48,6 +48,7 @@ func_sdc        = $(firstword $(wildcard constraints/$(1).func.sdc) $(BUILD)/$(1
 # the landing checks
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include $(wildcard ci.mk)
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
