@@ -108,6 +108,13 @@ Static IR drop         not run           0.48%
 The bank's Liberty views give 129 to 190 ps of clock tree inside the bank at
 SS and 86 to 113 ps at FF, which the top's clock plan balances against.
 
+A third run (commit 4904ed3) followed a rebuild with the clock pin 1 um long
+(section 6 of the top's record). It passed as well, with setup +93.3 ps at
+SS, but hold at FF came to +0.6 ps only, against +12.6 ps before: the hold
+margin of 10 ps that repair keeps on global routes is not held through
+detailed routing. Repair on extracted parasitics after detailed routing, as
+the top has, is the next step for the bank.
+
 6. Not checked
 --------------
 

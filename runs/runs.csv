@@ -14,3 +14,5 @@ bank-route-1,hwb_bank,4_cts,119.9,0.0,10.2,,,1375.8,57d2c48
 bank-route-1,hwb_bank,5_route,103.2,0.0,13.0,2704,0,1392.7,57d2c48
 bank-signoff-1,hwb_bank,signoff,116.6,0.0,9.9,,0,1300.8,1163387
 bank-signoff-2,hwb_bank,signoff,125.5,0.0,12.6,,0,1294.8,57d2c48
+bank-eco-1,hwb_bank,6_eco,101.3,0.0,17.5,,0,,57d2c48
+bank-signoff-3,hwb_bank,signoff,93.3,0.0,0.6,,0,1289.3,4904ed3
