@@ -32,9 +32,7 @@ report_stage 5_groute
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-# Pin swaps and rebuilt logic are allowed here: the paths from the banks'
-# lo_busy outputs into the hazard table miss by over 100 ps at SS.
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
