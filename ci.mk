@@ -9,7 +9,7 @@ endif
 
 BUILD          ?= build
 CI_OUT         := $(BUILD)/ci
-CI_SIGNOFF     ?= lock,design,bench,mutants
+CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 CI_STEPS       := ci-signoff ci-place ci-equiv ci-early-bank ci-early-top ci-floorplan ci-withdrawn
 
 FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
