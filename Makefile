@@ -49,6 +49,7 @@ func_sdc        = $(firstword $(wildcard constraints/$(1).func.sdc) $(BUILD)/$(1
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include $(wildcard ci.mk)
 include scripts/checks.mk
+include signoff.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
