@@ -31,6 +31,28 @@ remove_fillers
 set before [eco_snapshot]
 
 global_route -start_incremental
+
+# Repair may take out a port's buffer on a late path (dr_ready at the first
+# top sign-off), and every port must meet a buffer before logic.
+set port_buffer BUFx4_ASAP7_75t_R
+foreach port [get_ports -quiet *] {
+  set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+  set net   [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name eco_port -net_name eco_port_net
+    puts "eco: buffer put back on [get_name $port]"
+  }
+}
+
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
