@@ -16,7 +16,7 @@ bank-signoff-1,hwb_bank,signoff,116.6,0.0,9.9,,0,1300.8,1163387
 bank-signoff-2,hwb_bank,signoff,125.5,0.0,12.6,,0,1294.8,57d2c48
 bank-eco-1,hwb_bank,6_eco,101.3,0.0,17.5,,0,,57d2c48
 bank-signoff-3,hwb_bank,signoff,93.3,0.0,0.6,,0,1289.3,4904ed3
-top-route-1,hwb_top,5_route,-625.3,-345964.2,-14.3,2670,336,7692.2,08bf8d8
+top-route-1,hwb_top,5_route,-625.3,-345964.2,-14.3,2670,336,7692.2,57d2c48
 top-route-2,hwb_top,5_route,-155.6,-65833.4,-53.6,1464,4,8100.6,08bf8d8
 top-route-3,hwb_top,4_cts,-36.5,-63.6,10.0,,,7280.9,4904ed3
 top-route-3,hwb_top,5_route,-164.0,-39044.9,-21.5,1790,0,8297.0,4904ed3

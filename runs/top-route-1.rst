@@ -70,8 +70,9 @@ balanced. The earliest pins are drain-output and sequencer registers at
 4. Pins
 -------
 
-The first route left 336 markers, 232 of them among the drain pins in the
-18 um east strip, where the pin placer had bunched about 210 pins beside
+The first route (the flow of commit 57d2c48 with the top's stage scripts
+of 08bf8d8 before this change) left 336 markers, 232 of them among the
+drain pins in the 18 um east strip, where the pin placer had bunched about 210 pins beside
 their drivers between y = 100 and 200 um. The drain and status pins now
 stand at even steps along their edges (1.34 um on the east edge), and the
 next route left 4 markers.
