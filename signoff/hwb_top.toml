@@ -83,6 +83,14 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["wr_tuser[59]", "wr_tuser[60]", "wr_tuser[61]", "wr_tuser[62]", "wr_tuser[63]"]
+reason = "reserved command bits, zero by the interface specification and ignored by the design"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
