@@ -22,3 +22,4 @@ top-route-3,hwb_top,4_cts,-36.5,-63.6,10.0,,,7280.9,4904ed3
 top-route-3,hwb_top,5_route,-164.0,-39044.9,-21.5,1790,0,8297.0,4904ed3
 top-signoff-2,hwb_top,signoff,-152.7,-32480.0,-22.6,,7926,8059.4,4904ed3
 top-eco-1,hwb_top,6_eco,-161.8,-36785.6,-42.2,,0,,a1a1897
+top-signoff-3,hwb_top,signoff,-152.7,-32480.0,-22.6,,7926,8059.4,4904ed3
