@@ -12,8 +12,9 @@ ports on the west edge, the drain port on the east edge and status, power
 fail, clock, resets and scan on the south edge. Its ports and behaviour are
 given in the Meltemi-HWB interface specification and its design in the
 Meltemi-HWB specification. The bank's views have been built from its signed-off
-layout. The top is not yet routed, so its views do not exist yet and no top
-figure in these notes is measured.
+layout. The top's views have been built from its routed layout, which is not
+signed off (see the open items of its sign-off), so they must not be taken as
+final.
 
 2. Clocks
 =========
