@@ -23,10 +23,14 @@ LAYOUT_FLAGS   := -no_init -no_splash -threads $(THREADS) -exit
 # script, log
 lay_out         = $(LAYOUT) $(LAYOUT_FLAGS) -log $(2) $(1)
 
+# Settings and commands of the layout tool beyond OpenROAD's, sourced by
+# every stage
+LAYOUT_HOOKS   := $(abspath tools/layout.tcl)
+
 # ----------------------------------------------------------------------------
 # Plain Tcl and pictures
 # ----------------------------------------------------------------------------
 TCLSH          := tclsh
 PICTURE        := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-export SYNTH_VTS THREADS
+export SYNTH_VTS THREADS LAYOUT_HOOKS

@@ -1,0 +1,33 @@
+# ============================================================================
+# layout.tcl  Layout tool commands beyond OpenROAD's, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+# route   give long late nets on global routes the next tracks free and
+#         wider wires on the upper layers
+proc layout_stage {stage} {
+  switch -- $stage {
+    route {
+      set_opt_config -wide_late_nets 2
+    }
+    default {
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Failing paths by register, with logic, wire and skew shares
+proc layout_failing_paths {file} {
+  report_failing_paths -format tsv -max_count 200 -file $file
+}
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+proc layout_routed_repair {hold_margin extract_args route_args} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+}
