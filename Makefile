@@ -138,7 +138,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	$$(call synthesize,$(1),$$@,$(call func_sdc,$(1))) 2>&1 | tee $(BUILD)/$(1)/logs/1_synth.log
 
 $(BUILD)/$(1)/2_floorplan.sum: FORCE $(BUILD)/$(1)/1_synth.v $(call func_sdc,$(1)) $(KIT)/macros.txt $(2) \
-		flow/lib/setup.tcl flow/lib/taps.tcl flow/lib/scan_swap.tcl flow/lib/report.tcl \
+		flow/lib/setup.tcl $(LAYOUT_HOOKS) flow/lib/taps.tcl flow/lib/scan_swap.tcl flow/lib/report.tcl \
 		flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 	$$(stamp)
 
@@ -148,7 +148,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sum
 	$$(call lay_out,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
 
 $(BUILD)/$(1)/3_place.sum: FORCE $(BUILD)/$(1)/2_floorplan.odb $(call func_sdc,$(1)) $(2) $(3) \
-		flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/$(1)/settings.tcl flow/$(1)/place.tcl
+		flow/lib/setup.tcl $(LAYOUT_HOOKS) flow/lib/report.tcl flow/lib/scan.tcl flow/$(1)/settings.tcl flow/$(1)/place.tcl
 	$$(stamp)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sum
@@ -156,7 +156,7 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sum
 	$$(call lay_out,flow/$(1)/place.tcl,$(BUILD)/$(1)/logs/3_place.log)
 
 $(BUILD)/$(1)/4_cts.sum: FORCE $(BUILD)/$(1)/3_place.odb $(call func_sdc,$(1)) $(2) \
-		flow/lib/setup.tcl flow/lib/report.tcl $(CLOCK_LIBS_$(1)) flow/$(1)/settings.tcl flow/$(1)/cts.tcl
+		flow/lib/setup.tcl $(LAYOUT_HOOKS) flow/lib/report.tcl $(CLOCK_LIBS_$(1)) flow/$(1)/settings.tcl flow/$(1)/cts.tcl
 	$$(stamp)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sum
@@ -164,7 +164,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sum
 	$$(call lay_out,flow/$(1)/cts.tcl,$(BUILD)/$(1)/logs/4_cts.log)
 
 $(BUILD)/$(1)/5_route.sum: FORCE $(BUILD)/$(1)/4_cts.odb $(call func_sdc,$(1)) $(2) \
-		flow/lib/setup.tcl flow/lib/report.tcl flow/$(1)/settings.tcl flow/$(1)/route.tcl
+		flow/lib/setup.tcl $(LAYOUT_HOOKS) flow/lib/report.tcl flow/$(1)/settings.tcl flow/$(1)/route.tcl
 	$$(stamp)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sum
@@ -172,7 +172,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sum
 	$$(call lay_out,flow/$(1)/route.tcl,$(BUILD)/$(1)/logs/5_route.log)
 
 $(BUILD)/$(1)/6_final.sum: FORCE $(BUILD)/$(1)/5_route.odb $(call func_sdc,$(1)) $(2) \
-		flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/$(1)/settings.tcl flow/$(1)/final.tcl
+		flow/lib/setup.tcl $(LAYOUT_HOOKS) flow/lib/report.tcl flow/lib/scan.tcl flow/$(1)/settings.tcl flow/$(1)/final.tcl
 	$$(stamp)
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sum
@@ -182,7 +182,7 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sum
 # The ECO reads sign-off's parasitics where a run has left them
 $(BUILD)/$(1)/6_eco.sum: FORCE $(BUILD)/$(1)/6_final.odb $(call func_sdc,$(1)) $(2) \
 		$(wildcard $(BUILD)/signoff/$(1)/parasitics/*.spef) \
-		flow/lib/setup.tcl flow/lib/report.tcl flow/lib/eco.tcl flow/$(1)/settings.tcl flow/$(1)/eco.tcl
+		flow/lib/setup.tcl $(LAYOUT_HOOKS) flow/lib/report.tcl flow/lib/eco.tcl flow/$(1)/settings.tcl flow/$(1)/eco.tcl
 	$$(stamp)
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.sum
@@ -219,7 +219,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/lib/picture.tcl
 define view_rules
 
 $(BUILD)/$(1)/views/views.sum: FORCE $(BUILD)/$(1)/$(2).odb $(wildcard constraints/$(1).*.sdc) \
-		flow/lib/setup.tcl flow/lib/views.tcl flow/$(1)/settings.tcl
+		flow/lib/setup.tcl $(LAYOUT_HOOKS) flow/lib/views.tcl flow/$(1)/settings.tcl
 	$$(stamp)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/views.sum

@@ -11,6 +11,7 @@ source flow/lib/report.tcl
 source flow/lib/clock.tcl
 
 read_flow_sdc
+layout_stage cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjust} $layer_adjust {
@@ -155,7 +156,7 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,7 @@ source flow/lib/report.tcl
 
 set ::clock_tree_built 1
 read_flow_sdc
+layout_stage route
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -32,7 +33,7 @@ report_stage 5_groute
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -59,10 +60,8 @@ detailed_route -output_drc $reports/5_route_drc.rpt \
 # ----------------------------------------------------------------------------
 # Scan hops between table registers on different gated branches lost up to
 # 54 ps of hold at FF once routed, after meeting it on global routes.
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-                 -top_routing_layer [lindex [split $signal_layers -] 1]]
+layout_routed_repair $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
+  [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
 set_thread_count $::env(THREADS)
 
 set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]

@@ -49,6 +49,7 @@ set macro_halo     1.0
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set place_density  0.75
+set table_pattern  {^u_table\.}
 set layer_adjust   {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
 
 # ----------------------------------------------------------------------------

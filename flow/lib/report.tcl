@@ -70,7 +70,7 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $reports/${stage}_setup.txt
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/${stage}_hold.txt
-  report_failing_paths -format tsv -max_count 200 -file $reports/${stage}_failing.tsv
+  layout_failing_paths $reports/${stage}_failing.tsv
   report_logic_depth_histogram -exclude_buffers -exclude_inverters > $reports/${stage}_depth.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }

@@ -11,6 +11,14 @@ file mkdir $reports
 set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------------
+# Layout tool settings
+# ----------------------------------------------------------------------------
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file readable $::env(LAYOUT_HOOKS)]} {
+  error "setup: LAYOUT_HOOKS names no readable file"
+}
+source $::env(LAYOUT_HOOKS)
+
+# ----------------------------------------------------------------------------
 # Macro list
 # ----------------------------------------------------------------------------
 set macros    [split [string trim [read [open $kit/macros.txt]]] \n]
