@@ -203,6 +203,7 @@ package hwb_ref_model_pkg;
     longint      start_cycle;
     longint      ack_cycle;
     longint      sector_end_host [SECTORS];
+    longint      sector_end_core [SECTORS];
 
     function new();
       pause_beat   = -1;
@@ -213,6 +214,7 @@ package hwb_ref_model_pkg;
         version[s]         = 0;
         crc[s]             = 0;
         sector_end_host[s] = NEVER;
+        sector_end_core[s] = NEVER;
       end
     endfunction
 
@@ -477,8 +479,9 @@ package hwb_ref_model_pkg;
       frame_possible += p.framing;
     endfunction
 
-    function void sector_sent(hwb_packet p, int sector, longint host_cycle);
+    function void sector_sent(hwb_packet p, int sector, longint host_cycle, longint core_cycle);
       p.sector_end_host[sector] = host_cycle;
+      p.sector_end_core[sector] = core_cycle;
     endfunction
 
     function void packet_sent(hwb_packet p);
@@ -798,8 +801,9 @@ package hwb_ref_model_pkg;
           report_error($sformatf("%s: version %0d was discarded or never completed", where, version));
         end else if (version <= h.dead_floor) begin
           report_error($sformatf("%s: version %0d predates the core reset", where, version));
-        end else if (packets[h.packet[version - 1]].start_cycle > response_cycle) begin
-          report_error($sformatf("%s: version %0d not yet sent", where, version));
+        end else if (packets[h.packet[version - 1]].sector_end_core[sector] >= response_cycle) begin
+          report_error($sformatf("%s: version %0d was not yet complete on the write stream at the last beat",
+                                 where, version));
         end
         if (version < snapshot) begin
           report_error($sformatf("%s: version %0d is older than acknowledged version %0d", where, version, snapshot));

@@ -186,6 +186,9 @@ module hwb_tb;
   bit           lookup_hit;
   int           lookup_version;
   bit           lookup_data_bad;
+  bit           lookup_torn;
+  int           lookup_stall_beats    = -1;
+  int           lookup_stall_left     = 0;
   int           lookups_done          = 0;
   bit           lookup_hold_seen      = 1'b0;
   logic [127:0] lookup_hold_data;
@@ -282,7 +285,7 @@ module hwb_tb;
         end
       end
       if (p.opcode == OP_WRITE && host_beat < p.expected_beats && (host_beat % HOST_BEATS) == HOST_BEATS - 1) begin
-        model.sector_sent(p, p.sector_of(host_beat / HOST_BEATS), host_cycle);
+        model.sector_sent(p, p.sector_of(host_beat / HOST_BEATS), host_cycle, core_cycle);
       end
       if (host_beat == p.beats - 1) begin
         model.packet_sent(p);
@@ -498,6 +501,7 @@ module hwb_tb;
 
   task automatic lookup_beat();
     logic [127:0] expected;
+    int           version;
     int           k;
 
     if (!lookup_busy) begin
@@ -509,18 +513,30 @@ module hwb_tb;
       lookup_hit      = rd_rsp_hit;
       lookup_version  = rd_rsp_hit ? beat_version(rd_rsp_data, lookup_tag, lookup_sector, 0) : 0;
       lookup_data_bad = 1'b0;
+      lookup_torn     = 1'b0;
     end else if (rd_rsp_hit !== lookup_hit) begin
       report_error("rd_rsp_hit changes inside a response");
     end
     if (rd_rsp_poison !== 1'b0) begin
       report_error($sformatf("lookup tag %09h sector %0d: poison set", lookup_tag, lookup_sector));
     end
+    // Every beat of a hit must come from the version of beat 0. A beat that
+    // decodes to another version of the same sector is a torn response.
     if (lookup_hit) begin
-      expected = sector_beat(lookup_tag, lookup_sector, lookup_version, k);
-      if (rd_rsp_data !== expected && !lookup_data_bad) begin
-        lookup_data_bad = 1'b1;
-        report_error($sformatf("lookup tag %09h sector %0d beat %0d: data %032h, expected %032h",
-                               lookup_tag, lookup_sector, k, rd_rsp_data, expected));
+      version  = beat_version(rd_rsp_data, lookup_tag, lookup_sector, k);
+      expected = sector_beat(lookup_tag, lookup_sector, version, k);
+      if (rd_rsp_data !== expected) begin
+        if (!lookup_data_bad) begin
+          lookup_data_bad = 1'b1;
+          report_error($sformatf("lookup tag %09h sector %0d beat %0d: data %032h is no version of the sector",
+                                 lookup_tag, lookup_sector, k, rd_rsp_data));
+        end
+      end else if (version != lookup_version && !lookup_torn) begin
+        lookup_torn = 1'b1;
+        report_error($sformatf("lookup tag %09h sector %0d accepted at cycle %0d: %s %0d, %s %0d (torn sector)",
+                               lookup_tag, lookup_sector, lookup_request_cycle,
+                               $sformatf("beats 0 to %0d hold version", k - 1), lookup_version,
+                               $sformatf("beat %0d holds version", k), version));
       end
       if (rd_rsp_last !== (k == BEATS_PER_SECTOR - 1)) begin
         report_error($sformatf("rd_rsp_last %0d on beat %0d of a hit", rd_rsp_last, k));
@@ -765,7 +781,12 @@ module hwb_tb;
         rd_req_valid <= 1'b0;
       end
     end
-    rd_rsp_ready <= core_random.chance(lookup_ready_percent);
+    if (lookup_stall_left > 0 && lookup_busy && lookup_beats >= lookup_stall_beats) begin
+      rd_rsp_ready <= 1'b0;
+      lookup_stall_left--;
+    end else begin
+      rd_rsp_ready <= core_random.chance(lookup_ready_percent);
+    end
 
     // A one-shot request stops the fabric once it is taken.
     if (dr_req_valid && dr_req_ready === 1'b1 && dr_req_mode == ONCE) begin
@@ -1153,6 +1174,15 @@ module hwb_tb;
     int          index;
     int          full_done [4];
     logic [7:0]  mask;
+    hwb_packet   older;
+    hwb_packet   front;
+    hwb_packet   current;
+    hwb_packet   p;
+    int          stall [4] = '{1, 4, 12, 24};
+    int          taken [4] = '{1, 6, 16, 31};
+    int          delay [3] = '{0, 60, 150};
+    int          issue;
+    int          n;
     model.strict         = 1'b1;
     dr_req_mode          = RANDOM;
     dr_req_percent       = 20;
@@ -1205,6 +1235,77 @@ module hwb_tb;
     end
     host_stall_percent = 0;
     wait_lookups();
+
+    // Directed cases below run alone with the fabric stopped.
+    lookup_percent       = 0;
+    lookup_ready_percent = 100;
+    dr_req_mode          = OFF;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+
+    // Packet writing sectors 2 to 7 of unit A, lookup of sector 5 issued
+    // meanwhile: the host takes a few beats and stalls for 200 cycles. The
+    // issue time steps one cycle at a time across the window in which the
+    // packet's command is taken, then 16 at a time until sector 5 is written.
+    older = write(0, fresh_tag(), 8'hFF);
+    wait_acked();
+    for (int k = 0; k < 76; k++) begin
+      issue = (k < 48) ? k : 56 + 16 * ((k - 48) / 4);
+      p     = write(0, older.tag, 8'hFC);
+      wait_started(p);
+      core_wait(issue);
+      lookup_stall_beats = stall[k % 4];
+      lookup_stall_left  = 200;
+      lookup(older.tag, 5);
+      wait_lookups();
+      wait_acked();
+    end
+
+    // Same behind a full-unit packet to another unit, so the command for A is
+    // compared while that packet's last sector is written. The issue time
+    // counts from the first packet's first beat and steps across the time
+    // from A's compare to its first sectors.
+    front = write(1, fresh_tag(), 8'hFF);
+    wait_acked();
+    for (int k = 0; k < 40; k++) begin
+      front = write(1, front.tag, 8'hFF);
+      p     = write(0, older.tag, 8'hFC);
+      wait_started(front);
+      core_wait(240 + 2 * k);
+      lookup_stall_beats = stall[k % 4];
+      lookup_stall_left  = 200;
+      lookup(older.tag, 5);
+      wait_lookups();
+      wait_acked();
+    end
+
+    // Lookup first, then a packet to its sector while rd_rsp_ready is low:
+    // the write waits for the read, so the response holds the old data.
+    current = write(1, fresh_tag(), 8'hFF);
+    wait_acked();
+    foreach (taken[i]) begin
+      foreach (delay[j]) begin
+        lookup_stall_beats = taken[i];
+        lookup_stall_left  = 200;
+        lookup(current.tag, 3);
+        n = 0;
+        while (!(lookup_busy && lookup_beats >= taken[i])) begin
+          core_wait(1);
+          if (++n > 2000) begin
+            report_error("lookup of sector 3 never reached its stall");
+            break;
+          end
+        end
+        core_wait(delay[j]);
+        p = write(1, current.tag, (j == 1) ? 8'h1C : 8'h08);
+        wait_lookups();
+        expect_lookup(current.tag, 3, 1, current.version[3]);
+        wait_acked();
+        current = p;
+      end
+    end
+    lookup(current.tag, 3);
+    wait_lookups();
+    expect_lookup(current.tag, 3, 1, current.version[3]);
   endtask
 
   // --------------------------------------------------------------------------
