@@ -393,7 +393,7 @@ module hwb_tb;
         if (latency > max_latency) begin
           max_latency = latency;
         end
-        if (latency > 8) begin
+        if (latency > 8 && !t.late_reported) begin
           report_error($sformatf("drain latency %0d cycles from acceptance to first beat", latency));
         end
       end
@@ -700,6 +700,15 @@ module hwb_tb;
             t.accept_cycle < last_transfer_end && core_cycle - last_ready_low > 8) begin
           report_error($sformatf("idle cycle between two transfers (accepted at cycle %0d, dr_ready last low at %0d)",
                                  t.accept_cycle, last_ready_low));
+        end
+      end
+      // A request with no transfer ahead must show its first beat by cycle 8.
+      if (drain_requests.size() > 0 && core_rst_n) begin
+        t = drain_requests[0];
+        if (t.beats == 0 && !t.latency_exempt && !t.late_reported && core_cycle - t.accept_cycle > 8) begin
+          t.late_reported = 1'b1;
+          report_error($sformatf("drain request accepted at cycle %0d has no first beat after 8 cycles",
+                                 t.accept_cycle));
         end
       end
       drain_hold_seen = (dr_valid === 1'b1) && !dr_ready;
@@ -2113,6 +2122,32 @@ module hwb_tb;
     end
   endtask
 
+  // One-shot requests in merge_at_accept and join_at_accept rise at every
+  // cycle from the write's first beat to ACCEPT_SWEEP - 1 cycles after it.
+  // One sector reaches the FIFO in 32 cycles, so the write's command is
+  // taken inside that range.
+  localparam int ACCEPT_SWEEP = 48;
+
+  // Cycles until the offer falls after a write starts with no request
+  // pending. The command met the page two edges earlier, which must lie
+  // inside the swept range.
+  task automatic offer_withdrawn(string name);
+    int n;
+    if (dr_req_ready !== 1'b1) begin
+      report_error($sformatf("%s: page not offered before the write", name));
+    end
+    n = 0;
+    while (dr_req_ready === 1'b1 && n < 200) begin
+      core_wait(1);
+      n++;
+    end
+    $display("%s: offer withdrawn %0d cycles after the first beat, requests swept over cycles 0 to %0d", name, n,
+             ACCEPT_SWEEP - 1);
+    if (n < 4 || n > ACCEPT_SWEEP - 4) begin
+      report_error($sformatf("%s: offer withdrawn %0d cycles after the first beat, outside the swept cycles", name, n));
+    end
+  endtask
+
   task automatic model_early_drain(int stream, logic [7:0] bad, logic [7:0] valid, string name);
     logic [35:0] page [$];
     hwb_packet   unit3;
@@ -2190,22 +2225,27 @@ module hwb_tb;
     void'(configure(RESET_STREAM_MAP, 0, 0));
     model_early_drain(2, 8'hFF, 8'h00, "early_drain_all_bad");
 
-    // merge_at_accept: the request rises around the cycle in which a rewrite merges
-    for (int k = 0; k < 12; k++) begin
+    // merge_at_accept: the request rises around the cycle in which a rewrite
+    // merges. The first pass has no request until the offer falls.
+    for (int k = -1; k < ACCEPT_SWEEP; k++) begin
       void'(configure(RESET_STREAM_MAP, 0, 0));
       fresh_tags(page, 4);
       write_page(6, page);
       wait_acked();
-      p = write(6, page[k % 3], 8'(1 << (k % 8)));
+      p = write(6, page[(k + 3) % 3], 8'(1 << ((k + 8) % 8)));
       wait_started(p);
-      core_wait(20 + 4 * k);
+      if (k < 0) begin
+        offer_withdrawn("merge_at_accept");
+      end else begin
+        core_wait(k);
+      end
       dr_req_mode = ONCE;
       wait_drained(page[3]);
       drain_single();
     end
 
     // join_at_accept: an aged one-unit page and a second unit allocated as the request rises
-    for (int k = 0; k < 8; k++) begin
+    for (int k = -1; k < ACCEPT_SWEEP; k++) begin
       void'(configure(RESET_STREAM_MAP, 1, 0));
       fresh_tags(page, 2);
       void'(write(7, page[0], 8'h01));
@@ -2213,7 +2253,11 @@ module hwb_tb;
       core_wait(400);
       p = write(7, page[1], 8'h03);
       wait_started(p);
-      core_wait(24 + 5 * k);
+      if (k < 0) begin
+        offer_withdrawn("join_at_accept");
+      end else begin
+        core_wait(k);
+      end
       dr_req_mode = ONCE;
       wait_drained(page[0]);
       drain_single();
@@ -2474,9 +2518,11 @@ module hwb_tb;
 
     run_clocks();
     case (test_name)
-      "workload": limit_cycles = 150000;
-      "random":   limit_cycles = 250000;
-      default:    limit_cycles = 150000;
+      "workload":     limit_cycles = 150000;
+      "merge_lookup": limit_cycles = 200000;
+      "random":       limit_cycles = 250000;
+      "model":        limit_cycles = 300000;
+      default:        limit_cycles = 150000;
     endcase
     fork
       begin
