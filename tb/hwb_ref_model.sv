@@ -226,6 +226,10 @@ package hwb_ref_model_pkg;
       return framing || (crc_discards != 0);
     endfunction
 
+    function bit carries_sectors();
+      return opcode == OP_WRITE && mask != 0;
+    endfunction
+
     // Position of mask sector number k (k-th set bit)
     function int sector_of(int k);
       int n;
@@ -640,8 +644,14 @@ package hwb_ref_model_pkg;
     // Core reset and power fail
     // ------------------------------------------------------------------------
 
-    function void core_reset(longint cycle);
+    // Only the packets that the core may have begun can be lost: the one
+    // whose sectors are written, the next one already compared, and one whose
+    // acknowledgement is under way. The losable count is of packets that carry
+    // sectors. Whole packets behind them are still in the FIFO and must be
+    // processed normally. A negative count loses every packet (FIFO reset).
+    function void core_reset(longint cycle, int losable);
       sector_history h;
+      int            begun;
       foreach (sectors[key]) begin
         h = sectors[key];
         for (int v = h.count(); v > h.dead_floor; v--) begin
@@ -657,9 +667,16 @@ package hwb_ref_model_pkg;
         end
         h.last_drained_end = cycle;
       end
+      begun = 0;
       foreach (outstanding[i]) begin
+        if (losable >= 0 && begun >= losable) begin
+          break;
+        end
         outstanding[i].droppable   = 1;
         outstanding[i].drop_is_bad = 1;
+        if (outstanding[i].carries_sectors()) begin
+          begun++;
+        end
       end
       crc_acked      = 0;
       frame_acked    = 0;
@@ -672,6 +689,16 @@ package hwb_ref_model_pkg;
       counters_exact = 0;
       power_failed   = 0;
       stream_map     = RESET_STREAM_MAP;
+    endfunction
+
+    // Both domains in reset together: the FIFO pointers are reset and every
+    // packet not yet acknowledged may be lost.
+    function void fifo_reset();
+      foreach (outstanding[i]) begin
+        outstanding[i].droppable   = 1;
+        outstanding[i].drop_is_bad = 1;
+      end
+      counters_exact = 0;
     endfunction
 
     function void power_fail();

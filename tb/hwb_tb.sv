@@ -145,6 +145,14 @@ module hwb_tb;
   int           core_reset_edges      = 0;
   int           core_since_release    = 0;
   bit           core_judge            = 1'b0;
+  int           reset_losable         = 3;
+  longint       core_release_cycle    = 0;
+
+  // clock edge times, for reset phases
+  realtime      core_edge_time        = 0;
+  realtime      core_edge_period      = 0;
+  realtime      host_edge_time        = 0;
+  realtime      host_edge_period      = 0;
 
   // drain fabric
   int           dr_req_mode           = OFF;
@@ -181,7 +189,7 @@ module hwb_tb;
   bit           lookup_busy           = 1'b0;
   logic [35:0]  lookup_tag;
   logic [2:0]   lookup_sector;
-  longint       lookup_request_cycle;
+  longint       lookup_request_cycle  = -1;
   int           lookup_beats;
   bit           lookup_hit;
   int           lookup_version;
@@ -232,10 +240,44 @@ module hwb_tb;
   endtask
 
   // ==========================================================================
+  // Reset inputs
+  // ==========================================================================
+
+  // A reset edge may fall in the same time step as a clock edge. The monitors
+  // then take the level from before the change, whatever order the processes
+  // run in, so that edge never counts as one after the reset edge.
+  logic    core_rst_before  = 1'b0;
+  logic    host_rst_before  = 1'b0;
+  realtime core_rst_changed = -1.0;
+  realtime host_rst_changed = -1.0;
+
+  task automatic set_core_reset(logic value);
+    core_rst_before  = core_rst_n;
+    core_rst_changed = $realtime;
+    core_rst_n       = value;
+  endtask
+
+  task automatic set_host_reset(logic value);
+    host_rst_before  = host_rst_n;
+    host_rst_changed = $realtime;
+    host_rst_n       = value;
+  endtask
+
+  function automatic logic core_reset_level();
+    return (core_rst_changed == $realtime) ? core_rst_before : core_rst_n;
+  endfunction
+
+  function automatic logic host_reset_level();
+    return (host_rst_changed == $realtime) ? host_rst_before : host_rst_n;
+  endfunction
+
+  // ==========================================================================
   // Host driver and write-port checks
   // ==========================================================================
 
   always @(posedge host_clk) begin : host_side
+    logic         core_level;
+    logic         host_level;
     logic [255:0] data;
     logic [63:0]  user;
     logic         last;
@@ -246,9 +288,13 @@ module hwb_tb;
     hwb_packet    p;
 
     host_cycle++;
-    host_reset_edges      = host_rst_n ? 0 : host_reset_edges + 1;
-    host_since_release    = host_rst_n ? host_since_release + 1 : 0;
-    core_reset_host_edges = core_rst_n ? 0 : core_reset_host_edges + 1;
+    host_edge_period      = $realtime - host_edge_time;
+    host_edge_time        = $realtime;
+    core_level            = core_reset_level();
+    host_level            = host_reset_level();
+    host_reset_edges      = host_level ? 0 : host_reset_edges + 1;
+    host_since_release    = host_level ? host_since_release + 1 : 0;
+    core_reset_host_edges = core_level ? 0 : core_reset_host_edges + 1;
     if (host_reset_edges >= 3) begin
       host_judge = 1'b1;
     end
@@ -266,10 +312,10 @@ module hwb_tb;
         report_error($sformatf("wr_tready high at host edge %0d of the core reset", core_reset_host_edges));
       end
     end
-    if (host_judge && host_rst_n && host_since_release > 1 && $isunknown(wr_tready)) begin
+    if (host_judge && host_level && host_since_release > 1 && $isunknown(wr_tready)) begin
       report_error("wr_tready unknown");
     end
-    if (wr_tvalid && wr_tready === 1'b0 && host_rst_n && core_rst_n) begin
+    if (wr_tvalid && wr_tready === 1'b0 && host_level && core_level) begin
       host_backpressure = 1'b1;
     end
 
@@ -299,12 +345,12 @@ module hwb_tb;
     // A reset cuts the packet in flight; the next accepted beat starts a packet.
     cut_now = 1'b0;
     if (host_number >= 0 && host_beat > 0) begin
-      if (!host_rst_n && !core_rst_n) begin
+      if (!host_level && !core_level) begin
         model.cut_by_core_reset(host_packet);
         host_packet = null;
         host_number = -1;
         cut_now     = 1'b1;
-      end else if (!host_rst_n) begin
+      end else if (!host_level) begin
         model.cut_by_host_reset(host_packet, host_reset_fall);
         host_packet = null;
         host_number = -1;
@@ -557,8 +603,8 @@ module hwb_tb;
   // Core reset of the bench state
   // --------------------------------------------------------------------------
 
-  task automatic core_reset_seen();
-    model.core_reset(core_cycle);
+  task automatic core_reset_seen(logic host_level);
+    model.core_reset(core_cycle, host_level ? reset_losable : -1);
     drain_requests.delete();
     lookup_busy      = 1'b0;
     drain_hold_seen  = 1'b0;
@@ -573,6 +619,8 @@ module hwb_tb;
   // --------------------------------------------------------------------------
 
   always @(posedge core_clk) begin : core_side
+    logic         core_level;
+    logic         host_level;
     bit           live;
     bit           in_reset;
     bit           busy_before;
@@ -581,8 +629,12 @@ module hwb_tb;
 
     core_cycle++;
     now_cycle          = core_cycle;
-    core_reset_edges   = core_rst_n ? 0 : core_reset_edges + 1;
-    core_since_release = core_rst_n ? core_since_release + 1 : 0;
+    core_edge_period   = $realtime - core_edge_time;
+    core_edge_time     = $realtime;
+    core_level         = core_reset_level();
+    host_level         = host_reset_level();
+    core_reset_edges   = core_level ? 0 : core_reset_edges + 1;
+    core_since_release = core_level ? core_since_release + 1 : 0;
     if (core_reset_edges >= 3) begin
       core_judge = 1'b1;
     end
@@ -590,6 +642,13 @@ module hwb_tb;
     // until the first edge after it rises.
     in_reset = core_reset_edges >= 2 || core_since_release == 1;
     live     = core_judge && core_reset_edges <= 1;
+
+    if (core_judge && !core_level && !host_level) begin
+      model.fifo_reset();
+    end
+    if (core_since_release == 1) begin
+      core_release_cycle = core_cycle;
+    end
 
     // ------------------------------------------------------------------------
     // Reset rules
@@ -676,7 +735,7 @@ module hwb_tb;
     // Drain port
     // ------------------------------------------------------------------------
     if (live) begin
-      if (drain_hold_seen && core_rst_n && (dr_valid !== 1'b1 || dr_data !== drain_hold_data ||
+      if (drain_hold_seen && core_level && (dr_valid !== 1'b1 || dr_data !== drain_hold_data ||
                                             dr_user !== drain_hold_user || dr_last !== drain_hold_last)) begin
         report_error("dr_valid or its payload changed before dr_ready");
       end
@@ -690,7 +749,7 @@ module hwb_tb;
       end
       if (dr_valid === 1'b1 && dr_ready) begin
         drain_beat();
-      end else if (dr_valid !== 1'b1 && drain_requests.size() > 0 && core_rst_n) begin
+      end else if (dr_valid !== 1'b1 && drain_requests.size() > 0 && core_level) begin
         t = drain_requests[0];
         if (t.beats > 0 && core_cycle - last_ready_low > 8 &&
             (t.flush || t.beats / BEATS_PER_UNIT != UNITS_PER_PAGE - 1)) begin
@@ -703,7 +762,7 @@ module hwb_tb;
         end
       end
       // A request with no transfer ahead must show its first beat by cycle 8.
-      if (drain_requests.size() > 0 && core_rst_n) begin
+      if (drain_requests.size() > 0 && core_level) begin
         t = drain_requests[0];
         if (t.beats == 0 && !t.latency_exempt && !t.late_reported && core_cycle - t.accept_cycle > 8) begin
           t.late_reported = 1'b1;
@@ -739,7 +798,7 @@ module hwb_tb;
     // ------------------------------------------------------------------------
     busy_before = lookup_busy;
     if (live) begin
-      if (lookup_hold_seen && core_rst_n && (rd_rsp_valid !== 1'b1 || rd_rsp_data !== lookup_hold_data ||
+      if (lookup_hold_seen && core_level && (rd_rsp_valid !== 1'b1 || rd_rsp_data !== lookup_hold_data ||
                                rd_rsp_last !== lookup_hold_last || rd_rsp_hit !== lookup_hold_hit)) begin
         report_error("rd_rsp_valid or its payload changed before rd_rsp_ready");
       end
@@ -769,7 +828,7 @@ module hwb_tb;
     // Core reset seen
     // ------------------------------------------------------------------------
     if (core_judge && core_reset_edges == 1) begin
-      core_reset_seen();
+      core_reset_seen(host_level);
     end
 
     // ------------------------------------------------------------------------
@@ -1017,15 +1076,15 @@ module hwb_tb;
   task automatic assert_reset(bit core, bit host, int host_cycles);
     #(core_period * 0.37);
     if (core) begin
-      core_rst_n = 1'b0;
+      set_core_reset(1'b0);
     end
     if (host) begin
-      host_rst_n = 1'b0;
+      set_host_reset(1'b0);
     end
     host_wait(host_cycles);
     #(host_period * 0.41);
-    core_rst_n = 1'b1;
-    host_rst_n = 1'b1;
+    set_core_reset(1'b1);
+    set_host_reset(1'b1);
   endtask
 
   // ==========================================================================
@@ -1768,19 +1827,129 @@ module hwb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Reset edge phases
+  // --------------------------------------------------------------------------
+
+  // A reset edge is placed at an offset in ps from a rising edge of core_clk
+  // (clock 0) or host_clk (clock 1). A negative offset counts back from the
+  // next edge, so -1 is 1 ps before it and 0 is the edge itself.
+  int phase_clock [8] = '{   0,    1,    0,    1,    0,    1,    0,    1};
+  int phase_ps    [8] = '{   1,    0,   -1,    1,    0,   -1,  420, 1370};
+  int core_phase_step = 0;
+  int host_phase_step = 0;
+
+  task automatic reset_edge_wait(int index);
+    realtime period;
+    int      offset;
+    if (phase_clock[index % 8] == 0) begin
+      @(posedge core_clk);
+      period = core_edge_period;
+    end else begin
+      @(posedge host_clk);
+      period = host_edge_period;
+    end
+    offset = phase_ps[index % 8];
+    if (offset < 0) begin
+      offset += int'(period * 1000.0);
+    end
+    if (offset > 0) begin
+      #(offset / 1000.0);
+    end
+  endtask
+
+  function automatic int ps_since(realtime edge_time, realtime period);
+    int value;
+    int period_ps;
+    value     = int'(($realtime - edge_time) * 1000.0);
+    period_ps = int'(period * 1000.0);
+    return (period_ps > 0) ? value % period_ps : value;
+  endfunction
+
+  function automatic void show_reset_edge(string name, string edge_name);
+    $display("%s %s at cycle %0d, %0d ps after core_clk and %0d ps after host_clk rose", name, edge_name, core_cycle,
+             ps_since(core_edge_time, core_edge_period), ps_since(host_edge_time, host_edge_period));
+  endfunction
+
+  // The edges take the next fall and rise phases, in different pairings.
+  function automatic void next_phases(ref int step, output int fall, output int rise);
+    fall = step % 8;
+    rise = (3 * step + 1) % 8;
+    step++;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Core reset alone in mid-traffic
   // --------------------------------------------------------------------------
 
+  // A lookup and a drain request are offered through the release, so they
+  // meet the first cycle in which their ready may rise. The logic leaves reset
+  // at the third edge after the release at the latest, and a registered ready
+  // is high one edge later.
   task automatic core_reset_pulse(int cycles);
-    #(core_period * 0.31);
-    core_rst_n = 1'b0;
-    core_wait(cycles);
-    #(core_period * 0.23);
-    core_rst_n = 1'b1;
+    int fall;
+    int rise;
+    next_phases(core_phase_step, fall, rise);
+    reset_edge_wait(fall);
+    set_core_reset(1'b0);
+    show_reset_edge("core reset", "falls");
+    core_wait(2);
+    dr_req_mode = ALWAYS;
+    if (!rd_req_valid && lookup_queue.size() == 0) begin
+      lookup((lookup_pool.size() > 0) ? lookup_pool[0] : fresh_tag(), 0);
+    end
+    core_wait(cycles - 2);
+    reset_edge_wait(rise);
+    set_core_reset(1'b1);
+    show_reset_edge("core reset", "rises");
+    core_wait(6);
+    if (lookup_request_cycle < core_release_cycle || lookup_request_cycle > core_release_cycle + 3) begin
+      report_error($sformatf("lookup offered through the core reset not taken by edge 4 after the release %s",
+                             $sformatf("(edge 1 at cycle %0d, taken at %0d)", core_release_cycle, lookup_request_cycle)));
+    end
+  endtask
+
+  // Wait until the host has been held in mid-packet by a full FIFO.
+  task automatic wait_backed_up(hwb_packet p);
+    int held;
+    int n;
+    held = 0;
+    n    = 0;
+    while (held < 100) begin
+      core_wait(1);
+      held = (host_number == p.number && host_beat > 0 && wr_tvalid && wr_tready === 1'b0) ? held + 1 : 0;
+      if (++n > 20000) begin
+        report_error($sformatf("FIFO never backed up with packet %0d in mid-packet", p.number));
+        return;
+      end
+    end
+  endtask
+
+  // Eight one-sector units fill bank 0 with the fabric stopped. The ninth
+  // command waits for a slot, and the two packets behind it stay whole in the
+  // FIFO while the host is held in the packet after them.
+  task automatic back_up_fifo(ref hwb_packet waiting [$], output hwb_packet cut, output hwb_packet next);
+    dr_req_mode = ALWAYS;
+    drain_everything();
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    wait_acked();
+    dr_req_mode = OFF;
+    waiting.delete();
+    for (int i = 0; i < 11; i++) begin
+      waiting.push_back(write(0, fresh_tag(), 8'h01));
+    end
+    cut  = write(1, fresh_tag(), 8'hFF);
+    next = write(1, fresh_tag(), 8'h01);
+    wait_backed_up(cut);
+    if (!waiting[7].acked || waiting[8].acked) begin
+      report_error("bank 0 did not stop the ninth one-sector unit");
+    end
   endtask
 
   task automatic test_core_reset();
-    int n;
+    hwb_packet waiting [$];
+    hwb_packet cut;
+    hwb_packet next;
+    int        n;
     model.strict         = 1'b0;
     dr_req_mode          = ALWAYS;
     dr_ready_mode        = RANDOM;
@@ -1835,14 +2004,42 @@ module hwb_tb;
     end
     core_wait(2000);
 
+    // FIFO backed up: only the waiting command's packet may be lost
+    traffic_on         = 1'b0;
+    host_stall_percent = 0;
+    lookup_percent     = 0;
+    dr_ready_mode      = ALWAYS;
+    back_up_fifo(waiting, cut, next);
+    reset_losable = 1;
+    core_reset_pulse(10);
+    reset_losable = 3;
+    void'(configure(RESET_STREAM_MAP, 3, 0));
+    wait_acked();
+    for (int i = 9; i < 11; i++) begin
+      if (!waiting[i].acked) begin
+        report_error($sformatf("packet %0d, whole in the FIFO at the core reset, not acknowledged", waiting[i].number));
+      end
+    end
+    if (!next.acked) begin
+      report_error("packet offered through the core reset not acknowledged");
+    end
+    lookup_percent     = 20;
+    host_stall_percent = 3;
+    dr_ready_mode      = RANDOM;
+    traffic_on         = 1'b1;
+    fork
+      traffic(8, 20);
+    join_none
+    core_wait(2000);
+
     // Both domains together
     #(core_period * 0.5);
-    core_rst_n = 1'b0;
-    host_rst_n = 1'b0;
+    set_core_reset(1'b0);
+    set_host_reset(1'b0);
     host_wait(10);
     #(host_period * 0.3);
-    host_rst_n = 1'b1;
-    core_rst_n = 1'b1;
+    set_host_reset(1'b1);
+    set_core_reset(1'b1);
     void'(configure(RESET_STREAM_MAP, 3, 0));
     core_wait(3000);
 
@@ -1854,20 +2051,32 @@ module hwb_tb;
   // Host reset alone in mid-traffic
   // --------------------------------------------------------------------------
 
+  // The host offers its next packet through the reset, so the packet meets
+  // the first cycle in which wr_tready rises, and a lookup meets the release.
   task automatic host_reset_pulse(int cycles);
-    #(host_period * 0.27);
-    host_rst_n = 1'b0;
+    int fall;
+    int rise;
+    next_phases(host_phase_step, fall, rise);
+    reset_edge_wait(fall);
+    set_host_reset(1'b0);
+    show_reset_edge("host reset", "falls");
     host_wait(cycles);
-    #(host_period * 0.19);
-    host_rst_n = 1'b1;
+    if (!rd_req_valid && lookup_queue.size() == 0) begin
+      lookup((lookup_pool.size() > 0) ? lookup_pool[0] : fresh_tag(), 1);
+    end
+    reset_edge_wait(rise);
+    set_host_reset(1'b1);
+    show_reset_edge("host reset", "rises");
   endtask
 
   task automatic test_host_reset();
     hwb_packet   cut;
     hwb_packet   next;
     hwb_packet   unit3;
+    hwb_packet   waiting [$];
     logic [35:0] busy_page [$];
     logic [35:0] page [$];
+    logic [35:0] tag;
     model.strict         = 1'b0;
     dr_req_mode          = ALWAYS;
     dr_ready_mode        = ALWAYS;
@@ -1922,14 +2131,58 @@ module hwb_tb;
     next.pause_cycles = 100000;
     wait_paused(next);
     #(host_period * 0.27);
-    host_rst_n        = 1'b0;
+    set_host_reset(1'b0);
     next.pause_cycles = 0;
     host_wait(9);
     #(host_period * 0.19);
-    host_rst_n = 1'b1;
+    set_host_reset(1'b1);
     wait_acked();
     if (!next.acked) begin
       report_error("packet offered during the host reset was not acknowledged");
+    end
+
+    // Streaming packets cut at spread beats and reset phases. Every second
+    // packet rewrites the unit cut before it, so the sectors it never
+    // completed must keep their older data.
+    tag = fresh_tag();
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) begin
+        tag = fresh_tag();
+        lookup_pool.push_back(tag);
+      end
+      cut  = write(i % 4, tag, 8'hFF);
+      next = write(i % 4, fresh_tag(), 8'h01);
+      wait_started(cut);
+      host_wait(6 + 15 * i);
+      host_reset_pulse(8 + i % 3);
+      wait_acked();
+      for (int s = 0; s < SECTORS; s++) begin
+        lookup(tag, s);
+      end
+      wait_lookups();
+      if (cut.acked) begin
+        report_error($sformatf("packet %0d cut by the host reset was acknowledged", cut.number));
+      end
+      if (!next.acked) begin
+        report_error($sformatf("packet %0d offered through the host reset not acknowledged", next.number));
+      end
+    end
+
+    // Host reset in mid-packet while whole packets wait in the FIFO: they are
+    // processed once the fabric frees a slot, and only the cut one is lost.
+    lookup_percent = 0;
+    back_up_fifo(waiting, cut, next);
+    host_reset_pulse(10);
+    core_wait(300);
+    dr_req_mode = ALWAYS;
+    wait_acked();
+    for (int i = 8; i < 11; i++) begin
+      if (!waiting[i].acked) begin
+        report_error($sformatf("packet %0d, in the FIFO at the host reset, not acknowledged", waiting[i].number));
+      end
+    end
+    if (cut.acked || !next.acked) begin
+      report_error("host reset with the FIFO full: cut packet acknowledged or next packet lost");
     end
   endtask
 
@@ -2538,12 +2791,12 @@ module hwb_tb;
     join_none
 
     // Power-on reset of both domains
-    core_rst_n = 1'b0;
-    host_rst_n = 1'b0;
+    set_core_reset(1'b0);
+    set_host_reset(1'b0);
     host_wait(12);
     #(host_period * 0.29);
-    host_rst_n = 1'b1;
-    core_rst_n = 1'b1;
+    set_host_reset(1'b1);
+    set_core_reset(1'b1);
     core_wait(8);
 
     case (test_name)
