@@ -94,13 +94,13 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports pf_n]
 # The synchronizer absorbs any arrival of pf_n, so there is no hold relation.
 set_false_path -hold -from [get_ports pf_n]
 
-# The resets assert asynchronously and are released through synchronizers.
+# Each reset enters a two-flop synchronizer of its own domain on both edges.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-# Removal at the reset synchronizer is settled by its second stage.
+# The synchronizer absorbs any arrival of the reset, so there is no hold relation.
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound host_rst_n to the host period at its own synchronizer.
 set_max_delay -ignore_clock_latency $host_period -from [get_ports host_rst_n]
-# Removal at the reset synchronizer is settled by its second stage.
+# The synchronizer absorbs any arrival of the reset, so there is no hold relation.
 set_false_path -hold -from [get_ports host_rst_n]
 
 # ----------------------------------------------------------------------------

@@ -2,33 +2,28 @@
 // hwb_reset_sync.sv  Reset synchronizer with reset status output
 // ============================================================================
 
-module hwb_reset_sync (
-  input  logic clk,
-  input  logic rst_async_n,
-  output logic rst_n,
-  output logic in_reset
+module hwb_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_async_n,
+  output logic [COPIES-1:0] rst_n,
+  output logic              in_reset
 );
 
-  logic [1:0] sync_n;
+  // Both edges of the reset pass two plain flops, so the reset reaches the
+  // logic and the clock gate enables only on a clock edge. Copies of the
+  // second stage share the first, so they assert and release together.
+  logic capture_n;
 
-  // Release synchronizer
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      sync_n <= '0;
-    end else begin
-      sync_n <= {sync_n[0], 1'b1};
-    end
+  always_ff @(posedge clk) begin
+    capture_n <= rst_async_n;
+    rst_n     <= {COPIES{capture_n}};
   end
 
-  assign rst_n = sync_n[1];
-
-  // Status for the other clock domain, a flop so that it can be synchronized
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      in_reset <= 1'b1;
-    end else begin
-      in_reset <= ~sync_n[1];
-    end
+  // Status for the other clock domain
+  always_ff @(posedge clk) begin
+    in_reset <= ~rst_n[0];
   end
 
 endmodule

@@ -66,25 +66,24 @@ module hwb_top
   logic pf_level;
   logic pf_seen;
 
-  hwb_reset_sync u_core_reset (
+  // A second copy of the core reset's last stage stands by the drain pins, so
+  // the gate on the drain handshake does not cross the die. Both copies take
+  // the same first stage, so the drain port closes in the same cycle as the
+  // other ports.
+  logic [1:0] core_resets;
+  logic       drain_reset_n;
+
+  hwb_reset_sync #(
+    .COPIES      (2)
+  ) u_core_reset (
     .clk         (core_clk),
     .rst_async_n (core_rst_n),
-    .rst_n       (core_reset_n),
+    .rst_n       (core_resets),
     .in_reset    (core_in_reset)
   );
 
-  // A second synchronizer of the core reset stands by the drain pins, so the
-  // gate on the drain handshake does not cross the die. It may release a
-  // cycle apart from the first, while the registers behind the port are
-  // still in reset, so the port shows nothing in either order.
-  logic drain_reset_n;
-
-  hwb_reset_sync u_drain_reset (
-    .clk         (core_clk),
-    .rst_async_n (core_rst_n),
-    .rst_n       (drain_reset_n),
-    .in_reset    ()
-  );
+  assign core_reset_n  = core_resets[0];
+  assign drain_reset_n = core_resets[1];
 
   hwb_reset_sync u_host_reset (
     .clk         (host_clk),
@@ -846,9 +845,9 @@ module hwb_top
   // ==========================================================================
   // Port handshakes in reset
   // ==========================================================================
-  // The synchronized reset asserts at once while the registers behind it
-  // clear at the next edge, so the port valid and ready outputs are gated
-  // with it to show no transfer in the cycle the reset arrives.
+  // The registers behind a port clear one edge after the synchronized reset
+  // falls, so the port valid and ready outputs are gated with it to show no
+  // transfer in that first cycle.
   assign dr_req_ready = drain_ready    & drain_reset_n;
   assign dr_valid     = drain_valid    & drain_reset_n;
   assign rd_req_ready = lookup_ready   & core_reset_n;
