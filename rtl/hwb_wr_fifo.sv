@@ -60,15 +60,12 @@ module hwb_wr_fifo
   // Reset status crossings
   // ==========================================================================
 
-  // Pointers and the entry stores are reset only while both domains are in
-  // reset. Each side ANDs its own reset, held HOLD cycles longer, with the
-  // other side's status taken through a synchronizer without reset, so a side
-  // still resets its pointers whenever the other side can see it in reset.
   logic core_reset_seen;
   logic core_reset_seen_ptr;
   logic host_reset_sync;
-  logic host_reset_seen_ptr;
   logic pf_host;
+  logic pointer_clear;
+  logic pointer_clear_core;
   logic host_ptr_rst_n;
   logic core_ptr_rst_n;
 
@@ -112,17 +109,15 @@ module hwb_wr_fifo
     .q     (host_reset_sync)
   );
 
-  hwb_sync2 #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_sync_host_reset_ptr (
-    .clk   (core_clk),
-    .rst_n (1'b1),
-    .d     (host_in_reset),
-    .q     (host_reset_seen_ptr)
-  );
+  // ==========================================================================
+  // Pointer clear
+  // ==========================================================================
 
-  // Both holds exceed the two synchronizer delays added together (about 10 ns)
+  // Only the host side decides to clear the pointers, when it is in reset and
+  // sees the core in reset, and the core clears whenever that decision
+  // reaches it. If each side judged the other's status, a reset that begins
+  // just as the other domain's reset ends would clear one side only, and the
+  // core would replay old words or the host would stall on a full FIFO.
   logic [HOST_HOLD-1:0] host_hold;
   logic [CORE_HOLD-1:0] core_hold;
 
@@ -142,8 +137,24 @@ module hwb_wr_fifo
     end
   end
 
-  assign host_ptr_rst_n = ~(host_hold[HOST_HOLD-1] & core_reset_seen_ptr);
-  assign core_ptr_rst_n = ~(core_hold[CORE_HOLD-1] & host_reset_seen_ptr);
+  // The clear lasts HOST_HOLD cycles past the host reset, until the core's
+  // pointers have cleared and their jump has passed the host synchronizers.
+  always_ff @(posedge host_clk) begin
+    pointer_clear <= host_hold[HOST_HOLD-1] & (pointer_clear | (~host_rst_n & core_reset_seen_ptr));
+  end
+
+  hwb_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_sync_pointer_clear (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (pointer_clear),
+    .q     (pointer_clear_core)
+  );
+
+  assign host_ptr_rst_n = ~pointer_clear;
+  assign core_ptr_rst_n = ~pointer_clear_core;
 
   // ==========================================================================
   // Host input registers
@@ -496,6 +507,7 @@ module hwb_wr_fifo
   assign entries_used  = write_ptr - read_ptr_host;
   assign commands_used = command_write - command_read_host;
   assign ready_next    = ~core_reset_seen
+                       & ~pointer_clear
                        & ~(restart_pending & ~restart)
                        & ~pf_host
                        & (entries_used <= PTR_W'(FIFO_DEPTH - 3))
@@ -638,7 +650,11 @@ module hwb_wr_fifo
 
   // Head group, loaded only while a committed group is visible. The command
   // and CRC stores are read with the pointers of before a take, and the cycle
-  // after a take is never used because head_valid is low in it.
+  // after a take is never used because head_valid is low in it. No group is
+  // shown for CORE_HOLD cycles (17.8 ns) after a core reset, because a
+  // pointer clear that the host decided on the core's reset status can still
+  // arrive then. The host's view of that status and the clear's way back take
+  // about 13 ns together.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       head_valid      <= 1'b0;
@@ -656,7 +672,7 @@ module hwb_wr_fifo
       head_sector     <= '0;
       head_rest       <= '0;
     end else begin
-      head_valid <= group_available & ~take;
+      head_valid <= group_available & ~take & ~core_hold[CORE_HOLD-1];
       if (group_available) begin
         {head_start, head_good, head_last, head_length} <= next_info;
         head_command    <= next_command;
