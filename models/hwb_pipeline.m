@@ -447,6 +447,8 @@ rule "clock"
 ==>
 var
   cmd_hit      : boolean;
+  cmd_wait     : boolean;
+  cmd_merge    : boolean;
   cmd_alloc    : boolean;
   cmd_slot     : SlotId;
   cmd_page     : PageId;
@@ -524,6 +526,7 @@ begin
 
   -- command compare
   cmd_hit   := false;
+  cmd_wait  := false;
   cmd_alloc := false;
   need_slot := false;
   if gear.state = GearCommand & !pf_seen then
@@ -555,6 +558,14 @@ begin
     end;
   end;
 
+  -- A merge whose mask holds the sector that a lookup is reading from the
+  -- same entry waits until the lookup has read it.
+  if FIX_WRITE_WAITS & cmd_hit & (lookup.state = LookupHeld | lookup.state = LookupReading) &
+     lookup.slot = cmd_slot & gear.mask[lookup.sector] then
+    cmd_wait := true;
+  end;
+  cmd_merge := cmd_hit & !cmd_wait;
+
   -- write port use in this cycle
   write_busy  := false;
   write_start := false;
@@ -569,12 +580,9 @@ begin
         write_sector := r;
       end;
     end;
-    if !(FIX_WRITE_WAITS & gear.data = DataGood & lookup.state = LookupReading &
-         lookup.slot = gear.slot & lookup.sector = write_sector) then
-      write_start := true;
-      write_busy  := gear.data = DataGood;
-      write_slot  := gear.slot;
-    end;
+    write_start := true;
+    write_busy  := gear.data = DataGood;
+    write_slot  := gear.slot;
   end;
 
   -- drain port
@@ -601,7 +609,7 @@ begin
           exists i : UnitIndex do i < page[p].count & entry[page[p].unit[i]].wait_older end then
       accept := false;
     end;
-    if FIX_MERGE_WINS & cmd_hit & entry[cmd_slot].page = p then
+    if FIX_MERGE_WINS & cmd_merge & entry[cmd_slot].page = p then
       accept := false;
     end;
     if FIX_MERGE_WINS & cmd_alloc & page[p].state = Open & cmd_page = p then
@@ -684,7 +692,9 @@ begin
     if write_busy & write_slot = e & write_sector = lookup.sector & lookup.beat > 0 then
       error "lookup read torn by a write of its sector";
     end;
-    if !(write_busy & write_slot = e) & !(drain_busy & drain_slot = e) then
+    -- The bank does not read a sector that an accepted packet has yet to write.
+    if !(FIX_WRITE_WAITS & entry[e].pending[lookup.sector]) &
+       !(write_busy & write_slot = e) & !(drain_busy & drain_slot = e) then
       if lookup.beat = BEATS - 1 then
         entry[e].held := false;
         undefine lookup;
@@ -781,9 +791,9 @@ begin
       undefine gear.tag;
       undefine gear.mask;
       gear.state := GearIdle;
-    elsif cmd_hit | cmd_alloc then
+    elsif cmd_merge | cmd_alloc then
       e := cmd_slot;
-      if cmd_hit then
+      if cmd_merge then
         entry[e].wip        := true;
         entry[e].full_write := Full(gear.mask);
         for r : SectorId do
