@@ -51,14 +51,16 @@ Port            Dir   Width  Clock      Meaning
 ``pf_n``        in    1      async      power fail, active low
 ==============  ====  =====  =========  =====================================
 
-A reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain, so the logic leaves reset at the second or
-third rising edge of its clock after the reset input rises. The logic behind a
-reset is reset synchronously, so its clock must run while the reset is low.
-Each reset must be held low for at least 8 cycles of its own clock. A reset of
-both domains must hold both inputs low together for at least 8 ``host_clk``
-cycles, because the FIFO pointers are reset only while both domains are in
-reset. In scan shift both clocks run at 10 ns.
+Both edges of a reset input pass a two-flop synchronizer of its own clock,
+so the logic sees a reset change only at a clock edge. The logic enters reset
+at the second rising edge of its clock after the input falls and leaves it at
+the second edge after the input rises, or at the third edge when the input
+changes within an edge's setup and hold window. Registers clear at the edge
+after that, and the banks one edge later. The clock must therefore run while
+the reset is low. Each reset must be held low for at least 8 cycles of its
+own clock. A reset of both domains must hold both inputs low together for at
+least 8 ``host_clk`` cycles, because the FIFO pointers are reset only while
+both domains are in reset. In scan shift both clocks run at 10 ns.
 
 No port accepts a transfer while the logic behind it is in reset. The
 ``wr_tready``, ``rd_req_ready`` and ``dr_req_ready`` outputs are low, and
@@ -85,8 +87,11 @@ Port            Dir   Width  Clock  Meaning
 ==============  ====  =====  =====  ==========================================
 
 ``wr_tready`` is low while the host domain is in reset, while the host side
-sees the core domain in reset, and while the FIFO is full. It may also fall
-after a power fail (section 9), which the host must not rely on.
+sees the core domain in reset, and while the FIFO is full. The host side sees
+a core reset at most 6 ``host_clk`` edges after ``core_rst_n`` falls, and
+``wr_tready`` rises at the earliest 12 ``host_clk`` edges after a reset of
+both domains ends. It may also fall after a power fail (section 9), which the
+host must not rely on.
 
 3.1 Command
 -----------
@@ -542,13 +547,21 @@ Reset             Effect
                   packet's remaining sectors and gives no acknowledgement. Its
                   sectors that were complete stand. A sector whose last beat
                   was accepted at least 4 host cycles before ``host_rst_n``
-                  fell is complete. The buffered units, drains, lookups and
-                  configuration are unaffected.
+                  fell is complete. Beats accepted after ``host_rst_n`` falls,
+                  until the host logic enters reset (section 2), are taken
+                  normally, and whether the packet that they complete is
+                  kept or dropped is free. The buffered units, drains,
+                  lookups and configuration are unaffected.
 ================  ================================================================
 
 The FIFO pointers keep their values through a reset of one domain, so no FIFO
-word is replayed or skipped. After either reset the first beat accepted on the
-write stream must start a packet.
+word is replayed or skipped. The host side alone decides that both domains are
+in reset and clears the pointers, and the core side follows it, so the two
+sides never clear apart. A host reset that begins less than about 10 ns after
+a core reset ends can therefore still find the core in reset, and the two
+then act as a reset of both domains: the FIFO is emptied and the whole packets
+in it are lost without acknowledgement. After either reset the first beat
+accepted on the write stream must start a packet.
 
 11. Ordering
 ============

@@ -219,17 +219,28 @@ resets to the value that means the other side is in reset, so ``wr_tready``
 stays low from the first edge of a host reset until the core is seen out of
 reset.
 
-Each reset enters through ``hwb_reset_sync``, which asserts asynchronously and
-releases after two edges of its clock. The synchronizers are the only
-registers with an asynchronous reset, because no ASAP7 scan flop has one.
-Every other register is reset synchronously. The synchronized reset is ORed
-into every clock-gate enable, so that gated registers see their reset and no
-control output is unknown after it.
+Each reset enters through ``hwb_reset_sync``, two plain flops of its own
+clock that take both edges of the reset input. A reset that asserted
+asynchronously would reach the synchronous reset logic and the clock-gate
+enables between clock edges, and a register that must survive it, such as
+the other side's FIFO pointer, could then capture a mixed value or see a
+short clock pulse. No register has an asynchronous reset, and every register
+is reset synchronously. The synchronized reset is ORed into every clock-gate
+enable, so that gated registers see their reset and no control output is
+unknown after it. The drain port's gate takes a second copy of the core
+synchronizer's last flop, placed by the drain pins, so all core ports close
+in the same cycle.
 
 The FIFO pointers are reset only while both domains are in reset, so a Gray
 pointer never jumps, and a reset of one side never replays or skips entries.
-After a reset of either domain the core drops its partial packet at the next
-packet-start flag, or once the host is in reset and the FIFO is empty.
+The host side alone decides that both domains are in reset, from its own
+reset and the synchronized core status, and clears its pointers. The clear
+crosses to the core through a synchronizer, and the core clears its own
+pointers when it sees it. Each side deciding alone, from statuses that cross
+at different times, cleared one side only when a host reset began just after
+a core reset ended, and the core then replayed old packets. After a reset of
+either domain the core drops its partial packet at the next packet-start flag,
+or once the host is in reset and the FIFO is empty.
 
 5. Test
 =======

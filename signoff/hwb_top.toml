@@ -102,12 +102,17 @@ reason = "power fail is an outside pin with no clock, taken into core_clk by a t
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "host_rst_n"]
-reason = "each outside reset asserts at once and is released through the reset synchronizer of its own domain"
+reason = "each outside reset passes, at both edges, the two-flop synchronizer of its own domain before any logic or clock gate"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_wr_fifo.group_write_gray", "u_wr_fifo.read_gray", "u_wr_fifo.command_read_gray"]
 reason = "Gray-coded FIFO pointers, of which one bit changes a step, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_wr_fifo.pointer_clear"]
+reason = "the host side's decision to clear the FIFO pointers, a level held until the core has cleared its own, into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -65,9 +65,10 @@ proc scan_clock_of {inst} {
   error "scan: no clock port behind [$inst getName]"
 }
 
-# The second stage of a synchronizer: the one register whose D pin the first
-# stage reaches, directly or through one gate (the synchronous reset or an
-# inverter)
+# The second stage of a synchronizer: a register whose D pin the first stage
+# reaches, directly or through one gate (the synchronous reset or an
+# inverter). Where copies of the second stage share the first, the one first
+# by name is taken.
 proc scan_next_stage {inst} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
@@ -101,10 +102,14 @@ proc scan_next_stage {inst} {
       }
     }
   }
-  if {[dict size $stages] != 1} {
+  if {[dict size $stages] == 0} {
     return NULL
   }
-  return [lindex [dict keys $stages] 0]
+  set names [dict create]
+  foreach stage [dict keys $stages] {
+    dict set names [$stage getName] $stage
+  }
+  return [dict get $names [lindex [lsort [dict keys $names]] 0]]
 }
 
 # ============================================================================

@@ -5,8 +5,7 @@
 # The kit has no scan cell with the pins of a plain flip-flop, so each one is
 # rebuilt under its own name with the scan twin of the same drive and Vt.
 # The enable joins scan_en now. Scan inputs stay open until the chains are
-# stitched by location after a first placement. The reset synchronizers keep
-# their flip-flops with asynchronous clear, which have no scan twin.
+# stitched by location after a first placement.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
