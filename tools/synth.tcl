@@ -26,9 +26,8 @@ foreach vt $::env(SYNTH_VTS) {
 
 # The platform bars the fractional drives for pin access. Flip-flops without
 # a scan twin are barred so that every register can take a scan cell after
-# the floorplan; scan cells themselves come in only then. The flip-flop with
-# an asynchronous clear stays free for the reset synchronizers alone, which
-# are the only registers that the RTL resets asynchronously.
+# the floorplan; scan cells themselves come in only then. No register of the
+# RTL has an asynchronous reset.
 set_dont_use {
   *x1p*_ASAP7*
   *xp*_ASAP7*
