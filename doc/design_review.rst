@@ -6,9 +6,11 @@ Meltemi-HWB design review
 ===========
 
 The design was reviewed against its requirements before RTL work, by working
-concrete cases through it and recomputing its budgets. Every finding below
-was shown with a failing case, and the design was changed before any RTL was
-written. R13 and R14 came from a second pass over the changed design. The
+concrete cases through it and recomputing its budgets. Findings R1 to R12
+were each shown with a failing case, and the design was changed before any
+RTL was written. R13 to R17 came from a second review of the plan, whose cases were
+worked against the design as built. R15 and R17 held for the plan but not for
+the design, whose tests passed, and the other three changed it. The
 compare-and-allocate loop, the clock insertion and the area budgets drew no
 finding that could be shown. The table below gives each finding with its
 severity, its fix and the test or run that covers it. Bench runs are named by
@@ -161,6 +163,46 @@ cases by their names in the Meltemi-HWB protocol models, section 9.
        ``model`` (``newest_copy_dropped``, ``new_copy_joins_chosen_page``,
        ``lookup_of_drained_unit``), ``random`` seeds 26 and 34, pipeline
        model (fault run ``newest_release``)
+   * - R15
+     - A lookup has read part of a sector and waits on ``rd_rsp_ready`` when
+       a write of that sector starts. The write wins the slot port, and the
+       rest of the response comes from the new data with no sign of the mix.
+     - high
+     - A write command whose mask holds the sector under read waits at
+       compare-and-allocate until the bank has read it, and the bank does not
+       read a sector that an accepted packet has yet to write. Both holds
+       were in the design before this case was worked, and its test passed.
+     - every lookup in every run checks for one whole version of the sector;
+       ``merge_lookup`` sweeps the lookup's start and stall against a packet
+       already writing the unit and against one arriving during the stall;
+       pipeline model (fault run ``write_waits``)
+   * - R16
+     - A reset of one domain alone reaches the logic between clock edges,
+       because it asserted asynchronously into synchronous reset logic and
+       clock-gate enables, so the other side's FIFO pointer can capture a
+       mixed value. A host reset that began just after a core reset ended
+       cleared the core's pointers alone and old packets were replayed.
+     - high
+     - Both edges of each reset pass a two-flop synchronizer of its own
+       clock, and no register has an asynchronous reset. The host side alone
+       decides a pointer clear, and the core follows it through a
+       synchronizer.
+     - ``core_reset`` and ``host_reset`` with reset edges at eight phases
+       against both clocks, a backed-up FIFO and resets of the two domains
+       close together; the four-state run after reset
+   * - R17
+     - A drain request is accepted in the cycle in which a write command
+       matches a unit of the only eligible page. The merge wins the unit, the
+       page has a write in progress, and its first beat misses the 8-cycle
+       limit.
+     - high
+     - The offered page is locked against merges from the cycle before the
+       offer until its acceptance reaches the table (change C4), so a
+       command that meets it waits. This was in the design before this case
+       was worked, and its test passed.
+     - ``model`` (``merge_at_accept`` and ``join_at_accept`` with the request
+       at every cycle across the command's arrival), the drain latency check
+       on every request
 
 2. Changes since the review
 ===========================

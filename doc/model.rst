@@ -223,9 +223,9 @@ which took 3 min 19 s in all.
      - no error
    * - ``pipeline_lookup``
      - no power fail, early packet end or CRC discard, no liveness
-     - 283,803
-     - 1,835,037
-     - 21 s
+     - 269,700
+     - 1,757,160
+     - 12 s
      - no error
    * - ``pipeline_flush``
      - no lookups, no liveness
@@ -362,10 +362,12 @@ specification takes them over.
      - choice
      - none
    * - 9
-     - The gearbox does not start a sector whose slot and sector a lookup is
-       reading. The write FIFO absorbs the wait. A write that starts during the
-       read otherwise wins the slot port, and the lookup returns old and new
-       beats mixed.
+     - A write command whose mask holds the sector that a lookup is reading
+       from the same entry waits at compare-and-allocate until the lookup has
+       read it, and the bank does not read a sector that an accepted packet
+       has yet to write. A write that starts during the read otherwise wins
+       the slot port, and the lookup returns old and new beats mixed. Either
+       hold alone still lets a read be torn.
      - pipeline
      - ``write_waits``
    * - 10
