@@ -196,6 +196,7 @@ package hwb_ref_model_pkg;
     bit          sent;
     bit          cut;
     bit          cut_by_core;
+    bit          in_window;
     bit          droppable;
     bit          drop_is_bad;
     bit          acked;
@@ -522,6 +523,35 @@ package hwb_ref_model_pkg;
       end
     endfunction
 
+    // The packet ended after host_rst_n fell but before the host logic
+    // entered reset, so it may be kept or dropped. If dropped, its sectors
+    // complete 4 host cycles before the reset stand as for a cut packet.
+    function void sent_in_reset_window(hwb_packet p, longint reset_host_cycle);
+      sector_history h;
+      p.in_window = 1;
+      p.droppable = 1;
+      counters_exact = 0;
+      if (!p.framing) begin
+        frame_possible++;
+      end
+      for (int s = 0; s < SECTORS; s++) begin
+        if (p.mask[s] && p.opcode == OP_WRITE) begin
+          h = history(p.tag, s);
+          if (h.kind[p.version[s] - 1] != GOOD) begin
+            continue;
+          end
+          if (p.sector_end_host[s] <= reset_host_cycle - 4) begin
+            h.required[p.version[s] - 1] = 1;
+            if (p.version[s] > h.newest_required) begin
+              h.newest_required = p.version[s];
+            end
+          end else begin
+            h.kind[p.version[s] - 1] = OPTIONAL;
+          end
+        end
+      end
+    endfunction
+
     // The host abandoned its packet because the core was reset. Whether its
     // complete sectors are written depends on where the core stood.
     function void cut_by_core_reset(hwb_packet p);
@@ -618,6 +648,11 @@ package hwb_ref_model_pkg;
           if (p.mask[s]) begin
             h = history(p.tag, s);
             h.ack_cycle[p.version[s] - 1] = cycle;
+            // An acknowledged packet kept every sector, also those that were
+            // optional while it might have been dropped.
+            if (p.in_window && h.kind[p.version[s] - 1] == OPTIONAL) begin
+              h.kind[p.version[s] - 1] = GOOD;
+            end
             if (h.kind[p.version[s] - 1] == GOOD) begin
               h.required[p.version[s] - 1] = 1;
               if (p.version[s] > h.newest_required) begin
@@ -691,8 +726,9 @@ package hwb_ref_model_pkg;
       stream_map     = RESET_STREAM_MAP;
     endfunction
 
-    // Both domains in reset together: the FIFO pointers are reset and every
-    // packet not yet acknowledged may be lost.
+    // Both domains in reset together, or a host reset that begins just after
+    // a core reset ends: the FIFO pointers are reset and every packet not yet
+    // acknowledged may be lost.
     function void fifo_reset();
       foreach (outstanding[i]) begin
         outstanding[i].droppable   = 1;

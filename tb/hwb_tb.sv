@@ -136,6 +136,8 @@ module hwb_tb;
   int           host_reset_edges      = 0;
   int           host_since_release    = 0;
   int           core_reset_host_edges = 0;
+  int           both_low_edges        = 0;
+  int           both_release_edges    = 0;
   bit           host_judge            = 1'b0;
   longint       host_reset_fall       = 0;
   bit           host_backpressure     = 1'b0;
@@ -250,11 +252,19 @@ module hwb_tb;
   logic    host_rst_before  = 1'b0;
   realtime core_rst_changed = -1.0;
   realtime host_rst_changed = -1.0;
+  realtime core_rst_rose    = -1000.0;
+
+  // A host reset that begins less than this many ns after a core reset ends
+  // may still find the core in reset and then empty the FIFO.
+  localparam real NEAR_MISS_NS = 10.0;
 
   task automatic set_core_reset(logic value);
     core_rst_before  = core_rst_n;
     core_rst_changed = $realtime;
     core_rst_n       = value;
+    if (value && !core_rst_before) begin
+      core_rst_rose = $realtime;
+    end
   endtask
 
   task automatic set_host_reset(logic value);
@@ -302,13 +312,30 @@ module hwb_tb;
       host_reset_fall = host_cycle - 1;
     end
 
+    // A reset of both domains lasts 8 host edges or more and ends at the
+    // first edge at which either input is high.
+    if (!host_level && !core_level) begin
+      both_low_edges     = both_low_edges + 1;
+      both_release_edges = 0;
+    end else if (both_low_edges >= 8 && both_release_edges < 12) begin
+      both_release_edges++;
+    end else begin
+      both_low_edges     = 0;
+      both_release_edges = 0;
+    end
+
     // Reset rules
+    // The host logic is in reset from the second edge after host_rst_n falls,
+    // so wr_tready is low from the third. It sees a core reset at the sixth
+    // edge after core_rst_n falls at the latest, and so is low from the seventh.
     if (host_judge && wr_tready === 1'b1) begin
-      if (host_reset_edges >= 2) begin
+      if (host_reset_edges >= 3) begin
         report_error($sformatf("wr_tready high at host edge %0d of the host reset", host_reset_edges));
       end else if (host_since_release == 1) begin
         report_error("wr_tready high at the first host edge after the host reset");
-      end else if (core_reset_host_edges >= 4) begin
+      end else if (both_release_edges >= 1) begin
+        report_error($sformatf("wr_tready high at host edge %0d after a reset of both domains", both_release_edges));
+      end else if (core_reset_host_edges >= 7) begin
         report_error($sformatf("wr_tready high at host edge %0d of the core reset", core_reset_host_edges));
       end
     end
@@ -335,6 +362,9 @@ module hwb_tb;
       end
       if (host_beat == p.beats - 1) begin
         model.packet_sent(p);
+        if (!host_level) begin
+          model.sent_in_reset_window(p, host_reset_fall);
+        end
         host_packet = null;
         host_number = -1;
       end else begin
@@ -342,7 +372,14 @@ module hwb_tb;
       end
     end
 
-    // A reset cuts the packet in flight; the next accepted beat starts a packet.
+    // Near-miss reset pair
+    if (host_reset_edges == 1 && (!core_level || host_rst_changed - core_rst_rose < NEAR_MISS_NS)) begin
+      model.fifo_reset();
+    end
+
+    // The host keeps streaming until its logic enters reset, and the packet
+    // in flight is then cut. A core reset cuts it at once. The next accepted
+    // beat starts a packet.
     cut_now = 1'b0;
     if (host_number >= 0 && host_beat > 0) begin
       if (!host_level && !core_level) begin
@@ -350,7 +387,7 @@ module hwb_tb;
         host_packet = null;
         host_number = -1;
         cut_now     = 1'b1;
-      end else if (!host_level) begin
+      end else if (host_reset_edges >= 2) begin
         model.cut_by_host_reset(host_packet, host_reset_fall);
         host_packet = null;
         host_number = -1;
@@ -638,10 +675,11 @@ module hwb_tb;
     if (core_reset_edges >= 3) begin
       core_judge = 1'b1;
     end
-    // The logic is in reset from the first edge after the reset input falls
-    // until the first edge after it rises.
-    in_reset = core_reset_edges >= 2 || core_since_release == 1;
-    live     = core_judge && core_reset_edges <= 1;
+    // The logic enters reset at the second edge after the reset input falls,
+    // so the ports show it from the third edge until the first edge after
+    // the release. Transfers at the first two edges are real.
+    in_reset = core_reset_edges >= 3 || core_since_release == 1;
+    live     = core_judge && core_reset_edges <= 2;
 
     if (core_judge && !core_level && !host_level) begin
       model.fifo_reset();
@@ -660,11 +698,12 @@ module hwb_tb;
       if (dr_req_ready !== 1'b0) begin
         report_error("dr_req_ready not low while the core is in reset");
       end
-    end
-    if (core_judge && core_reset_edges >= 2) begin
       if (dr_valid !== 1'b0 || rd_rsp_valid !== 1'b0 || st_ack_valid !== 1'b0) begin
         report_error("dr_valid, rd_rsp_valid or st_ack_valid not low in core reset");
       end
+    end
+    // Registers clear one edge after the logic enters reset.
+    if (core_judge && core_reset_edges >= 4) begin
       if (st_free_units !== 6'd32 || st_crc_errors !== 16'd0 || st_frame_errors !== 16'd0 ||
           st_flush_busy !== 1'b0 || st_flush_done !== 1'b0) begin
         report_error("status outputs not at their reset values in core reset");
@@ -827,7 +866,7 @@ module hwb_tb;
     // ------------------------------------------------------------------------
     // Core reset seen
     // ------------------------------------------------------------------------
-    if (core_judge && core_reset_edges == 1) begin
+    if (core_judge && core_reset_edges == 2) begin
       core_reset_seen(host_level);
     end
 
@@ -1881,10 +1920,11 @@ module hwb_tb;
   // Core reset alone in mid-traffic
   // --------------------------------------------------------------------------
 
-  // A lookup and a drain request are offered through the release, so they
-  // meet the first cycle in which their ready may rise. The logic leaves reset
-  // at the third edge after the release at the latest, and a registered ready
-  // is high one edge later.
+  // A lookup and a drain request are offered from the third edge of the
+  // reset, when the ports are closed, through the release, so they meet the
+  // first cycle in which their ready may rise. The logic leaves reset at the
+  // third edge after the release at the latest, and a registered ready is
+  // high one edge later.
   task automatic core_reset_pulse(int cycles);
     int fall;
     int rise;
@@ -1892,12 +1932,12 @@ module hwb_tb;
     reset_edge_wait(fall);
     set_core_reset(1'b0);
     show_reset_edge("core reset", "falls");
-    core_wait(2);
+    core_wait(3);
     dr_req_mode = ALWAYS;
     if (!rd_req_valid && lookup_queue.size() == 0) begin
       lookup((lookup_pool.size() > 0) ? lookup_pool[0] : fresh_tag(), 0);
     end
-    core_wait(cycles - 2);
+    core_wait(cycles - 3);
     reset_edge_wait(rise);
     set_core_reset(1'b1);
     show_reset_edge("core reset", "rises");
@@ -2125,13 +2165,14 @@ module hwb_tb;
     wait_drained(page[3]);
     check_page(page, 4, 8'h07, "early drain cut by a host reset");
 
-    // Idle host, a packet offered during the reset
+    // Idle host, a packet offered once the host logic is in reset
     next = write(3, fresh_tag(), 8'h0F);
     next.pause_beat   = 0;
     next.pause_cycles = 100000;
     wait_paused(next);
     #(host_period * 0.27);
     set_host_reset(1'b0);
+    host_wait(2);
     next.pause_cycles = 0;
     host_wait(9);
     #(host_period * 0.19);
