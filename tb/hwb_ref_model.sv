@@ -684,6 +684,9 @@ package hwb_ref_model_pkg;
     // acknowledgement is under way. The losable count is of packets that carry
     // sectors. Whole packets behind them are still in the FIFO and must be
     // processed normally. A negative count loses every packet (FIFO reset).
+    // A cut packet that no later acknowledgement has passed may still be in
+    // the FIFO, and its complete sectors are then written after the reset, so
+    // it ends the old data only when the FIFO is reset too.
     function void core_reset(longint cycle, int losable);
       sector_history h;
       int            begun;
@@ -691,7 +694,7 @@ package hwb_ref_model_pkg;
         h = sectors[key];
         for (int v = h.count(); v > h.dead_floor; v--) begin
           if (packets[h.packet[v - 1]].acked || packets[h.packet[v - 1]].dropped ||
-              (packets[h.packet[v - 1]].cut && !packets[h.packet[v - 1]].cut_by_core)) begin
+              (packets[h.packet[v - 1]].cut && losable < 0)) begin
             h.dead_floor = v;
             break;
           end

@@ -2112,6 +2112,7 @@ module hwb_tb;
   task automatic test_host_reset();
     hwb_packet   cut;
     hwb_packet   next;
+    hwb_packet   tail;
     hwb_packet   unit3;
     hwb_packet   waiting [$];
     logic [35:0] busy_page [$];
@@ -2209,6 +2210,36 @@ module hwb_tb;
       end
     end
 
+    // Packets whose last beat comes at the first or second edge after the
+    // host reset falls, before the host logic is in reset: each may be kept or
+    // dropped, its first sector stands, and the stream goes on after it.
+    for (int k = 1; k <= 2; k++) begin
+      tail = write(k, fresh_tag(), 8'h03);
+      void'(write(k, fresh_tag(), 8'h01));
+      next = write(k, fresh_tag(), 8'h01);
+      while (!(host_number == tail.number && host_beat == tail.beats - k && wr_tvalid)) begin
+        @(posedge host_clk);
+        #(host_period * 0.1);
+      end
+      #(host_period * 0.2);
+      set_host_reset(1'b0);
+      show_reset_edge("host reset", "falls");
+      host_wait(10);
+      #(host_period * 0.33);
+      set_host_reset(1'b1);
+      wait_acked();
+      if (!drained(tail.tag)) begin
+        lookup(tail.tag, 0);
+        wait_lookups();
+        expect_lookup(tail.tag, 0, 1, tail.version[0]);
+      end
+      if (!next.acked) begin
+        report_error($sformatf("packet %0d offered after a host reset not acknowledged", next.number));
+      end
+      $display("packet %0d ended at host edge %0d of the host reset and was %s", tail.number, k,
+               tail.acked ? "kept" : "dropped");
+    end
+
     // Host reset in mid-packet while whole packets wait in the FIFO: they are
     // processed once the fabric frees a slot, and only the cut one is lost.
     lookup_percent = 0;
@@ -2225,6 +2256,109 @@ module hwb_tb;
     if (cut.acked || !next.acked) begin
       report_error("host reset with the FIFO full: cut packet acknowledged or next packet lost");
     end
+
+    // Host reset close to a core reset, before and after it
+    foreach (pair_gaps[i]) begin
+      reset_pair(pair_gaps[i]);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Host reset close to a core reset
+  // --------------------------------------------------------------------------
+
+  // A positive gap in ns starts the host reset that long after the core reset
+  // ends, and a negative one ends it that long before the core reset begins.
+  int pair_gaps [7] = '{4, 8, 12, 16, -8, -12, -16};
+
+  // Whole packets wait in the backed-up FIFO and the host is held in
+  // mid-packet with more packets queued. Only a pair that may act as a reset
+  // of both domains may lose the whole packets, and the stream must go on.
+  task automatic reset_pair(int gap_ns);
+    hwb_packet waiting [$];
+    hwb_packet cut;
+    hwb_packet next;
+    hwb_packet after [$];
+    string     name;
+    bit        fifo_losable;
+    int        fall;
+    int        rise;
+    int        n;
+
+    back_up_fifo(waiting, cut, next);
+    for (int i = 0; i < 4; i++) begin
+      after.push_back(write(1 + i % 3, fresh_tag(), 8'h03));
+    end
+    reset_losable = 1;
+    fifo_losable  = gap_ns > 0 && gap_ns < NEAR_MISS_NS;
+    if (gap_ns > 0) begin
+      name = $sformatf("host reset %0d ns after a core reset", gap_ns);
+      next_phases(core_phase_step, fall, rise);
+      reset_edge_wait(fall);
+      set_core_reset(1'b0);
+      core_wait(10);
+      reset_edge_wait(rise);
+      set_core_reset(1'b1);
+      show_reset_edge("core reset", "rises");
+      #(gap_ns * 1.0);
+      set_host_reset(1'b0);
+      show_reset_edge("host reset", "falls");
+      host_wait(10);
+      #(host_period * 0.37);
+      set_host_reset(1'b1);
+    end else begin
+      name = $sformatf("host reset %0d ns before a core reset", -gap_ns);
+      next_phases(host_phase_step, fall, rise);
+      reset_edge_wait(fall);
+      set_host_reset(1'b0);
+      host_wait(10);
+      reset_edge_wait(rise);
+      set_host_reset(1'b1);
+      show_reset_edge("host reset", "rises");
+      #(-gap_ns * 1.0);
+      set_core_reset(1'b0);
+      show_reset_edge("core reset", "falls");
+      core_wait(10);
+      #(core_period * 0.37);
+      set_core_reset(1'b1);
+    end
+    core_wait(20);
+    reset_losable = 3;
+    n = 0;
+    while (!after[after.size() - 1].acked) begin
+      core_wait(1);
+      if (++n > 20000) begin
+        report_error($sformatf("%s: write stream stalled, packet %0d not acknowledged", name,
+                               after[after.size() - 1].number));
+        return;
+      end
+    end
+    wait_acked();
+
+    for (int i = 9; i < 11; i++) begin
+      if (!waiting[i].acked && !fifo_losable) begin
+        report_error($sformatf("%s: packet %0d, whole in the FIFO, lost", name, waiting[i].number));
+      end
+    end
+    if (cut.acked) begin
+      report_error($sformatf("%s: packet %0d cut in mid-packet was acknowledged", name, cut.number));
+    end
+    foreach (after[i]) begin
+      if (!after[i].acked) begin
+        report_error($sformatf("%s: packet %0d sent after the pair not acknowledged", name, after[i].number));
+      end
+    end
+
+    // Packets that the core reset discarded stay gone, and kept ones answer
+    lookup(waiting[0].tag, 0);
+    lookup(waiting[10].tag, 0);
+    lookup(after[3].tag, 1);
+    wait_lookups();
+    expect_lookup(waiting[0].tag, 0, 0, 0);
+    expect_lookup(waiting[10].tag, 0, waiting[10].acked, waiting[10].version[0]);
+    expect_lookup(after[3].tag, 1, 1, after[3].version[1]);
+    $display("%s: packet %0d %s, packet %0d %s", name, waiting[9].number, waiting[9].acked ? "kept" : "lost",
+             waiting[10].number, waiting[10].acked ? "kept" : "lost");
   endtask
 
   // --------------------------------------------------------------------------
