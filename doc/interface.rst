@@ -380,8 +380,11 @@ packet end.
 Count the rising edge at which a request is accepted as cycle 0. While
 ``dr_ready`` is high from that edge on, the transfer's first beat has
 ``dr_valid`` high at cycle 8 or earlier. When the previous transfer is still
-running, its remaining beats leave first, and the first beat of the new
-transfer follows its last beat with no idle cycle.
+running, its remaining beats leave first. If its last beat leaves at cycle 6
+or later, the first beat of the new transfer follows that last beat with no
+idle cycle. A request taken later than that, when the offer or the fabric
+came late, has its first beat at the cycle given below, and the port idles
+in between.
 
 As built, the first beat of a transfer taken while no other is sending is
 transferred at edge 6. It is transferred at edge 7 when the page's first unit

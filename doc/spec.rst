@@ -216,8 +216,8 @@ interface specification gives at the ports.
 is the only data crossing. ``pf_n``, both resets and the reset status of each
 domain cross through ``hwb_sync2`` wrappers. Each reset-status synchronizer
 resets to the value that means the other side is in reset, so ``wr_tready``
-stays low from the first edge of a host reset until the core is seen out of
-reset.
+stays low from the edge at which the host logic enters reset until the core
+is seen out of reset.
 
 Each reset enters through ``hwb_reset_sync``, two plain flops of its own
 clock that take both edges of the reset input. A reset that asserted

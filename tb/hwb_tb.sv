@@ -795,7 +795,7 @@ module hwb_tb;
           report_error($sformatf("dr_valid low inside a transfer at beat %0d", t.beats));
         end
         if (t.beats == 0 && t.after_running && !t.latency_exempt && last_transfer_end == core_cycle - 1 &&
-            t.accept_cycle < last_transfer_end && core_cycle - last_ready_low > 8) begin
+            last_transfer_end - t.accept_cycle >= 6 && core_cycle - last_ready_low > 8) begin
           report_error($sformatf("idle cycle between two transfers (accepted at cycle %0d, dr_ready last low at %0d)",
                                  t.accept_cycle, last_ready_low));
         end
