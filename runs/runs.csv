@@ -23,3 +23,20 @@ top-route-3,hwb_top,5_route,-164.0,-39044.9,-21.5,1790,0,8297.0,4904ed3
 top-signoff-2,hwb_top,signoff,-152.7,-32480.0,-22.6,,7926,8059.4,4904ed3
 top-eco-1,hwb_top,6_eco,-161.8,-36785.6,-42.2,,0,,a1a1897
 top-signoff-3,hwb_top,signoff,-152.7,-32480.0,-22.6,,7926,8059.4,4904ed3
+top-place-8,hwb_top,3_place,-113.2,-2273.3,19.0,710,,6973.1,f52f6d0
+top-place-9,hwb_top,3_place,-248.4,-5968.8,35.0,112,,7118.4,f52f6d0
+top-place-10,hwb_top,3_place,-307.2,-116575.3,34.4,,,8885.7,f52f6d0
+top-place-11,hwb_top,3_place,-320.2,-153767.8,34.8,,,7958.6,f52f6d0
+top-place-12,hwb_top,3_place,0.3,0.0,33.2,,,7234.8,f52f6d0
+top-place-12,hwb_top,4_cts,-56.1,-208.9,10.1,,,7636.1,f52f6d0
+top-place-13,hwb_top,3_place,-137.2,-5248.5,33.2,,,7485.2,f52f6d0
+top-place-14,hwb_top,3_place,-136.3,-3141.3,12.8,13343,,7165.8,f52f6d0
+top-place-15,hwb_top,3_place,-776.5,-330651.3,30.7,23519,,7461.9,f52f6d0
+top-place-16,hwb_top,3_place,-7.7,-7.7,33.8,11307,,7052.3,f52f6d0
+top-place-16,hwb_top,4_cts,-67.6,-150.3,10.0,,,7146.1,f52f6d0
+top-route-4,hwb_top,3_place,-38.7,-38.7,38.9,,,,2d59968
+top-route-4,hwb_top,4_cts,-103.5,-976.9,8.2,,,,2d59968
+top-route-4,hwb_top,5_groute,-482.4,-139578.0,-12.1,,,,2d59968
+top-route-5,hwb_top,3_place,-76.1,-899.1,38.2,,,,2d59968
+top-route-5,hwb_top,4_cts,-141.0,-5178.5,2.1,,,,2d59968
+top-route-5,hwb_top,5_groute,-388.5,-82656.2,-19.5,,,,2d59968

@@ -49,7 +49,6 @@ set macro_halo     1.0
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set place_density  0.75
-set table_pattern  {^u_table\.}
 set layer_adjust   {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
 
 # ----------------------------------------------------------------------------
@@ -58,7 +57,7 @@ set layer_adjust   {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
 # Chains 0 to 15 run through the banks, as the RTL connects them.
 set scan_chains    {core_clk {16 17 18 19} host_clk {20 21}}
 set bank_chains    {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
-set scan_first     {\.meta[\[$_]}
+set scan_first     {\.(meta|capture_n)[\[$_]}
 set scan_band      10.0
 
 # ----------------------------------------------------------------------------

@@ -66,41 +66,42 @@ proc scan_clock_of {inst} {
 }
 
 # The second stage of a synchronizer: a register whose D pin the first stage
-# reaches, directly or through one gate (the synchronous reset or an
-# inverter). Where copies of the second stage share the first, the one first
-# by name is taken.
+# reaches, directly or through buffers, inverters and one gate (the
+# synchronous reset). Where copies of the second stage share the first, the
+# one first by name is taken.
 proc scan_next_stage {inst} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
     return NULL
   }
   set stages [dict create]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-      continue
-    }
-    set load   [$iterm getInst]
-    set master [$load getMaster]
-    if {[string match SDFH* [$master getName]]} {
-      if {[[$iterm getMTerm] getName] eq "D"} {
-        dict set stages $load 1
-      }
-      continue
-    }
-    if {[$master isBlock]} {
-      continue
-    }
-    foreach out [scan_signal_iterms $load OUTPUT] {
-      set next [$out getNet]
-      if {$next eq "NULL"} {
-        continue
-      }
-      foreach far [$next getITerms] {
-        if {[[$far getMTerm] getName] eq "D" && [string match SDFH* [[[$far getInst] getMaster] getName]]} {
-          dict set stages [$far getInst] 1
+  set front  [list $net]
+  for {set depth 0} {$depth < 8 && [llength $front] > 0 && [dict size $stages] == 0} {incr depth} {
+    set next_front {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set load   [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match SDFH* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set stages $load 1
+          }
+          continue
+        }
+        if {[$master isBlock]} {
+          continue
+        }
+        foreach out [scan_signal_iterms $load OUTPUT] {
+          if {[$out getNet] ne "NULL"} {
+            lappend next_front [$out getNet]
+          }
         }
       }
     }
+    set front $next_front
   }
   if {[dict size $stages] == 0} {
     return NULL
