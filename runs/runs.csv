@@ -40,3 +40,6 @@ top-route-4,hwb_top,5_groute,-482.4,-139578.0,-12.1,,,,2d59968
 top-route-5,hwb_top,3_place,-76.1,-899.1,38.2,,,,2d59968
 top-route-5,hwb_top,4_cts,-141.0,-5178.5,2.1,,,,2d59968
 top-route-5,hwb_top,5_groute,-388.5,-82656.2,-19.5,,,,2d59968
+top-route-6,hwb_top,3_place,30.5,0.0,34.3,,,,4d06cac
+top-route-6,hwb_top,4_cts,-48.9,-157.7,10.0,,,,4d06cac
+top-route-6,hwb_top,5_route,-253.2,-173880.3,3.8,,0,,4d06cac

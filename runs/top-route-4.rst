@@ -38,8 +38,19 @@ The compact region keeps the table's clock tree and broadcast nets short
 strip has beside it. A spread table (the freeze layout) routes, with the
 setup misses of top-signoff-3.
 
-3. Not checked
+3. Free placement without setup repair on global routes
+-------------------------------------------------------
+
+Top-route-6 placed the same netlist freely, as the freeze layout did, in the
+50 um strip, and kept setup repair out of the global-route stage. It routed
+(45 markers after the router's fifth pass, none at the end) but closed at
+-253.2 ps and -173.9 ns over 1,431 endpoints at SS, where the freeze flow
+with that repair had reached -164.0 ps and -39.0 ns. The repair on global
+routes is therefore kept for a free placement; it was left out only because
+it overfilled the compact region.
+
+4. Not checked
 --------------
 
-Neither run reached detailed routing, so nothing after global routing was
-measured.
+Top-route-4 and 5 did not reach detailed routing, so nothing after global
+routing was measured there. Top-route-6 was not signed off.

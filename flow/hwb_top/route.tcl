@@ -31,13 +31,9 @@ report_stage 5_groute
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Global routes read the table's paths 600 ps worse than the tree's estimate
-# did, and setup repair on them resized 18,000 cells and filled the mouth of
-# the middle channel until global routing overflowed. Setup is repaired on
-# extracted parasitics after detailed routing instead; here only slew, load
-# and hold.
 global_route -start_incremental
 repair_design
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
