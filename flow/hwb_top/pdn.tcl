@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # M6 and M7 carry the top's signals over the banks, so the grid has no straps
 # there. The M8 pitch keeps the via stacks into each bank strap at most
-# 25 um apart.
+# 25 um apart. Each stack from M5 to M8 holds its cuts to a few rows, so its
+# M6 and M7 pads stay under the deck's 0.64 um maximum width on M6; the full
+# width of the M8 strap left 1.6 um pads (M6.W.2).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -27,7 +29,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -36,7 +38,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # A via stack from each M8 strap lands on every bank M5 strap that it
 # crosses.
 define_pdn_grid -name banks -macro -cells $bank_master -voltage_domains CORE
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 # ----------------------------------------------------------------------------
 # FIFO and journal macros

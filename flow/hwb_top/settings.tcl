@@ -41,6 +41,7 @@ set mesh_width     1.6
 set mesh_spacing   1.6
 set m8_pitch       21.6
 set m9_pitch       43.2
+set stack_rows     7
 set macro_halo     1.0
 
 # ----------------------------------------------------------------------------
