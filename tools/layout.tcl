@@ -1,21 +1,6 @@
 # ============================================================================
-# layout.tcl  Layout tool commands beyond OpenROAD's, by stage
+# layout.tcl  Layout tool commands beyond OpenROAD's
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Settings by stage
-# ----------------------------------------------------------------------------
-# route   give long late nets on global routes the next tracks free and
-#         wider wires on the upper layers
-proc layout_stage {stage} {
-  switch -- $stage {
-    route {
-      set_opt_config -wide_late_nets 2
-    }
-    default {
-    }
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Reports
