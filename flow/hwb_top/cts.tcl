@@ -11,7 +11,6 @@ source flow/lib/report.tcl
 source flow/lib/clock.tcl
 
 read_flow_sdc
-layout_stage cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjust} $layer_adjust {

@@ -9,7 +9,6 @@ source flow/lib/report.tcl
 source flow/lib/scan.tcl
 
 read_flow_sdc
-layout_stage place
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjust} $layer_adjust {

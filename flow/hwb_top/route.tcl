@@ -10,7 +10,6 @@ source flow/lib/report.tcl
 
 set ::clock_tree_built 1
 read_flow_sdc
-layout_stage route
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -33,7 +32,7 @@ report_stage 5_groute
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
