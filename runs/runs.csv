@@ -43,3 +43,4 @@ top-route-5,hwb_top,5_groute,-388.5,-82656.2,-19.5,,,,2d59968
 top-route-6,hwb_top,3_place,30.5,0.0,34.3,,,,4d06cac
 top-route-6,hwb_top,4_cts,-48.9,-157.7,10.0,,,,4d06cac
 top-route-6,hwb_top,5_route,-253.2,-173880.3,3.8,,0,,4d06cac
+top-route-7,hwb_top,5_route,-230.7,-167911.5,-7.3,,0,,46b339e

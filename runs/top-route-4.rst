@@ -49,8 +49,17 @@ with that repair had reached -164.0 ps and -39.0 ns. The repair on global
 routes is therefore kept for a free placement; it was left out only because
 it overfilled the compact region.
 
+Top-route-7 put that repair back and still closed at -230.8 ps and -168.1 ns
+over 1,521 endpoints. Two settings differed from the freeze flow there: the
+repair on global routes was free to rebuild logic and swap pins, and the
+layout tool's rule that gives long late nets wider wires and free
+neighbouring tracks was on. Its worst paths were again the spread table:
+the tag clock gates' enables lost 216 to 236 ps to skew, and the table's
+paths spent 360 to 540 ps in 8 to 14 buffers. Both settings went back to
+those of the freeze flow for the sign-off build.
+
 4. Not checked
 --------------
 
 Top-route-4 and 5 did not reach detailed routing, so nothing after global
-routing was measured there. Top-route-6 was not signed off.
+routing was measured there. Top-route-6 and 7 were not signed off.
