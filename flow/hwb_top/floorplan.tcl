@@ -36,23 +36,12 @@ set least_width [expr {$west_strip + 2 * $bank_width + $bank_channel + $east_lea
 set width       [round_up [expr {max($least_width, $aspect * $rows_height)}] $site_width]
 set height      [round_up [expr {$width / $aspect}] $row_height]
 set west        [round_down $west_strip $track]
+set east        [expr {$width - $west - 2 * $bank_width - $bank_channel}]
 set south       [round_down [expr {$height - $rows_height}] $track]
 
-# The east column and the north row are rounded down onto their grids, so
-# that neither channel between the banks grows past its limit. The north
-# row is mirrored, and sits where its M4 pins land on the top's tracks.
-set east_column   [round_down [expr {$west + $bank_width + $bank_channel}] $track]
-set east          [expr {$width - $east_column - $bank_width}]
-set mirror_offset [expr {fmod(0.024 - fmod($bank_height, $track) + $track, $track)}]
-set north         [expr {[round_down [expr {$south + $bank_height + $bank_channel - $mirror_offset}] $track] + $mirror_offset}]
-if {$north + $bank_height > $height} {
-  error [format "floorplan: the north bank row ends at %.3f um, above the outline" [expr {$north + $bank_height}]]
-}
-
 lassign [design_areas] cell_area macro_area
-puts [format "floorplan: outline %.3f x %.3f um, west %.2f, east %.2f, south %.2f um, channels %.3f and %.3f um, cells %.1f um2, macros %.1f um2" \
-        $width $height $west $east $south [expr {$east_column - $west - $bank_width}] [expr {$north - $south - $bank_height}] \
-        $cell_area $macro_area]
+puts [format "floorplan: outline %.3f x %.3f um, west %.2f, east %.2f, south %.2f um, cells %.1f um2, macros %.1f um2" \
+        $width $height $west $east $south $cell_area $macro_area]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
@@ -65,7 +54,12 @@ source flow/lib/scan_swap.tcl
 # Banks
 # ============================================================================
 # Bank 0 southwest, 1 southeast, 2 northwest, 3 northeast. The north row is
-# mirrored about x so that all four clock pins face the middle channel.
+# mirrored about x so that all four clock pins face the middle channel. The
+# mirrored banks sit where their M4 pins land on the top's tracks.
+set mirror_offset [expr {fmod(0.024 - fmod($bank_height, $track) + $track, $track)}]
+set north [expr {[round_down [expr {$height - $bank_height - $mirror_offset}] $track] + $mirror_offset}]
+set east_column [round_up [expr {$west + $bank_width + $bank_channel}] $track]
+
 foreach inst $banks {
   if {![regexp $bank_pattern [$inst getName] -> index]} {
     error "floorplan: [$inst getName] names no bank"
