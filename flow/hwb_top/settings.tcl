@@ -37,11 +37,20 @@ set strap_width    0.216
 set strap_spacing  0.120
 set strap_pitch    5.376
 set strap_offset   1.200
-set mesh_width     1.6
-set mesh_spacing   1.6
-set m8_pitch       21.6
-set m9_pitch       43.2
+set strip_width    0.544
+set strip_spacing  0.480
+set m6_pitch       5.376
+set m7_pitch       5.120
+set strip_offset   2.000
+set mesh_width     2.0
+set mesh_spacing   1.2
+set m9_pitch       10.8
+set m9_offset      10.8
+set landing_lines  6
 set stack_rows     7
+set channel_rows   3
+set memory_pitch   1.344
+set memory_offset  0.600
 set macro_halo     1.0
 
 # ----------------------------------------------------------------------------
