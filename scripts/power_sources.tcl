@@ -12,7 +12,7 @@ if {$top_def eq "" || $bank_def eq ""} {
 # DEF reading
 # ============================================================================
 # Returns a dict: units, die {x0 y0 x1 y1}, stripes {net {layer x0 y0 x1 y1 width ...}},
-# places {instance {x y orient}}, in um.
+# places {instance {x y orient}}, masters {instance master}, in um.
 proc read_def {path} {
   set channel [open $path]
   set text    [read $channel]
@@ -51,8 +51,9 @@ proc read_def {path} {
         dict lappend stripes $net $shape
       }
     } elseif {$section eq "COMPONENTS"} {
-      if {[regexp {^\s*- (\S+) \S+ \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name x y orient]} {
+      if {[regexp {^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
         dict set found places $name [list [expr {double($x) / $units}] [expr {double($y) / $units}] $orient]
+        dict set found masters $name $master
       }
     }
   }
@@ -106,14 +107,61 @@ set height [expr {$bank_y1 - $bank_y0}]
 # ============================================================================
 # Top: bumps
 # ============================================================================
+# The bumps of each rail stand on a lattice about 43.2 um square, which the
+# package sets apart from the grid. Columns take the rail's M9 straps nearest
+# to every 43.2 um from its first. Rows take the rail's M8 rows over the
+# banks, at the step through them that comes nearest to 43.2 um, so that each
+# bump sits where M9 crosses M8.
+set bump_pitch 43.2
+
+set bank_spans {}
+dict for {name master} [dict get $top masters] {
+  if {$master eq "hwb_bank"} {
+    set y [lindex [dict get $top places $name] 1]
+    lappend bank_spans [list $y [expr {$y + $height}]]
+  }
+}
+if {[llength $bank_spans] == 0} {
+  error "$top_def places no hwb_bank"
+}
+
+proc nearest {values target} {
+  set best [lindex $values 0]
+  foreach value $values {
+    if {abs($value - $target) < abs($best - $target)} {
+      set best $value
+    }
+  }
+  return $best
+}
+
 puts "# hwb_top.toml"
 puts "\[power\]"
 foreach net {VDD VSS} {
-  set columns [strap_centres $top $net M9 vertical [expr {$width / 2}]]
-  set rows    [strap_centres $top $net M8 horizontal [expr {$width / 2}]]
-  set bumps   {}
-  foreach {row skipped} $rows {
-    lappend bumps $row
+  set straps [strap_centres $top $net M9 vertical [expr {($top_y1 - $top_y0) / 2}]]
+  set columns {}
+  for {set x [lindex $straps 0]} {$x < $top_x1} {set x [expr {$x + $bump_pitch}]} {
+    lappend columns [nearest $straps $x]
+  }
+
+  set landings {}
+  foreach row [strap_centres $top $net M8 horizontal [expr {$width / 2}]] {
+    foreach span $bank_spans {
+      if {$row > [lindex $span 0] && $row < [lindex $span 1]} {
+        lappend landings $row
+        break
+      }
+    }
+  }
+  set gaps {}
+  foreach low [lrange $landings 0 end-1] high [lrange $landings 1 end] {
+    lappend gaps [expr {$high - $low}]
+  }
+  set gap  [lindex [lsort -real $gaps] [expr {[llength $gaps] / 2}]]
+  set step [expr {max(1, round($bump_pitch / $gap))}]
+  set bumps {}
+  for {set index 0} {$index < [llength $landings]} {incr index $step} {
+    lappend bumps [lindex $landings $index]
   }
   table $net M9 $columns $bumps
 }

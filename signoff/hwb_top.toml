@@ -127,40 +127,41 @@ reason = "FIFO sideband, CRC and command words are written on host_clk and read 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# One bump of each rail stands on every M9 strap of that rail at every second
-# M8 strap of the same rail, so the bumps of one rail are 43.2 um apart both
-# ways. One row of bumps after another, as scripts/power_sources.tcl writes
-# them from the top's and the bank's DEF.
+# The bumps of each rail stand on a lattice about 43 um square: on every
+# fourth M9 strap of the rail, 43.2 um apart, and on every second M8 landing
+# row of the rail over the banks, 41.5 um apart, so that each sits where M9
+# crosses M8. The tables are those that scripts/power_sources.tcl writes from
+# the top's and the bank's DEF.
 [power]
 sources.VDD = [
-  ["M9", 14, 8.6], ["M9", 57.2, 8.6], ["M9", 100.4, 8.6], ["M9", 143.6, 8.6], ["M9", 186.8, 8.6], ["M9", 230, 8.6], ["M9", 273.2, 8.6],
-  ["M9", 316.4, 8.6], ["M9", 359.6, 8.6], ["M9", 402.8, 8.6], ["M9", 446, 8.6],
-  ["M9", 14, 51.8], ["M9", 57.2, 51.8], ["M9", 100.4, 51.8], ["M9", 143.6, 51.8], ["M9", 186.8, 51.8], ["M9", 230, 51.8], ["M9", 273.2, 51.8],
-  ["M9", 316.4, 51.8], ["M9", 359.6, 51.8], ["M9", 402.8, 51.8], ["M9", 446, 51.8],
-  ["M9", 14, 95], ["M9", 57.2, 95], ["M9", 100.4, 95], ["M9", 143.6, 95], ["M9", 186.8, 95], ["M9", 230, 95], ["M9", 273.2, 95],
-  ["M9", 316.4, 95], ["M9", 359.6, 95], ["M9", 402.8, 95], ["M9", 446, 95],
-  ["M9", 14, 138.2], ["M9", 57.2, 138.2], ["M9", 100.4, 138.2], ["M9", 143.6, 138.2], ["M9", 186.8, 138.2], ["M9", 230, 138.2], ["M9", 273.2, 138.2],
-  ["M9", 316.4, 138.2], ["M9", 359.6, 138.2], ["M9", 402.8, 138.2], ["M9", 446, 138.2],
-  ["M9", 14, 181.4], ["M9", 57.2, 181.4], ["M9", 100.4, 181.4], ["M9", 143.6, 181.4], ["M9", 186.8, 181.4], ["M9", 230, 181.4], ["M9", 273.2, 181.4],
-  ["M9", 316.4, 181.4], ["M9", 359.6, 181.4], ["M9", 402.8, 181.4], ["M9", 446, 181.4],
-  ["M9", 14, 224.6], ["M9", 57.2, 224.6], ["M9", 100.4, 224.6], ["M9", 143.6, 224.6], ["M9", 186.8, 224.6], ["M9", 230, 224.6], ["M9", 273.2, 224.6],
-  ["M9", 316.4, 224.6], ["M9", 359.6, 224.6], ["M9", 402.8, 224.6], ["M9", 446, 224.6],
-  ["M9", 14, 267.8], ["M9", 57.2, 267.8], ["M9", 100.4, 267.8], ["M9", 143.6, 267.8], ["M9", 186.8, 267.8], ["M9", 230, 267.8], ["M9", 273.2, 267.8],
-  ["M9", 316.4, 267.8], ["M9", 359.6, 267.8], ["M9", 402.8, 267.8], ["M9", 446, 267.8],
+  ["M9", 14, 27.776], ["M9", 57.2, 27.776], ["M9", 100.4, 27.776], ["M9", 143.6, 27.776], ["M9", 186.8, 27.776], ["M9", 230, 27.776], ["M9", 273.2, 27.776],
+  ["M9", 316.4, 27.776], ["M9", 359.6, 27.776], ["M9", 402.8, 27.776], ["M9", 446, 27.776],
+  ["M9", 14, 65.666], ["M9", 57.2, 65.666], ["M9", 100.4, 65.666], ["M9", 143.6, 65.666], ["M9", 186.8, 65.666], ["M9", 230, 65.666], ["M9", 273.2, 65.666],
+  ["M9", 316.4, 65.666], ["M9", 359.6, 65.666], ["M9", 402.8, 65.666], ["M9", 446, 65.666],
+  ["M9", 14, 107.156], ["M9", 57.2, 107.156], ["M9", 100.4, 107.156], ["M9", 143.6, 107.156], ["M9", 186.8, 107.156], ["M9", 230, 107.156], ["M9", 273.2, 107.156],
+  ["M9", 316.4, 107.156], ["M9", 359.6, 107.156], ["M9", 402.8, 107.156], ["M9", 446, 107.156],
+  ["M9", 14, 145.046], ["M9", 57.2, 145.046], ["M9", 100.4, 145.046], ["M9", 143.6, 145.046], ["M9", 186.8, 145.046], ["M9", 230, 145.046], ["M9", 273.2, 145.046],
+  ["M9", 316.4, 145.046], ["M9", 359.6, 145.046], ["M9", 402.8, 145.046], ["M9", 446, 145.046],
+  ["M9", 14, 184.555], ["M9", 57.2, 184.555], ["M9", 100.4, 184.555], ["M9", 143.6, 184.555], ["M9", 186.8, 184.555], ["M9", 230, 184.555], ["M9", 273.2, 184.555],
+  ["M9", 316.4, 184.555], ["M9", 359.6, 184.555], ["M9", 402.8, 184.555], ["M9", 446, 184.555],
+  ["M9", 14, 226.045], ["M9", 57.2, 226.045], ["M9", 100.4, 226.045], ["M9", 143.6, 226.045], ["M9", 186.8, 226.045], ["M9", 230, 226.045], ["M9", 273.2, 226.045],
+  ["M9", 316.4, 226.045], ["M9", 359.6, 226.045], ["M9", 402.8, 226.045], ["M9", 446, 226.045],
+  ["M9", 14, 267.535], ["M9", 57.2, 267.535], ["M9", 100.4, 267.535], ["M9", 143.6, 267.535], ["M9", 186.8, 267.535], ["M9", 230, 267.535], ["M9", 273.2, 267.535],
+  ["M9", 316.4, 267.535], ["M9", 359.6, 267.535], ["M9", 402.8, 267.535], ["M9", 446, 267.535],
 ]
 sources.VSS = [
-  ["M9", 10.8, 5.4], ["M9", 54, 5.4], ["M9", 97.2, 5.4], ["M9", 140.4, 5.4], ["M9", 183.6, 5.4], ["M9", 226.8, 5.4], ["M9", 270, 5.4],
-  ["M9", 313.2, 5.4], ["M9", 356.4, 5.4], ["M9", 399.6, 5.4], ["M9", 442.8, 5.4],
-  ["M9", 10.8, 48.6], ["M9", 54, 48.6], ["M9", 97.2, 48.6], ["M9", 140.4, 48.6], ["M9", 183.6, 48.6], ["M9", 226.8, 48.6], ["M9", 270, 48.6],
-  ["M9", 313.2, 48.6], ["M9", 356.4, 48.6], ["M9", 399.6, 48.6], ["M9", 442.8, 48.6],
-  ["M9", 10.8, 91.8], ["M9", 54, 91.8], ["M9", 97.2, 91.8], ["M9", 140.4, 91.8], ["M9", 183.6, 91.8], ["M9", 226.8, 91.8], ["M9", 270, 91.8],
-  ["M9", 313.2, 91.8], ["M9", 356.4, 91.8], ["M9", 399.6, 91.8], ["M9", 442.8, 91.8],
-  ["M9", 10.8, 135], ["M9", 54, 135], ["M9", 97.2, 135], ["M9", 140.4, 135], ["M9", 183.6, 135], ["M9", 226.8, 135], ["M9", 270, 135],
-  ["M9", 313.2, 135], ["M9", 356.4, 135], ["M9", 399.6, 135], ["M9", 442.8, 135],
-  ["M9", 10.8, 178.2], ["M9", 54, 178.2], ["M9", 97.2, 178.2], ["M9", 140.4, 178.2], ["M9", 183.6, 178.2], ["M9", 226.8, 178.2], ["M9", 270, 178.2],
-  ["M9", 313.2, 178.2], ["M9", 356.4, 178.2], ["M9", 399.6, 178.2], ["M9", 442.8, 178.2],
-  ["M9", 10.8, 221.4], ["M9", 54, 221.4], ["M9", 97.2, 221.4], ["M9", 140.4, 221.4], ["M9", 183.6, 221.4], ["M9", 226.8, 221.4], ["M9", 270, 221.4],
-  ["M9", 313.2, 221.4], ["M9", 356.4, 221.4], ["M9", 399.6, 221.4], ["M9", 442.8, 221.4],
-  ["M9", 10.8, 264.6], ["M9", 54, 264.6], ["M9", 97.2, 264.6], ["M9", 140.4, 264.6], ["M9", 183.6, 264.6], ["M9", 226.8, 264.6], ["M9", 270, 264.6],
-  ["M9", 313.2, 264.6], ["M9", 356.4, 264.6], ["M9", 399.6, 264.6], ["M9", 442.8, 264.6],
+  ["M9", 10.8, 30.976], ["M9", 54, 30.976], ["M9", 97.2, 30.976], ["M9", 140.4, 30.976], ["M9", 183.6, 30.976], ["M9", 226.8, 30.976], ["M9", 270, 30.976],
+  ["M9", 313.2, 30.976], ["M9", 356.4, 30.976], ["M9", 399.6, 30.976], ["M9", 442.8, 30.976],
+  ["M9", 10.8, 68.866], ["M9", 54, 68.866], ["M9", 97.2, 68.866], ["M9", 140.4, 68.866], ["M9", 183.6, 68.866], ["M9", 226.8, 68.866], ["M9", 270, 68.866],
+  ["M9", 313.2, 68.866], ["M9", 356.4, 68.866], ["M9", 399.6, 68.866], ["M9", 442.8, 68.866],
+  ["M9", 10.8, 110.356], ["M9", 54, 110.356], ["M9", 97.2, 110.356], ["M9", 140.4, 110.356], ["M9", 183.6, 110.356], ["M9", 226.8, 110.356], ["M9", 270, 110.356],
+  ["M9", 313.2, 110.356], ["M9", 356.4, 110.356], ["M9", 399.6, 110.356], ["M9", 442.8, 110.356],
+  ["M9", 10.8, 148.246], ["M9", 54, 148.246], ["M9", 97.2, 148.246], ["M9", 140.4, 148.246], ["M9", 183.6, 148.246], ["M9", 226.8, 148.246], ["M9", 270, 148.246],
+  ["M9", 313.2, 148.246], ["M9", 356.4, 148.246], ["M9", 399.6, 148.246], ["M9", 442.8, 148.246],
+  ["M9", 10.8, 181.355], ["M9", 54, 181.355], ["M9", 97.2, 181.355], ["M9", 140.4, 181.355], ["M9", 183.6, 181.355], ["M9", 226.8, 181.355], ["M9", 270, 181.355],
+  ["M9", 313.2, 181.355], ["M9", 356.4, 181.355], ["M9", 399.6, 181.355], ["M9", 442.8, 181.355],
+  ["M9", 10.8, 222.845], ["M9", 54, 222.845], ["M9", 97.2, 222.845], ["M9", 140.4, 222.845], ["M9", 183.6, 222.845], ["M9", 226.8, 222.845], ["M9", 270, 222.845],
+  ["M9", 313.2, 222.845], ["M9", 356.4, 222.845], ["M9", 399.6, 222.845], ["M9", 442.8, 222.845],
+  ["M9", 10.8, 264.335], ["M9", 54, 264.335], ["M9", 97.2, 264.335], ["M9", 140.4, 264.335], ["M9", 183.6, 264.335], ["M9", 226.8, 264.335], ["M9", 270, 264.335],
+  ["M9", 313.2, 264.335], ["M9", 356.4, 264.335], ["M9", 399.6, 264.335], ["M9", 442.8, 264.335],
 ]
