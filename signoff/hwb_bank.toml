@@ -79,66 +79,76 @@ needs   = ["build/hwb_bank/1_synth.v"]
 # Power
 # ----------------------------------------------------------------------------
 # The top feeds each bank strap through a via stack wherever one of its M8
-# straps crosses it, every 21.6 um along the strap. The sources are those
-# landings as bank 0 (south row, R0) sees them, one row of landings after
-# another, so the drop along the straps between landings is counted here.
+# landing rows crosses it: near both bank edges and every sixth of the bank
+# height between them, at most 20.7 um apart. The sources are those landings
+# as bank 0 (south row, R0) sees them, one row of landings after another, so
+# the drop along the straps between landings is counted here.
 # scripts/power_sources.tcl writes them from the top's and the bank's DEF.
 [power]
 sources.VDD = [
-  ["M5", 1.548, 4.424], ["M5", 6.924, 4.424], ["M5", 12.3, 4.424], ["M5", 17.676, 4.424], ["M5", 23.052, 4.424], ["M5", 28.428, 4.424], ["M5", 33.804, 4.424],
-  ["M5", 39.18, 4.424], ["M5", 44.556, 4.424], ["M5", 49.932, 4.424], ["M5", 55.308, 4.424], ["M5", 60.684, 4.424], ["M5", 66.06, 4.424], ["M5", 71.436, 4.424],
-  ["M5", 76.812, 4.424], ["M5", 82.188, 4.424], ["M5", 87.564, 4.424], ["M5", 92.94, 4.424], ["M5", 98.316, 4.424], ["M5", 103.692, 4.424], ["M5", 109.068, 4.424],
-  ["M5", 114.444, 4.424], ["M5", 119.82, 4.424], ["M5", 125.196, 4.424], ["M5", 130.572, 4.424], ["M5", 135.948, 4.424], ["M5", 141.324, 4.424], ["M5", 146.7, 4.424],
-  ["M5", 152.076, 4.424], ["M5", 157.452, 4.424], ["M5", 162.828, 4.424], ["M5", 168.204, 4.424], ["M5", 173.58, 4.424], ["M5", 178.956, 4.424], ["M5", 184.332, 4.424],
-  ["M5", 1.548, 26.024], ["M5", 6.924, 26.024], ["M5", 12.3, 26.024], ["M5", 17.676, 26.024], ["M5", 23.052, 26.024], ["M5", 28.428, 26.024], ["M5", 33.804, 26.024],
-  ["M5", 39.18, 26.024], ["M5", 44.556, 26.024], ["M5", 49.932, 26.024], ["M5", 55.308, 26.024], ["M5", 60.684, 26.024], ["M5", 66.06, 26.024], ["M5", 71.436, 26.024],
-  ["M5", 76.812, 26.024], ["M5", 82.188, 26.024], ["M5", 87.564, 26.024], ["M5", 92.94, 26.024], ["M5", 98.316, 26.024], ["M5", 103.692, 26.024], ["M5", 109.068, 26.024],
-  ["M5", 114.444, 26.024], ["M5", 119.82, 26.024], ["M5", 125.196, 26.024], ["M5", 130.572, 26.024], ["M5", 135.948, 26.024], ["M5", 141.324, 26.024], ["M5", 146.7, 26.024],
-  ["M5", 152.076, 26.024], ["M5", 157.452, 26.024], ["M5", 162.828, 26.024], ["M5", 168.204, 26.024], ["M5", 173.58, 26.024], ["M5", 178.956, 26.024], ["M5", 184.332, 26.024],
-  ["M5", 1.548, 47.624], ["M5", 6.924, 47.624], ["M5", 12.3, 47.624], ["M5", 17.676, 47.624], ["M5", 23.052, 47.624], ["M5", 28.428, 47.624], ["M5", 33.804, 47.624],
-  ["M5", 39.18, 47.624], ["M5", 44.556, 47.624], ["M5", 49.932, 47.624], ["M5", 55.308, 47.624], ["M5", 60.684, 47.624], ["M5", 66.06, 47.624], ["M5", 71.436, 47.624],
-  ["M5", 76.812, 47.624], ["M5", 82.188, 47.624], ["M5", 87.564, 47.624], ["M5", 92.94, 47.624], ["M5", 98.316, 47.624], ["M5", 103.692, 47.624], ["M5", 109.068, 47.624],
-  ["M5", 114.444, 47.624], ["M5", 119.82, 47.624], ["M5", 125.196, 47.624], ["M5", 130.572, 47.624], ["M5", 135.948, 47.624], ["M5", 141.324, 47.624], ["M5", 146.7, 47.624],
-  ["M5", 152.076, 47.624], ["M5", 157.452, 47.624], ["M5", 162.828, 47.624], ["M5", 168.204, 47.624], ["M5", 173.58, 47.624], ["M5", 178.956, 47.624], ["M5", 184.332, 47.624],
-  ["M5", 1.548, 69.224], ["M5", 6.924, 69.224], ["M5", 12.3, 69.224], ["M5", 17.676, 69.224], ["M5", 23.052, 69.224], ["M5", 28.428, 69.224], ["M5", 33.804, 69.224],
-  ["M5", 39.18, 69.224], ["M5", 44.556, 69.224], ["M5", 49.932, 69.224], ["M5", 55.308, 69.224], ["M5", 60.684, 69.224], ["M5", 66.06, 69.224], ["M5", 71.436, 69.224],
-  ["M5", 76.812, 69.224], ["M5", 82.188, 69.224], ["M5", 87.564, 69.224], ["M5", 92.94, 69.224], ["M5", 98.316, 69.224], ["M5", 103.692, 69.224], ["M5", 109.068, 69.224],
-  ["M5", 114.444, 69.224], ["M5", 119.82, 69.224], ["M5", 125.196, 69.224], ["M5", 130.572, 69.224], ["M5", 135.948, 69.224], ["M5", 141.324, 69.224], ["M5", 146.7, 69.224],
-  ["M5", 152.076, 69.224], ["M5", 157.452, 69.224], ["M5", 162.828, 69.224], ["M5", 168.204, 69.224], ["M5", 173.58, 69.224], ["M5", 178.956, 69.224], ["M5", 184.332, 69.224],
-  ["M5", 1.548, 90.824], ["M5", 6.924, 90.824], ["M5", 12.3, 90.824], ["M5", 17.676, 90.824], ["M5", 23.052, 90.824], ["M5", 28.428, 90.824], ["M5", 33.804, 90.824],
-  ["M5", 39.18, 90.824], ["M5", 44.556, 90.824], ["M5", 49.932, 90.824], ["M5", 55.308, 90.824], ["M5", 60.684, 90.824], ["M5", 66.06, 90.824], ["M5", 71.436, 90.824],
-  ["M5", 76.812, 90.824], ["M5", 82.188, 90.824], ["M5", 87.564, 90.824], ["M5", 92.94, 90.824], ["M5", 98.316, 90.824], ["M5", 103.692, 90.824], ["M5", 109.068, 90.824],
-  ["M5", 114.444, 90.824], ["M5", 119.82, 90.824], ["M5", 125.196, 90.824], ["M5", 130.572, 90.824], ["M5", 135.948, 90.824], ["M5", 141.324, 90.824], ["M5", 146.7, 90.824],
-  ["M5", 152.076, 90.824], ["M5", 157.452, 90.824], ["M5", 162.828, 90.824], ["M5", 168.204, 90.824], ["M5", 173.58, 90.824], ["M5", 178.956, 90.824], ["M5", 184.332, 90.824],
-  ["M5", 1.548, 112.424], ["M5", 6.924, 112.424], ["M5", 12.3, 112.424], ["M5", 17.676, 112.424], ["M5", 23.052, 112.424], ["M5", 28.428, 112.424], ["M5", 33.804, 112.424],
-  ["M5", 39.18, 112.424], ["M5", 44.556, 112.424], ["M5", 49.932, 112.424], ["M5", 55.308, 112.424], ["M5", 60.684, 112.424], ["M5", 66.06, 112.424], ["M5", 71.436, 112.424],
-  ["M5", 76.812, 112.424], ["M5", 82.188, 112.424], ["M5", 87.564, 112.424], ["M5", 92.94, 112.424], ["M5", 98.316, 112.424], ["M5", 103.692, 112.424], ["M5", 109.068, 112.424],
-  ["M5", 114.444, 112.424], ["M5", 119.82, 112.424], ["M5", 125.196, 112.424], ["M5", 130.572, 112.424], ["M5", 135.948, 112.424], ["M5", 141.324, 112.424], ["M5", 146.7, 112.424],
-  ["M5", 152.076, 112.424], ["M5", 157.452, 112.424], ["M5", 162.828, 112.424], ["M5", 168.204, 112.424], ["M5", 173.58, 112.424], ["M5", 178.956, 112.424], ["M5", 184.332, 112.424],
+  ["M5", 1.548, 2], ["M5", 6.924, 2], ["M5", 12.3, 2], ["M5", 17.676, 2], ["M5", 23.052, 2], ["M5", 28.428, 2], ["M5", 33.804, 2],
+  ["M5", 39.18, 2], ["M5", 44.556, 2], ["M5", 49.932, 2], ["M5", 55.308, 2], ["M5", 60.684, 2], ["M5", 66.06, 2], ["M5", 71.436, 2],
+  ["M5", 76.812, 2], ["M5", 82.188, 2], ["M5", 87.564, 2], ["M5", 92.94, 2], ["M5", 98.316, 2], ["M5", 103.692, 2], ["M5", 109.068, 2],
+  ["M5", 114.444, 2], ["M5", 119.82, 2], ["M5", 125.196, 2], ["M5", 130.572, 2], ["M5", 135.948, 2], ["M5", 141.324, 2], ["M5", 146.7, 2],
+  ["M5", 152.076, 2], ["M5", 157.452, 2], ["M5", 162.828, 2], ["M5", 168.204, 2], ["M5", 173.58, 2], ["M5", 178.956, 2], ["M5", 184.332, 2],
+  ["M5", 1.548, 19.145], ["M5", 6.924, 19.145], ["M5", 12.3, 19.145], ["M5", 17.676, 19.145], ["M5", 23.052, 19.145], ["M5", 28.428, 19.145], ["M5", 33.804, 19.145],
+  ["M5", 39.18, 19.145], ["M5", 44.556, 19.145], ["M5", 49.932, 19.145], ["M5", 55.308, 19.145], ["M5", 60.684, 19.145], ["M5", 66.06, 19.145], ["M5", 71.436, 19.145],
+  ["M5", 76.812, 19.145], ["M5", 82.188, 19.145], ["M5", 87.564, 19.145], ["M5", 92.94, 19.145], ["M5", 98.316, 19.145], ["M5", 103.692, 19.145], ["M5", 109.068, 19.145],
+  ["M5", 114.444, 19.145], ["M5", 119.82, 19.145], ["M5", 125.196, 19.145], ["M5", 130.572, 19.145], ["M5", 135.948, 19.145], ["M5", 141.324, 19.145], ["M5", 146.7, 19.145],
+  ["M5", 152.076, 19.145], ["M5", 157.452, 19.145], ["M5", 162.828, 19.145], ["M5", 168.204, 19.145], ["M5", 173.58, 19.145], ["M5", 178.956, 19.145], ["M5", 184.332, 19.145],
+  ["M5", 1.548, 39.89], ["M5", 6.924, 39.89], ["M5", 12.3, 39.89], ["M5", 17.676, 39.89], ["M5", 23.052, 39.89], ["M5", 28.428, 39.89], ["M5", 33.804, 39.89],
+  ["M5", 39.18, 39.89], ["M5", 44.556, 39.89], ["M5", 49.932, 39.89], ["M5", 55.308, 39.89], ["M5", 60.684, 39.89], ["M5", 66.06, 39.89], ["M5", 71.436, 39.89],
+  ["M5", 76.812, 39.89], ["M5", 82.188, 39.89], ["M5", 87.564, 39.89], ["M5", 92.94, 39.89], ["M5", 98.316, 39.89], ["M5", 103.692, 39.89], ["M5", 109.068, 39.89],
+  ["M5", 114.444, 39.89], ["M5", 119.82, 39.89], ["M5", 125.196, 39.89], ["M5", 130.572, 39.89], ["M5", 135.948, 39.89], ["M5", 141.324, 39.89], ["M5", 146.7, 39.89],
+  ["M5", 152.076, 39.89], ["M5", 157.452, 39.89], ["M5", 162.828, 39.89], ["M5", 168.204, 39.89], ["M5", 173.58, 39.89], ["M5", 178.956, 39.89], ["M5", 184.332, 39.89],
+  ["M5", 1.548, 60.635], ["M5", 6.924, 60.635], ["M5", 12.3, 60.635], ["M5", 17.676, 60.635], ["M5", 23.052, 60.635], ["M5", 28.428, 60.635], ["M5", 33.804, 60.635],
+  ["M5", 39.18, 60.635], ["M5", 44.556, 60.635], ["M5", 49.932, 60.635], ["M5", 55.308, 60.635], ["M5", 60.684, 60.635], ["M5", 66.06, 60.635], ["M5", 71.436, 60.635],
+  ["M5", 76.812, 60.635], ["M5", 82.188, 60.635], ["M5", 87.564, 60.635], ["M5", 92.94, 60.635], ["M5", 98.316, 60.635], ["M5", 103.692, 60.635], ["M5", 109.068, 60.635],
+  ["M5", 114.444, 60.635], ["M5", 119.82, 60.635], ["M5", 125.196, 60.635], ["M5", 130.572, 60.635], ["M5", 135.948, 60.635], ["M5", 141.324, 60.635], ["M5", 146.7, 60.635],
+  ["M5", 152.076, 60.635], ["M5", 157.452, 60.635], ["M5", 162.828, 60.635], ["M5", 168.204, 60.635], ["M5", 173.58, 60.635], ["M5", 178.956, 60.635], ["M5", 184.332, 60.635],
+  ["M5", 1.548, 81.38], ["M5", 6.924, 81.38], ["M5", 12.3, 81.38], ["M5", 17.676, 81.38], ["M5", 23.052, 81.38], ["M5", 28.428, 81.38], ["M5", 33.804, 81.38],
+  ["M5", 39.18, 81.38], ["M5", 44.556, 81.38], ["M5", 49.932, 81.38], ["M5", 55.308, 81.38], ["M5", 60.684, 81.38], ["M5", 66.06, 81.38], ["M5", 71.436, 81.38],
+  ["M5", 76.812, 81.38], ["M5", 82.188, 81.38], ["M5", 87.564, 81.38], ["M5", 92.94, 81.38], ["M5", 98.316, 81.38], ["M5", 103.692, 81.38], ["M5", 109.068, 81.38],
+  ["M5", 114.444, 81.38], ["M5", 119.82, 81.38], ["M5", 125.196, 81.38], ["M5", 130.572, 81.38], ["M5", 135.948, 81.38], ["M5", 141.324, 81.38], ["M5", 146.7, 81.38],
+  ["M5", 152.076, 81.38], ["M5", 157.452, 81.38], ["M5", 162.828, 81.38], ["M5", 168.204, 81.38], ["M5", 173.58, 81.38], ["M5", 178.956, 81.38], ["M5", 184.332, 81.38],
+  ["M5", 1.548, 102.125], ["M5", 6.924, 102.125], ["M5", 12.3, 102.125], ["M5", 17.676, 102.125], ["M5", 23.052, 102.125], ["M5", 28.428, 102.125], ["M5", 33.804, 102.125],
+  ["M5", 39.18, 102.125], ["M5", 44.556, 102.125], ["M5", 49.932, 102.125], ["M5", 55.308, 102.125], ["M5", 60.684, 102.125], ["M5", 66.06, 102.125], ["M5", 71.436, 102.125],
+  ["M5", 76.812, 102.125], ["M5", 82.188, 102.125], ["M5", 87.564, 102.125], ["M5", 92.94, 102.125], ["M5", 98.316, 102.125], ["M5", 103.692, 102.125], ["M5", 109.068, 102.125],
+  ["M5", 114.444, 102.125], ["M5", 119.82, 102.125], ["M5", 125.196, 102.125], ["M5", 130.572, 102.125], ["M5", 135.948, 102.125], ["M5", 141.324, 102.125], ["M5", 146.7, 102.125],
+  ["M5", 152.076, 102.125], ["M5", 157.452, 102.125], ["M5", 162.828, 102.125], ["M5", 168.204, 102.125], ["M5", 173.58, 102.125], ["M5", 178.956, 102.125], ["M5", 184.332, 102.125],
+  ["M5", 1.548, 119.27], ["M5", 6.924, 119.27], ["M5", 12.3, 119.27], ["M5", 17.676, 119.27], ["M5", 23.052, 119.27], ["M5", 28.428, 119.27], ["M5", 33.804, 119.27],
+  ["M5", 39.18, 119.27], ["M5", 44.556, 119.27], ["M5", 49.932, 119.27], ["M5", 55.308, 119.27], ["M5", 60.684, 119.27], ["M5", 66.06, 119.27], ["M5", 71.436, 119.27],
+  ["M5", 76.812, 119.27], ["M5", 82.188, 119.27], ["M5", 87.564, 119.27], ["M5", 92.94, 119.27], ["M5", 98.316, 119.27], ["M5", 103.692, 119.27], ["M5", 109.068, 119.27],
+  ["M5", 114.444, 119.27], ["M5", 119.82, 119.27], ["M5", 125.196, 119.27], ["M5", 130.572, 119.27], ["M5", 135.948, 119.27], ["M5", 141.324, 119.27], ["M5", 146.7, 119.27],
+  ["M5", 152.076, 119.27], ["M5", 157.452, 119.27], ["M5", 162.828, 119.27], ["M5", 168.204, 119.27], ["M5", 173.58, 119.27], ["M5", 178.956, 119.27], ["M5", 184.332, 119.27],
 ]
 sources.VSS = [
-  ["M5", 1.212, 1.224], ["M5", 6.588, 1.224], ["M5", 11.964, 1.224], ["M5", 17.34, 1.224], ["M5", 33.468, 1.224], ["M5", 38.844, 1.224], ["M5", 44.22, 1.224],
-  ["M5", 49.596, 1.224], ["M5", 54.972, 1.224], ["M5", 60.348, 1.224], ["M5", 65.724, 1.224], ["M5", 76.476, 1.224], ["M5", 81.852, 1.224], ["M5", 87.228, 1.224],
-  ["M5", 92.604, 1.224], ["M5", 97.98, 1.224], ["M5", 103.356, 1.224], ["M5", 108.732, 1.224], ["M5", 124.86, 1.224], ["M5", 130.236, 1.224], ["M5", 135.612, 1.224],
-  ["M5", 140.988, 1.224], ["M5", 146.364, 1.224], ["M5", 151.74, 1.224], ["M5", 157.116, 1.224], ["M5", 173.244, 1.224], ["M5", 178.62, 1.224], ["M5", 183.996, 1.224],
-  ["M5", 1.212, 22.824], ["M5", 6.588, 22.824], ["M5", 11.964, 22.824], ["M5", 17.34, 22.824], ["M5", 33.468, 22.824], ["M5", 38.844, 22.824], ["M5", 44.22, 22.824],
-  ["M5", 49.596, 22.824], ["M5", 54.972, 22.824], ["M5", 60.348, 22.824], ["M5", 65.724, 22.824], ["M5", 76.476, 22.824], ["M5", 81.852, 22.824], ["M5", 87.228, 22.824],
-  ["M5", 92.604, 22.824], ["M5", 97.98, 22.824], ["M5", 103.356, 22.824], ["M5", 108.732, 22.824], ["M5", 124.86, 22.824], ["M5", 130.236, 22.824], ["M5", 135.612, 22.824],
-  ["M5", 140.988, 22.824], ["M5", 146.364, 22.824], ["M5", 151.74, 22.824], ["M5", 157.116, 22.824], ["M5", 173.244, 22.824], ["M5", 178.62, 22.824], ["M5", 183.996, 22.824],
-  ["M5", 1.212, 44.424], ["M5", 6.588, 44.424], ["M5", 11.964, 44.424], ["M5", 17.34, 44.424], ["M5", 33.468, 44.424], ["M5", 38.844, 44.424], ["M5", 44.22, 44.424],
-  ["M5", 49.596, 44.424], ["M5", 54.972, 44.424], ["M5", 60.348, 44.424], ["M5", 65.724, 44.424], ["M5", 76.476, 44.424], ["M5", 81.852, 44.424], ["M5", 87.228, 44.424],
-  ["M5", 92.604, 44.424], ["M5", 97.98, 44.424], ["M5", 103.356, 44.424], ["M5", 108.732, 44.424], ["M5", 124.86, 44.424], ["M5", 130.236, 44.424], ["M5", 135.612, 44.424],
-  ["M5", 140.988, 44.424], ["M5", 146.364, 44.424], ["M5", 151.74, 44.424], ["M5", 157.116, 44.424], ["M5", 173.244, 44.424], ["M5", 178.62, 44.424], ["M5", 183.996, 44.424],
-  ["M5", 1.212, 66.024], ["M5", 6.588, 66.024], ["M5", 11.964, 66.024], ["M5", 17.34, 66.024], ["M5", 33.468, 66.024], ["M5", 38.844, 66.024], ["M5", 44.22, 66.024],
-  ["M5", 49.596, 66.024], ["M5", 54.972, 66.024], ["M5", 60.348, 66.024], ["M5", 65.724, 66.024], ["M5", 76.476, 66.024], ["M5", 81.852, 66.024], ["M5", 87.228, 66.024],
-  ["M5", 92.604, 66.024], ["M5", 97.98, 66.024], ["M5", 103.356, 66.024], ["M5", 108.732, 66.024], ["M5", 124.86, 66.024], ["M5", 130.236, 66.024], ["M5", 135.612, 66.024],
-  ["M5", 140.988, 66.024], ["M5", 146.364, 66.024], ["M5", 151.74, 66.024], ["M5", 157.116, 66.024], ["M5", 173.244, 66.024], ["M5", 178.62, 66.024], ["M5", 183.996, 66.024],
-  ["M5", 1.212, 87.624], ["M5", 6.588, 87.624], ["M5", 11.964, 87.624], ["M5", 17.34, 87.624], ["M5", 33.468, 87.624], ["M5", 38.844, 87.624], ["M5", 44.22, 87.624],
-  ["M5", 49.596, 87.624], ["M5", 54.972, 87.624], ["M5", 60.348, 87.624], ["M5", 65.724, 87.624], ["M5", 76.476, 87.624], ["M5", 81.852, 87.624], ["M5", 87.228, 87.624],
-  ["M5", 92.604, 87.624], ["M5", 97.98, 87.624], ["M5", 103.356, 87.624], ["M5", 108.732, 87.624], ["M5", 124.86, 87.624], ["M5", 130.236, 87.624], ["M5", 135.612, 87.624],
-  ["M5", 140.988, 87.624], ["M5", 146.364, 87.624], ["M5", 151.74, 87.624], ["M5", 157.116, 87.624], ["M5", 173.244, 87.624], ["M5", 178.62, 87.624], ["M5", 183.996, 87.624],
-  ["M5", 1.212, 109.224], ["M5", 6.588, 109.224], ["M5", 11.964, 109.224], ["M5", 17.34, 109.224], ["M5", 33.468, 109.224], ["M5", 38.844, 109.224], ["M5", 44.22, 109.224],
-  ["M5", 49.596, 109.224], ["M5", 54.972, 109.224], ["M5", 60.348, 109.224], ["M5", 65.724, 109.224], ["M5", 76.476, 109.224], ["M5", 81.852, 109.224], ["M5", 87.228, 109.224],
-  ["M5", 92.604, 109.224], ["M5", 97.98, 109.224], ["M5", 103.356, 109.224], ["M5", 108.732, 109.224], ["M5", 124.86, 109.224], ["M5", 130.236, 109.224], ["M5", 135.612, 109.224],
-  ["M5", 140.988, 109.224], ["M5", 146.364, 109.224], ["M5", 151.74, 109.224], ["M5", 157.116, 109.224], ["M5", 173.244, 109.224], ["M5", 178.62, 109.224], ["M5", 183.996, 109.224],
+  ["M5", 1.212, 5.2], ["M5", 6.588, 5.2], ["M5", 11.964, 5.2], ["M5", 17.34, 5.2], ["M5", 33.468, 5.2], ["M5", 38.844, 5.2], ["M5", 44.22, 5.2],
+  ["M5", 49.596, 5.2], ["M5", 54.972, 5.2], ["M5", 60.348, 5.2], ["M5", 65.724, 5.2], ["M5", 76.476, 5.2], ["M5", 81.852, 5.2], ["M5", 87.228, 5.2],
+  ["M5", 92.604, 5.2], ["M5", 97.98, 5.2], ["M5", 103.356, 5.2], ["M5", 108.732, 5.2], ["M5", 124.86, 5.2], ["M5", 130.236, 5.2], ["M5", 135.612, 5.2],
+  ["M5", 140.988, 5.2], ["M5", 146.364, 5.2], ["M5", 151.74, 5.2], ["M5", 157.116, 5.2], ["M5", 173.244, 5.2], ["M5", 178.62, 5.2], ["M5", 183.996, 5.2],
+  ["M5", 1.212, 22.345], ["M5", 6.588, 22.345], ["M5", 11.964, 22.345], ["M5", 17.34, 22.345], ["M5", 33.468, 22.345], ["M5", 38.844, 22.345], ["M5", 44.22, 22.345],
+  ["M5", 49.596, 22.345], ["M5", 54.972, 22.345], ["M5", 60.348, 22.345], ["M5", 65.724, 22.345], ["M5", 76.476, 22.345], ["M5", 81.852, 22.345], ["M5", 87.228, 22.345],
+  ["M5", 92.604, 22.345], ["M5", 97.98, 22.345], ["M5", 103.356, 22.345], ["M5", 108.732, 22.345], ["M5", 124.86, 22.345], ["M5", 130.236, 22.345], ["M5", 135.612, 22.345],
+  ["M5", 140.988, 22.345], ["M5", 146.364, 22.345], ["M5", 151.74, 22.345], ["M5", 157.116, 22.345], ["M5", 173.244, 22.345], ["M5", 178.62, 22.345], ["M5", 183.996, 22.345],
+  ["M5", 1.212, 43.09], ["M5", 6.588, 43.09], ["M5", 11.964, 43.09], ["M5", 17.34, 43.09], ["M5", 33.468, 43.09], ["M5", 38.844, 43.09], ["M5", 44.22, 43.09],
+  ["M5", 49.596, 43.09], ["M5", 54.972, 43.09], ["M5", 60.348, 43.09], ["M5", 65.724, 43.09], ["M5", 76.476, 43.09], ["M5", 81.852, 43.09], ["M5", 87.228, 43.09],
+  ["M5", 92.604, 43.09], ["M5", 97.98, 43.09], ["M5", 103.356, 43.09], ["M5", 108.732, 43.09], ["M5", 124.86, 43.09], ["M5", 130.236, 43.09], ["M5", 135.612, 43.09],
+  ["M5", 140.988, 43.09], ["M5", 146.364, 43.09], ["M5", 151.74, 43.09], ["M5", 157.116, 43.09], ["M5", 173.244, 43.09], ["M5", 178.62, 43.09], ["M5", 183.996, 43.09],
+  ["M5", 1.212, 63.835], ["M5", 6.588, 63.835], ["M5", 11.964, 63.835], ["M5", 17.34, 63.835], ["M5", 33.468, 63.835], ["M5", 38.844, 63.835], ["M5", 44.22, 63.835],
+  ["M5", 49.596, 63.835], ["M5", 54.972, 63.835], ["M5", 60.348, 63.835], ["M5", 65.724, 63.835], ["M5", 76.476, 63.835], ["M5", 81.852, 63.835], ["M5", 87.228, 63.835],
+  ["M5", 92.604, 63.835], ["M5", 97.98, 63.835], ["M5", 103.356, 63.835], ["M5", 108.732, 63.835], ["M5", 124.86, 63.835], ["M5", 130.236, 63.835], ["M5", 135.612, 63.835],
+  ["M5", 140.988, 63.835], ["M5", 146.364, 63.835], ["M5", 151.74, 63.835], ["M5", 157.116, 63.835], ["M5", 173.244, 63.835], ["M5", 178.62, 63.835], ["M5", 183.996, 63.835],
+  ["M5", 1.212, 84.58], ["M5", 6.588, 84.58], ["M5", 11.964, 84.58], ["M5", 17.34, 84.58], ["M5", 33.468, 84.58], ["M5", 38.844, 84.58], ["M5", 44.22, 84.58],
+  ["M5", 49.596, 84.58], ["M5", 54.972, 84.58], ["M5", 60.348, 84.58], ["M5", 65.724, 84.58], ["M5", 76.476, 84.58], ["M5", 81.852, 84.58], ["M5", 87.228, 84.58],
+  ["M5", 92.604, 84.58], ["M5", 97.98, 84.58], ["M5", 103.356, 84.58], ["M5", 108.732, 84.58], ["M5", 124.86, 84.58], ["M5", 130.236, 84.58], ["M5", 135.612, 84.58],
+  ["M5", 140.988, 84.58], ["M5", 146.364, 84.58], ["M5", 151.74, 84.58], ["M5", 157.116, 84.58], ["M5", 173.244, 84.58], ["M5", 178.62, 84.58], ["M5", 183.996, 84.58],
+  ["M5", 1.212, 105.325], ["M5", 6.588, 105.325], ["M5", 11.964, 105.325], ["M5", 17.34, 105.325], ["M5", 33.468, 105.325], ["M5", 38.844, 105.325], ["M5", 44.22, 105.325],
+  ["M5", 49.596, 105.325], ["M5", 54.972, 105.325], ["M5", 60.348, 105.325], ["M5", 65.724, 105.325], ["M5", 76.476, 105.325], ["M5", 81.852, 105.325], ["M5", 87.228, 105.325],
+  ["M5", 92.604, 105.325], ["M5", 97.98, 105.325], ["M5", 103.356, 105.325], ["M5", 108.732, 105.325], ["M5", 124.86, 105.325], ["M5", 130.236, 105.325], ["M5", 135.612, 105.325],
+  ["M5", 140.988, 105.325], ["M5", 146.364, 105.325], ["M5", 151.74, 105.325], ["M5", 157.116, 105.325], ["M5", 173.244, 105.325], ["M5", 178.62, 105.325], ["M5", 183.996, 105.325],
+  ["M5", 1.212, 122.47], ["M5", 6.588, 122.47], ["M5", 11.964, 122.47], ["M5", 17.34, 122.47], ["M5", 33.468, 122.47], ["M5", 38.844, 122.47], ["M5", 44.22, 122.47],
+  ["M5", 49.596, 122.47], ["M5", 54.972, 122.47], ["M5", 60.348, 122.47], ["M5", 65.724, 122.47], ["M5", 76.476, 122.47], ["M5", 81.852, 122.47], ["M5", 87.228, 122.47],
+  ["M5", 92.604, 122.47], ["M5", 97.98, 122.47], ["M5", 103.356, 122.47], ["M5", 108.732, 122.47], ["M5", 124.86, 122.47], ["M5", 130.236, 122.47], ["M5", 135.612, 122.47],
+  ["M5", 140.988, 122.47], ["M5", 146.364, 122.47], ["M5", 151.74, 122.47], ["M5", 157.116, 122.47], ["M5", 173.244, 122.47], ["M5", 178.62, 122.47], ["M5", 183.996, 122.47],
 ]

@@ -142,12 +142,12 @@ sources.VDD = [
   ["M9", 316.4, 107.156], ["M9", 359.6, 107.156], ["M9", 402.8, 107.156], ["M9", 446, 107.156],
   ["M9", 14, 145.046], ["M9", 57.2, 145.046], ["M9", 100.4, 145.046], ["M9", 143.6, 145.046], ["M9", 186.8, 145.046], ["M9", 230, 145.046], ["M9", 273.2, 145.046],
   ["M9", 316.4, 145.046], ["M9", 359.6, 145.046], ["M9", 402.8, 145.046], ["M9", 446, 145.046],
-  ["M9", 14, 184.555], ["M9", 57.2, 184.555], ["M9", 100.4, 184.555], ["M9", 143.6, 184.555], ["M9", 186.8, 184.555], ["M9", 230, 184.555], ["M9", 273.2, 184.555],
-  ["M9", 316.4, 184.555], ["M9", 359.6, 184.555], ["M9", 402.8, 184.555], ["M9", 446, 184.555],
-  ["M9", 14, 226.045], ["M9", 57.2, 226.045], ["M9", 100.4, 226.045], ["M9", 143.6, 226.045], ["M9", 186.8, 226.045], ["M9", 230, 226.045], ["M9", 273.2, 226.045],
-  ["M9", 316.4, 226.045], ["M9", 359.6, 226.045], ["M9", 402.8, 226.045], ["M9", 446, 226.045],
-  ["M9", 14, 267.535], ["M9", 57.2, 267.535], ["M9", 100.4, 267.535], ["M9", 143.6, 267.535], ["M9", 186.8, 267.535], ["M9", 230, 267.535], ["M9", 273.2, 267.535],
-  ["M9", 316.4, 267.535], ["M9", 359.6, 267.535], ["M9", 402.8, 267.535], ["M9", 446, 267.535],
+  ["M9", 14, 184.603], ["M9", 57.2, 184.603], ["M9", 100.4, 184.603], ["M9", 143.6, 184.603], ["M9", 186.8, 184.603], ["M9", 230, 184.603], ["M9", 273.2, 184.603],
+  ["M9", 316.4, 184.603], ["M9", 359.6, 184.603], ["M9", 402.8, 184.603], ["M9", 446, 184.603],
+  ["M9", 14, 226.093], ["M9", 57.2, 226.093], ["M9", 100.4, 226.093], ["M9", 143.6, 226.093], ["M9", 186.8, 226.093], ["M9", 230, 226.093], ["M9", 273.2, 226.093],
+  ["M9", 316.4, 226.093], ["M9", 359.6, 226.093], ["M9", 402.8, 226.093], ["M9", 446, 226.093],
+  ["M9", 14, 267.583], ["M9", 57.2, 267.583], ["M9", 100.4, 267.583], ["M9", 143.6, 267.583], ["M9", 186.8, 267.583], ["M9", 230, 267.583], ["M9", 273.2, 267.583],
+  ["M9", 316.4, 267.583], ["M9", 359.6, 267.583], ["M9", 402.8, 267.583], ["M9", 446, 267.583],
 ]
 sources.VSS = [
   ["M9", 10.8, 30.976], ["M9", 54, 30.976], ["M9", 97.2, 30.976], ["M9", 140.4, 30.976], ["M9", 183.6, 30.976], ["M9", 226.8, 30.976], ["M9", 270, 30.976],
@@ -158,10 +158,10 @@ sources.VSS = [
   ["M9", 313.2, 110.356], ["M9", 356.4, 110.356], ["M9", 399.6, 110.356], ["M9", 442.8, 110.356],
   ["M9", 10.8, 148.246], ["M9", 54, 148.246], ["M9", 97.2, 148.246], ["M9", 140.4, 148.246], ["M9", 183.6, 148.246], ["M9", 226.8, 148.246], ["M9", 270, 148.246],
   ["M9", 313.2, 148.246], ["M9", 356.4, 148.246], ["M9", 399.6, 148.246], ["M9", 442.8, 148.246],
-  ["M9", 10.8, 181.355], ["M9", 54, 181.355], ["M9", 97.2, 181.355], ["M9", 140.4, 181.355], ["M9", 183.6, 181.355], ["M9", 226.8, 181.355], ["M9", 270, 181.355],
-  ["M9", 313.2, 181.355], ["M9", 356.4, 181.355], ["M9", 399.6, 181.355], ["M9", 442.8, 181.355],
-  ["M9", 10.8, 222.845], ["M9", 54, 222.845], ["M9", 97.2, 222.845], ["M9", 140.4, 222.845], ["M9", 183.6, 222.845], ["M9", 226.8, 222.845], ["M9", 270, 222.845],
-  ["M9", 313.2, 222.845], ["M9", 356.4, 222.845], ["M9", 399.6, 222.845], ["M9", 442.8, 222.845],
-  ["M9", 10.8, 264.335], ["M9", 54, 264.335], ["M9", 97.2, 264.335], ["M9", 140.4, 264.335], ["M9", 183.6, 264.335], ["M9", 226.8, 264.335], ["M9", 270, 264.335],
-  ["M9", 313.2, 264.335], ["M9", 356.4, 264.335], ["M9", 399.6, 264.335], ["M9", 442.8, 264.335],
+  ["M9", 10.8, 181.403], ["M9", 54, 181.403], ["M9", 97.2, 181.403], ["M9", 140.4, 181.403], ["M9", 183.6, 181.403], ["M9", 226.8, 181.403], ["M9", 270, 181.403],
+  ["M9", 313.2, 181.403], ["M9", 356.4, 181.403], ["M9", 399.6, 181.403], ["M9", 442.8, 181.403],
+  ["M9", 10.8, 222.893], ["M9", 54, 222.893], ["M9", 97.2, 222.893], ["M9", 140.4, 222.893], ["M9", 183.6, 222.893], ["M9", 226.8, 222.893], ["M9", 270, 222.893],
+  ["M9", 313.2, 222.893], ["M9", 356.4, 222.893], ["M9", 399.6, 222.893], ["M9", 442.8, 222.893],
+  ["M9", 10.8, 264.383], ["M9", 54, 264.383], ["M9", 97.2, 264.383], ["M9", 140.4, 264.383], ["M9", 183.6, 264.383], ["M9", 226.8, 264.383], ["M9", 270, 264.383],
+  ["M9", 313.2, 264.383], ["M9", 356.4, 264.383], ["M9", 399.6, 264.383], ["M9", 442.8, 264.383],
 ]
