@@ -82,10 +82,11 @@ south  ``st_*``, ``pf_n``, ``scan_*``, ``core_clk``, ``core_rst_n``,        99
 ========
 
 The block's supply is an M8 and M9 mesh, fed from bumps above it. The chip
-grid connects to the block's M9 stripes. Inside the block the mesh reaches the
-banks' M5 straps through via stacks at most 25 um apart. The block uses M1 to
-M7 for signals, so chip-level signals can cross it only on M8 and M9, between
-the mesh stripes.
+grid connects to the block's M9 stripes, whose pairs stand every 10.8 um
+with 5.6 um between pairs. Inside the block the mesh reaches the banks' M5
+straps through via stacks at most 20.7 um apart. The block uses M1 to M7 for
+signals, so chip-level signals can cross it only on M8 and M9, between the
+mesh stripes.
 
 The block's static IR-drop limit is 3% of the supply, shared as 2% for the top
 level and 1% for the banks, measured from the M9 stripes. The drop of the chip

@@ -441,9 +441,19 @@ is bounded by the skew limit rather than left to trade skew for slack.
 9. Power
 ========
 
-The supply is an M8 and M9 mesh fed from bumps. Over the banks it is joined to
-the banks' M5 straps by via stacks at most 25 um apart along every strap, so a
-124.47 um strap has at least six landings for each net.
+The supply is an M8 and M9 mesh of 2.0 um straps fed from bumps, with M9
+pairs every 10.8 um. Each bank row gets M8 landing rows of each net near both
+bank edges and at every sixth of the bank height between them, laid out in
+bank coordinates so that all four banks land alike. Every bank M5 strap is
+therefore joined to the mesh by seven via stacks a net, at most 20.7 um
+apart. A stack from M5 to M8 holds its cuts to seven rows (three in the
+channels), so that its M6 and M7 pads stay under the 0.64 um maximum width on
+M6. M6 and M7 straps of 0.544 um stand only in the west and east strips,
+where the top's cells and memories are, and leave M6 and M7 over the banks
+and in the channels to signals. The FIFO register files and the journal get
+M5 straps of their own every 1.344 um. The bumps of each rail stand about
+43.2 um apart, where an M9 strap of the rail crosses every second M8 landing
+row.
 
 The static IR drop limit of 3% of the supply is shared between the levels,
 because their drops add: 2% at the top and 1% in the bank. The bank's own drop
