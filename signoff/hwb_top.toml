@@ -107,7 +107,8 @@ reason = "each outside reset passes, at both edges, the two-flop synchronizer of
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_wr_fifo.group_write_gray", "u_wr_fifo.read_gray", "u_wr_fifo.command_read_gray"]
-reason = "Gray-coded FIFO pointers, of which one bit changes a step, into two-flop synchronizers"
+gated_by = ["u_wr_fifo.pointer_clear", "u_wr_fifo.u_sync_pointer_clear.q"]
+reason = "Gray-coded FIFO pointers, of which one bit changes a step, into two-flop synchronizers that the pointer clear of their own domain resets"
 
 [[crossing]]
 scheme = "synchroniser"
