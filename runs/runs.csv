@@ -44,3 +44,9 @@ top-route-6,hwb_top,3_place,30.5,0.0,34.3,,,,4d06cac
 top-route-6,hwb_top,4_cts,-48.9,-157.7,10.0,,,,4d06cac
 top-route-6,hwb_top,5_route,-253.2,-173880.3,3.8,,0,,4d06cac
 top-route-7,hwb_top,5_route,-230.7,-167911.5,-7.3,,0,,46b339e
+top-route-8,hwb_top,3_place,34.9,0.0,38.0,1203,,7123.8,257a366
+top-route-8,hwb_top,4_cts,-53.5,-119.8,10.0,,,7216.4,257a366
+top-route-8,hwb_top,5_groute,-260.5,-65938.3,-37.1,,,7216.4,257a366
+top-route-8,hwb_top,5_route,-37.2,-1262.1,10.1,,0,8299.8,257a366
+bank-signoff-4,hwb_bank,signoff,93.3,0.0,0.6,,0,1289.3,257a366
+top-signoff-4,hwb_top,signoff,-26.3,-362.7,2.4,,6968,8062.2,257a366

@@ -17,16 +17,16 @@ hwb_bank,wire_length_um,251770
 hwb_top,bench_drain_latency_cycles,7
 hwb_top,bench_in_cycles_per_unit,256
 hwb_top,bench_out_cycles_per_unit,256
-hwb_top,cell_area_um2,8059.39
+hwb_top,cell_area_um2,8062.24
 hwb_top,core_area_um2,131521
 hwb_top,die_area_um2,131521
-hwb_top,excepted_endpoints,580
+hwb_top,excepted_endpoints,556
 hwb_top,exceptions,22
-hwb_top,hold_slack_ns,-0.022627
+hwb_top,hold_slack_ns,0.002389
 hwb_top,max_delays_ns,3.333
 hwb_top,period_ns,1.111
-hwb_top,power_mw,352.009
-hwb_top,setup_slack_ns,-0.152739
-hwb_top,synth_cells,34529
-hwb_top,timed_endpoints,38050
-hwb_top,wire_length_um,1.00091e+06
+hwb_top,power_mw,351.736
+hwb_top,setup_slack_ns,-0.026317
+hwb_top,synth_cells,35522
+hwb_top,timed_endpoints,38056
+hwb_top,wire_length_um,933180

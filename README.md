@@ -20,63 +20,69 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. Bank figures come from the bank's third sign-off run and top figures
-from the top's third, both on the layouts of commit 4904ed3 (RTL of the
-freeze); the bench figures come from sign-off's bench and gate-level runs of
-those runs.
-Run records are in `runs/`.
+value. All figures come from one build of commit 257a366 in an empty build
+folder (runs `bank-signoff-4` and `top-signoff-4`, record
+`runs/signoff-4.rst`); the bench figures come from sign-off's bench and
+gate-level runs of that build. Run records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off, open on listed misses | bank-signoff-3, top-signoff-3 |
-| Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` in CI |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off, open on listed misses | bank-signoff-4, top-signoff-4 |
+| Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain latency, `drain_latency_cycles` | 8 | 7 | 7 | bench, RTL and netlists |
-| core_clk setup at SS, 1.111 ns | >= 0 | +93.3 ps | -152.7 ps | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +0.6 ps (FF) | -22.6 ps (FF) | sign-off slack |
-| host_clk setup at SS, 2.222 ns | >= 0 | | +835 ps (router's timing) | top-route-3 |
-| core_clk insertion, flat, SS | 600 ps | 175 ps (bank alone, sign-off) | 644.6 ps | `make check-flat-top` |
-| core_clk skew, flat | 100 ps | 13 ps (bank alone, sign-off) | 158.3 ps (SS), 135.3 ps (FF) | `make check-flat-top` |
-| Static IR drop | bank 1 %, top 2 % | 0.54 % | 4.39 % (VSS) | sign-off ir |
-| DRC | no class beyond a stock block's | 0 | 7,926 markers in 3 rules | sign-off drc |
+| core_clk setup at SS, 1.111 ns | >= 0 | +93.3 ps | -26.3 ps (46 endpoints) | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +0.6 ps (FF) | met | sign-off slack |
+| core_clk insertion, flat | 600 ps | 196.0 ps (SS) | 582.7 ps (SS), 379.7 ps (FF) | `make check-flat-top` |
+| core_clk skew, flat | 100 ps | 22.6 ps (SS) | 125.4 ps (SS), 90.7 ps (FF) | `make check-flat-top` |
+| Static IR drop | bank 1 %, top 2 % | 0.41 % (VDD), 0.52 % (VSS) | 1.64 % (VDD), 1.62 % (VSS) | sign-off ir |
+| DRC | no class beyond a stock block's | 0 | 6,968 markers in 2 M4 rules, within the bank outlines | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
 | SLVT share | 32 % of cells | 0 % | 0 % | `scripts/check_floorplan.tcl` |
 | Top aspect | 1.6:1 | | 458.68 x 286.74 um, 1.600:1 | check_floorplan |
 | Channels between banks | 12 um | | 12.04 and 12.01 um | check_floorplan |
 | Bank utilization at floorplan | 52 % | 52 % (189.32 x 124.47 um) | | bank-place-2 |
-| Cells at synthesis | estimates 25,000 and 17,000 | 6,668 | 34,529 | `runs/synthesis-1.rst` and later |
+| Cells at synthesis | estimates 25,000 and 17,000 | 6,668 | 35,522 | sign-off size |
 | Macros | 69 | 16 a copy | 5, with 4 bank copies | |
-
 
 ## Status
 
-The bank is signed off (SIGNOFF PASS, run bank-signoff-3, commit 4904ed3).
-The top is not signed off. Its sign-off leaves five checks open on listed
-items (top-signoff-3): its layout misses setup at SS by 152.7 ps on
-one-cycle paths of 250 to 440 um between the gearbox, hazard table, lookup
-and sequencer, misses hold at FF by 22.6 ps, misses the flat clock insertion
-and skew targets, drops 4.39 % on its grid against 2 %, and has DRC markers
-on M6 from the grid's via stacks and on M4 within the bank outlines. Each
-miss stands in `signoff/pending` with its figure and cause. The run itself
-ended in SIGNOFF FAIL on one stale pending row, which it had made stale by
-recording the top's figures; the row is removed and the record check passes
-(`runs/top-signoff-3.rst`). The exit criteria
-therefore do not hold yet: criterion 2 holds and criterion 3 holds on RTL and
-netlists, criterion 1 holds at the bank only.
+The bank is signed off (SIGNOFF PASS, bank-signoff-4). The top is not signed
+off. Its sign-off (top-signoff-4) leaves these misses, each listed in
+`signoff/pending` with its figure and cause:
 
-The RTL is frozen at commit 11e828b. Later RTL changes need a reason from a
-report, a review or a failing test; the top's setup misses are such a
-reason, since they need registers at the unit edges.
+- setup at SS misses by 26.3 ps on 46 endpoints, all paths from the drain
+  port's accept register into the journal and table. The drain handshake
+  meets the compare-and-allocate loop within one cycle across the die, and
+  needs a register stage with the offer lock held a cycle longer
+  (`runs/top-place-8.rst`).
+- the core reset's synchronizer feeds two copies of its second stage, which
+  the crossing check refuses; the drain port's copy needs a synchronizer of
+  its own.
+- M4 markers within the bank outlines come from the bank's SRAM supply vias
+  and the kit's SRAM abstract, whose pins the top's check does not draw.
+- flat clock skew is 125.4 ps at SS against 100 ps, and the channels measure
+  12.04 and 12.01 um against 12 um.
+
+The run ended in SIGNOFF FAIL, not OPEN, because it also failed on pending rows with nothing left under them, now removed, and on the FIFO pointer crossings, which pass once their clear is listed under `gated_by` (commit dea7fc2, `--only crossings`). The exit criteria therefore do not hold yet: criterion 2 holds,
+criterion 3 holds on RTL and on the final netlists, and criterion 1 holds at
+the bank only.
+
+The RTL was frozen at commit 11e828b. It changed once after that, for
+review case R16 (merge 2d59968): each reset now passes a two-flop
+synchronizer at both edges, and the host side alone decides a FIFO pointer
+clear, after a host reset that began just after a core reset ended was seen
+to replay old packets. Review cases R15 and R17 held for the plan but not for
+the design, whose tests passed unchanged.
 
 The testbench (12 runs) passes on RTL and on the synthesized and final
-netlists of both levels. In the top's third run 90 % of the drawn mutants
-and 80 % of those in control logic were caught, and 96.9 % of lines and
-96.8 % of branches were covered. The Murphi models of the
-ordering protocol pass (`make model`, outside CI). The scan shift simulation
-passes on every chain of both levels, and the four-state simulation leaves
-no control output unknown after reset.
-
+netlists of both levels. In top-signoff-4 93 % of the drawn mutants and
+80 % of those in control logic were caught, and 96.9 % of lines and 96.8 % of branches were covered. The survivors
+are listed in that run's report and have no better test yet. The Murphi
+models of the ordering protocol pass (`make model`, outside CI). The scan
+shift simulation passes on every chain of both levels, and the four-state
+simulation leaves no control output unknown after reset.
 
 ## Building and checking
 
