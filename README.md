@@ -33,7 +33,7 @@ gate-level runs of that build. Run records are in `runs/`.
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain latency, `drain_latency_cycles` | 8 | 7 | 7 | bench, RTL and netlists |
 | core_clk setup at SS, 1.111 ns | >= 0 | +93.3 ps | -26.3 ps (46 endpoints) | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +0.6 ps (FF) | met | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +0.6 ps (FF) | +2.4 ps (FF) | sign-off slack |
 | core_clk insertion, flat | 600 ps | 196.0 ps (SS) | 582.7 ps (SS), 379.7 ps (FF) | `make check-flat-top` |
 | core_clk skew, flat | 100 ps | 22.6 ps (SS) | 125.4 ps (SS), 90.7 ps (FF) | `make check-flat-top` |
 | Static IR drop | bank 1 %, top 2 % | 0.41 % (VDD), 0.52 % (VSS) | 1.64 % (VDD), 1.62 % (VSS) | sign-off ir |
@@ -65,9 +65,12 @@ off. Its sign-off (top-signoff-4) leaves these misses, each listed in
 - flat clock skew is 125.4 ps at SS against 100 ps, and the channels measure
   12.04 and 12.01 um against 12 um.
 
-The run ended in SIGNOFF FAIL, not OPEN, because it also failed on pending rows with nothing left under them, now removed, and on the FIFO pointer crossings, which pass once their clear is listed under `gated_by` (commit dea7fc2, `--only crossings`). The exit criteria therefore do not hold yet: criterion 2 holds,
-criterion 3 holds on RTL and on the final netlists, and criterion 1 holds at
-the bank only.
+The run ended in SIGNOFF FAIL, not OPEN, because it also failed on pending
+rows with nothing left under them, now removed, and on the FIFO pointer
+crossings, which pass once their clear is listed under `gated_by` (commit
+dea7fc2, `--only crossings`). The exit criteria therefore do not hold yet:
+criterion 2 holds, criterion 3 holds on RTL and on the final netlists, and
+criterion 1 holds at the bank only.
 
 The RTL was frozen at commit 11e828b. It changed once after that, for
 review case R16 (merge 2d59968): each reset now passes a two-flop
@@ -77,12 +80,13 @@ to replay old packets. Review cases R15 and R17 held for the plan but not for
 the design, whose tests passed unchanged.
 
 The testbench (12 runs) passes on RTL and on the synthesized and final
-netlists of both levels. In top-signoff-4 93 % of the drawn mutants and
-80 % of those in control logic were caught, and 96.9 % of lines and 96.8 % of branches were covered. The survivors
-are listed in that run's report and have no better test yet. The Murphi
-models of the ordering protocol pass (`make model`, outside CI). The scan
-shift simulation passes on every chain of both levels, and the four-state
-simulation leaves no control output unknown after reset.
+netlists of both levels. In top-signoff-4 93 % of the drawn mutants and 80 %
+of those in control logic were caught, and 96.9 % of lines and 96.8 % of
+branches were covered. The survivors are listed in that run's report and have
+no better test yet. The Murphi models of the ordering protocol pass (`make
+model`, outside CI). The scan shift simulation passes on every chain of both
+levels, and the four-state simulation leaves no control output unknown after
+reset.
 
 ## Building and checking
 
