@@ -63,6 +63,11 @@ reset and FIFO changes of review case R16 in the netlist.
 - The run also failed on pending rows that had nothing left under them
   (hold, output setup, port buffers, IR, M6.W.2). They are removed.
 
+A second run of the same layout with the new pending list and the
+``gated_by`` entry (commit dea7fc2, ``--only
+crossings,slack,clocks,electrical,ir``) gave crossings and slack OPEN on the
+listed rows alone, and electrical, IR and clocks PASS. DRC was not run again.
+
 4. Passed
 ---------
 
