@@ -22,7 +22,6 @@ module hwb_drain_out
   input  logic                            offer,
   input  logic [2:0]                      offer_units,
   output logic                            taken,
-  output logic                            request,
   input  logic                            unit_issue,
   input  logic [BANK_W-1:0]               unit_bank,
   input  logic [ENTRY_W-1:0]              unit_entry,
@@ -74,6 +73,7 @@ module hwb_drain_out
   logic [REM_W-1:0] remaining;
   logic [REM_W-1:0] left;
   logic             room;
+  logic             request;
 
   // dr_ready arrives late, so the beat counts take it a cycle later and it
   // only picks between the two prepared limits here.
@@ -151,9 +151,31 @@ module hwb_drain_out
   assign head       = descriptor[desc_arrive];
   assign head_valid = desc_pending != '0;
 
+  // The tag and stream arrive a cycle after the issue, and are written into
+  // the same descriptor then.
+  logic              fill;
+  logic [DESC_W-1:0] fill_index;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      fill       <= 1'b0;
+      fill_index <= '0;
+    end else begin
+      fill       <= unit_issue;
+      fill_index <= desc_write;
+    end
+  end
+
   for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_descriptor
-    logic        desc_clk;
-    descriptor_t desc_q;
+    logic                desc_clk;
+    logic                fill_clk;
+    logic [BANK_W-1:0]   bank_q;
+    logic [ENTRY_W-1:0]  entry_q;
+    logic [1:0]          index_q;
+    logic                flush_q;
+    logic                last_q;
+    logic [TAG_W-1:0]    tag_q;
+    logic [STREAM_W-1:0] stream_q;
 
     hwb_clock_gate u_gate (
       .clk         (core_clk),
@@ -164,21 +186,46 @@ module hwb_drain_out
 
     always_ff @(posedge desc_clk) begin
       if (!core_rst_n) begin
-        desc_q <= '0;
+        bank_q  <= '0;
+        entry_q <= '0;
+        index_q <= '0;
+        flush_q <= 1'b0;
+        last_q  <= 1'b0;
       end else begin
-        desc_q <= '{
-          bank:   unit_bank,
-          entry:  unit_entry,
-          tag:    unit_tag,
-          stream: unit_stream,
-          index:  unit_index,
-          flush:  unit_flush,
-          last:   unit_last
-        };
+        bank_q  <= unit_bank;
+        entry_q <= unit_entry;
+        index_q <= unit_index;
+        flush_q <= unit_flush;
+        last_q  <= unit_last;
       end
     end
 
-    assign descriptor[d] = desc_q;
+    hwb_clock_gate u_fill_gate (
+      .clk         (core_clk),
+      .enable      ((fill & (fill_index == DESC_W'(d))) | ~core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      if (!core_rst_n) begin
+        tag_q    <= '0;
+        stream_q <= '0;
+      end else begin
+        tag_q    <= unit_tag;
+        stream_q <= unit_stream;
+      end
+    end
+
+    assign descriptor[d] = '{
+      bank:   bank_q,
+      entry:  entry_q,
+      tag:    tag_q,
+      stream: stream_q,
+      index:  index_q,
+      flush:  flush_q,
+      last:   last_q
+    };
   end
 
   always_ff @(posedge core_clk) begin

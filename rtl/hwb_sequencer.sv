@@ -58,7 +58,6 @@ module hwb_sequencer
   // Drain output
   input  logic                            dr_req_ready,
   input  logic                            taken,
-  input  logic                            request,
   output logic                            offer,
   output logic [2:0]                      offer_units,
   input  logic                            issue_any,
@@ -255,6 +254,19 @@ module hwb_sequencer
   logic               flushing;
   logic               normal_lock;
   logic               offer_lock;
+
+  // The drain port registers the handshake at the east edge for its own
+  // counts. Acceptance marks the table and the journal here, so the
+  // handshake is registered a second time on this side of the die.
+  logic               request;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= taken;
+    end
+  end
 
   assign hold_choice = dr_req_ready | request;
 
@@ -730,8 +742,6 @@ module hwb_sequencer
       unit_issue  <= 1'b0;
       unit_bank   <= '0;
       unit_entry  <= '0;
-      unit_tag    <= '0;
-      unit_stream <= '0;
       unit_index  <= '0;
       unit_flush  <= 1'b0;
       unit_last   <= 1'b0;
@@ -739,11 +749,23 @@ module hwb_sequencer
       unit_issue  <= out_issue;
       unit_bank   <= bank_of(out_entry);
       unit_entry  <= out_entry;
-      unit_tag    <= entry_tag[out_entry];
-      unit_stream <= entry_stream[out_entry];
       unit_index  <= (early_ok | lead_flush) ? 2'd0 : lead_next;
       unit_flush  <= early_ok ? choice_flush : lead_flush;
       unit_last   <= early_ok ? (unit_count == COUNT_W'(1)) : issue_last;
+    end
+  end
+
+  // The tag and stream follow a cycle behind the issue, selected by the
+  // registered entry, which keeps the 32-way field select off the issue
+  // decision. The drain output needs them only when the unit's first beat
+  // arrives, several cycles later.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      unit_tag    <= '0;
+      unit_stream <= '0;
+    end else if (unit_issue) begin
+      unit_tag    <= entry_tag[unit_entry];
+      unit_stream <= entry_stream[unit_entry];
     end
   end
 

@@ -66,24 +66,12 @@ module hwb_top
   logic pf_level;
   logic pf_seen;
 
-  // A second copy of the core reset's last stage stands by the drain pins, so
-  // the gate on the drain handshake does not cross the die. Both copies take
-  // the same first stage, so the drain port closes in the same cycle as the
-  // other ports.
-  logic [1:0] core_resets;
-  logic       drain_reset_n;
-
-  hwb_reset_sync #(
-    .COPIES      (2)
-  ) u_core_reset (
+  hwb_reset_sync u_core_reset (
     .clk         (core_clk),
     .rst_async_n (core_rst_n),
-    .rst_n       (core_resets),
+    .rst_n       (core_reset_n),
     .in_reset    (core_in_reset)
   );
-
-  assign core_reset_n  = core_resets[0];
-  assign drain_reset_n = core_resets[1];
 
   hwb_reset_sync u_host_reset (
     .clk         (host_clk),
@@ -456,7 +444,6 @@ module hwb_top
   logic                          response_valid;
   logic                          ack_valid;
   logic                          taken;
-  logic                          request;
   logic                          offer;
   logic [2:0]                    offer_units;
   logic                          issue_any;
@@ -525,7 +512,6 @@ module hwb_top
     .flush_end        (flush_end),
     .dr_req_ready     (drain_ready),
     .taken            (taken),
-    .request          (request),
     .offer            (offer),
     .offer_units      (offer_units),
     .issue_any        (issue_any),
@@ -573,7 +559,6 @@ module hwb_top
     .offer           (offer),
     .offer_units     (offer_units),
     .taken           (taken),
-    .request         (request),
     .unit_issue      (unit_issue),
     .unit_bank       (unit_bank),
     .unit_entry      (unit_entry),
@@ -848,8 +833,8 @@ module hwb_top
   // The registers behind a port clear one edge after the synchronized reset
   // falls, so the port valid and ready outputs are gated with it to show no
   // transfer in that first cycle.
-  assign dr_req_ready = drain_ready    & drain_reset_n;
-  assign dr_valid     = drain_valid    & drain_reset_n;
+  assign dr_req_ready = drain_ready    & core_reset_n;
+  assign dr_valid     = drain_valid    & core_reset_n;
   assign rd_req_ready = lookup_ready   & core_reset_n;
   assign rd_rsp_valid = response_valid & core_reset_n;
   assign st_ack_valid = ack_valid      & core_reset_n;
