@@ -59,6 +59,9 @@ detailed_route -output_drc $reports/5_route_drc.rpt \
 # ----------------------------------------------------------------------------
 # Scan hops between table registers on different gated branches lost up to
 # 54 ps of hold at FF once routed, after meeting it on global routes.
+foreach vt $barred_vts {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_[string map {VT ""} $vt]]
+}
 layout_routed_repair $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
   [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
 set_thread_count $::env(THREADS)

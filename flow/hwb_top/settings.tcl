@@ -3,7 +3,11 @@
 # ============================================================================
 
 set design hwb_top
-set vts    {LVT RVT}
+
+# SLVT cells are read for timing but barred until the repair on extracted
+# parasitics, so that they go only where routed paths still fail.
+set vts        {LVT RVT SLVT}
+set barred_vts {SLVT}
 
 set blocks {hwb_bank}
 

@@ -14,7 +14,7 @@ set bank     $::env(BANK_DIR)
 set stage    $::env(STAGE)
 set report   $::env(REPORT)
 
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
   }
