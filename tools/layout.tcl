@@ -16,3 +16,10 @@ proc layout_failing_paths {file} {
 proc layout_routed_repair {hold_margin extract_args route_args} {
   repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
 }
+
+# ----------------------------------------------------------------------------
+# Clock trees on routed wires
+# ----------------------------------------------------------------------------
+proc layout_even_clocks {max_skew extract_args route_args} {
+  repair_clock_tree -max_skew $max_skew -extract_args $extract_args -route_args $route_args
+}
