@@ -46,6 +46,15 @@ set width  [round_up [expr {[lindex $high_x end] + $sram_width}] $site_width]
 set height [expr {($macro_area + $cell_area) / ($utilization * $width)}]
 set height [round_up [expr {max($height, 2 * $sram_height + 20.0)}] $row_height]
 
+# The top keeps its channels between banks at their width only if the bank
+# lies on its M4 and M5 tracks in both orientations. The width is a whole
+# number of tracks, and the height lies 12 or 36 nm over one, where the
+# mirrored north banks meet the tracks 12 um above the south banks.
+set width [round_up $width $track]
+while {abs(fmod($height, $track) - 0.012) > 1e-6 && abs(fmod($height, $track) - 0.036) > 1e-6} {
+  set height [expr {$height + $row_height}]
+}
+
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
         $cell_area $macro_area $width $height]
 

@@ -124,10 +124,10 @@ set last 0.0
 for {set added 0} {$added <= $delay_limit} {incr added} {
   estimate_parasitics -placement
   set top_mean  [mean_arrival $top_sinks]
-  set bank_mean [expr {[mean_arrival $bank_pin_names] + $bank_tree}]
+  set bank_mean [expr {[mean_arrival $bank_pin_names] + $bank_tree + $trunk_allowance}]
   set gap       [expr {$bank_mean - $top_mean}]
-  puts [format "clock: top registers %.1f ps, bank registers %.1f ps (pin and %.1f inside), gap %.1f ps" \
-          $top_mean $bank_mean $bank_tree $gap]
+  puts [format "clock: top registers %.1f ps, bank registers %.1f ps (pin, %.1f inside and %.1f allowed), gap %.1f ps" \
+          $top_mean $bank_mean $bank_tree $trunk_allowance $gap]
   if {abs($gap) < $balance_tolerance || $gap * $last < 0 || $added == $delay_limit} {
     break
   }

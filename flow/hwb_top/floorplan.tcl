@@ -55,10 +55,11 @@ source flow/lib/scan_swap.tcl
 # ============================================================================
 # Bank 0 southwest, 1 southeast, 2 northwest, 3 northeast. The north row is
 # mirrored about x so that all four clock pins face the middle channel. The
-# mirrored banks sit where their M4 pins land on the top's tracks.
+# mirrored banks sit where their M4 pins land on the top's tracks. Both
+# channels are rounded down to the tracks, so neither is wider than set.
 set mirror_offset [expr {fmod(0.024 - fmod($bank_height, $track) + $track, $track)}]
-set north [expr {[round_down [expr {$height - $bank_height - $mirror_offset}] $track] + $mirror_offset}]
-set east_column [round_up [expr {$west + $bank_width + $bank_channel}] $track]
+set north [expr {[round_down [expr {$south + $bank_height + $bank_channel - $mirror_offset}] $track] + $mirror_offset}]
+set east_column [round_down [expr {$west + $bank_width + $bank_channel}] $track]
 
 foreach inst $banks {
   if {![regexp $bank_pattern [$inst getName] -> index]} {

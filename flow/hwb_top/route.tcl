@@ -64,6 +64,11 @@ foreach vt $barred_vts {
 }
 layout_routed_repair $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
   [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
+
+# The repair moves register clocks for timing, and the routed wires spread
+# the tree further, so it is evened out to its skew limit here.
+layout_even_clocks $routed_skew [list -ext_model_file $platform/rcx_patterns.rules] \
+  [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
 set_thread_count $::env(THREADS)
 
 set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]

@@ -95,6 +95,16 @@ set delay_limit    12
 # Half the delay of one delay buffer at SS, about 22 ps
 set balance_tolerance 12.0
 
+# Once routed, the bank registers came 70 ps after the top's, against a
+# balance on placement estimates (top-signoff-4): the trunk and the H were
+# 50 ps slower than estimated, and the banks' trees 19 ps longer than their
+# Liberty views give. The balance adds this to the bank side.
+set trunk_allowance   69.0
+
+# Skew of the top's own registers on routed wires. The banks' registers lie
+# within 35 ps of each other, and the flat limit is 100 ps.
+set routed_skew       50.0
+
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------
