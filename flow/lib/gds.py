@@ -24,12 +24,42 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = settings["lefs"].split()
 options.lefdef_config.read_lef_with_def = False
 
+# Every macro is read with its LEF geometry, FOREIGN or not, so that one
+# without a layout still has its pin shapes at hand below.
+options.lefdef_config.macro_resolution_mode = 1
+
 layout = pya.Layout()
 layout.read(settings["def"], options)
 top = layout.cell(settings["top"])
 if top is None:
     print(f"gds: no cell {settings['top']} in {settings['def']}")
     sys.exit(1)
+
+# ----------------------------------------------------------------------------
+# Pins of macros without a layout
+# ----------------------------------------------------------------------------
+# The kit's SRAM and register file shapes have a LEF and no layout. Sign-off
+# draws their LEF pins only where the level's own DEF places them, so at the
+# level above, the via pads of this level on their supply stripes would stand
+# alone as short M4 pieces. A level that is handed up therefore carries the
+# LEF pin shapes of each such macro as drawn metal in its top cell. Note that
+# the abstract of fakeram_256x64 sets 35 signal pins 24 nm from a supply
+# stripe on the same track, which the level above reads as M4.S.2 markers.
+allowed = re.compile(settings["empty"]) if settings["empty"] else None
+drawn = 0
+if settings["pin_copy"] == "1" and allowed is not None:
+    for instance in top.each_inst():
+        macro = instance.cell
+        if not allowed.match(macro.name):
+            continue
+        for info in list(layout.layer_infos()):
+            if info.datatype != 251:
+                continue
+            pins = macro.shapes(layout.layer(info))
+            metal = top.shapes(layout.layer(pya.LayerInfo(info.layer, 0)))
+            for place in instance.cell_inst.each_cplx_trans():
+                metal.insert(pins, place)
+                drawn += pins.size()
 
 # Cells read from LEF hold their abstract only, so they are emptied before
 # their layouts come in. Vias that the DEF made stay.
@@ -86,7 +116,6 @@ result.dbu = layout.dbu
 result_top = result.create_cell(settings["top"])
 result_top.copy_tree(top)
 
-allowed = re.compile(settings["empty"]) if settings["empty"] else None
 errors = 0
 for cell in result.each_cell():
     if cell.cell_index() == result_top.cell_index() or not cell.is_empty():
@@ -98,5 +127,6 @@ for cell in result.each_cell():
         errors += 1
 
 result.write(settings["out"])
+print(f"gds: {drawn} pin shapes of macros without a layout drawn as metal")
 print(f"gds: {copied} library cells, {settings['out']} written, {errors} errors")
 sys.exit(1 if errors else 0)
