@@ -12,8 +12,9 @@ BANK_NETLIST   ?= $(BUILD)/hwb_bank/$(CHECK_STAGE).v
 TOP_NETLIST    ?= $(BUILD)/hwb_top/$(CHECK_STAGE).v
 
 .PHONY: checks check-scan-bank check-scan-top check-reset-x check-flat-bank check-flat-top
+.PHONY: check-sram-gaps
 
-checks: check-scan-bank check-scan-top check-reset-x check-flat-bank check-flat-top
+checks: check-scan-bank check-scan-top check-reset-x check-flat-bank check-flat-top check-sram-gaps
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -59,17 +60,43 @@ check-flat-top:
 	scripts/check_flat_timing.sh hwb_top $(CHECKS)/flat/hwb_top
 
 # ----------------------------------------------------------------------------
+# M4.S.2 markers of the SRAM abstracts at the top
+# ----------------------------------------------------------------------------
+# The bank's GDS carries the SRAM pins as metal, and the top's DRC finds the
+# abstract's 24 nm gaps between signal pins and supply stripes in it. Every
+# M4.S.2 marker of the top's last sign-off run must lie in such a gap.
+GAP_MARKERS    ?= $(BUILD)/signoff/hwb_top/drc/violations.txt
+GAP_TOP_DEF    ?= $(BUILD)/hwb_top/$(CHECK_STAGE).def
+GAP_BANK_DEF   ?= $(BUILD)/hwb_bank/$(CHECK_STAGE).def
+GAP_SRAM_LEF   ?= $(BUILD)/kit/lef/fakeram_256x64.lef
+
+check-sram-gaps:
+	scripts/check_sram_gaps.py $(GAP_MARKERS) $(GAP_TOP_DEF) $(GAP_BANK_DEF) $(GAP_SRAM_LEF)
+
+# ----------------------------------------------------------------------------
 # Each check on a bad input
 # ----------------------------------------------------------------------------
 # Every check must fail, and say why, on a chain table with one bank chain a
 # register too long, on the table's RTL with the tag gate's reset taken out
 # of its enable, and on the bank's functional constraints with a 950 ps
-# clock. A bad copy that equals its source means the source moved on.
+# clock, and on the top's DRC markers with one M4.S.2 marker moved 0.144 um
+# north, off the track of its supply stripe. A bad copy that equals its
+# source means the source moved on.
 BAD            := $(CHECKS)/bad
 
-.PHONY: checks-bad
+.PHONY: checks-bad checks-bad-sram-gaps
 
-checks-bad: $(CHECK_CELLS)
+checks-bad-sram-gaps:
+	mkdir -p $(BAD)
+	awk '$$1 == "M4.S.2" && !moved { $$3 = sprintf("%.3f", $$3 + 0.144); $$5 = sprintf("%.3f", $$5 + 0.144); moved = 1 } { print }' \
+	  $(GAP_MARKERS) > $(BAD)/violations_moved.txt
+	! cmp -s $(GAP_MARKERS) $(BAD)/violations_moved.txt
+	! scripts/check_sram_gaps.py $(BAD)/violations_moved.txt $(GAP_TOP_DEF) $(GAP_BANK_DEF) $(GAP_SRAM_LEF) \
+	  > $(BAD)/sram_gaps.out
+	grep '^SRAM GAPS FAIL: line ' $(BAD)/sram_gaps.out
+	grep '^SRAM GAPS FAIL hwb_top: .* 1 outside' $(BAD)/sram_gaps.out
+
+checks-bad: $(CHECK_CELLS) checks-bad-sram-gaps
 	mkdir -p $(BAD)
 	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 3 { $$3 = $$3 + 1 } { print }' \
 	  $(BUILD)/hwb_bank/scan_chains.tsv > $(BAD)/scan_chains_long.tsv
