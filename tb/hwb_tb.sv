@@ -118,6 +118,7 @@ module hwb_tb;
   localparam int ALWAYS = 1;
   localparam int RANDOM = 2;
   localparam int ONCE   = 3;
+  localparam int STALLS = 4;
 
   hwb_model     model;
   hwb_random    stimulus;
@@ -165,6 +166,9 @@ module hwb_tb;
   drain_request finished_transfers [$];
   longint       unit_end_cycles [$];
   longint       last_ready_low        = -100;
+  longint       beats_sent            = 0;
+  bit           stray_drain_seen      = 1'b0;
+  bit           stray_lookup_seen     = 1'b0;
   longint       last_transfer_end     = -100;
   int           max_latency           = 0;
   int           latency_samples       = 0;
@@ -181,6 +185,14 @@ module hwb_tb;
   int           sector_version;
   bit           sector_data_bad;
   logic [31:0]  sector_crc_acc;
+
+  // dr_ready stalls in STALLS mode: a stall begins once the given number of
+  // beats of a unit has been sent, and the stalls step through both tables.
+  // Between transfers dr_ready toggles at random.
+  int           stall_points [8]      = '{255, 254, 252, 249, 247, 0, 1, 3};
+  int           stall_lengths [7]     = '{1, 2, 3, 5, 8, 11, 16};
+  int           stall_count           = 0;
+  int           stall_left            = 0;
 
   // lookups
   int           lookup_percent        = 0;
@@ -456,10 +468,6 @@ module hwb_tb;
     int           latency;
     logic [127:0] expected;
 
-    if (drain_requests.size() == 0) begin
-      report_error("drain beat with no accepted request");
-      return;
-    end
     t      = drain_requests[0];
     b      = t.beats;
     unit   = b / BEATS_PER_UNIT;
@@ -567,6 +575,7 @@ module hwb_tb;
       t.unit_valids.push_back(unit_valid);
     end
     t.beats++;
+    beats_sent++;
     if (dr_last) begin
       if (t.ready_seen && t.beats - t.beats_at_ready > 7) begin
         report_error($sformatf("dr_req_ready was high with %0d beats of the transfer still to send",
@@ -587,10 +596,6 @@ module hwb_tb;
     int           version;
     int           k;
 
-    if (!lookup_busy) begin
-      report_error("lookup response with no request");
-      return;
-    end
     k = lookup_beats;
     if (k == 0) begin
       lookup_hit      = rd_rsp_hit;
@@ -786,8 +791,24 @@ module hwb_tb;
           end
         end
       end
-      if (dr_valid === 1'b1 && dr_ready) begin
+      // A beat outside every accepted transfer is an error whether or not
+      // the fabric takes it.
+      if (dr_valid === 1'b1 && drain_requests.size() == 0 && core_level) begin
+        if (!stray_drain_seen) begin
+          report_error($sformatf("dr_valid high with no transfer accepted (dr_ready %0d, user %020h)", dr_ready,
+                                 dr_user));
+        end
+        stray_drain_seen = 1'b1;
+      end else begin
+        stray_drain_seen = 1'b0;
+      end
+      if (dr_valid === 1'b1 && dr_ready && drain_requests.size() > 0) begin
         drain_beat();
+        if (dr_ready_mode == STALLS && stall_left == 0 &&
+            beats_sent % BEATS_PER_UNIT == stall_points[stall_count % 8]) begin
+          stall_left = stall_lengths[stall_count % 7];
+          stall_count++;
+        end
       end else if (dr_valid !== 1'b1 && drain_requests.size() > 0 && core_level) begin
         t = drain_requests[0];
         if (t.beats > 0 && core_cycle - last_ready_low > 8 &&
@@ -841,7 +862,15 @@ module hwb_tb;
                                rd_rsp_last !== lookup_hold_last || rd_rsp_hit !== lookup_hold_hit)) begin
         report_error("rd_rsp_valid or its payload changed before rd_rsp_ready");
       end
-      if (rd_rsp_valid === 1'b1 && rd_rsp_ready) begin
+      if (rd_rsp_valid === 1'b1 && !lookup_busy && core_level) begin
+        if (!stray_lookup_seen) begin
+          report_error("rd_rsp_valid high with no lookup in flight");
+        end
+        stray_lookup_seen = 1'b1;
+      end else begin
+        stray_lookup_seen = 1'b0;
+      end
+      if (rd_rsp_valid === 1'b1 && rd_rsp_ready && lookup_busy) begin
         lookup_beat();
       end
       lookup_hold_seen = (rd_rsp_valid === 1'b1) && !rd_rsp_ready;
@@ -910,6 +939,16 @@ module hwb_tb;
     case (dr_ready_mode)
       ALWAYS:  dr_ready <= 1'b1;
       RANDOM:  dr_ready <= core_random.chance(dr_ready_percent);
+      STALLS:  begin
+        if (stall_left > 0) begin
+          dr_ready <= 1'b0;
+          stall_left--;
+        end else if (drain_requests.size() == 0) begin
+          dr_ready <= core_random.chance(50);
+        end else begin
+          dr_ready <= 1'b1;
+        end
+      end
       default: dr_ready <= 1'b0;
     endcase
   end
@@ -2461,9 +2500,12 @@ module hwb_tb;
     model.final_check();
     recover();
 
-    // Power fail with the host clock running, under traffic and a transfer
+    // Power fail with the host clock running, under traffic and a transfer.
+    // dr_ready stalls around unit ends and toggles between transfers, also
+    // through the flush.
     lookup_pool.delete();
     void'(configure(RESET_STREAM_MAP, 0, 0));
+    dr_ready_mode  = STALLS;
     lookup_percent = 15;
     traffic_on     = 1'b1;
     base           = finished_transfers.size();
