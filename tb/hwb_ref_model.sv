@@ -907,6 +907,21 @@ package hwb_ref_model_pkg;
   endclass
 
   // ==========================================================================
+  // One page as the bench expects it to drain
+  // ==========================================================================
+
+  class page_record;
+    string       name;
+    logic [35:0] tags [$];
+    logic [7:0]  last_mask;
+
+    function new(string page_name);
+      name      = page_name;
+      last_mask = 0;
+    endfunction
+  endclass
+
+  // ==========================================================================
   // One accepted drain request
   // ==========================================================================
 

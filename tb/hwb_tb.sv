@@ -1470,6 +1470,8 @@ module hwb_tb;
     hwb_packet    g;
     drain_request t;
     logic [15:0]  map;
+    hwb_packet    moved [4];
+    hwb_packet    returned [4];
     model.strict   = 1'b1;
     dr_req_mode    = ALWAYS;
     dr_ready_mode  = ALWAYS;
@@ -1549,6 +1551,160 @@ module hwb_tb;
     if (drained(e.tag)) begin
       report_error("new partial page after the remap back drained");
     end
+
+    // Remaps with the fabric stopped, so the closed pages are still buffered
+    // when the stream writes again: stream 1 moves to bank 2, and stream 3
+    // moves to bank 0 and back. Each closed page keeps its own two units, and
+    // the units written after the CONFIG packets start new pages.
+    dr_req_mode = OFF;
+    drain_single();
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    for (int i = 0; i < 2; i++) begin
+      moved[i]    = write(1, fresh_tag(), 8'(8'h11 << i));
+      returned[i] = write(3, fresh_tag(), 8'(8'h03 << (2 * i)));
+    end
+    map      = RESET_STREAM_MAP;
+    map[3:2] = 2'd2;
+    map[7:6] = 2'd0;
+    void'(configure(map, 0, 0));
+    map[7:6] = 2'd3;
+    void'(configure(map, 0, 0));
+    for (int i = 2; i < 4; i++) begin
+      moved[i]    = write(1, fresh_tag(), 8'(8'h11 << i));
+      returned[i] = write(3, fresh_tag(), 8'(8'h03 << (2 * i)));
+    end
+    wait_acked();
+    dr_req_mode = ALWAYS;
+    core_wait(2500);
+    check_page('{moved[0].tag, moved[1].tag}, 2, 8'h22, "stream 1 page closed by its move to bank 2");
+    check_page('{returned[0].tag, returned[1].tag}, 2, 8'h0C, "stream 3 page closed by a move to bank 0 and back");
+    if (drained(moved[2].tag) || drained(returned[2].tag)) begin
+      report_error("page opened after a remap drained with age drains off");
+    end
+    dr_req_mode = OFF;
+    drain_single();
+    check_page('{moved[2].tag, moved[3].tag}, 2, 8'h88, "stream 1 page opened in bank 2");
+    check_page('{returned[2].tag, returned[3].tag}, 2, 8'hC0, "stream 3 page opened after the remap back");
+
+    page_leaders();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pages led by every slot of every bank
+  // --------------------------------------------------------------------------
+
+  page_record open_pages [STREAMS];
+  page_record expected_pages [$];
+
+  // Adds one unit to its stream's open page, which holds four
+  function automatic hwb_packet page_unit(int stream, logic [7:0] mask, int bank, int slot);
+    hwb_packet p;
+    if (open_pages[stream] == null) begin
+      open_pages[stream] = new($sformatf("page of stream %0d led by bank %0d slot %0d", stream, bank, slot));
+      expected_pages.push_back(open_pages[stream]);
+    end
+    p = write(stream, fresh_tag(), mask);
+    open_pages[stream].tags.push_back(p.tag);
+    open_pages[stream].last_mask = mask;
+    lookup_pool.push_back(p.tag);
+    if (open_pages[stream].tags.size() == UNITS_PER_PAGE) begin
+      open_pages[stream] = null;
+    end
+    return p;
+  endfunction
+
+  task automatic check_expected_pages();
+    foreach (expected_pages[i]) begin
+      check_page(expected_pages[i].tags, expected_pages[i].tags.size(), expected_pages[i].last_mask,
+                 expected_pages[i].name);
+    end
+    expected_pages.delete();
+    foreach (open_pages[s]) begin
+      open_pages[s] = null;
+    end
+  endtask
+
+  // Streams b and b + 4 share bank b. With the fabric stopped and age drains
+  // off, units take the slots of a bank in write order. No drain request may
+  // be pending on entry, or the ready pages would leave too early.
+  task automatic page_leaders();
+    hwb_packet   ready_last [BANKS];
+    hwb_packet   lead [BANKS];
+    hwb_packet   p;
+    logic [15:0] away;
+    model.strict         = 1'b1;
+    lookup_ready_percent = 100;
+    lookup_pool.delete();
+    dr_req_mode   = OFF;
+    dr_ready_mode = ALWAYS;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+
+    // A one-unit page led by slot k of bank b is closed by a remap with the
+    // fabric stopped. A write into sectors 0 and 1 of its unit then stops in
+    // mid-packet with sector 1 pending, and one request is offered. The page
+    // must wait for the write to end, so its unit drains with all three
+    // sectors and no gap. Units of stream b + 4 fill slots 0 to k - 1.
+    for (int slot = 0; slot < UNITS / BANKS; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (slot > 0) begin
+          void'(page_unit(bank + 4, 8'(1 << slot), bank, slot - 1));
+        end
+        lead[bank]          = write(bank, fresh_tag(), 8'h04);
+        away                = RESET_STREAM_MAP;
+        away[2 * bank +: 2] = 2'(bank + 1);
+        void'(configure(away, 0, 0));
+        void'(configure(RESET_STREAM_MAP, 0, 0));
+        p = write(bank, lead[bank].tag, 8'h03);
+        p.pause_beat   = HOST_BEATS + 8;
+        p.pause_cycles = 60;
+        wait_paused(p);
+        core_wait(10);
+        dr_req_mode = ONCE;
+        wait_drained(lead[bank].tag);
+        check_page('{lead[bank].tag}, 1, 8'h07, $sformatf("remapped page led by bank %0d slot %0d", bank, slot));
+      end
+    end
+
+    // The fillers leave on single requests, with dr_ready toggling between
+    // transfers, so no request is left pending.
+    dr_ready_mode = STALLS;
+    drain_single();
+    check_expected_pages();
+
+    // Stream b takes slots 0 to 6 (the first page full units, so it is
+    // ready) and stream b + 4 slot 7. Once the ready pages have left, stream
+    // b + 4 takes slots 0 to 2, so its page is out of slot order. The drains
+    // run with dr_ready stalls around unit ends, pages of one bank back to
+    // back, and lookups into the other banks.
+    lookup_pool.delete();
+    dr_ready_mode = ALWAYS;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int slot = 0; slot < 7; slot++) begin
+        p = page_unit(bank, (slot < UNITS_PER_PAGE) ? 8'hFF : 8'(1 << slot), bank, slot);
+        if (slot == UNITS_PER_PAGE - 1) begin
+          ready_last[bank] = p;
+        end
+      end
+      void'(page_unit(bank + 4, 8'h80, bank, 7));
+    end
+    wait_acked();
+    dr_ready_mode = STALLS;
+    dr_req_mode   = ALWAYS;
+    foreach (ready_last[bank]) begin
+      wait_drained(ready_last[bank].tag);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        void'(page_unit(bank + 4, 8'(1 << slot), bank, slot));
+      end
+    end
+    wait_acked();
+    lookup_percent = 10;
+    drain_everything();
+    lookup_percent = 0;
+    check_expected_pages();
+    dr_ready_mode = ALWAYS;
   endtask
 
   // --------------------------------------------------------------------------
