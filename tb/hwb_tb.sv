@@ -1230,10 +1230,10 @@ module hwb_tb;
     end
   endfunction
 
-  // Units of the page that holds tags[0], and sector_valid of its last unit
-  task automatic check_page(logic [35:0] tags [$], int unit_count, logic [7:0] last_valid, string what);
+  // Units of the page that holds tags[key], and sector_valid of its last unit
+  task automatic check_page(logic [35:0] tags [$], int unit_count, logic [7:0] last_valid, string what, int key = 0);
     drain_request t;
-    t = transfer_of(tags[0]);
+    t = transfer_of(tags[key]);
     if (t == null) begin
       report_error($sformatf("%s: page never drained", what));
       return;
@@ -1821,6 +1821,8 @@ module hwb_tb;
       report_error($sformatf("tag w drained %0d times, expected 2 copies", transfers_with(w[0])));
     end
 
+    three_copies();
+
     // Every entry in use: two full but incomplete pages in each bank
     void'(configure(RESET_STREAM_MAP, 0, 0));
     lookup_pool.delete();
@@ -1845,6 +1847,108 @@ module hwb_tb;
     end
     void'(write(0, fresh_tag(), 8'h01));
     wait_acked();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Three copies of one tag, and a freed tag written again
+  // --------------------------------------------------------------------------
+
+  // The first copy of x is the last unit of a page whose transfer the fabric
+  // holds. The second copy and three units of stream 5 fill bank 1, and a
+  // command that finds bank 1 full forces their page. The third copy is
+  // written on stream 2 once the held transfer has freed a slot. Lookups
+  // take each sector from the newest copy that holds it, and the copies
+  // leave oldest first. Then x, drained and freed, is written again into
+  // two ready pages, which must drain without age drains.
+  task automatic three_copies();
+    logic [35:0] x;
+    logic [35:0] page [$];
+    logic [35:0] forced [$];
+    hwb_packet   copy [3];
+    hwb_packet   waiting;
+    logic [7:0]  masks [$];
+    int          expected_version;
+    int          base;
+    int          n;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    base = finished_transfers.size();
+    x    = fresh_tag();
+    fresh_tags(page, 3);
+
+    // The page is accepted and held before its first beat. A request left
+    // pending by the last drain may take it while x is being written.
+    dr_ready_mode = OFF;
+    dr_req_mode   = ONCE;
+    write_page(1, page);
+    copy[0] = write(1, x, 8'hFF);
+    page.push_back(x);
+    wait_acked();
+    n = 0;
+    while (drain_requests.size() == 0) begin
+      core_wait(1);
+      if (++n > 2000) begin
+        report_error("three copies: page of the first copy not accepted");
+        break;
+      end
+    end
+    copy[1] = write(5, x, 8'h0F);
+    forced.push_back(x);
+    for (int i = 0; i < 3; i++) begin
+      forced.push_back(fresh_tag());
+      void'(write(5, forced[i + 1], 8'h01));
+    end
+    waiting = write(1, fresh_tag(), 8'h01);
+    copy[2] = write(2, x, 8'h03);
+    core_wait(1500);
+    if (waiting.acked || copy[2].acked) begin
+      report_error("three copies: command acknowledged while bank 1 had no free slot");
+    end
+    if (st_free_units != 6'd24) begin
+      report_error($sformatf("three copies: %0d free units with bank 1 full, expected 24", st_free_units));
+    end
+
+    // The first unit of the held page leaves and frees the slot
+    dr_ready_mode = ALWAYS;
+    wait_drain_unit(page[0], 1);
+    dr_ready_mode = OFF;
+    wait_acked();
+    for (int s = 0; s < SECTORS; s++) begin
+      lookup(x, s);
+    end
+    wait_lookups();
+    for (int s = 0; s < SECTORS; s++) begin
+      expected_version = (s < 2) ? copy[2].version[s] : (s < 4) ? copy[1].version[s] : copy[0].version[s];
+      expect_lookup(x, s, 1, expected_version);
+    end
+
+    dr_ready_mode = ALWAYS;
+    dr_req_mode   = ALWAYS;
+    drain_everything();
+    for (int i = base; i < finished_transfers.size(); i++) begin
+      foreach (finished_transfers[i].unit_tags[k]) begin
+        if (finished_transfers[i].unit_tags[k] == x) begin
+          masks.push_back(finished_transfers[i].unit_valids[k]);
+        end
+      end
+    end
+    if (masks.size() != 3 || masks[0] != 8'hFF || masks[1] != 8'h0F || masks[2] != 8'h03) begin
+      report_error($sformatf("three copies: x drained with sector masks %p, expected FF, 0F, 03 in that order",
+                             masks));
+    end
+    check_page(forced, 4, 8'h01, "forced page of the second copy", 1);
+
+    // x written again, as the fourth unit of a ready page and as the first
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    fresh_tags(page, 3);
+    page.push_back(x);
+    write_page(0, page);
+    wait_drained(page[0], 5000);
+    check_page(page, 4, 8'hFF, "ready page whose fourth unit rewrites a freed tag");
+    fresh_tags(page, 3);
+    page.push_front(x);
+    write_page(3, page);
+    wait_drained(page[3], 5000);
+    check_page(page, 4, 8'hFF, "ready page led by a rewrite of a freed tag", 1);
   endtask
 
   // --------------------------------------------------------------------------
