@@ -128,6 +128,14 @@ add_pdn_connect -grid rails -layers {M2 M5}
 add_pdn_connect -grid rails -layers {M5 M6} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid rails -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $channel_rows
 
+# The M4 pads of the M5 straps' rail vias must keep clear of the drain pins
+# on the east edge, whose M4 wires end there. A strap 0.11 um from that edge
+# left 111 spacing faults at the drain pins that the router could not clear
+# (top-route-10), so no strap comes nearer the edge than this.
+set dbu            [$block getDbUnitsPerMicron]
+set edge_blockage  [odb::dbObstruction_create $block [$tech findLayer M5] \
+                      [expr {[$die xMax] - round($pin_keepout * $dbu)}] [$die yMin] [$die xMax] [$die yMax]]
+
 define_pdn_grid -name banks -macro -cells $bank_master -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
@@ -144,3 +152,4 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6} -cut_pitch {0.078 0.078}
 
 pdngen
+odb::dbObstruction_destroy $edge_blockage

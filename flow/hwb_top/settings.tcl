@@ -56,6 +56,7 @@ set channel_rows   3
 set memory_pitch   1.344
 set memory_offset  0.600
 set macro_halo     1.0
+set pin_keepout    0.5
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -109,7 +110,10 @@ set routed_skew       50.0
 # Routing and finish
 # ----------------------------------------------------------------------------
 set route_threads  8
+set port_buffer    BUFx4_ASAP7_75t_L
 set fill_cells     {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
                     DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
                     FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+                    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+                    DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
