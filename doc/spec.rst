@@ -142,7 +142,12 @@ The sequencer's choice is registered every cycle. ``dr_req_ready`` is a
 register of ``hwb_drain_out`` and follows the rule of the Meltemi-HWB interface
 specification, section 6.1, so consecutive pages leave without a gap. The
 drain port registers are not held to the east strip, because the paths from
-the sequencer then fail (top-place-7).
+the sequencer then fail (top-place-7). The handshake is registered twice: at
+the drain port for its beat counts, and in the sequencer, where the
+acceptance marks the table and the journal. One register at the drain port
+fed both and missed setup by 26.3 ps across the die (top-signoff-4). The tag
+and stream of an issued unit follow its descriptor a cycle later, which is
+at least three cycles before the unit's first beat reaches the drain output.
 
 Because ``dr_req_ready`` is a register, a merge into the offered page cannot be
 made to win over a handshake in the same cycle. The offered page is locked
@@ -227,9 +232,9 @@ the other side's FIFO pointer, could then capture a mixed value or see a
 short clock pulse. No register has an asynchronous reset, and every register
 is reset synchronously. The synchronized reset is ORed into every clock-gate
 enable, so that gated registers see their reset and no control output is
-unknown after it. The drain port's gate takes a second copy of the core
-synchronizer's last flop, placed by the drain pins, so all core ports close
-in the same cycle.
+unknown after it. One core synchronizer, with a single last flop, gates
+every core port, so all core ports close in the same cycle. The crossing
+check accepts no copy of a synchronizer's last flop that shares its first.
 
 The FIFO pointers are reset only while both domains are in reset, so a Gray
 pointer never jumps, and a reset of one side never replays or skips entries.
@@ -301,15 +306,21 @@ macro area                      16 x 16.72 x 42.00               11,235.8 um2
 cell area at synthesis          6,683 cells                      1,003 um2
 core area at 52%                (11,235.8 + 1,003) / 0.52        23,536 um2
 pair width                      2 x 16.72 + 13.5                 46.94 um
-width                           4 x 46.94 + 3 x 0.5, on the      189.32 um
-                                placement grid
-height                          23,536 / 189.32, up to whole     124.47 um
-                                0.27 um rows
-logic band                      124.47 - 2 x 42 - 2 x 2 (halo)   36.5 um
+width                           4 x 46.94 + 3 x 0.5, on the      189.36 um
+                                placement grid, up to the
+                                0.048 um track
+height                          23,536 / 189.36, up to whole     124.74 um
+                                0.27 um rows 36 nm over a track
+logic band                      124.74 - 2 x 42 - 2 x 2 (halo)   36.7 um
 ==============================  ===============================  ============
 
 The first bank RTL synthesized to 10,785 cells and 1,632.6 um2 and gave
 189.32 x 130.95 um (bank-place-1). The outline followed the smaller netlist.
+The width is a whole number of M4 tracks, and the height ends 36 nm over one,
+so that the top can place both bank columns and both mirrored rows on its
+tracks with channels of exactly 12 um (section 7.2). Until top-route-8 the
+outline was 189.32 x 124.47 um, and the channels came out at 12.04 and
+12.01 um.
 
 A slot channel carries the data, address and enables of both macros, 2 x 138
 = 276 wires, vertically to the logic band. The table below compares its tracks
@@ -355,32 +366,32 @@ Region       Width          Contents
 west strip   49.97 um       FIFO macros in a column beside the ``wr_`` pins, journal
                             macro in the northwest corner, gearbox, hazard table,
                             lookup, sequencer, status, synchronizers
-banks        2 x 189.32 um  bank 0 southwest, bank 1 southeast, bank 2 northwest,
+banks        2 x 189.36 um  bank 0 southwest, bank 1 southeast, bank 2 northwest,
                             bank 3 northeast
-east strip   18.06 um       no region. The drain output registers are placed
+east strip   18.04 um       no region. The drain output registers are placed
                             freely (section 3.2).
-south strip  25.78 um       what the aspect ratio leaves under the bank rows
+south strip  25.25 um       what the aspect ratio leaves under the bank rows
 ===========  =============  ==========================================================
 
 The outline is derived below. The strips and banks set the width, the aspect
 ratio sets the height, and the south strip takes the rest. These are the
-figures of the top floorplan in top-place-5 and top-place-6, on the bank of
-bank-place-2. Top-place-1 and top-place-2 had the first bank and a south strip
-of 12.82 um.
+figures of the top floorplan in top-route-9, on the bank outline of section
+7.1. Top-place-1 and top-place-2 had the first bank and a south strip of
+12.82 um.
 
 ==========================  =================================  ============
 Figure                      Arithmetic                         Value
 ==========================  =================================  ============
-width                       50 + 2 x 189.32 + 12 + 18, up to   458.68 um
+width                       50 + 2 x 189.36 + 12 + 18, up to   458.73 um
                             the 0.054 um site
-height                      458.68 / 1.6, up to whole rows     286.74 um
+height                      458.73 / 1.6, up to whole rows     286.74 um
 aspect ratio                                                   1.600:1
 west strip                  50, down to the 0.048 um track     49.97 um
-east strip                  458.68 - 49.97 - 2 x 189.32 - 12   18.06 um
-bank rows                   2 x 124.47 + 12                    260.94 um
-south strip                 286.74 - 260.94, on the track      25.78 um
-outline                     458.68 x 286.74                    131,522 um2
-banks                       4 x 189.32 x 124.47                72% of it
+east strip                  458.73 - 49.97 - 2 x 189.36 - 12   18.04 um
+bank rows                   2 x 124.74 + 12                    261.48 um
+south strip                 286.74 - 261.48, on the track      25.25 um
+outline                     458.73 x 286.74                    131,537 um2
+banks                       4 x 189.36 x 124.74                72% of it
 top macros                  4 x 234.08 + 702.24                1,639 um2
 top cells at synthesis      about 35,000 cells                 6,022 um2
 ==========================  =================================  ============
@@ -424,10 +435,10 @@ estimated below.
 =============================  ===========================  =========
 Segment                        Arithmetic                   Length
 =============================  ===========================  =========
-trunk to the middle channel    25.78 + 124.47 + 12 / 2      156 um
+trunk to the middle channel    25.25 + 124.74 + 12 / 2      156 um
 across to the H centre         245.3 - 25                   220 um
 H branch to a bank pin         (346.0 - 144.6) / 2, plus 6  107 um
-bank pin to farthest sink      94.7 + 124.47                219 um
+bank pin to farthest sink      94.7 + 124.74                219 um
 longest path (est.)                                         702 um
 =============================  ===========================  =========
 

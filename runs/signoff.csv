@@ -7,26 +7,26 @@ hwb_bank,core_area_um2,23565.2
 hwb_bank,die_area_um2,23565.2
 hwb_bank,excepted_endpoints,0
 hwb_bank,exceptions,2
-hwb_bank,hold_slack_ns,0.000577
+hwb_bank,hold_slack_ns,0.012732
 hwb_bank,period_ns,1.111
 hwb_bank,power_mw,77.7264
-hwb_bank,setup_slack_ns,0.093274
+hwb_bank,setup_slack_ns,0.121605
 hwb_bank,synth_cells,6668
 hwb_bank,timed_endpoints,7560
 hwb_bank,wire_length_um,251770
 hwb_top,bench_drain_latency_cycles,7
 hwb_top,bench_in_cycles_per_unit,256
 hwb_top,bench_out_cycles_per_unit,256
-hwb_top,cell_area_um2,8062.24
-hwb_top,core_area_um2,131521
-hwb_top,die_area_um2,131521
+hwb_top,cell_area_um2,7785.89
+hwb_top,core_area_um2,131536
+hwb_top,die_area_um2,131536
 hwb_top,excepted_endpoints,556
 hwb_top,exceptions,22
-hwb_top,hold_slack_ns,0.002389
+hwb_top,hold_slack_ns,0.009468
 hwb_top,max_delays_ns,3.333
 hwb_top,period_ns,1.111
-hwb_top,power_mw,351.736
-hwb_top,setup_slack_ns,-0.026317
-hwb_top,synth_cells,35522
-hwb_top,timed_endpoints,38056
-hwb_top,wire_length_um,933180
+hwb_top,power_mw,351.528
+hwb_top,setup_slack_ns,0.017968
+hwb_top,synth_cells,35574
+hwb_top,timed_endpoints,38076
+hwb_top,wire_length_um,793509

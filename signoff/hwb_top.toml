@@ -135,34 +135,34 @@ reason = "FIFO sideband, CRC and command words are written on host_clk and read 
 # the top's and the bank's DEF.
 [power]
 sources.VDD = [
-  ["M9", 14, 27.776], ["M9", 57.2, 27.776], ["M9", 100.4, 27.776], ["M9", 143.6, 27.776], ["M9", 186.8, 27.776], ["M9", 230, 27.776], ["M9", 273.2, 27.776],
-  ["M9", 316.4, 27.776], ["M9", 359.6, 27.776], ["M9", 402.8, 27.776], ["M9", 446, 27.776],
-  ["M9", 14, 65.666], ["M9", 57.2, 65.666], ["M9", 100.4, 65.666], ["M9", 143.6, 65.666], ["M9", 186.8, 65.666], ["M9", 230, 65.666], ["M9", 273.2, 65.666],
-  ["M9", 316.4, 65.666], ["M9", 359.6, 65.666], ["M9", 402.8, 65.666], ["M9", 446, 65.666],
-  ["M9", 14, 107.156], ["M9", 57.2, 107.156], ["M9", 100.4, 107.156], ["M9", 143.6, 107.156], ["M9", 186.8, 107.156], ["M9", 230, 107.156], ["M9", 273.2, 107.156],
-  ["M9", 316.4, 107.156], ["M9", 359.6, 107.156], ["M9", 402.8, 107.156], ["M9", 446, 107.156],
-  ["M9", 14, 145.046], ["M9", 57.2, 145.046], ["M9", 100.4, 145.046], ["M9", 143.6, 145.046], ["M9", 186.8, 145.046], ["M9", 230, 145.046], ["M9", 273.2, 145.046],
-  ["M9", 316.4, 145.046], ["M9", 359.6, 145.046], ["M9", 402.8, 145.046], ["M9", 446, 145.046],
-  ["M9", 14, 184.603], ["M9", 57.2, 184.603], ["M9", 100.4, 184.603], ["M9", 143.6, 184.603], ["M9", 186.8, 184.603], ["M9", 230, 184.603], ["M9", 273.2, 184.603],
-  ["M9", 316.4, 184.603], ["M9", 359.6, 184.603], ["M9", 402.8, 184.603], ["M9", 446, 184.603],
-  ["M9", 14, 226.093], ["M9", 57.2, 226.093], ["M9", 100.4, 226.093], ["M9", 143.6, 226.093], ["M9", 186.8, 226.093], ["M9", 230, 226.093], ["M9", 273.2, 226.093],
-  ["M9", 316.4, 226.093], ["M9", 359.6, 226.093], ["M9", 402.8, 226.093], ["M9", 446, 226.093],
-  ["M9", 14, 267.583], ["M9", 57.2, 267.583], ["M9", 100.4, 267.583], ["M9", 143.6, 267.583], ["M9", 186.8, 267.583], ["M9", 230, 267.583], ["M9", 273.2, 267.583],
-  ["M9", 316.4, 267.583], ["M9", 359.6, 267.583], ["M9", 402.8, 267.583], ["M9", 446, 267.583],
+  ["M9", 14, 27.248], ["M9", 57.2, 27.248], ["M9", 100.4, 27.248], ["M9", 143.6, 27.248], ["M9", 186.8, 27.248], ["M9", 230, 27.248], ["M9", 273.2, 27.248],
+  ["M9", 316.4, 27.248], ["M9", 359.6, 27.248], ["M9", 402.8, 27.248], ["M9", 446, 27.248],
+  ["M9", 14, 65.228], ["M9", 57.2, 65.228], ["M9", 100.4, 65.228], ["M9", 143.6, 65.228], ["M9", 186.8, 65.228], ["M9", 230, 65.228], ["M9", 273.2, 65.228],
+  ["M9", 316.4, 65.228], ["M9", 359.6, 65.228], ["M9", 402.8, 65.228], ["M9", 446, 65.228],
+  ["M9", 14, 106.808], ["M9", 57.2, 106.808], ["M9", 100.4, 106.808], ["M9", 143.6, 106.808], ["M9", 186.8, 106.808], ["M9", 230, 106.808], ["M9", 273.2, 106.808],
+  ["M9", 316.4, 106.808], ["M9", 359.6, 106.808], ["M9", 402.8, 106.808], ["M9", 446, 106.808],
+  ["M9", 14, 144.788], ["M9", 57.2, 144.788], ["M9", 100.4, 144.788], ["M9", 143.6, 144.788], ["M9", 186.8, 144.788], ["M9", 230, 144.788], ["M9", 273.2, 144.788],
+  ["M9", 316.4, 144.788], ["M9", 359.6, 144.788], ["M9", 402.8, 144.788], ["M9", 446, 144.788],
+  ["M9", 14, 184.378], ["M9", 57.2, 184.378], ["M9", 100.4, 184.378], ["M9", 143.6, 184.378], ["M9", 186.8, 184.378], ["M9", 230, 184.378], ["M9", 273.2, 184.378],
+  ["M9", 316.4, 184.378], ["M9", 359.6, 184.378], ["M9", 402.8, 184.378], ["M9", 446, 184.378],
+  ["M9", 14, 225.958], ["M9", 57.2, 225.958], ["M9", 100.4, 225.958], ["M9", 143.6, 225.958], ["M9", 186.8, 225.958], ["M9", 230, 225.958], ["M9", 273.2, 225.958],
+  ["M9", 316.4, 225.958], ["M9", 359.6, 225.958], ["M9", 402.8, 225.958], ["M9", 446, 225.958],
+  ["M9", 14, 267.538], ["M9", 57.2, 267.538], ["M9", 100.4, 267.538], ["M9", 143.6, 267.538], ["M9", 186.8, 267.538], ["M9", 230, 267.538], ["M9", 273.2, 267.538],
+  ["M9", 316.4, 267.538], ["M9", 359.6, 267.538], ["M9", 402.8, 267.538], ["M9", 446, 267.538],
 ]
 sources.VSS = [
-  ["M9", 10.8, 30.976], ["M9", 54, 30.976], ["M9", 97.2, 30.976], ["M9", 140.4, 30.976], ["M9", 183.6, 30.976], ["M9", 226.8, 30.976], ["M9", 270, 30.976],
-  ["M9", 313.2, 30.976], ["M9", 356.4, 30.976], ["M9", 399.6, 30.976], ["M9", 442.8, 30.976],
-  ["M9", 10.8, 68.866], ["M9", 54, 68.866], ["M9", 97.2, 68.866], ["M9", 140.4, 68.866], ["M9", 183.6, 68.866], ["M9", 226.8, 68.866], ["M9", 270, 68.866],
-  ["M9", 313.2, 68.866], ["M9", 356.4, 68.866], ["M9", 399.6, 68.866], ["M9", 442.8, 68.866],
-  ["M9", 10.8, 110.356], ["M9", 54, 110.356], ["M9", 97.2, 110.356], ["M9", 140.4, 110.356], ["M9", 183.6, 110.356], ["M9", 226.8, 110.356], ["M9", 270, 110.356],
-  ["M9", 313.2, 110.356], ["M9", 356.4, 110.356], ["M9", 399.6, 110.356], ["M9", 442.8, 110.356],
-  ["M9", 10.8, 148.246], ["M9", 54, 148.246], ["M9", 97.2, 148.246], ["M9", 140.4, 148.246], ["M9", 183.6, 148.246], ["M9", 226.8, 148.246], ["M9", 270, 148.246],
-  ["M9", 313.2, 148.246], ["M9", 356.4, 148.246], ["M9", 399.6, 148.246], ["M9", 442.8, 148.246],
-  ["M9", 10.8, 181.403], ["M9", 54, 181.403], ["M9", 97.2, 181.403], ["M9", 140.4, 181.403], ["M9", 183.6, 181.403], ["M9", 226.8, 181.403], ["M9", 270, 181.403],
-  ["M9", 313.2, 181.403], ["M9", 356.4, 181.403], ["M9", 399.6, 181.403], ["M9", 442.8, 181.403],
-  ["M9", 10.8, 222.893], ["M9", 54, 222.893], ["M9", 97.2, 222.893], ["M9", 140.4, 222.893], ["M9", 183.6, 222.893], ["M9", 226.8, 222.893], ["M9", 270, 222.893],
-  ["M9", 313.2, 222.893], ["M9", 356.4, 222.893], ["M9", 399.6, 222.893], ["M9", 442.8, 222.893],
-  ["M9", 10.8, 264.383], ["M9", 54, 264.383], ["M9", 97.2, 264.383], ["M9", 140.4, 264.383], ["M9", 183.6, 264.383], ["M9", 226.8, 264.383], ["M9", 270, 264.383],
-  ["M9", 313.2, 264.383], ["M9", 356.4, 264.383], ["M9", 399.6, 264.383], ["M9", 442.8, 264.383],
+  ["M9", 10.8, 30.448], ["M9", 54, 30.448], ["M9", 97.2, 30.448], ["M9", 140.4, 30.448], ["M9", 183.6, 30.448], ["M9", 226.8, 30.448], ["M9", 270, 30.448],
+  ["M9", 313.2, 30.448], ["M9", 356.4, 30.448], ["M9", 399.6, 30.448], ["M9", 442.8, 30.448],
+  ["M9", 10.8, 68.428], ["M9", 54, 68.428], ["M9", 97.2, 68.428], ["M9", 140.4, 68.428], ["M9", 183.6, 68.428], ["M9", 226.8, 68.428], ["M9", 270, 68.428],
+  ["M9", 313.2, 68.428], ["M9", 356.4, 68.428], ["M9", 399.6, 68.428], ["M9", 442.8, 68.428],
+  ["M9", 10.8, 110.008], ["M9", 54, 110.008], ["M9", 97.2, 110.008], ["M9", 140.4, 110.008], ["M9", 183.6, 110.008], ["M9", 226.8, 110.008], ["M9", 270, 110.008],
+  ["M9", 313.2, 110.008], ["M9", 356.4, 110.008], ["M9", 399.6, 110.008], ["M9", 442.8, 110.008],
+  ["M9", 10.8, 147.988], ["M9", 54, 147.988], ["M9", 97.2, 147.988], ["M9", 140.4, 147.988], ["M9", 183.6, 147.988], ["M9", 226.8, 147.988], ["M9", 270, 147.988],
+  ["M9", 313.2, 147.988], ["M9", 356.4, 147.988], ["M9", 399.6, 147.988], ["M9", 442.8, 147.988],
+  ["M9", 10.8, 181.178], ["M9", 54, 181.178], ["M9", 97.2, 181.178], ["M9", 140.4, 181.178], ["M9", 183.6, 181.178], ["M9", 226.8, 181.178], ["M9", 270, 181.178],
+  ["M9", 313.2, 181.178], ["M9", 356.4, 181.178], ["M9", 399.6, 181.178], ["M9", 442.8, 181.178],
+  ["M9", 10.8, 222.758], ["M9", 54, 222.758], ["M9", 97.2, 222.758], ["M9", 140.4, 222.758], ["M9", 183.6, 222.758], ["M9", 226.8, 222.758], ["M9", 270, 222.758],
+  ["M9", 313.2, 222.758], ["M9", 356.4, 222.758], ["M9", 399.6, 222.758], ["M9", 442.8, 222.758],
+  ["M9", 10.8, 264.338], ["M9", 54, 264.338], ["M9", 97.2, 264.338], ["M9", 140.4, 264.338], ["M9", 183.6, 264.338], ["M9", 226.8, 264.338], ["M9", 270, 264.338],
+  ["M9", 313.2, 264.338], ["M9", 356.4, 264.338], ["M9", 399.6, 264.338], ["M9", 442.8, 264.338],
 ]
