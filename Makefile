@@ -28,7 +28,7 @@ BANK_VIEWS      := $(BUILD)/hwb_bank/views
 # own), SDC for each mode, netlist, GDS and the parasitics of each corner.
 # The kit has one set of extraction rules, so the three SPEF files carry the
 # same parasitics.
-VIEW_STAGE     ?= 6_final
+VIEW_STAGE     ?= 6_eco
 VIEW_CORNERS   := ss tt ff
 VIEW_MODES     := func shift
 
@@ -179,9 +179,7 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sum
 	BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call func_sdc,$(1)) \
 	$$(call lay_out,flow/$(1)/final.tcl,$(BUILD)/$(1)/logs/6_final.log)
 
-# The ECO reads sign-off's parasitics where a run has left them
 $(BUILD)/$(1)/6_eco.sum: FORCE $(BUILD)/$(1)/6_final.odb $(call func_sdc,$(1)) $(2) \
-		$(wildcard $(BUILD)/signoff/$(1)/parasitics/*.spef) \
 		flow/lib/setup.tcl $(LAYOUT_HOOKS) flow/lib/report.tcl flow/lib/eco.tcl flow/$(1)/settings.tcl flow/$(1)/eco.tcl
 	$$(stamp)
 

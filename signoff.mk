@@ -26,7 +26,7 @@ signoff:
 # ----------------------------------------------------------------------------
 # Layouts and views
 # ----------------------------------------------------------------------------
-signoff-build: views-bank views-top final-bank final-top
+signoff-build: views-bank views-top final-bank eco-top
 
 # ----------------------------------------------------------------------------
 # Sign-off command, one level at a time
@@ -45,8 +45,8 @@ signoff-checks: signoff-build
 
 signoff-floorplan: signoff-build
 	CHECK_LEVEL=hwb_bank CHECK_SCAN=stitched CHECK_LAYOUT=$(BUILD)/hwb_bank/6_final.def $(FLOORPLAN_CHECK)
-	CHECK_LEVEL=hwb_top CHECK_SCAN=stitched CHECK_LAYOUT=$(BUILD)/hwb_top/6_final.def $(FLOORPLAN_CHECK)
+	CHECK_LEVEL=hwb_top CHECK_SCAN=stitched CHECK_LAYOUT=$(BUILD)/hwb_top/6_eco.def $(FLOORPLAN_CHECK)
 
 signoff-withdrawn: signoff-build
 	scripts/check_withdrawn.sh $(BUILD)/hwb_bank/1_synth.v $(BUILD)/hwb_top/1_synth.v \
-	  $(BUILD)/hwb_bank/6_final.v $(BUILD)/hwb_top/6_final.v
+	  $(BUILD)/hwb_bank/6_final.v $(BUILD)/hwb_top/6_eco.v

@@ -6,10 +6,12 @@ BUILD          ?= build
 CHECKS         := $(BUILD)/checks
 CHECK_CELLS    := $(CHECKS)/cells/asap7_cells.v
 
-# Netlists and chain tables of the stitched levels
+# Netlists and chain tables of the stitched levels. The top's last stage is
+# its ECO.
 CHECK_STAGE    ?= 6_final
+TOP_STAGE      ?= 6_eco
 BANK_NETLIST   ?= $(BUILD)/hwb_bank/$(CHECK_STAGE).v
-TOP_NETLIST    ?= $(BUILD)/hwb_top/$(CHECK_STAGE).v
+TOP_NETLIST    ?= $(BUILD)/hwb_top/$(TOP_STAGE).v
 
 .PHONY: checks check-scan-bank check-scan-top check-reset-x check-flat-bank check-flat-top
 .PHONY: check-sram-gaps
@@ -46,7 +48,7 @@ check-reset-x:
 # ----------------------------------------------------------------------------
 # Parasitics per corner from the last sign-off run, unless it is older than
 # the netlist, else the flow's own extraction of the final layout
-flat_spef       = '$(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/$(CHECK_STAGE).spef'
+flat_spef       = '$(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/$(if $(filter hwb_top,$(1)),$(TOP_STAGE),$(CHECK_STAGE)).spef'
 
 check-flat-bank:
 	TIMER='$(FLAT_TIMER)' FLAT_NETLISTS='$(BANK_NETLIST)' \
@@ -66,7 +68,7 @@ check-flat-top:
 # abstract's 24 nm gaps between signal pins and supply stripes in it. Every
 # M4.S.2 marker of the top's last sign-off run must lie in such a gap.
 GAP_MARKERS    ?= $(BUILD)/signoff/hwb_top/drc/violations.txt
-GAP_TOP_DEF    ?= $(BUILD)/hwb_top/$(CHECK_STAGE).def
+GAP_TOP_DEF    ?= $(BUILD)/hwb_top/$(TOP_STAGE).def
 GAP_BANK_DEF   ?= $(BUILD)/hwb_bank/$(CHECK_STAGE).def
 GAP_SRAM_LEF   ?= $(BUILD)/kit/lef/fakeram_256x64.lef
 

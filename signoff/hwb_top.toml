@@ -10,8 +10,8 @@ bank_views = "build/hwb_bank/views"
 
 [files]
 synth = "build/hwb_top/1_synth.v"
-def   = "build/hwb_top/6_final.def"
-gds   = "build/hwb_top/6_final.gds"
+def   = "build/hwb_top/6_eco.def"
+gds   = "build/hwb_top/6_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Timing modes

@@ -19,9 +19,11 @@ foreach {layer adjust} $layer_adjust {
 }
 
 # ============================================================================
-# Timing on sign-off parasitics
+# Timing on the layout's own extraction
 # ============================================================================
-eco_read_parasitics $corners [file join [file dirname $build] signoff $design parasitics]
+# The stage reads no sign-off output, so that a clean build makes the same
+# layout before and after its sign-off run.
+eco_read_parasitics $corners $build/no_signoff_parasitics
 report_stage 6_eco_before
 
 # ============================================================================
