@@ -111,12 +111,14 @@ $(KIT)/macros.txt: $(KIT)/kit.sum
 # GDS merge
 # ----------------------------------------------------------------------------
 # A stage's GDS is its routed DEF with the layouts of the cells and blocks.
-# The kit's SRAM and register file shapes ship without a layout.
+# The kit's SRAM and register file shapes ship without a layout. Their LEFs
+# are listed by the shell when the merge runs, because make has read the
+# kit folder before the build made them.
 GDS_MERGE      := klayout -zz -r flow/lib/gds.py
 GDS_TECH       := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                  $(abspath $(wildcard $(KIT)/lef/*.lef))
+                  `ls $(abspath $(KIT))/lef/*.lef`
 GDS_CELLS       = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_EMPTY      := fake(ram|regfile)_.*
 
