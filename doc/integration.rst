@@ -7,14 +7,14 @@ Meltemi-HWB integration notes
 
 Meltemi-HWB is hardened as ``hwb_top``, which holds four instances of the
 hardened partition ``hwb_bank``. The controller has one instance of it. Its
-outline is 458.68 x 286.74 um, as floorplanned, with the write and lookup
+outline is 458.73 x 286.74 um, as floorplanned, with the write and lookup
 ports on the west edge, the drain port on the east edge and status, power
 fail, clock, resets and scan on the south edge. Its ports and behaviour are
 given in the Meltemi-HWB interface specification and its design in the
 Meltemi-HWB specification. The bank's views have been built from its signed-off
-layout. The top's views have been built from its routed layout, which is not
-signed off (see the open items of its sign-off), so they must not be taken as
-final.
+layout. The top's views have been built from its layout after the timing ECO,
+whose sign-off passes every check but one DRC rule on the kit SRAM abstract
+(see the open items of its sign-off).
 
 2. Clocks
 =========

@@ -50,3 +50,16 @@ top-route-8,hwb_top,5_groute,-260.5,-65938.3,-37.1,,,7216.4,257a366
 top-route-8,hwb_top,5_route,-37.2,-1262.1,10.1,,0,8299.8,257a366
 bank-signoff-4,hwb_bank,signoff,93.3,0.0,0.6,,0,1289.3,257a366
 top-signoff-4,hwb_top,signoff,-26.3,-362.7,2.4,,6968,8062.2,257a366
+top-route-9,hwb_top,3_place,55.1,0.0,31.8,,,6980.5,284dbc8
+top-route-9,hwb_top,4_cts,-8.6,-8.6,10.0,,,7176.2,284dbc8
+top-route-9,hwb_top,5_groute,-158.8,-19489.8,-21.4,,,7176.2,284dbc8
+top-route-9,hwb_top,5_route,13.7,0.0,10.1,,0,8023.3,284dbc8
+top-signoff-5,hwb_top,signoff,18.0,0.0,9.5,,,7785.9,284dbc8
+top-route-10,hwb_top,5_route,18.1,0.0,-3.6,,111,7886.8,
+top-route-11,hwb_top,5_route,10.7,0.0,10.4,,111,8083.2,
+top-route-12,hwb_top,5_route,5.1,0.0,10.0,,0,,
+top-route-13,hwb_top,5_route,4.0,0.0,1.5,,0,7947.3,57280c4
+bank-signoff-5,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,284dbc8
+bank-signoff-6,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,1537912
+top-eco-1,hwb_top,6_eco,-3.8,-5.0,10.4,,0,,7ae4b2c
+top-signoff-6,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,1537912
