@@ -118,7 +118,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`). `make model` also needs Debian's
 |---|---|
 | `make ci` | The landing checks: sign-off's lock, design, bench and mutant checks on the top, the bank through global placement with its equivalence proof, the early constraint checks of both levels, the floorplan and scan targets and the withdrawn-SRAM check. `.ci/run` installs what it needs and calls it. |
 | `make` | Both levels from RTL to GDS and the hand-off views. |
-| `make signoff` | A clean rebuild of both levels, `signoff run` on each, and the project's own checks (scan shift, reset from X, flat timing, floorplan targets, withdrawn SRAM). |
+| `make signoff` | A clean rebuild of both levels (the top through its timing ECO), `signoff run` on each, and the project's own checks (scan shift, reset from X, flat timing, SRAM abstract gaps, floorplan targets, withdrawn SRAM). |
 | `make model` | The Murphi models of the ordering protocol. |
 
 ## Contents
