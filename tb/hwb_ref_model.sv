@@ -934,6 +934,7 @@ package hwb_ref_model_pkg;
     bit         late_reported;
     bit         after_running;
     bit         flush;
+    longint     end_cycle;
     logic [2:0] first_stream;
     logic [35:0] unit_tags [$];
     logic [7:0]  unit_valids [$];
@@ -947,6 +948,7 @@ package hwb_ref_model_pkg;
       late_reported  = 0;
       after_running  = 0;
       flush          = 0;
+      end_cycle      = -1;
       first_stream   = 0;
     endfunction
   endclass

@@ -584,6 +584,7 @@ module hwb_tb;
       void'(drain_requests.pop_front());
       finished_transfers.push_back(t);
       last_transfer_end = core_cycle;
+      t.end_cycle       = core_cycle;
     end
   endtask
 
@@ -1822,6 +1823,7 @@ module hwb_tb;
     end
 
     three_copies();
+    entry_copies();
 
     // Every entry in use: two full but incomplete pages in each bank
     void'(configure(RESET_STREAM_MAP, 0, 0));
@@ -1949,6 +1951,190 @@ module hwb_tb;
     write_page(3, page);
     wait_drained(page[3], 5000);
     check_page(page, 4, 8'hFF, "ready page led by a rewrite of a freed tag", 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Copies of one tag in every table entry
+  // --------------------------------------------------------------------------
+
+  // Closes the stream's open page by mapping the stream away and back.
+  task automatic close_page(int stream);
+    logic [15:0] away;
+    away                  = RESET_STREAM_MAP;
+    away[2 * stream +: 2] = 2'(stream + 1);
+    void'(configure(away, 0, 0));
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+  endtask
+
+  // Units of the tag drained since transfer base, in drain order
+  task automatic copies_drained(logic [35:0] tag, int base, ref drain_request found [$], ref logic [7:0] valids [$]);
+    found.delete();
+    valids.delete();
+    for (int i = base; i < finished_transfers.size(); i++) begin
+      foreach (finished_transfers[i].unit_tags[k]) begin
+        if (finished_transfers[i].unit_tags[k] == tag) begin
+          found.push_back(finished_transfers[i]);
+          valids.push_back(finished_transfers[i].unit_valids[k]);
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_copies(logic [35:0] tag, int base, int count, int limit, string what);
+    drain_request found [$];
+    logic [7:0]   valids [$];
+    int           n;
+    n = 0;
+    copies_drained(tag, base, found, valids);
+    while (found.size() < count) begin
+      core_wait(1);
+      if (++n > limit) begin
+        report_error($sformatf("%s: %0d of %0d copies of tag %09h drained after %0d cycles", what, found.size(),
+                               count, tag, limit));
+        return;
+      end
+      copies_drained(tag, base, found, valids);
+    end
+  endtask
+
+  task automatic wait_free_units(int count, string what);
+    int n;
+    n = 0;
+    while (st_free_units != 6'(count)) begin
+      core_wait(1);
+      if (++n > 2000) begin
+        report_error($sformatf("%s: %0d free units, expected %0d", what, st_free_units, count));
+        return;
+      end
+    end
+  endtask
+
+  // Entry e is slot e mod 8 of bank e / 8. Units of stream b + 4 fill slots
+  // 0 to k - 1 of bank b, so the next unit of stream b lands in slot k. The
+  // older copy of a tag in slot k is held in an accepted transfer while a
+  // newer copy is written in bank b - 1, whose page must wait until the older
+  // copy has left. Once freed, slot k still holds the tag, and the tag
+  // written again in bank b + 1 must not wait for it. In bank 1 that unit is
+  // part of a ready page, at each place in turn, elsewhere it is alone in a
+  // page closed by a remap.
+  task automatic copies_in_entry(int bank, int slot);
+    logic [35:0]  tag;
+    logic [35:0]  page [$];
+    logic [7:0]   newer_mask;
+    logic [7:0]   again_mask;
+    hwb_packet    older;
+    hwb_packet    newer;
+    drain_request found [$];
+    logic [7:0]   valids [$];
+    int           base;
+    int           newer_stream;
+    int           again_stream;
+    int           expected_version;
+    int           sectors [4];
+    int           n;
+    string        where;
+    where        = $sformatf("copies in entry %0d (bank %0d slot %0d)", bank * (UNITS / BANKS) + slot, bank, slot);
+    newer_stream = (bank + BANKS - 1) % BANKS;
+    again_stream = (bank + 1) % BANKS;
+    newer_mask   = 8'(8'h11 << (slot % 4));
+    tag          = fresh_tag();
+    base         = finished_transfers.size();
+    wait_free_units(UNITS - slot, where);
+
+    // Older copy accepted and held
+    dr_ready_mode = OFF;
+    older = write(bank, tag, 8'hFF);
+    close_page(bank);
+    wait_acked();
+    n = 0;
+    while (drain_requests.size() == 0) begin
+      core_wait(1);
+      if (++n > 2000) begin
+        report_error($sformatf("%s: page of the older copy not accepted", where));
+        break;
+      end
+    end
+
+    // Newer copy in a closed page
+    newer = write(newer_stream, tag, newer_mask);
+    close_page(newer_stream);
+    wait_acked();
+
+    // Lookups answered by the newest copy of each sector
+    sectors = '{slot % 4, (slot + 1) % 4, (slot + 2) % 4 + 4, slot % 4 + 4};
+    foreach (sectors[i]) begin
+      lookup(tag, sectors[i]);
+    end
+    wait_lookups();
+    foreach (sectors[i]) begin
+      expected_version = newer_mask[sectors[i]] ? newer.version[sectors[i]] : older.version[sectors[i]];
+      expect_lookup(tag, sectors[i], 1, expected_version);
+    end
+    if (drain_requests.size() != 1 || drain_requests[0].beats != 0) begin
+      report_error($sformatf("%s: transfer of the older copy not held before its first beat", where));
+    end
+
+    // Fabric resumes: the older copy leaves first
+    dr_ready_mode = ALWAYS;
+    wait_copies(tag, base, 2, 3000, where);
+    copies_drained(tag, base, found, valids);
+    if (found.size() == 2) begin
+      if (valids[0] != 8'hFF || valids[1] != newer_mask) begin
+        report_error($sformatf("%s: copies drained with sector masks %02h, %02h, expected FF, %02h", where,
+                               valids[0], valids[1], newer_mask));
+      end else if (found[1].accept_cycle <= found[0].end_cycle) begin
+        report_error($sformatf("%s: newer copy accepted at cycle %0d, older copy left at cycle %0d", where,
+                               found[1].accept_cycle, found[0].end_cycle));
+      end
+    end
+
+    // Freed entry still holding the tag
+    wait_free_units(UNITS - slot, where);
+    if (bank == 1) begin
+      fresh_tags(page, 3);
+      page.insert(slot % 4, tag);
+      write_page(again_stream, page);
+      again_mask = 8'hFF;
+    end else begin
+      page       = '{tag};
+      again_mask = 8'h0F;
+      void'(write(again_stream, tag, again_mask));
+      close_page(again_stream);
+    end
+    wait_copies(tag, base, 3, 4000, $sformatf("%s, tag written again after the entry was freed", where));
+    copies_drained(tag, base, found, valids);
+    if (found.size() == 3) begin
+      if (found[2].unit_tags.size() != page.size() || found[2].unit_tags != page) begin
+        report_error($sformatf("%s: rewritten tag drained in a page of %p, expected %p", where,
+                               found[2].unit_tags, page));
+      end
+      if (valids[2] != again_mask) begin
+        report_error($sformatf("%s: rewritten tag drained with sector mask %02h, expected %02h", where, valids[2],
+                               again_mask));
+      end
+    end
+    wait_free_units(UNITS - slot, where);
+
+    // Filler for the next slot
+    if (slot < UNITS / BANKS - 1) begin
+      void'(write(bank + BANKS, fresh_tag(), 8'(1 << slot)));
+    end
+  endtask
+
+  task automatic entry_copies();
+    model.strict  = 1'b1;
+    dr_req_mode   = ALWAYS;
+    dr_ready_mode = ALWAYS;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    wait_empty();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int slot = 0; slot < UNITS / BANKS; slot++) begin
+        copies_in_entry(bank, slot);
+      end
+      drain_everything();
+      void'(configure(RESET_STREAM_MAP, 0, 0));
+    end
+    model.strict = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -3252,6 +3438,7 @@ module hwb_tb;
       "merge_lookup": limit_cycles = 200000;
       "random":       limit_cycles = 250000;
       "model":        limit_cycles = 300000;
+      "forced":       limit_cycles = 200000;
       default:        limit_cycles = 150000;
     endcase
     fork
