@@ -64,7 +64,7 @@
       "+test=remap_age",
       "+test=forced",
       "+test=journal",
-      "+test=errors",
+      "+test=errors +regfile_fault",
       "+test=core_reset",
       "+test=host_reset",
       "+test=power_fail",

@@ -16,7 +16,7 @@ finding that could be shown. The table below gives each finding with its
 severity, its fix and the test or run that covers it. Bench runs are named by
 their ``+test`` argument (``workload``, ``merge_lookup``, ``remap_age``,
 ``forced``, ``journal``, ``errors``, ``core_reset``, ``host_reset``,
-``power_fail``, ``model``, and ``random`` with seeds 1, 26 and 34), and model
+``power_fail``, ``model``, and ``random`` with seeds 26 and 34), and model
 cases by their names in the Meltemi-HWB protocol models, section 9.
 
 .. list-table:: Review findings

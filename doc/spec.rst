@@ -281,6 +281,14 @@ Liberty pin names and plain overwrite on write. These are used for RTL and
 netlist runs alike, because the kit's models OR new data into old and the
 register-file model has the wrong ports.
 
+A CRC mismatch in the bank can only come from a fault inside the block, so
+the register-file model can hold one for the testbench. With the plusarg
+``+regfile_fault`` it stores the word 64'h5EC7_0B5D_C0DE_FA17 with bit 0
+inverted. The host CRC is taken before the FIFO, so a sector that carries
+this word reaches its bank with a good verdict and must be stored poisoned.
+The ``errors`` run sets the plusarg to reach the poison bits of every slot.
+Without it the model is a plain overwrite.
+
 7. Floorplan
 ============
 

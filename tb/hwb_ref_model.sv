@@ -85,6 +85,23 @@ package hwb_ref_model_pkg;
     return {mix64({tag, sector, v, b, 4'h5}), {3'b000, b, v, 1'b1, sector, tag} ^ place_mask(tag, sector, beat)};
   endfunction
 
+  // A marked sector carries FAULT_MARKER in the high half of beat MARK_BEAT.
+  // Runs with +regfile_fault store that word in the FIFO with bit 0 inverted,
+  // which the host CRC cannot see and the bank's own check must.
+  localparam logic [63:0] FAULT_MARKER = 64'h5EC7_0B5D_C0DE_FA17;
+  localparam logic [63:0] FAULT_FLIP   = 64'h0000_0000_0000_0001;
+  localparam int          MARK_BEAT    = 21;
+
+  function automatic logic [127:0] data_beat(logic [35:0] tag, logic [2:0] sector, int version, int beat, bit marked,
+                                             bit stored);
+    logic [127:0] data;
+    data = sector_beat(tag, sector, version, beat);
+    if (marked && beat == MARK_BEAT) begin
+      data[127:64] = stored ? FAULT_MARKER ^ FAULT_FLIP : FAULT_MARKER;
+    end
+    return data;
+  endfunction
+
   function automatic int beat_version(logic [127:0] data, logic [35:0] tag, logic [2:0] sector, int beat);
     logic [63:0] fields;
     fields = data[63:0] ^ place_mask(tag, sector, beat);
@@ -117,11 +134,12 @@ package hwb_ref_model_pkg;
     return c;
   endfunction
 
-  function automatic logic [31:0] sector_crc(logic [35:0] tag, logic [2:0] sector, int version);
+  function automatic logic [31:0] sector_crc(logic [35:0] tag, logic [2:0] sector, int version, bit marked = 0,
+                                             bit stored = 0);
     logic [31:0] c;
     c = CRC_INIT;
     for (int b = 0; b < BEATS_PER_SECTOR; b++) begin
-      c = crc_beat(c, sector_beat(tag, sector, version, b));
+      c = crc_beat(c, data_beat(tag, sector, version, b, marked, stored));
     end
     return c ^ CRC_XOR;
   endfunction
@@ -177,15 +195,18 @@ package hwb_ref_model_pkg;
     logic [7:0]  mask;
     logic [7:0]  id;
     logic [7:0]  bad_crc;
+    logic [7:0]  marked;
     logic [39:0] config_word;
     int          version [SECTORS];
     logic [31:0] crc     [SECTORS];
     int          beats;
     int          expected_beats;
 
-    // driver controls
+    // driver controls: a pause before one beat, repeated before every later
+    // sector when sector_gap is not zero
     int          pause_beat;
     int          pause_cycles;
+    int          sector_gap;
 
     // expected outcome
     bit          framing;
@@ -209,6 +230,8 @@ package hwb_ref_model_pkg;
     function new();
       pause_beat   = -1;
       pause_cycles = 0;
+      sector_gap   = 0;
+      marked       = 0;
       start_cycle  = NEVER;
       ack_cycle    = NEVER;
       for (int s = 0; s < SECTORS; s++) begin
@@ -269,7 +292,8 @@ package hwb_ref_model_pkg;
       k = beat / HOST_BEATS;
       h = beat % HOST_BEATS;
       s = sector_of(k);
-      data = {sector_beat(tag, 3'(s), version[s], 2 * h + 1), sector_beat(tag, 3'(s), version[s], 2 * h)};
+      data = {data_beat(tag, 3'(s), version[s], 2 * h + 1, marked[s], 0),
+              data_beat(tag, 3'(s), version[s], 2 * h, marked[s], 0)};
       if (h == HOST_BEATS - 1) begin
         user[31:0] = crc[s] ^ (bad_crc[s] ? 32'h0400_0001 : 32'h0);
       end
@@ -286,6 +310,7 @@ package hwb_ref_model_pkg;
     int     packet    [$];
     longint ack_cycle [$];
     bit     required  [$];
+    bit     marked    [$];
 
     int     last_drained;
     longint last_drained_end;
@@ -393,11 +418,13 @@ package hwb_ref_model_pkg;
       return p;
     endfunction
 
-    function hwb_packet new_write(logic [2:0] stream, logic [35:0] tag, logic [7:0] mask, logic [7:0] bad_crc = 0);
+    function hwb_packet new_write(logic [2:0] stream, logic [35:0] tag, logic [7:0] mask, logic [7:0] bad_crc = 0,
+                                  logic [7:0] marked = 0);
       hwb_packet     p;
       sector_history h;
       p = new_packet(OP_WRITE, stream, tag, mask);
       p.bad_crc        = bad_crc & mask;
+      p.marked         = marked & mask;
       p.expected_beats = (mask == 0) ? 1 : HOST_BEATS * $countones(mask);
       p.beats          = p.expected_beats;
       p.framing        = (mask == 0);
@@ -409,8 +436,9 @@ package hwb_ref_model_pkg;
           h.packet.push_back(p.number);
           h.ack_cycle.push_back(NEVER);
           h.required.push_back(0);
+          h.marked.push_back(p.marked[s]);
           p.version[s] = h.count();
-          p.crc[s]     = sector_crc(tag, 3'(s), p.version[s]);
+          p.crc[s]     = sector_crc(tag, 3'(s), p.version[s], p.marked[s]);
         end
       end
       if (mask != 0) begin
@@ -749,6 +777,26 @@ package hwb_ref_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Sector contents in the bank
+    // ------------------------------------------------------------------------
+
+    function bit marked_version(logic [35:0] tag, logic [2:0] sector, int version);
+      sector_history h;
+      h = history(tag, sector);
+      return version >= 1 && version <= h.count() && h.marked[version - 1];
+    endfunction
+
+    // Poison bit of a written version: the bank's own check compares the CRC
+    // of the sector as stored with the host CRC, and the write sets or clears
+    // the bit. A version whose data went unaltered compares equal.
+    function bit poisoned(logic [35:0] tag, logic [2:0] sector, int version);
+      if (!marked_version(tag, sector, version)) begin
+        return 0;
+      end
+      return sector_crc(tag, sector, version, 1, 1) != sector_crc(tag, sector, version, 1, 0);
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Drain
     // ------------------------------------------------------------------------
 
@@ -938,6 +986,7 @@ package hwb_ref_model_pkg;
     logic [2:0] first_stream;
     logic [35:0] unit_tags [$];
     logic [7:0]  unit_valids [$];
+    longint      sector_ends [$];
 
     function new(longint cycle);
       accept_cycle   = cycle;

@@ -164,6 +164,7 @@ module hwb_tb;
   int           dr_ready_percent      = 80;
   drain_request drain_requests [$];
   drain_request finished_transfers [$];
+  bit           finished_tags [logic [35:0]];
   longint       unit_end_cycles [$];
   longint       last_ready_low        = -100;
   longint       beats_sent            = 0;
@@ -185,6 +186,8 @@ module hwb_tb;
   int           sector_version;
   bit           sector_data_bad;
   logic [31:0]  sector_crc_acc;
+  bit           sector_marked;
+  bit           poison_expected;
 
   // dr_ready stalls in STALLS mode: a stall begins once the given number of
   // beats of a unit has been sent, and the stalls step through both tables.
@@ -209,6 +212,9 @@ module hwb_tb;
   int           lookup_version;
   bit           lookup_data_bad;
   bit           lookup_torn;
+  bit           lookup_marked;
+  bit           lookup_poison;
+  bit           lookup_poison_bad;
   int           lookup_stall_beats    = -1;
   int           lookup_stall_left     = 0;
   int           lookups_done          = 0;
@@ -436,6 +442,10 @@ module hwb_tb;
       if (host_number >= 0) begin
         if (host_beat == host_packet.pause_beat && host_packet.pause_cycles > 0) begin
           host_packet.pause_cycles--;
+          if (host_packet.pause_cycles == 0 && host_packet.sector_gap > 0) begin
+            host_packet.pause_beat   += HOST_BEATS;
+            host_packet.pause_cycles  = host_packet.sector_gap;
+          end
         end else if (host_stall_percent == 0 || !host_random.chance(host_stall_percent)) begin
           present = 1'b1;
         end
@@ -544,12 +554,19 @@ module hwb_tb;
     end else if (dr_user[DU_VALID_BIT] !== sector_valid || dr_user[DU_POISON_BIT] !== sector_poison) begin
       report_error($sformatf("sector_valid or poison changes inside a sector at beat %0d", b));
     end
-    if (sub == 0 && sector_poison) begin
-      report_error($sformatf("tag %09h sector %0d drained with poison", unit_tag, sector));
+
+    // Poison
+    if (sub == 0) begin
+      sector_marked   = sector_valid && model.marked_version(unit_tag, 3'(sector), sector_version);
+      poison_expected = sector_valid && model.poisoned(unit_tag, 3'(sector), sector_version);
+      if (sector_poison !== poison_expected) begin
+        report_error($sformatf("drained tag %09h sector %0d version %0d: poison %0d, expected %0d", unit_tag, sector,
+                               sector_version, sector_poison, poison_expected));
+      end
     end
 
     // Data
-    expected = sector_valid ? sector_beat(unit_tag, 3'(sector), sector_version, sub) : '0;
+    expected = sector_valid ? data_beat(unit_tag, 3'(sector), sector_version, sub, sector_marked, 1) : '0;
     if (dr_data !== expected && !sector_data_bad) begin
       sector_data_bad = 1'b1;
       report_error($sformatf("drained tag %09h sector %0d beat %0d: data %032h, expected %032h",
@@ -563,6 +580,7 @@ module hwb_tb;
       end
       unit_valid[sector]   = sector_valid;
       unit_version[sector] = sector_version;
+      t.sector_ends.push_back(core_cycle);
     end else if (dr_user[DU_CRC_LSB +: 32] !== 32'h0) begin
       report_error($sformatf("crc field not zero on beat %0d of a sector", sub));
     end
@@ -583,6 +601,9 @@ module hwb_tb;
       end
       void'(drain_requests.pop_front());
       finished_transfers.push_back(t);
+      foreach (t.unit_tags[i]) begin
+        finished_tags[t.unit_tags[i]] = 1'b1;
+      end
       last_transfer_end = core_cycle;
       t.end_cycle       = core_cycle;
     end
@@ -599,21 +620,27 @@ module hwb_tb;
 
     k = lookup_beats;
     if (k == 0) begin
-      lookup_hit      = rd_rsp_hit;
-      lookup_version  = rd_rsp_hit ? beat_version(rd_rsp_data, lookup_tag, lookup_sector, 0) : 0;
-      lookup_data_bad = 1'b0;
-      lookup_torn     = 1'b0;
+      lookup_hit        = rd_rsp_hit;
+      lookup_version    = rd_rsp_hit ? beat_version(rd_rsp_data, lookup_tag, lookup_sector, 0) : 0;
+      lookup_marked     = lookup_hit && model.marked_version(lookup_tag, lookup_sector, lookup_version);
+      lookup_poison     = lookup_hit && model.poisoned(lookup_tag, lookup_sector, lookup_version);
+      lookup_data_bad   = 1'b0;
+      lookup_torn       = 1'b0;
+      lookup_poison_bad = 1'b0;
     end else if (rd_rsp_hit !== lookup_hit) begin
       report_error("rd_rsp_hit changes inside a response");
     end
-    if (rd_rsp_poison !== 1'b0) begin
-      report_error($sformatf("lookup tag %09h sector %0d: poison set", lookup_tag, lookup_sector));
+    if (rd_rsp_poison !== lookup_poison && !lookup_poison_bad) begin
+      lookup_poison_bad = 1'b1;
+      report_error($sformatf("lookup tag %09h sector %0d version %0d beat %0d: poison %0d, expected %0d", lookup_tag,
+                             lookup_sector, lookup_version, k, rd_rsp_poison, lookup_poison));
     end
     // Every beat of a hit must come from the version of beat 0. A beat that
     // decodes to another version of the same sector is a torn response.
     if (lookup_hit) begin
       version  = beat_version(rd_rsp_data, lookup_tag, lookup_sector, k);
-      expected = sector_beat(lookup_tag, lookup_sector, version, k);
+      expected = data_beat(lookup_tag, lookup_sector, version, k, (version == lookup_version) ? lookup_marked :
+                           model.marked_version(lookup_tag, lookup_sector, version), 1);
       if (rd_rsp_data !== expected) begin
         if (!lookup_data_bad) begin
           lookup_data_bad = 1'b1;
@@ -963,9 +990,10 @@ module hwb_tb;
     return {tag_prefix, 16'(tag_count * 16'h9E37)};
   endfunction
 
-  function automatic hwb_packet write(int stream, logic [35:0] tag, logic [7:0] mask, logic [7:0] bad_crc = 0);
+  function automatic hwb_packet write(int stream, logic [35:0] tag, logic [7:0] mask, logic [7:0] bad_crc = 0,
+                                      logic [7:0] marked = 0);
     hwb_packet p;
-    p = model.new_write(3'(stream), tag, mask, bad_crc);
+    p = model.new_write(3'(stream), tag, mask, bad_crc, marked);
     host_queue.push_back(p);
     return p;
   endfunction
@@ -1052,15 +1080,10 @@ module hwb_tb;
     wait_lookups();
   endtask
 
+  // Tags of finished transfers are kept in a set, which the wait loops ask
+  // every cycle.
   function automatic bit drained(logic [35:0] tag);
-    foreach (finished_transfers[i]) begin
-      foreach (finished_transfers[i].unit_tags[k]) begin
-        if (finished_transfers[i].unit_tags[k] == tag) begin
-          return 1'b1;
-        end
-      end
-    end
-    return 1'b0;
+    return finished_tags.exists(tag);
   endfunction
 
   function automatic int transfers_with(logic [35:0] tag);
@@ -2348,6 +2371,278 @@ module hwb_tb;
       wait_drained(page[3]);
       check_page(page, 4, 8'hFF, $sformatf("early drain in bank %0d", bank));
     end
+
+    // The cases below mark sectors, which only a run with the register file
+    // fault stores altered.
+    if (!$test$plusargs("regfile_fault")) begin
+      report_error("the bank cases of the errors run need +regfile_fault");
+      return;
+    end
+
+    // Early drains that catch up with their fourth unit, in every slot
+    stop_fabric();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        early_drain_catch_up(bank, slot);
+      end
+    end
+
+    // Lookups of sectors that are never written
+    stop_fabric();
+    held_lookups_abandoned();
+
+    poison_slots();
+  endtask
+
+  // Empties the buffer and leaves no drain request pending. A request still
+  // pending takes a one-sector unit once it has aged.
+  task automatic stop_fabric();
+    dr_req_mode   = OFF;
+    dr_ready_mode = ALWAYS;
+    if (dr_req_valid) begin
+      void'(write(0, fresh_tag(), 8'h01));
+    end
+    drain_single();
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lookups back to back into one bank
+  // --------------------------------------------------------------------------
+
+  int lookup_stall_at [5]     = '{0, 1, 14, 30, 31};
+  int lookup_stall_cycles [7] = '{1, 2, 3, 5, 9, 17, 40};
+
+  // Gives each lookup accepted from now on the next rd_rsp_ready stall
+  task automatic next_lookup_stall(ref longint seen, ref int count);
+    if (lookup_busy && lookup_request_cycle != seen) begin
+      seen               = lookup_request_cycle;
+      lookup_stall_beats = lookup_stall_at[count % 5];
+      lookup_stall_left  = lookup_stall_cycles[count % 7];
+      count++;
+    end
+  endtask
+
+  // One lookup always waits behind the one in flight, each into the bank of
+  // the running transfer: units already sent, the one being sent and those
+  // still to come. The model judges hit or miss by the drain's progress.
+  task automatic lookups_while_draining(logic [35:0] tags [BANKS][SLOTS]);
+    logic [35:0] running;
+    longint      seen;
+    int          count;
+    int          issued;
+    int          bank;
+    int          n;
+    seen   = -1;
+    count  = 0;
+    issued = 0;
+    n      = 0;
+    while (drain_requests.size() == 0 && n < 2000) begin
+      core_wait(1);
+      n++;
+    end
+    while (drain_requests.size() != 0) begin
+      if (lookup_queue.size() == 0) begin
+        running = running_tag();
+        bank    = -1;
+        foreach (tags[b, k]) begin
+          if (tags[b][k] == running) begin
+            bank = b;
+          end
+        end
+        if (bank >= 0) begin
+          lookup(tags[bank][(3 * issued) % SLOTS], (5 * issued + 1) % SECTORS);
+          issued++;
+        end
+      end
+      next_lookup_stall(seen, count);
+      core_wait(1);
+    end
+    wait_lookups();
+    lookup_stall_left = 0;
+  endtask
+
+  // A new unit stops inside sector 3, which then fails its host CRC in even
+  // banks. In odd banks an early tlast there abandons sectors 3 to 5. Lookups
+  // of its sectors not yet written must miss, or for sector 4 in even banks
+  // may return the new data. Lookups of another unit of the same bank queue
+  // behind them, with rd_rsp_ready stalls of several lengths.
+  task automatic held_lookups_abandoned();
+    hwb_packet other;
+    hwb_packet p;
+    longint    seen;
+    int        count;
+    seen  = -1;
+    count = 0;
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      other = write(bank, fresh_tag(), 8'hFF);
+      p     = write(bank, fresh_tag(), 8'h3C, (bank % 2 == 0) ? 8'h08 : 8'h00);
+      if (bank % 2 == 1) begin
+        model.set_tlast(p, HOST_BEATS + 6);
+      end
+      p.pause_beat   = HOST_BEATS + 4;
+      p.pause_cycles = 150;
+      wait_paused(p);
+      lookup(p.tag, 3);
+      lookup(other.tag, 3);
+      lookup(p.tag, 4);
+      lookup(other.tag, 0);
+      lookup(p.tag, 2);
+      lookup(other.tag, 7);
+      while (lookup_queue.size() != 0 || lookup_busy || rd_req_valid) begin
+        next_lookup_stall(seen, count);
+        core_wait(1);
+      end
+      wait_acked();
+      expect_lookup(p.tag, 3, 0, 0);
+      expect_lookup(p.tag, 4, (bank % 2 == 0), p.version[4], 1'b1);
+      expect_lookup(p.tag, 2, 1, p.version[2]);
+      expect_lookup(other.tag, 3, 1, other.version[3]);
+      expect_lookup(other.tag, 0, 1, other.version[0]);
+      expect_lookup(other.tag, 7, 1, other.version[7]);
+    end
+    lookup_stall_left = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Early drain catching up with its fourth unit
+  // --------------------------------------------------------------------------
+
+  // The ready page of stream b has its fourth unit in slot k of bank b, and
+  // each of its units has one marked sector. The slots below k that its
+  // first three units leave free hold units of stream b + 4, and for k < 3
+  // one of them also holds slot k until the three are written, and then
+  // drains. The page cannot start before the fourth unit's command is taken,
+  // so the host sends that unit's sector 0 and stops until the drain has
+  // reached the unit. It then sends slowly, and the drain must wait for each
+  // of sectors 1 to 7. Needs an empty buffer and the fabric stopped.
+  task automatic early_drain_catch_up(int bank, int slot);
+    logic [35:0]  page [$];
+    hwb_packet    holder;
+    hwb_packet    unit3;
+    drain_request t;
+    string        where;
+    where = $sformatf("early drain with its fourth unit in bank %0d slot %0d", bank, slot);
+    fresh_tags(page, 4);
+
+    // First three units, and the slots below the fourth
+    for (int i = 0; i < slot - 3; i++) begin
+      void'(write(bank + 4, fresh_tag(), 8'h01));
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (i == slot) begin
+        holder = write(bank + 4, fresh_tag(), 8'h80);
+        close_page(bank + 4);
+        dr_req_mode = ONCE;
+      end
+      void'(write(bank, page[i], 8'hFF, 8'h00, 8'(1 << ((slot + i) % 8))));
+    end
+    wait_acked();
+    if (slot < 3) begin
+      wait_drained(holder.tag);
+      core_wait(4);
+    end
+
+    // Fourth unit, held after sector 0 while units 0 to 2 drain, then slow
+    unit3 = write(bank, page[3], 8'hFF, 8'h00, 8'(1 << ((slot + 3) % 8)));
+    unit3.pause_beat   = HOST_BEATS;
+    unit3.pause_cycles = 420;
+    unit3.sector_gap   = 36;
+    dr_req_mode        = ONCE;
+    wait_drained(page[3]);
+    check_page(page, 4, 8'hFF, where);
+
+    // The drain must have sent every earlier beat before the host finished
+    // each of sectors 1 to 7, so it waited for them with dr_valid low. A beat
+    // sent early would carry the slot's old data and fail the data check.
+    t = transfer_of(page[0]);
+    if (t != null && t.sector_ends.size() == UNITS_PER_PAGE * SECTORS) begin
+      for (int s = 1; s < SECTORS; s++) begin
+        if (t.sector_ends[3 * SECTORS + s - 1] >= unit3.sector_end_core[s]) begin
+          report_error($sformatf("%s: the drain had not caught up with sector %0d", where, s));
+        end
+      end
+    end
+
+    // Units of stream b + 4 left below the fourth
+    close_page(bank + 4);
+    drain_single();
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Poisoned sectors in every slot
+  // --------------------------------------------------------------------------
+
+  // Newest version of a sector, which a lookup must return
+  function automatic int newest_version(logic [35:0] tag, int sector);
+    return model.history(tag, sector).count();
+  endfunction
+
+  // Stream b fills slots 0 to 7 of bank b with the fabric stopped. The unit
+  // in slot k is written whole with sectors x and x + 4 marked, x being
+  // (b + k) mod 4. Three rewrites each mark the next pair and write the
+  // previous one unmarked, so every sector of every slot is poisoned once
+  // and all but the last pair are cleared again by a good write. After each
+  // pass, lookups read both poisoned sectors of every unit and one good one,
+  // and the drain checks every sector.
+  task automatic poison_slots();
+    logic [35:0] tags [BANKS][SLOTS];
+    logic [7:0]  marked;
+    logic [7:0]  mask;
+    int          pair;
+    int          good;
+    model.strict = 1'b1;
+    stop_fabric();
+
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          pair   = (bank + slot + pass) % 4;
+          marked = 8'h11 << pair;
+          if (pass == 0) begin
+            tags[bank][slot] = fresh_tag();
+            mask             = 8'hFF;
+          end else begin
+            mask = marked | (8'h11 << ((pair + 3) % 4));
+          end
+          void'(write(bank, tags[bank][slot], mask, 8'h00, marked));
+          while (host_queue.size() > 2) begin
+            core_wait(1);
+          end
+        end
+      end
+      wait_acked();
+
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          pair = (bank + slot + pass) % 4;
+          good = ((pass == 0) ? (pair + 1) % 4 : (pair + 3) % 4) + 4 * (slot % 2);
+          lookup(tags[bank][slot], pair);
+          lookup(tags[bank][slot], pair + 4);
+          lookup(tags[bank][slot], good);
+        end
+      end
+      wait_lookups();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          pair = (bank + slot + pass) % 4;
+          good = ((pass == 0) ? (pair + 1) % 4 : (pair + 3) % 4) + 4 * (slot % 2);
+          expect_lookup(tags[bank][slot], pair, 1, newest_version(tags[bank][slot], pair));
+          expect_lookup(tags[bank][slot], pair + 4, 1, newest_version(tags[bank][slot], pair + 4));
+          expect_lookup(tags[bank][slot], good, 1, newest_version(tags[bank][slot], good));
+        end
+      end
+    end
+
+    // The two pages of each bank leave back to back, with dr_ready stalls
+    // around unit ends, while lookups go into the draining bank
+    dr_ready_mode = STALLS;
+    dr_req_mode   = ALWAYS;
+    lookups_while_draining(tags);
+    wait_empty();
+    dr_ready_mode = ALWAYS;
   endtask
 
   // --------------------------------------------------------------------------
@@ -3439,6 +3734,7 @@ module hwb_tb;
       "random":       limit_cycles = 250000;
       "model":        limit_cycles = 300000;
       "forced":       limit_cycles = 200000;
+      "errors":       limit_cycles = 300000;
       default:        limit_cycles = 150000;
     endcase
     fork
