@@ -78,7 +78,8 @@ cases by their names in the Meltemi-HWB protocol models, section 9.
      - The synchronized reset is ORed into every clock-gate enable.
      - the bench's check that no control output is unknown, in every run
        under the four-state simulator, ``core_reset`` and ``host_reset``
-       above all. The separate four-state script is not yet written.
+       above all, and the four-state run after reset
+       (``scripts/check_reset_x.sh``, signoff-8)
    * - R6
      - With two drain requests outstanding, the second waits for the whole
        1,024-beat page, about 1,030 cycles against a limit of 8.
@@ -113,8 +114,8 @@ cases by their names in the Meltemi-HWB protocol models, section 9.
      - medium
      - Own models behind the wrappers, with Liberty pin names and plain
        overwrite, in RTL and netlist runs.
-     - every bench run on RTL, and the bank's netlist in its sign-off
-       (bank-route-1). The top's netlist is not yet run.
+     - every bench run on RTL, and the netlists of both levels in their
+       sign-off (bank-signoff-8, top-signoff-8)
    * - R10
      - An 8.56 um channel between a slot's macros carries about 276 wires on
        about 291 usable tracks, before registers and hold buffers.
@@ -130,16 +131,15 @@ cases by their names in the Meltemi-HWB protocol models, section 9.
      - medium
      - East strip of at least 18 um (20 um chosen). Channels hold no cells
        unless taps are placed there by script.
-     - floorplan check (keep-outs) and DRC, in bank-route-1 for the bank.
-       The top is not yet routed.
+     - floorplan check (keep-outs) and DRC of both levels (bank-signoff-8,
+       top-signoff-8)
    * - R12
      - The bank's IR check feeds its M5 straps along their whole length, so
        the drop between the top's via landings is counted at neither level.
      - medium
      - The bank's check takes its sources on M5 at the top's via-stack
        positions, which are at most 25 um apart.
-     - the bank's IR check in its sign-off (bank-route-1, 0.48%). The top's
-       is not yet run.
+     - the IR checks of both levels (bank-signoff-8, top-signoff-8)
    * - R13
      - A page starts early and a sector of its fourth unit is never written
        (CRC discard, power fail, host reset, early tlast). The transfer waits

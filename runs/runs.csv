@@ -65,3 +65,5 @@ top-eco-1,hwb_top,6_eco,-3.8,-5.0,10.4,,0,,7ae4b2c
 top-signoff-6,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,1537912
 bank-signoff-7,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,eca6eab
 top-signoff-7,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,eca6eab
+bank-signoff-8,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,c4f8faf
+top-signoff-8,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,c4f8faf

@@ -20,24 +20,25 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one build folder that started empty (runs
-`bank-signoff-6` and `top-signoff-6`, record `runs/signoff-6.rst`): both
-levels were laid out at commit 7a27616, the top's ECO stage and views at
-7ae4b2c, and the GDS files merged again at 1537912, whose earlier stages
-have the same inputs. The bench figures come from sign-off's bench and
+value. All figures come from one build folder that started empty on a new
+machine (runs `bank-signoff-8` and `top-signoff-8`, record
+`runs/signoff-8.rst`). Both levels were built to GDS and views at commit
+4fa16f3, and the folder was then brought to commit c4f8faf, which changed
+only the testbench and documents, so no stage was redone. The layouts' inputs
+are those of 1537912. The bench figures come from sign-off's bench and
 gate-level runs of that build. Run records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-6, top-signoff-6 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-8, top-signoff-8 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain latency, `drain_latency_cycles` | 8 | 7 | 7 | bench, RTL and netlists |
 | core_clk setup at SS, 1.111 ns | >= 0 | +121.6 ps | +16.9 ps | sign-off slack |
 | Hold at SS, TT and FF | >= 0 | +12.7 ps (FF) | +8.3 ps (FF) | sign-off slack |
-| core_clk insertion, flat | 600 ps | 199.6 ps (SS) | 524.0 ps (SS), 333.1 ps (FF) | `make check-flat-top` |
-| core_clk skew, flat | 100 ps | 29.0 ps (SS) | 60.1 ps (SS), 52.4 ps (FF) | `make check-flat-top` |
+| core_clk insertion, flat | 600 ps | 201.9 ps (SS) | 524.0 ps (SS), 333.1 ps (FF) | `make check-flat-top` |
+| core_clk skew, flat | 100 ps | 26.6 ps (SS) | 60.1 ps (SS), 52.4 ps (FF) | `make check-flat-top` |
 | Static IR drop | bank 1 %, top 2 % | 0.55 % | 1.64 % (VDD), 1.62 % (VSS) | sign-off ir |
 | DRC | no class beyond a stock block's | 0 | 628 markers of M4.S.2, all in the kit SRAM abstract's own pin-to-stripe gaps (`scripts/check_sram_gaps.py` passes) | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
@@ -50,10 +51,11 @@ gate-level runs of that build. Run records are in `runs/`.
 
 ## Status
 
-The bank is signed off (SIGNOFF PASS, bank-signoff-6). The top is not
-signed off: its sign-off (top-signoff-6) ends in SIGNOFF OPEN, with every
+The bank is signed off (SIGNOFF PASS, bank-signoff-8). The top is not
+signed off: its sign-off (top-signoff-8) ends in SIGNOFF OPEN, with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
-a reason that starts with 'tool:'.
+a reason that starts with 'tool:'. The row was tried again with sign-off
+1.6d in top-signoff-7 and top-signoff-8 and gave the same 628 markers.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -86,21 +88,36 @@ by 26.3 ps on the handshake across the die, and the crossing check refused a
 first stage shared by two second stages. The bench passed unchanged.
 
 The testbench (12 runs) passes on RTL and on the synthesized and final
-netlists of both levels. In top-signoff-6 96.7 % of the drawn mutants and 80 % of those in control logic were caught, and 96.9 % of lines and 96.8 % of branches were covered. Four mutants that
-survived top-signoff-4 still survive, because no case at the ports was found
-that tells them from the design: a drain output that takes a bank's beats as
-valid with no unit outstanding, a remap that no longer bars a new unit from
-the closed page, a bank drain handshake that stays ready for a cycle after
-taking a command, and a write data clock gate that also opens without a
-beat. Copies of the RTL with each of these faults put in by hand (in every
-bank where sign-off drew one) ran the twelve runs and 94 extra seeded runs
-with a hash of every output per cycle, with no difference. A fifth, the
-inverted selection of a tag's newest copy in the table, also survives; a
-hand-made copy of it failed seven runs, so sign-off's mutant differs from it
-and has no better test yet. In bank-signoff-6, 86.7 % of the bank's own
-draw were caught; its nine survivors lie mostly in the poison logic, which a
-bench at the ports cannot reach because a CRC mismatch inside the bank needs
-a fault inside it. The Murphi models of the
+netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
+the register-file model stores one marker word with bit 0 inverted, so that
+a sector can pass the host CRC and fail the bank's own check. That is the only
+way to reach the poison bits from the ports, and the run poisons and clears
+every sector of every slot.
+
+In top-signoff-8 all 30 mutants of the general draw were caught, and 16 of
+the 20 in control logic (80 %). 96.9 % of lines and 96.8 % of branches were
+covered. Four control mutants survive, because no case at the
+ports was found that tells them from the design: a drain output that takes a
+bank's beats as valid with no unit outstanding (90), a remap that no longer
+bars a new unit from the closed page (105), a bank drain handshake that stays
+ready for a cycle after taking a command (106), and a write data clock gate
+that also opens without a beat (108). By reasoning, not by proof, mutant 105
+is equivalent: a remap clears the stream's open flag in the same step that
+marks its page remapped, and a new page clears its own flag, so the term it
+removes is never true where it is read. Copies of the RTL with each of the
+four put in by hand ran the twelve runs of the bench of that time and 94
+extra seeded runs with a hash of every output per cycle, with no
+difference.
+
+In bank-signoff-8, 93.3 % of the bank's own draw were caught, and 90 % of
+those in control logic (86.7 % and 75 % before the poison cases). Four
+survive: the lookup's busy flag held low (11), the lookup output clock gate
+held open (21), the written sector's pending bit of slot 0 cleared whenever
+the write path is at that sector (96), and the drain command ready not
+dropped after a command is taken (102). An `errors` run with mutant 96 put in
+printed the same log as the design line for line, and a drain-port check that
+each sector of an early page's fourth unit leaves at least 32 cycles after
+its last host beat passed on both, so it was not kept. The Murphi models of the
 ordering protocol pass (`make model`, outside CI). The scan shift simulation
 passes on every chain of both levels, and the four-state simulation leaves
 no control output unknown after reset.
