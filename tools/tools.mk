@@ -34,3 +34,14 @@ TCLSH          := tclsh
 PICTURE        := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 export SYNTH_VTS THREADS LAYOUT_HOOKS
+
+# ----------------------------------------------------------------------------
+# Presence on the machine
+# ----------------------------------------------------------------------------
+TOOL_COMMANDS  := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
