@@ -214,6 +214,97 @@ interface specification gives at the ports.
 * A command that finds no free slot forces the bank's oldest page that is not
   accepted, full or not.
 
+3.5 Bank ports
+--------------
+
+The top drives every bank through the port groups below. All of them are on
+``core_clk``, and the bank registers every input at its edge. A handshake
+takes place at an edge at which both valid and ready are high.
+
+=========  =========  ============================================================
+Group      Direction  Signals
+=========  =========  ============================================================
+``wr_``    in         ``wr_valid``, ``wr_slot[2:0]``, ``wr_addr[7:0]`` (sector in
+                      bits [7:5], beat in [4:0]), ``wr_data[127:0]``,
+                      ``wr_sector_end``, ``wr_crc[31:0]``
+``ct_``    in         ``ct_valid``, ``ct_op[1:0]``, ``ct_slot[2:0]``,
+                      ``ct_mask[7:0]``
+``dc_``    in, out    ``dc_valid``, ``dc_ready`` (out), ``dc_slot[2:0]``,
+                      ``dc_hold``
+``do_``    out        ``do_valid``, ``do_data[127:0]``, ``do_sector[2:0]``,
+                      ``do_sector_end``, ``do_unit_end``, ``do_crc[31:0]``,
+                      ``do_poison``, ``do_written``
+``lk_``    in, out    ``lk_valid``, ``lk_ready`` (out), ``lk_slot[2:0]``,
+                      ``lk_sector[2:0]``, ``lk_hold``
+``lo_``    out        ``lo_valid``, ``lo_data[127:0]``, ``lo_last``,
+                      ``lo_poison``, ``lo_busy``
+=========  =========  ============================================================
+
+Each slot keeps three flags for each of its eight sectors: pending, written
+and poison. The control messages on ``ct_`` set them as the table below
+gives. A message changes the flags at the edge after it is taken, so a drain
+or lookup command taken at the same edge does not see it. The top never makes
+a sector of a slot pending from the handshake of the slot's drain command up
+to its last beat, nor a sector that a lookup reads from the handshake up to
+its last beat, and the bank does not define the outcome if that happens.
+
+=======  ==========  ==========================================================
+Code     Message     Effect on the slot
+=======  ==========  ==========================================================
+0        open        pending = ``ct_mask``, written and poison cleared
+1        merge       the sectors in ``ct_mask`` become pending
+2        abandon     the sectors in ``ct_mask`` are no longer pending
+3        free        every flag cleared
+=======  ==========  ==========================================================
+
+A sector is written in 32 consecutive cycles with ``wr_valid`` high, beats 0
+to 31 of one sector of one slot in order, and ``wr_sector_end`` and the
+sector's CRC-32 on ``wr_crc`` with beat 31. The CRC is the host's sector CRC
+(Meltemi-HWB interface specification, section 3.2) over the 32 beats. At the
+sector end the sector stops being pending and becomes written, and one cycle
+later its poison flag is set if ``wr_crc`` differs from the CRC of the data
+written, and cleared otherwise. A sector end and a control message for one
+slot at one edge take effect in that order.
+
+A drain command reads the 256 beats of slot ``dc_slot`` in order and sends
+them on ``do_``. The first beat leaves in the fourth cycle after the
+handshake when nothing holds it. ``do_sector`` gives the beat's sector,
+``do_sector_end`` marks beat 31 of each sector, and ``do_unit_end`` beat 255.
+``do_crc`` holds the CRC-32 of the sector as read on its last beat and zero on
+the others. ``do_written`` and ``do_poison`` carry the sector's flags on every
+beat. A sector that is not written leaves as zero data with ``do_crc`` =
+0xB2AA7578 on its last beat. The drain reads a pending sector only after its
+sector end, so the sector's first beat leaves no earlier than the sixth cycle
+after its sector-end beat on ``wr_``. A drain waits as long as its sector stays
+pending, so the top abandons a sector that will not be written. A write beat
+to the slot delays a drain read by a cycle. While ``dc_hold`` is high no further read starts, and at most
+three beats leave after the first cycle in which it is high.
+
+The bank holds two drain commands, the unit being read and one waiting. A unit
+counts as outstanding from the cycle after its handshake up to and including
+the cycle of its ``do_unit_end`` beat. ``dc_ready`` is high only in cycles in
+which at most two units are outstanding. The last beats of one unit can still
+be on their way when the waiting unit starts, so three units can be
+outstanding just after a handshake.
+
+A lookup command reads the 32 beats of sector ``lk_sector`` of slot
+``lk_slot`` and returns them on ``lo_``, with ``lo_last`` on beat 31 and the
+sector's poison flag on ``lo_poison`` with every beat. The first beat leaves
+in the fifth cycle after the handshake when nothing holds it. A pending
+sector is read only after its sector end, so its first beat leaves no earlier
+than the sixth cycle after the sector-end beat on ``wr_``. A write beat or a
+drain read of the slot delays a lookup read by a cycle, and ``lk_hold`` stops
+further reads while it is high. The bank takes one lookup at a time.
+``lk_ready`` is low from the cycle after a handshake to the cycle before that
+lookup's last beat. ``lo_busy`` is high from the second cycle after the
+handshake up to the cycle before the last beat, and low otherwise, so the top
+covers the first cycle after the handshake and the last beat itself.
+
+The bank is in reset from the cycle after an edge at which ``core_rst_n`` is
+low until the cycle after an edge at which it is high. Reset clears every flag
+and drops every command, read and beat in flight. ``dc_ready`` and
+``lk_ready`` are low during reset.
+
 4. Clocks and resets
 ====================
 
