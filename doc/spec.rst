@@ -293,17 +293,22 @@ sector's poison flag on ``lo_poison`` with every beat. The first beat leaves
 in the fifth cycle after the handshake when nothing holds it. A pending
 sector is read only after its sector end, so its first beat leaves no earlier
 than the sixth cycle after the sector-end beat on ``wr_``. A write beat or a
-drain read of the slot delays a lookup read by a cycle, and ``lk_hold`` stops
-further reads while it is high. The bank takes one lookup at a time.
+drain read of the slot delays a lookup read by a cycle. While ``lk_hold`` is
+high no further lookup read starts, and at most three beats leave after the
+first cycle in which it is high. The bank takes one lookup at a time.
 ``lk_ready`` is low from the cycle after a handshake to the cycle before that
 lookup's last beat. ``lo_busy`` is high from the second cycle after the
 handshake up to the cycle before the last beat, and low otherwise, so the top
 covers the first cycle after the handshake and the last beat itself.
 
-The bank is in reset from the cycle after an edge at which ``core_rst_n`` is
-low until the cycle after an edge at which it is high. Reset clears every flag
-and drops every command, read and beat in flight. ``dc_ready`` and
-``lk_ready`` are low during reset.
+The bank registers ``core_rst_n`` once, so its logic is reset at every edge
+that follows an edge at which ``core_rst_n`` is low. Its outputs hold their
+reset values from the second cycle after the first edge at which
+``core_rst_n`` is low to the first cycle after the edge at which it is high
+again, and ``dc_ready``, ``lk_ready``, ``do_valid``, ``lo_valid`` and
+``lo_busy`` are low in that time. Reset clears every flag and drops every
+read and beat in flight, and every command taken before the outputs reach
+their reset values, including one taken in the first cycle of the reset.
 
 4. Clocks and resets
 ====================
