@@ -152,3 +152,11 @@ sources.VSS = [
   ["M5", 92.604, 122.74], ["M5", 97.98, 122.74], ["M5", 103.356, 122.74], ["M5", 108.732, 122.74], ["M5", 124.86, 122.74], ["M5", 130.236, 122.74], ["M5", 135.612, 122.74],
   ["M5", 140.988, 122.74], ["M5", 146.364, 122.74], ["M5", 151.74, 122.74], ["M5", 157.116, 122.74], ["M5", 173.244, 122.74], ["M5", 178.62, 122.74], ["M5", 183.996, 122.74],
 ]
+
+# ----------------------------------------------------------------------------
+# Bench at the bank's own ports
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "hwb_bank_tb"
+files    = ["tb/hwb_bank_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=reset +seed=3"]
