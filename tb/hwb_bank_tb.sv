@@ -268,6 +268,7 @@ module hwb_bank_tb;
   bit     random_on      = 1'b0;
   bit     finishing      = 1'b0;
   int     reset_left     = 0;
+  int     offer_left     = 0;
   int     quiet_left     = 0;
   int     early_slot     = -1;
   longint early_due      = 0;
@@ -491,14 +492,21 @@ module hwb_bank_tb;
     end
 
     if (reset_left > 0) begin
+      if (core_rst_n) offer_left = 2;
       core_rst_n = 1'b0;
       reset_left--;
       clear_stimulus();
       quiet_left = 2;
-      dc_valid   = 1'b0;
-      lk_valid   = 1'b0;
       dc_hold    = 1'b0;
       lk_hold    = 1'b0;
+
+      // A drain and a lookup are offered in the first two cycles of a reset,
+      // while the ready outputs can still be high, and both must be dropped.
+      // They keep the last slot and sector driven, so the random stream of
+      // the run is not disturbed.
+      dc_valid = offer_left > 0;
+      lk_valid = offer_left > 0;
+      if (offer_left > 0) offer_left--;
     end else if (quiet_left > 0) begin
       core_rst_n = 1'b1;
       quiet_left--;
@@ -595,6 +603,7 @@ module hwb_bank_tb;
   bit         hist_lk_hold    [HISTORY];
 
   bit      rst_before       = 1'b0;
+  bit      rst_two_before   = 1'b0;
   longint  reset_edge       = 0;
   sector_t wr_capture;
   int      units_drained    = 0;
@@ -602,6 +611,7 @@ module hwb_bank_tb;
   int      sectors_written  = 0;
   int      pending_waits    = 0;
   int      resets_mid       = 0;
+  int      dropped_commands = 0;
 
   bit      dc_hold_open     = 1'b0;
   longint  dc_hold_start    = 0;
@@ -738,6 +748,8 @@ module hwb_bank_tb;
 
   always @(posedge core_clk) begin : monitor
     bit         in_reset;
+    bit         unchecked;
+    bit         dropped;
     int         outstanding;
     bit         last_lookup_beat;
     bit         expect_busy;
@@ -748,8 +760,17 @@ module hwb_bank_tb;
     int         b;
 
     cycle++;
-    in_reset    = cycle >= 2 && !rst_before;
     outstanding = units.size();
+
+    // Reset windows
+    // The bank registers core_rst_n once. Outputs hold their reset values
+    // from the second cycle after the first low edge to the first cycle after
+    // the high edge, and the first cycle after the low edge is left unchecked.
+    // Commands, writes and messages are dropped from the low edge to the high
+    // edge, both included.
+    in_reset  = cycle >= 3 && !rst_two_before;
+    unchecked = cycle < 3 || (!rst_before && rst_two_before);
+    dropped   = !core_rst_n || !rst_before;
 
     // Activity history
     i = int'(cycle % HISTORY);
@@ -761,7 +782,7 @@ module hwb_bank_tb;
     hist_lk_hold[i] = lk_hold;
 
     // Control outputs
-    if ($isunknown({dc_ready, lk_ready, do_valid, lo_valid, lo_busy}) && cycle >= 2) begin
+    if ($isunknown({dc_ready, lk_ready, do_valid, lo_valid, lo_busy}) && cycle >= 3) begin
       report_error("control output unknown");
     end
     if (in_reset) begin
@@ -782,7 +803,7 @@ module hwb_bank_tb;
       report_error($sformatf("lk_ready high at beat %0d of the lookup taken at cycle %0d", look.beats, look.taken));
     end
     expect_busy = look.active && cycle >= look.taken + 2 && !last_lookup_beat;
-    if (lo_busy !== expect_busy && !in_reset && cycle >= 2) begin
+    if (lo_busy !== expect_busy && !in_reset && !unchecked) begin
       report_error($sformatf("lo_busy %b, expected %b (lookup taken at cycle %0d, %0d beats sent)", lo_busy,
                              expect_busy, look.taken, look.beats));
     end
@@ -800,8 +821,8 @@ module hwb_bank_tb;
     end
 
     // Output beats
-    if (do_valid === 1'b1 && !in_reset) check_drain_beat();
-    if (lo_valid === 1'b1 && !in_reset) check_lookup_beat();
+    if (do_valid === 1'b1 && !in_reset && !unchecked) check_drain_beat();
+    if (lo_valid === 1'b1 && !in_reset && !unchecked) check_lookup_beat();
 
     // Holds
     if (dc_hold && !dc_hold_open) begin
@@ -824,14 +845,16 @@ module hwb_bank_tb;
     end
     if (lk_hold_open && cycle > lk_hold_start && lo_valid === 1'b1) begin
       lk_hold_beats++;
-      if (lk_hold_beats == 5) begin
-        report_error($sformatf("fifth lookup beat after lk_hold rose at cycle %0d", lk_hold_start));
+      if (lk_hold_beats == 4) begin
+        report_error($sformatf("fourth lookup beat after lk_hold rose at cycle %0d", lk_hold_start));
       end
     end
     if (!lk_hold) lk_hold_open = 1'b0;
 
     // Handshakes see the flags before this edge's write and message
-    if (dc_valid && dc_ready && core_rst_n) begin
+    if (dc_valid && dc_ready && dropped) dropped_commands++;
+    if (lk_valid && lk_ready && dropped) dropped_commands++;
+    if (dc_valid && dc_ready && !dropped) begin
       unit_t u;
       u.slot      = dc_slot;
       u.taken     = cycle;
@@ -843,7 +866,7 @@ module hwb_bank_tb;
       units.push_back(u);
       dc_taken = 1'b1;
     end
-    if (lk_valid && lk_ready && core_rst_n) begin
+    if (lk_valid && lk_ready && !dropped) begin
       if (look.active) begin
         report_error("lookup taken while another lookup runs");
         lookup_lock[look.slot][look.sector]--;
@@ -861,7 +884,7 @@ module hwb_bank_tb;
     end
 
     // Sector writes, then control messages
-    if (wr_valid && core_rst_n && !in_reset) begin
+    if (wr_valid && !dropped) begin
       s = wr_slot;
       k = wr_addr[7:5];
       b = wr_addr[4:0];
@@ -878,7 +901,7 @@ module hwb_bank_tb;
         sectors_written++;
       end
     end
-    if (ct_valid && core_rst_n && !in_reset) begin
+    if (ct_valid && !dropped) begin
       for (int k = 0; k < SECTORS; k++) begin
         case (ct_op)
           CT_OPEN: begin
@@ -898,14 +921,15 @@ module hwb_bank_tb;
     end
 
     // Reset drops every command and clears every flag
-    if (!core_rst_n) begin
+    if (dropped) begin
       units.delete();
       look.active    = 1'b0;
       look.last_beat = cycle;
       clear_flags();
     end
     if (!core_rst_n && rst_before) reset_edge = cycle;
-    rst_before = core_rst_n;
+    rst_two_before = rst_before;
+    rst_before     = core_rst_n;
 
     // Watchdogs
     if (units.size() != 0 && cycle - units[0].last_beat > 4000) begin
@@ -1141,8 +1165,9 @@ module hwb_bank_tb;
   // ==========================================================================
 
   task automatic finish_run();
-    $display("%0d sectors written, %0d units drained, %0d lookups, %0d pending waits, %0d resets in traffic, %0d cycles",
-             sectors_written, units_drained, lookups_done, pending_waits, resets_mid, cycle);
+    $display("%0d sectors written, %0d units drained, %0d lookups, %0d pending waits, ", sectors_written,
+             units_drained, lookups_done, pending_waits,
+             "%0d resets in traffic, %0d commands dropped by reset, %0d cycles", resets_mid, dropped_commands, cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
