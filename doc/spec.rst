@@ -301,6 +301,11 @@ lookup's last beat. ``lo_busy`` is high from the second cycle after the
 handshake up to the cycle before the last beat, and low otherwise, so the top
 covers the first cycle after the handshake and the last beat itself.
 
+Between beats, every ``do_`` and ``lo_`` output other than ``do_valid``,
+``lo_valid`` and ``lo_busy`` holds the value it had with the last beat, since
+the output registers are clock gated by the beats. After a reset these
+outputs are not defined until the next beat.
+
 The bank registers ``core_rst_n`` once, so its logic is reset at every edge
 that follows an edge at which ``core_rst_n`` is low. Its outputs hold their
 reset values from the second cycle after the first edge at which
