@@ -306,9 +306,16 @@ module hwb_bank_tb;
     return m;
   endfunction
 
+  // Queued jobs count as well. A job queued in this step starts at the same
+  // falling edge, after the control decision, and no message may take its
+  // sector away at the edge of beat 0.
   function automatic logic [7:0] writing_mask(int s);
-    if (writing && wr_job.slot == s) return 8'(1 << wr_job.sector);
-    return 8'h00;
+    logic [7:0] m = 8'h00;
+    if (writing && wr_job.slot == s) m[wr_job.sector] = 1'b1;
+    foreach (write_queue[j]) begin
+      if (write_queue[j].slot == s) m[write_queue[j].sector] = 1'b1;
+    end
+    return m;
   endfunction
 
   // ==========================================================================
@@ -613,6 +620,21 @@ module hwb_bank_tb;
   int      resets_mid       = 0;
   int      dropped_commands = 0;
 
+  bit           do_held          = 1'b0;
+  longint       do_held_cycle    = 0;
+  logic [127:0] held_do_data;
+  logic [2:0]   held_do_sector;
+  logic         held_do_sector_end;
+  logic         held_do_unit_end;
+  logic [31:0]  held_do_crc;
+  logic         held_do_poison;
+  logic         held_do_written;
+  bit           lo_held          = 1'b0;
+  longint       lo_held_cycle    = 0;
+  logic [127:0] held_lo_data;
+  logic         held_lo_last;
+  logic         held_lo_poison;
+
   bit      dc_hold_open     = 1'b0;
   longint  dc_hold_start    = 0;
   int      dc_hold_beats    = 0;
@@ -629,6 +651,23 @@ module hwb_bank_tb;
       if (!drain_side && (hist_lk_hold[i] || hist_drains[i][s])) return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  // A message that clears a pending sector ends the wait of a drain or
+  // lookup without a sector end, so the sector-end spacing no longer applies.
+  // A sector end at the same edge is applied first and keeps it.
+  function automatic void end_pending_wait(int s, int k);
+    foreach (units[j]) begin
+      if (units[j].slot == s && units[j].beats <= k * BEATS) units[j].pend[k] = 1'b0;
+    end
+    if (look.active && look.beats == 0 && look.slot == s && look.sector == k) look.pend = 1'b0;
+  endfunction
+
+  function automatic void check_held(string name, logic [127:0] now, logic [127:0] held, longint since);
+    if (now !== held) begin
+      report_error($sformatf("%s changed between beats: %0h, held %0h since the beat at cycle %0d", name, now, held,
+                             since));
+    end
   endfunction
 
   task automatic check_drain_beat();
@@ -758,6 +797,7 @@ module hwb_bank_tb;
     int         s;
     int         k;
     int         b;
+    bit         was_pending;
 
     cycle++;
     outstanding = units.size();
@@ -823,6 +863,44 @@ module hwb_bank_tb;
     // Output beats
     if (do_valid === 1'b1 && !in_reset && !unchecked) check_drain_beat();
     if (lo_valid === 1'b1 && !in_reset && !unchecked) check_lookup_beat();
+
+    // Outputs held between beats
+    // Nothing is defined from the reset window to the first beat after it.
+    if (in_reset || unchecked) begin
+      do_held = 1'b0;
+      lo_held = 1'b0;
+    end else begin
+      if (do_valid === 1'b1) begin
+        do_held            = 1'b1;
+        do_held_cycle      = cycle;
+        held_do_data       = do_data;
+        held_do_sector     = do_sector;
+        held_do_sector_end = do_sector_end;
+        held_do_unit_end   = do_unit_end;
+        held_do_crc        = do_crc;
+        held_do_poison     = do_poison;
+        held_do_written    = do_written;
+      end else if (do_held) begin
+        check_held("do_data",       do_data,       held_do_data,       do_held_cycle);
+        check_held("do_sector",     do_sector,     held_do_sector,     do_held_cycle);
+        check_held("do_sector_end", do_sector_end, held_do_sector_end, do_held_cycle);
+        check_held("do_unit_end",   do_unit_end,   held_do_unit_end,   do_held_cycle);
+        check_held("do_crc",        do_crc,        held_do_crc,        do_held_cycle);
+        check_held("do_poison",     do_poison,     held_do_poison,     do_held_cycle);
+        check_held("do_written",    do_written,    held_do_written,    do_held_cycle);
+      end
+      if (lo_valid === 1'b1) begin
+        lo_held        = 1'b1;
+        lo_held_cycle  = cycle;
+        held_lo_data   = lo_data;
+        held_lo_last   = lo_last;
+        held_lo_poison = lo_poison;
+      end else if (lo_held) begin
+        check_held("lo_data",   lo_data,   held_lo_data,   lo_held_cycle);
+        check_held("lo_last",   lo_last,   held_lo_last,   lo_held_cycle);
+        check_held("lo_poison", lo_poison, held_lo_poison, lo_held_cycle);
+      end
+    end
 
     // Holds
     if (dc_hold && !dc_hold_open) begin
@@ -903,6 +981,7 @@ module hwb_bank_tb;
     end
     if (ct_valid && !dropped) begin
       for (int k = 0; k < SECTORS; k++) begin
+        was_pending = pending[ct_slot][k];
         case (ct_op)
           CT_OPEN: begin
             pending[ct_slot][k] = ct_mask[k];
@@ -917,6 +996,7 @@ module hwb_bank_tb;
             poison[ct_slot][k]  = 1'b0;
           end
         endcase
+        if (was_pending && !pending[ct_slot][k]) end_pending_wait(ct_slot, k);
       end
     end
 
@@ -1126,6 +1206,10 @@ module hwb_bank_tb;
     end
     random_on = 1'b0;
     finishing = 1'b0;
+
+    // The loop can end at the edge of the last sector end, before the
+    // monitor has applied it, so the flags are read at the falling edge.
+    @(negedge core_clk);
     for (int s = 0; s < SLOTS; s++) begin
       for (int k = 0; k < SECTORS; k++) begin
         if (pending[s][k]) write_sector(s, k);
