@@ -264,7 +264,8 @@ sector's CRC-32 on ``wr_crc`` with beat 31. The CRC is the host's sector CRC
 sector end the sector stops being pending and becomes written, and one cycle
 later its poison flag is set if ``wr_crc`` differs from the CRC of the data
 written, and cleared otherwise. A sector end and a control message for one
-slot at one edge take effect in that order.
+slot at one edge take effect in that order, and so do the poison update and
+a control message taken one edge after the sector end.
 
 A drain command reads the 256 beats of slot ``dc_slot`` in order and sends
 them on ``do_``. The first beat leaves in the fourth cycle after the
