@@ -11,8 +11,8 @@ outline is 458.73 x 286.74 um, as floorplanned, with the write and lookup
 ports on the west edge, the drain port on the east edge and status, power
 fail, clock, resets and scan on the south edge. Its ports and behaviour are
 given in the Meltemi-HWB interface specification and its design in the
-Meltemi-HWB specification. The bank's views have been built from its signed-off
-layout. The top's views have been built from its layout after the timing ECO,
+Meltemi-HWB specification, which gives the bank's own port rules in section
+3.5. The bank's views have been built from its signed-off layout. The top's views have been built from its layout after the timing ECO,
 whose sign-off passes every check but one DRC rule on the kit SRAM abstract
 (see the open items of its sign-off).
 

@@ -20,17 +20,18 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one build folder that started empty on a new
-machine (runs `bank-signoff-8` and `top-signoff-8`, record
-`runs/signoff-8.rst`). Both levels were built to GDS and views at commit
-4fa16f3, and the folder was then brought to commit c4f8faf, which changed
-only the testbench and documents, so no stage was redone. The layouts' inputs
-are those of 1537912. The bench figures come from sign-off's bench and
-gate-level runs of that build. Run records are in `runs/`.
+value. All figures come from one build folder that started empty (runs
+`bank-signoff-9` and `top-signoff-9`, record `runs/signoff-9.rst`). Both
+levels were built to GDS and views at commit 85278bd with `make signoff`, and
+the folder was then brought to commit 5962b04, which changed only the
+specification, the bank's testbench and the bank's sign-off configuration, so
+no stage was redone. The layouts' inputs are those of 1537912. The bench
+figures come from sign-off's bench and gate-level runs of that build. Run
+records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-8, top-signoff-8 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-9, top-signoff-9 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
@@ -51,11 +52,12 @@ gate-level runs of that build. Run records are in `runs/`.
 
 ## Status
 
-The bank is signed off (SIGNOFF PASS, bank-signoff-8). The top is not
-signed off: its sign-off (top-signoff-8) ends in SIGNOFF OPEN, with every
+The bank is signed off (SIGNOFF PASS, bank-signoff-9). The top is not
+signed off: its sign-off (top-signoff-9) ends in SIGNOFF OPEN, with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
 a reason that starts with 'tool:'. The row was tried again with sign-off
-1.6d in top-signoff-7 and top-signoff-8 and gave the same 628 markers.
+1.6d in top-signoff-7, top-signoff-8 and top-signoff-9 and gave the same
+628 markers.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -94,14 +96,16 @@ a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-8 all 30 mutants of the general draw were caught, and 16 of
+In top-signoff-9 all 30 mutants of the general draw were caught, and 16 of
 the 20 in control logic (80 %). 96.9 % of lines and 96.8 % of branches were
 covered. Four control mutants survive, because no case at the
 ports was found that tells them from the design: a drain output that takes a
 bank's beats as valid with no unit outstanding (90), a remap that no longer
 bars a new unit from the closed page (105), a bank drain handshake that stays
 ready for a cycle after taking a command (106), and a write data clock gate
-that also opens without a beat (108). By reasoning, not by proof, mutant 105
+that also opens without a beat (108). Mutant 106 is the bank's mutant 102
+in bank 2, which the bank's own testbench catches (below), but the top's draw
+counts only the top-level bench. By reasoning, not by proof, mutant 105
 is equivalent: a remap clears the stream's open flag in the same step that
 marks its page remapped, and a new page clears its own flag, so the term it
 removes is never true where it is read. Copies of the RTL with each of the
@@ -109,15 +113,30 @@ four put in by hand ran the twelve runs of the bench of that time and 94
 extra seeded runs with a hash of every output per cycle, with no
 difference.
 
-In bank-signoff-8, 93.3 % of the bank's own draw were caught, and 90 % of
-those in control logic (86.7 % and 75 % before the poison cases). Four
-survive: the lookup's busy flag held low (11), the lookup output clock gate
-held open (21), the written sector's pending bit of slot 0 cleared whenever
-the write path is at that sector (96), and the drain command ready not
-dropped after a command is taken (102). An `errors` run with mutant 96 put in
-printed the same log as the design line for line, and a drain-port check that
-each sector of an early page's fourth unit leaves at least 32 cycles after
-its last host beat passed on both, so it was not kept. The Murphi models of the
+The bank has a testbench of its own, `tb/hwb_bank_tb.sv`, which drives
+`hwb_bank` alone at its ports and checks it against the port rules of the
+specification (section 3.5) with a model of every slot: drain and lookup
+data, flags and CRC, first-beat latencies, waits on pending sectors, the
+holds, the two-command drain queue, the lookup busy and ready windows, held
+outputs between beats and reset in traffic. Its four runs (directed, two
+random seeds, reset) take under 0.4 s each, and random seeds 1 to 30 and
+reset seeds 1 to 8 passed as well in direct runs of the simulator. It runs as an extra bench of the bank's
+sign-off, which counts it for coverage and mutants but not at a release. Its
+reset run first failed on the design, because the specification gave the
+bank's outputs their reset values one cycle too early. The bank registers
+`core_rst_n` once, and the specification was corrected.
+
+In bank-signoff-9 all 30 mutants of the bank's draw were caught, and all 20
+in control logic, with lines and branches fully covered. The top-level bench
+alone, which is what binds at a release, catches 93.3 % and 90 %. It leaves
+the four mutants that the bank's testbench now catches: the lookup's busy
+flag held low (11), the lookup output clock gate held open (21), a slot-0
+sector that stops being pending whenever the flags update (96), and the drain
+command ready not dropped after a command is taken (102). The top never
+drives the bank in the ways that tell these apart. The bank's testbench does
+not drive a control message that clears a sector whose write is under way,
+nor a poison update that meets an open or free of its slot, and the
+specification's rule for the latter is untested. The Murphi models of the
 ordering protocol pass (`make model`, outside CI). The scan shift simulation
 passes on every chain of both levels, and the four-state simulation leaves
 no control output unknown after reset.
@@ -143,7 +162,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`). `make model` also needs Debian's
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | Top-level testbench, reference model and the SRAM simulation models |
+| `tb/` | Top-level testbench, reference model, the bank's own testbench and the SRAM simulation models |
 | `models/` | Murphi models of the ordering protocol |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | Floorplan, grid, placement, clock, routing, ECO and view scripts of each level |
