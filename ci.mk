@@ -10,7 +10,7 @@ endif
 BUILD          ?= build
 CI_OUT         := $(BUILD)/ci
 CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
-CI_STEPS       := ci-signoff ci-place ci-equiv ci-early-bank ci-early-top ci-floorplan ci-withdrawn
+CI_STEPS       := ci-signoff ci-bank ci-place ci-equiv ci-early-bank ci-early-top ci-floorplan ci-withdrawn
 
 FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -37,6 +37,10 @@ ci:
 # ----------------------------------------------------------------------------
 ci-signoff:
 	signoff run signoff/hwb_top.toml --only $(CI_SIGNOFF) --out $(CI_OUT)/signoff/hwb_top
+
+# The bank's draw, with the bank's own testbench beside the top-level one
+ci-bank:
+	signoff run signoff/hwb_bank.toml --only lock,design,coverage,mutants --out $(CI_OUT)/signoff/hwb_bank
 
 # ----------------------------------------------------------------------------
 # Bank through global placement, and its proof

@@ -152,7 +152,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`). `make model` also needs Debian's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off's lock, design, bench and mutant checks on the top, the bank through global placement with its equivalence proof, the early constraint checks of both levels, the floorplan and scan targets and the withdrawn-SRAM check. `.ci/run` installs what it needs and calls it. |
+| `make ci` | The landing checks: sign-off's lock, design, bench, coverage and mutant checks on the top, the coverage and mutant checks of the bank with its own testbench, the bank through global placement with its equivalence proof, the early constraint checks of both levels, the floorplan and scan targets and the withdrawn-SRAM check. `.ci/run` installs what it needs and calls it. |
 | `make` | Both levels from RTL to GDS and the hand-off views. |
 | `make signoff` | A clean rebuild of both levels (the top through its timing ECO), `signoff run` on each, and the project's own checks (scan shift, reset from X, flat timing, SRAM abstract gaps, floorplan targets, withdrawn SRAM). |
 | `make model` | The Murphi models of the ordering protocol. |
