@@ -198,6 +198,11 @@ module hwb_bank_tb;
   bit           poison   [SLOTS][SECTORS];
   longint       last_end [SLOTS][SECTORS];
 
+  bit           poison_due    = 1'b0;
+  int           poison_slot   = 0;
+  int           poison_sector = 0;
+  bit           poison_value  = 1'b0;
+
   function automatic void clear_flags();
     for (int s = 0; s < SLOTS; s++) begin
       for (int k = 0; k < SECTORS; k++) begin
@@ -231,13 +236,17 @@ module hwb_bank_tb;
     logic [1:0] op;
     int         slot;
     logic [7:0] mask;
-    bit         with_end;
+    int         at_beat;
   } control_job_t;
 
   typedef struct {
     int slot;
     int sector;
   } lookup_job_t;
+
+  localparam int ANY_BEAT  = -1;
+  localparam int END_BEAT  = 31;
+  localparam int AFTER_END = 32;
 
   localparam int KIND_RANDOM = 0;
   localparam int KIND_ZERO   = 1;
@@ -261,6 +270,7 @@ module hwb_bank_tb;
   sector_t    wr_buffer;
   logic [31:0] wr_good_crc;
 
+  bit     end_before     = 1'b0;
   bit     dc_taken       = 1'b0;
   bit     lk_taken       = 1'b0;
   int     dc_hold_left   = 0;
@@ -279,6 +289,7 @@ module hwb_bank_tb;
     drain_queue.delete();
     lookup_queue.delete();
     writing      = 1'b0;
+    end_before   = 1'b0;
     wr_gap       = 0;
     early_slot   = -1;
     dc_taken     = 1'b0;
@@ -332,12 +343,14 @@ module hwb_bank_tb;
     write_queue.push_back(job);
   endfunction
 
-  function automatic void control(logic [1:0] op, int s, logic [7:0] mask, bit with_end = 1'b0);
+  // A message with at_beat set waits for that beat of the next sector write,
+  // or for the edge after its sector end when at_beat is AFTER_END.
+  function automatic void control(logic [1:0] op, int s, logic [7:0] mask, int at_beat = ANY_BEAT);
     control_job_t job;
-    job.op       = op;
-    job.slot     = s;
-    job.mask     = mask;
-    job.with_end = with_end;
+    job.op      = op;
+    job.slot    = s;
+    job.mask    = mask;
+    job.at_beat = at_beat;
     control_queue.push_back(job);
   endfunction
 
@@ -476,6 +489,7 @@ module hwb_bank_tb;
   // samples it.
   always @(negedge core_clk) begin : drive
     bit           beat_end;
+    int           beat_now;
     control_job_t job;
 
     wr_valid      = 1'b0;
@@ -538,7 +552,9 @@ module hwb_bank_tb;
         wr_good_crc = sector_crc(wr_buffer);
       end
       beat_end = 1'b0;
+      beat_now = ANY_BEAT;
       if (writing) begin
+        beat_now      = wr_beat;
         wr_valid      = 1'b1;
         wr_slot       = 3'(wr_job.slot);
         wr_addr       = {3'(wr_job.sector), 5'(wr_beat)};
@@ -554,13 +570,16 @@ module hwb_bank_tb;
       end
 
       // Control messages
-      if (control_queue.size() != 0 && (!control_queue[0].with_end || beat_end)) begin
+      if (control_queue.size() != 0 &&
+          (control_queue[0].at_beat == ANY_BEAT || control_queue[0].at_beat == beat_now ||
+           (control_queue[0].at_beat == AFTER_END && end_before))) begin
         job      = control_queue.pop_front();
         ct_valid = 1'b1;
         ct_op    = job.op;
         ct_slot  = 3'(job.slot);
         ct_mask  = job.mask;
       end
+      end_before = beat_end;
 
       // Drain and lookup commands
       dc_valid = drain_queue.size() != 0;
@@ -961,7 +980,13 @@ module hwb_bank_tb;
       lk_taken = 1'b1;
     end
 
-    // Sector writes, then control messages
+    // Poison update, then sector writes, then control messages
+    // The poison update lands one edge after its sector end, behind the
+    // messages of the sector end's own edge and ahead of those of this edge.
+    if (poison_due) begin
+      poison[poison_slot][poison_sector] = poison_value;
+      poison_due = 1'b0;
+    end
     if (wr_valid && !dropped) begin
       s = wr_slot;
       k = wr_addr[7:5];
@@ -974,8 +999,11 @@ module hwb_bank_tb;
         for (int j = 0; j < BEATS; j++) mem[s][k][j] = wr_capture[j];
         pending[s][k]  = 1'b0;
         written[s][k]  = 1'b1;
-        poison[s][k]   = wr_crc != sector_crc(wr_capture);
         last_end[s][k] = cycle;
+        poison_due     = 1'b1;
+        poison_slot    = s;
+        poison_sector  = k;
+        poison_value   = wr_crc != sector_crc(wr_capture);
         sectors_written++;
       end
     end
@@ -1083,8 +1111,56 @@ module hwb_bank_tb;
     wait_idle();
   endtask
 
+  // A sector written with a bad CRC and a message for its slot at its sector
+  // end or at the edge after. A drain taken before the write waits for the
+  // sector end. A sector left pending holds the drain and the lookup, and is
+  // abandoned only after the drain would have reached it.
+  task automatic end_and_message(int s, int k, logic [1:0] op, int at_beat);
+    control(CT_OPEN, s, 8'(1 << k));
+    wait_cycles(3);
+    if (op == CT_ABANDON) drain(s);
+    write_sector(s, k, KIND_RANDOM, 1'b1);
+    control(op, s, op == CT_FREE ? 8'h5A : 8'(1 << k), at_beat);
+    wait_writes();
+    wait_cycles(10);
+
+    if (op != CT_ABANDON) drain(s);
+    if (written[s][k]) lookup(s, k);
+    if (pending[s][k]) begin
+      wait_cycles(BEATS * k + 60);
+      control(CT_ABANDON, s, 8'(1 << k));
+    end
+    wait_idle();
+  endtask
+
+  // A sector abandoned or freed while it is written, after an earlier copy
+  // with the opposite CRC outcome. Another sector of the slot is written with
+  // a bad CRC, and the drain follows the sector end.
+  task automatic clear_during_write(int s, int k, logic [1:0] op, bit bad, int at_beat);
+    control(CT_OPEN, s, 8'hFF);
+    wait_cycles(3);
+    write_sector(s, k, KIND_RANDOM, !bad);
+    write_sector(s, (k + 1) % SECTORS, KIND_RANDOM, 1'b1);
+    wait_writes();
+    control(CT_MERGE, s, 8'(1 << k));
+    wait_cycles(3);
+
+    write_sector(s, k, KIND_RANDOM, bad);
+    control(op, s, op == CT_FREE ? 8'h00 : 8'(1 << k), at_beat);
+    wait_writes();
+    wait_cycles(2);
+    control(CT_ABANDON, s, pending_mask(s));
+    wait_cycles(6);
+
+    drain(s);
+    lookup(s, k);
+    wait_idle();
+  endtask
+
   task automatic test_directed();
-    int burst_slots [8] = '{2, 1, 2, 3, 4, 0, 1, 3};
+    int         burst_slots   [8] = '{2, 1, 2, 3, 4, 0, 1, 3};
+    logic [1:0] order_ops     [8] = '{CT_OPEN, CT_MERGE, CT_ABANDON, CT_FREE, CT_OPEN, CT_MERGE, CT_ABANDON, CT_FREE};
+    int         order_sectors [8] = '{2, 6, 4, 1, 5, 3, 7, 0};
 
     // Every slot unwritten after reset
     drain_all();
@@ -1165,7 +1241,7 @@ module hwb_bank_tb;
     control(CT_OPEN, 6, 8'h03);
     wait_cycles(3);
     write_sector(6, 0);
-    control(CT_MERGE, 6, 8'h01, 1'b1);
+    control(CT_MERGE, 6, 8'h01, END_BEAT);
     wait_writes();
     wait_cycles(3);
     drain(6);
@@ -1176,7 +1252,7 @@ module hwb_bank_tb;
     control(CT_MERGE, 6, 8'h04);
     wait_cycles(3);
     write_sector(6, 2);
-    control(CT_FREE, 6, 8'h00, 1'b1);
+    control(CT_FREE, 6, 8'h00, END_BEAT);
     wait_writes();
     wait_cycles(3);
     drain(6);
@@ -1192,6 +1268,17 @@ module hwb_bank_tb;
     wait_cycles(30);
     control(CT_ABANDON, 3, 8'hFC);
     wait_idle();
+
+    // Sector ends with a message at the same edge, then at the edge after
+    foreach (order_ops[j]) begin
+      end_and_message((j + 3) % SLOTS, order_sectors[j], order_ops[j], j < 4 ? END_BEAT : AFTER_END);
+    end
+
+    // Sectors cleared while they are written
+    clear_during_write(2, 5, CT_ABANDON, 1'b0, 16);
+    clear_during_write(4, 0, CT_ABANDON, 1'b1, 1);
+    clear_during_write(6, 7, CT_FREE,    1'b1, 16);
+    clear_during_write(1, 3, CT_FREE,    1'b0, 30);
 
     drain_all();
   endtask
