@@ -265,7 +265,10 @@ sector end the sector stops being pending and becomes written, and one cycle
 later its poison flag is set if ``wr_crc`` differs from the CRC of the data
 written, and cleared otherwise. A sector end and a control message for one
 slot at one edge take effect in that order, and so do the poison update and
-a control message taken one edge after the sector end.
+a control message taken one edge after the sector end. An open or free taken
+at the sector end's own edge is therefore followed by the poison update, which
+leaves the sector poisoned and not written. The top never opens or frees a
+slot while one of its sectors is being written.
 
 A drain command reads the 256 beats of slot ``dc_slot`` in order and sends
 them on ``do_``. The first beat leaves in the fourth cycle after the
