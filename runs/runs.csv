@@ -67,5 +67,5 @@ bank-signoff-7,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,eca6eab
 top-signoff-7,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,eca6eab
 bank-signoff-8,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,c4f8faf
 top-signoff-8,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,c4f8faf
-bank-signoff-9,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,5962b04
+bank-signoff-9,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,3071951
 top-signoff-9,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,5962b04

@@ -13,8 +13,10 @@ that stands with a 'tool:' reason, with every figure equal to signoff-8.
 Commit 5962b04 was then pulled into the same folder. It adds section 3.5 of
 the specification (the bank's port rules), the bank's own testbench
 ``tb/hwb_bank_tb.sv`` and an ``[[extra_bench]]`` entry in the bank's sign-off
-configuration, so make redid no stage. The bank and the top were signed off
-again on that folder (bank-signoff-9, top-signoff-9).
+configuration, so make redid no stage. The top was signed off again on that
+folder (top-signoff-9). The bank's testbench then gained directed cases for
+control messages at a sector end and during a write, and the bank was signed
+off at commit 3071951 (bank-signoff-9).
 
 2. Bank testbench
 -----------------
@@ -46,7 +48,14 @@ races in the testbench's stimulus (a final pass that read the model's flags
 at the edge that changed them, and a control message that did not count a
 write starting at the same edge). Both were fixed in the testbench, and
 seeds 1 to 30 of the random run and 1 to 8 of the reset run passed in direct
-runs of the simulator.
+runs of the simulator. The directed cases added last did not change the
+random stimulus, and seeds 1 to 10 and 1 to 4 passed again with them.
+
+Those cases found one more outcome that the specification had left implicit.
+The poison verdict lands one edge after its sector end, so an open or free
+taken at the sector end's own edge is followed by it, and the sector is left
+poisoned and not written. The text now says so, and that the top never opens
+or frees a slot while one of its sectors is being written.
 
 The table below compares the bank's figures that the testbench moves.
 
@@ -65,7 +74,7 @@ where the top-level bench alone binds. The report's lines:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 512 s
+   PASS  mutants      2 of 2 items passed, 483 s
            note: all: 93.3% by the design's own bench alone, which is what binds at a release
            note: control: 90.0% by the design's own bench alone, which is what binds at a release
    SIGNOFF PASS hwb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals
@@ -109,7 +118,9 @@ layouts:
 - The top's control survivors 90, 105, 106 and 108 remain. Mutant 106 is
   the bank's mutant 102 in bank 2, which the bank's testbench catches, but
   the top's draw counts only the top-level bench.
-- The bank's testbench does not drive a control message that clears a
-  sector whose write is under way, nor a poison update that meets an open or
-  free of its slot. The own checks were not run again after 5962b04, whose
-  changes none of them reads.
+- In the bank's testbench only an open or a free tells the two orders of a
+  message and a poison update apart, lookups are taken only on written
+  sectors, and no read is taken between a message that clears a sector and
+  the end of its write, whose outcome the specification leaves undefined.
+- The own checks were not run again after 85278bd. None of them reads the
+  files changed since.

@@ -22,10 +22,11 @@ them.
 The table below gives each target of the requirements against its measured
 value. All figures come from one build folder that started empty (runs
 `bank-signoff-9` and `top-signoff-9`, record `runs/signoff-9.rst`). Both
-levels were built to GDS and views at commit 85278bd with `make signoff`, and
-the folder was then brought to commit 5962b04, which changed only the
-specification, the bank's testbench and the bank's sign-off configuration, so
-no stage was redone. The layouts' inputs are those of 1537912. The bench
+levels were built to GDS and views at commit 85278bd with `make signoff`.
+The folder was then brought to commit 5962b04 for top-signoff-9 and to
+3071951 for bank-signoff-9. Those commits changed only the specification, the
+bank's testbench, the bank's sign-off configuration and the landing checks,
+so no stage was redone. The layouts' inputs are those of 1537912. The bench
 figures come from sign-off's bench and gate-level runs of that build. Run
 records are in `runs/`.
 
@@ -119,12 +120,15 @@ specification (section 3.5) with a model of every slot: drain and lookup
 data, flags and CRC, first-beat latencies, waits on pending sectors, the
 holds, the two-command drain queue, the lookup busy and ready windows, held
 outputs between beats and reset in traffic. Its four runs (directed, two
-random seeds, reset) take under 0.4 s each, and random seeds 1 to 30 and
-reset seeds 1 to 8 passed as well in direct runs of the simulator. It runs as an extra bench of the bank's
+random seeds, reset) take under 0.4 s each, and random seeds 1 to 10 and
+reset seeds 1 to 4 passed as well in direct runs of the simulator. It runs as an extra bench of the bank's
 sign-off, which counts it for coverage and mutants but not at a release. Its
 reset run first failed on the design, because the specification gave the
 bank's outputs their reset values one cycle too early. The bank registers
-`core_rst_n` once, and the specification was corrected.
+`core_rst_n` once, and the specification was corrected. Its directed cases of
+control messages at a sector end showed that an open or free at the sector
+end's own edge leaves the sector poisoned and not written, which the
+specification now states. The top never sends such a message.
 
 In bank-signoff-9 all 30 mutants of the bank's draw were caught, and all 20
 in control logic, with lines and branches fully covered. The top-level bench
@@ -133,10 +137,10 @@ the four mutants that the bank's testbench now catches: the lookup's busy
 flag held low (11), the lookup output clock gate held open (21), a slot-0
 sector that stops being pending whenever the flags update (96), and the drain
 command ready not dropped after a command is taken (102). The top never
-drives the bank in the ways that tell these apart. The bank's testbench does
-not drive a control message that clears a sector whose write is under way,
-nor a poison update that meets an open or free of its slot, and the
-specification's rule for the latter is untested. The Murphi models of the
+drives the bank in the ways that tell these apart. The bank's testbench takes
+lookups only on written sectors and no read between a message that clears a
+sector and the end of its write, whose outcome the specification leaves
+undefined. The Murphi models of the
 ordering protocol pass (`make model`, outside CI). The scan shift simulation
 passes on every chain of both levels, and the four-state simulation leaves
 no control output unknown after reset.
