@@ -121,8 +121,9 @@ data, flags and CRC, first-beat latencies, waits on pending sectors, the
 holds, the two-command drain queue, the lookup busy and ready windows, held
 outputs between beats and reset in traffic. Its four runs (directed, two
 random seeds, reset) take under 0.4 s each, and random seeds 1 to 10 and
-reset seeds 1 to 4 passed as well in direct runs of the simulator. It runs as an extra bench of the bank's
-sign-off, which counts it for coverage and mutants but not at a release. Its
+reset seeds 1 to 4 passed as well in direct runs of the simulator. It runs
+as an extra bench of the bank's sign-off, which counts it for coverage and
+mutants but not at a release, and in the landing checks. Its
 reset run first failed on the design, because the specification gave the
 bank's outputs their reset values one cycle too early. The bank registers
 `core_rst_n` once, and the specification was corrected. Its directed cases of
@@ -140,8 +141,9 @@ command ready not dropped after a command is taken (102). The top never
 drives the bank in the ways that tell these apart. The bank's testbench takes
 lookups only on written sectors and no read between a message that clears a
 sector and the end of its write, whose outcome the specification leaves
-undefined. The Murphi models of the
-ordering protocol pass (`make model`, outside CI). The scan shift simulation
+undefined.
+
+The Murphi models of the ordering protocol pass (`make model`, outside CI). The scan shift simulation
 passes on every chain of both levels, and the four-state simulation leaves
 no control output unknown after reset.
 
