@@ -281,8 +281,9 @@ beat. A sector that is not written leaves as zero data with ``do_crc`` =
 sector end, so the sector's first beat leaves no earlier than the sixth cycle
 after its sector-end beat on ``wr_``. A drain waits as long as its sector stays
 pending, so the top abandons a sector that will not be written. A write beat
-to the slot delays a drain read by a cycle. While ``dc_hold`` is high no further read starts, and at most
-three beats leave after the first cycle in which it is high.
+to the slot delays a drain read by a cycle. While ``dc_hold`` is high no
+further read starts, and at most three beats leave after the first cycle in
+which it is high.
 
 The bank holds two drain commands, the unit being read and one waiting. A unit
 counts as outstanding from the cycle after its handshake up to and including
