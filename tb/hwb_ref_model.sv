@@ -208,6 +208,11 @@ package hwb_ref_model_pkg;
     int          pause_cycles;
     int          sector_gap;
 
+    // a command word on a later beat of a dropped packet, which the stream
+    // takes as data because the packet's tlast is missing
+    int          inner_beat;
+    logic [63:0] inner_command;
+
     // expected outcome
     bit          framing;
     int          crc_discards;
@@ -223,6 +228,7 @@ package hwb_ref_model_pkg;
     bit          acked;
     bit          dropped;
     longint      start_cycle;
+    longint      sent_cycle;
     longint      ack_cycle;
     longint      sector_end_host [SECTORS];
     longint      sector_end_core [SECTORS];
@@ -231,8 +237,10 @@ package hwb_ref_model_pkg;
       pause_beat   = -1;
       pause_cycles = 0;
       sector_gap   = 0;
+      inner_beat   = -1;
       marked       = 0;
       start_cycle  = NEVER;
+      sent_cycle   = NEVER;
       ack_cycle    = NEVER;
       for (int s = 0; s < SECTORS; s++) begin
         version[s]         = 0;
@@ -278,6 +286,9 @@ package hwb_ref_model_pkg;
       last = (beat == beats - 1);
       if (beat == 0) begin
         user = command();
+      end
+      if (beat == inner_beat) begin
+        user = inner_command;
       end
       if (opcode == OP_CONFIG) begin
         data[39:0]    = config_word;
@@ -517,8 +528,9 @@ package hwb_ref_model_pkg;
       p.sector_end_core[sector] = core_cycle;
     endfunction
 
-    function void packet_sent(hwb_packet p);
-      p.sent = 1;
+    function void packet_sent(hwb_packet p, longint cycle);
+      p.sent       = 1;
+      p.sent_cycle = cycle;
     endfunction
 
     // Host reset cut the packet: sectors complete 4 host cycles before the
@@ -532,7 +544,7 @@ package hwb_ref_model_pkg;
         frame_possible++;
       end
       for (int s = 0; s < SECTORS; s++) begin
-        if (p.mask[s]) begin
+        if (p.mask[s] && p.opcode == OP_WRITE) begin
           h = history(p.tag, s);
           if (h.kind[p.version[s] - 1] != GOOD) begin
             continue;
@@ -592,7 +604,7 @@ package hwb_ref_model_pkg;
         frame_possible++;
       end
       for (int s = 0; s < SECTORS; s++) begin
-        if (p.mask[s]) begin
+        if (p.mask[s] && p.opcode == OP_WRITE) begin
           h = history(p.tag, s);
           if (h.kind[p.version[s] - 1] != GOOD) begin
             continue;
@@ -982,6 +994,7 @@ package hwb_ref_model_pkg;
     bit         late_reported;
     bit         after_running;
     bit         flush;
+    longint     first_cycle;
     longint     end_cycle;
     logic [2:0] first_stream;
     logic [35:0] unit_tags [$];
@@ -997,6 +1010,7 @@ package hwb_ref_model_pkg;
       late_reported  = 0;
       after_running  = 0;
       flush          = 0;
+      first_cycle    = -1;
       end_cycle      = -1;
       first_stream   = 0;
     endfunction

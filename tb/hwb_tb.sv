@@ -379,7 +379,7 @@ module hwb_tb;
         model.sector_sent(p, p.sector_of(host_beat / HOST_BEATS), host_cycle, core_cycle);
       end
       if (host_beat == p.beats - 1) begin
-        model.packet_sent(p);
+        model.packet_sent(p, core_cycle);
         if (!host_level) begin
           model.sent_in_reset_window(p, host_reset_fall);
         end
@@ -487,6 +487,7 @@ module hwb_tb;
 
     // First beat
     if (b == 0) begin
+      t.first_cycle = core_cycle;
       t.flush       = dr_user[DU_FLUSH_BIT];
       latency       = int'(core_cycle - t.accept_cycle);
       if (!t.latency_exempt) begin
@@ -1002,6 +1003,25 @@ module hwb_tb;
     hwb_packet p;
     p = model.new_config(map, age, threshold, beats);
     host_queue.push_back(p);
+    return p;
+  endfunction
+
+  string framing_names [3] = '{"bad opcode", "WRITE with mask 0", "long CONFIG"};
+
+  // A long CONFIG would turn age drains on if it applied.
+  function automatic hwb_packet framing_packet(int kind, int beats);
+    hwb_packet p;
+    case (kind)
+      0: begin
+        p = model.new_bad_opcode(4'd9, beats);
+        host_queue.push_back(p);
+      end
+      1: begin
+        p = write(5, fresh_tag(), 8'h00);
+        model.set_tlast(p, beats);
+      end
+      default: p = configure(model.stream_map, 1, 0, beats);
+    endcase
     return p;
   endfunction
 
@@ -1872,6 +1892,183 @@ module hwb_tb;
     end
     void'(write(0, fresh_tag(), 8'h01));
     wait_acked();
+
+    // Lookup accepted from 4 cycles before an older copy's last drain beat to 6 after
+    model.strict  = 1'b1;
+    dr_req_mode   = ALWAYS;
+    dr_ready_mode = ALWAYS;
+    drain_everything();
+    stop_fabric();
+    for (int delay = 0; delay <= 10; delay++) begin
+      lookup_at_drain_end(delay);
+    end
+
+    // Second request from the rise of dr_req_ready to 10 cycles later
+    foreach (second_delays[i]) begin
+      request_pair(second_delays[i], -1, 0, i % 2);
+    end
+
+    // Second request at the rise and one cycle later, dr_ready low from 10 beats left to 1
+    for (int delay = 0; delay < 2; delay++) begin
+      foreach (stall_at_left[j]) begin
+        foreach (stall_duration[k]) begin
+          request_pair(delay, stall_at_left[j], stall_duration[k], (delay + j + k) % 2);
+        end
+      end
+    end
+    model.strict = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lookups across the end of an older copy's drain
+  // --------------------------------------------------------------------------
+
+  // The older copy of x holds all sectors and drains alone, the newer copy
+  // holds sectors 0 to 3. A lookup of sector 5 is queued the given number
+  // of cycles after the older copy's beat 250, and so is accepted from 4
+  // cycles before its last beat to 6 after it. Accepted before that edge it
+  // hits with the old data, at or after it it misses.
+  task automatic lookup_at_drain_end(int delay);
+    logic [35:0]  x;
+    hwb_packet    older;
+    drain_request t;
+    string        what;
+    int           n;
+    x     = fresh_tag();
+    older = write(0, x, 8'hFF);
+    close_page(0);
+    wait_acked();
+    dr_ready_mode = OFF;
+    dr_req_mode   = ONCE;
+    n = 0;
+    while (drain_requests.size() == 0 && n < 3000) begin
+      core_wait(1);
+      n++;
+    end
+    void'(write(0, x, 8'h0F));
+    wait_acked();
+    dr_ready_mode = ALWAYS;
+    n = 0;
+    while (running_tag() != x || running_beats() < BEATS_PER_UNIT - 6) begin
+      core_wait(1);
+      if (++n > 5000) begin
+        report_error("lookup at drain end: transfer of the older copy never ran");
+        return;
+      end
+    end
+    core_wait(delay);
+    lookup(x, 5);
+    wait_lookups();
+    t = transfer_of(x);
+    if (t == null) begin
+      report_error("lookup at drain end: older copy never drained");
+      return;
+    end
+    what = $sformatf("lookup at drain end, accepted %0d cycles from the last beat",
+                     int'(lookup_request_cycle - t.end_cycle));
+    $display("%s: %s", what, lookup_hit ? string'("hit") : string'("miss"));
+    if (lookup_hit != (lookup_request_cycle < t.end_cycle)) begin
+      report_error($sformatf("%s: %s, expected a %s", what, lookup_hit ? string'("hit") : string'("miss"),
+                             lookup_hit ? string'("miss") : string'("hit with the older copy's data")));
+    end else if (lookup_hit) begin
+      expect_lookup(x, 5, 1, older.version[5]);
+    end
+    close_page(0);
+    dr_req_mode = ONCE;
+    wait_copies(x, 0, 2, 3000, what);
+    wait_free_units(UNITS, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Two requests around the last seven beats
+  // --------------------------------------------------------------------------
+
+  int second_delays  [6] = '{0, 1, 2, 4, 7, 10};
+  int stall_at_left  [7] = '{10, 8, 7, 6, 4, 2, 1};
+  int stall_duration [4] = '{1, 3, 6, 12};
+
+  // Two one-unit pages. The first is taken on a single request. The second
+  // request is raised in the cycle in which dr_req_ready rises, or delay
+  // cycles later, and dr_ready falls for the given cycles once the given
+  // number of beats is left, or never for a negative number. The pages leave
+  // in acceptance order, and a request with dr_ready high from its
+  // acceptance meets the latency rule.
+  task automatic request_pair(int delay, int left, int length, int second_stream);
+    hwb_packet    first;
+    hwb_packet    second;
+    drain_request t [2];
+    string        what;
+    longint       raised;
+    int           base;
+    int           n;
+    what   = $sformatf("second request %0d cycles after dr_req_ready rose, dr_ready low %0d cycles at %0d beats left",
+                       delay, length, left);
+    first  = write(0, fresh_tag(), 8'h01);
+    close_page(0);
+    second = write(second_stream, fresh_tag(), 8'h01);
+    close_page(second_stream);
+    wait_acked();
+    base        = finished_transfers.size();
+    dr_req_mode = ONCE;
+    n = 0;
+    while (running_beats() < 1 && n < 3000) begin
+      core_wait(1);
+      n++;
+    end
+    if (left >= 0) begin
+      fork
+        begin
+          while (running_beats() >= 0 && running_beats() < BEATS_PER_UNIT - left) begin
+            core_wait(1);
+          end
+          dr_ready_mode = OFF;
+          core_wait(length);
+          dr_ready_mode = ALWAYS;
+        end
+      join_none
+    end
+
+    // dr_req_ready is a register, so it is sampled after the edge
+    n = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period * 0.2);
+      n++;
+    end while (dr_req_ready !== 1'b1 && n < 3000);
+    repeat (delay) begin
+      @(posedge core_clk);
+      #(core_period * 0.2);
+    end
+    dr_req_valid = 1'b1;
+    raised       = core_cycle;
+    wait_drained(second.tag, 3000);
+    core_wait(4);
+    if (finished_transfers.size() != base + 2) begin
+      report_error($sformatf("%s: %0d transfers, expected 2", what, finished_transfers.size() - base));
+      return;
+    end
+    t[0] = finished_transfers[base];
+    t[1] = finished_transfers[base + 1];
+    if (t[0].unit_tags[0] != first.tag || t[1].unit_tags[0] != second.tag) begin
+      report_error($sformatf("%s: pages left out of acceptance order", what));
+    end
+    if (t[1].accept_cycle != raised + 1) begin
+      report_error($sformatf("%s: request raised with dr_req_ready high at cycle %0d taken at cycle %0d", what,
+                             raised, t[1].accept_cycle));
+    end
+    if (!t[1].latency_exempt) begin
+      if (t[1].first_cycle - t[1].accept_cycle > 8) begin
+        report_error($sformatf("%s: first beat %0d cycles after acceptance", what,
+                               t[1].first_cycle - t[1].accept_cycle));
+      end
+      if (t[0].end_cycle - t[1].accept_cycle >= 6 && t[0].end_cycle + 1 - last_ready_low > 8 &&
+          t[1].first_cycle != t[0].end_cycle + 1) begin
+        report_error($sformatf("%s: %0d idle cycles between the transfers", what,
+                               t[1].first_cycle - t[0].end_cycle - 1));
+      end
+    end
+    $display("%s: accepted %0d beats before the end, first beat %0d cycles after acceptance", what,
+             t[0].end_cycle - t[1].accept_cycle, t[1].first_cycle - t[1].accept_cycle);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2229,6 +2426,69 @@ module hwb_tb;
     end else if (finished_transfers[base + 1].unit_tags[0] != head.tag) begin
       report_error("first transfer after the stall is not the forced head page");
     end
+
+    // Request accepted from 12 cycles before an empty unit's acknowledgement to 4 after
+    empty_units_at_accept();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Empty unit freed as another page is accepted
+  // --------------------------------------------------------------------------
+
+  // A one-sector write to a new tag leaves its unit empty, by a CRC error or
+  // by a tlast on its fifth beat, while a one-unit page of another stream is
+  // offered. The request for that page is raised at the given cycle from the
+  // write's first beat.
+  task automatic empty_at_accept(bit early_tlast, int offset, output longint gap);
+    hwb_packet    other;
+    hwb_packet    empty;
+    drain_request t;
+    string        what;
+    other = write(1, fresh_tag(), 8'h01);
+    close_page(1);
+    wait_acked();
+    empty = early_tlast ? write(2, fresh_tag(), 8'h03) : write(2, fresh_tag(), 8'h01, 8'h01);
+    if (early_tlast) begin
+      model.set_tlast(empty, 5);
+    end
+    wait_started(empty);
+    if (offset >= 0) begin
+      core_wait(offset);
+      #(core_period * 0.2);
+      dr_req_valid = 1'b1;
+    end
+    wait_acked();
+    if (offset < 0) begin
+      dr_req_mode = ONCE;
+    end
+    wait_drained(other.tag, 3000);
+    t    = transfer_of(other.tag);
+    gap  = (t == null) ? 0 : t.accept_cycle - empty.ack_cycle;
+    what = $sformatf("unit emptied by %s, other page accepted %0d cycles from its acknowledgement",
+                     early_tlast ? string'("an early tlast") : string'("a CRC error"), gap);
+    $display("%s", what);
+    check_page('{other.tag}, 1, 8'h01, what);
+    wait_free_units(UNITS, what);
+    if (drained(empty.tag)) begin
+      report_error($sformatf("%s: empty unit drained", what));
+    end
+  endtask
+
+  // The first pass finds the acknowledgement's cycle with the request raised
+  // late, and the sweep then places the acceptance from 12 cycles before it
+  // to 4 after.
+  task automatic empty_units_at_accept();
+    longint gap;
+    int     ack_offset;
+    stop_fabric();
+    for (int kind = 0; kind < 2; kind++) begin
+      empty_at_accept(kind, -1, gap);
+      empty_at_accept(kind, 200, gap);
+      ack_offset = 200 - int'(gap);
+      for (int k = -12; k <= 4; k++) begin
+        empty_at_accept(kind, ack_offset + k, gap);
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2245,6 +2505,7 @@ module hwb_tb;
     hwb_packet    k;
     hwb_packet    unit3;
     logic [35:0]  page [$];
+    logic [35:0]  inner;
     drain_request t;
     model.strict   = 1'b1;
     dr_req_mode    = ALWAYS;
@@ -2308,6 +2569,24 @@ module hwb_tb;
     expect_lookup(e.tag, 1, 1, e.version[1]);
     expect_lookup(k.tag, 0, 0, 0);
     check_counters();
+
+    // Framing errors whose tlast is missing: the next packet's command and
+    // data arrive inside the dropped packet and are dropped with it, up to
+    // that packet's tlast. The packet after it is processed normally.
+    for (int kind = 0; kind < 3; kind++) begin
+      inner = fresh_tag();
+      a     = framing_packet(kind, 3 + HOST_BEATS);
+      a.inner_beat    = 3;
+      a.inner_command = {5'b0, 8'hE0 + 8'(kind), 8'h01, inner, 3'd1, 4'(OP_WRITE)};
+      b = write(3, fresh_tag(), 8'h01);
+      wait_acked();
+      lookup(inner, 0);
+      lookup(b.tag, 0);
+      wait_lookups();
+      expect_lookup(inner, 0, 0, 0);
+      expect_lookup(b.tag, 0, 1, b.version[0]);
+      check_counters();
+    end
 
     // Early drain whose fourth unit loses sector 5 to a CRC error
     page.delete();
@@ -3041,6 +3320,133 @@ module hwb_tb;
     foreach (pair_gaps[i]) begin
       reset_pair(pair_gaps[i]);
     end
+
+    // Host reset from 0 to 24 host edges into framing-error packets of each kind
+    dr_req_mode = ALWAYS;
+    drain_everything();
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    wait_acked();
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (host_cut_edges[i]) begin
+        framing_cut_by_host_reset(kind, host_cut_edges[i]);
+      end
+    end
+
+    // Host reset inside a packet of each framing error, and a full WRITE, behind a waiting command
+    for (int kind = 0; kind < 4; kind++) begin
+      framing_cut_behind_wait(kind);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Host reset inside a dropped packet
+  // --------------------------------------------------------------------------
+
+  int host_cut_edges [10] = '{0, 1, 2, 3, 6, 12, 16, 18, 20, 24};
+
+  // The host reset falls the given number of host edges after a 40-beat
+  // framing-error packet is released, so early on the FIFO holds nothing of
+  // it yet and later the core is still dropping its first beats. A CONFIG
+  // packet and a write behind it start packets inside the dropped one, and
+  // must be processed normally. The dropped packet counts once at most and a
+  // long CONFIG must not turn age drains on.
+  task automatic framing_cut_by_host_reset(int kind, int edges);
+    hwb_packet   bad;
+    hwb_packet   next;
+    logic [15:0] frames;
+    string       what;
+    what   = $sformatf("host reset %0d host edges into a %s", edges, framing_names[kind]);
+    frames = st_frame_errors;
+    bad    = framing_packet(kind, 40);
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+    next   = write(1, fresh_tag(), 8'h01);
+    hold_start(bad);
+    wait_paused(bad);
+    bad.pause_cycles = 0;
+    host_wait(edges);
+    #(host_period * 0.3);
+    set_host_reset(1'b0);
+    host_wait(10);
+    #(host_period * 0.37);
+    set_host_reset(1'b1);
+    wait_acked();
+    core_wait(600);
+    if (!next.acked) begin
+      report_error($sformatf("%s: write behind it not acknowledged", what));
+    end
+    if (drained(next.tag)) begin
+      report_error($sformatf("%s: dropped packet turned age drains on", what));
+    end
+    if (st_frame_errors < frames || st_frame_errors > frames + 1) begin
+      report_error($sformatf("%s: st_frame_errors %0d after one framing error from %0d", what, st_frame_errors,
+                             frames));
+    end
+    lookup(next.tag, 0);
+    wait_lookups();
+    expect_lookup(next.tag, 0, 1, next.version[0]);
+    $display("%s: %s", what, bad.acked ? string'("kept") : bad.started ? string'("cut") : string'("not started"));
+  endtask
+
+  // Bank 0 is full with the fabric stopped, so a one-sector unit waits for a
+  // slot and the FIFO fills behind it. A framing-error packet behind that
+  // command is cut by a host reset after its first 20 beats, and a CONFIG
+  // packet and a write follow the reset. The core reaches the cut packet
+  // only once the fabric frees a slot, and then meets the next packet start
+  // before any tlast. Kind 3 cuts a full-unit WRITE instead, whose first
+  // sector stands.
+  task automatic framing_cut_behind_wait(int kind);
+    hwb_packet   waiting;
+    hwb_packet   bad;
+    hwb_packet   setting;
+    hwb_packet   next;
+    logic [15:0] frames;
+    string       what;
+    what = $sformatf("host reset inside a %s behind a waiting command",
+                     (kind < 3) ? framing_names[kind] : string'("full-unit WRITE"));
+    stop_fabric();
+    for (int i = 0; i < SLOTS; i++) begin
+      void'(write((i % 2 == 0) ? 0 : 4, fresh_tag(), 8'(1 << i)));
+    end
+    wait_acked();
+    frames  = st_frame_errors;
+    waiting = write(0, fresh_tag(), 8'h01);
+    bad     = (kind < 3) ? framing_packet(kind, 40) : write(2, fresh_tag(), 8'hFF);
+    setting = configure(RESET_STREAM_MAP, 0, 0);
+    next    = write(1, fresh_tag(), 8'h01);
+    while (!(host_number == bad.number && host_beat >= 20)) begin
+      @(posedge host_clk);
+    end
+    #(host_period * 0.3);
+    set_host_reset(1'b0);
+    host_wait(10);
+    #(host_period * 0.37);
+    set_host_reset(1'b1);
+    core_wait(300);
+    if (waiting.acked || setting.acked || next.acked) begin
+      report_error($sformatf("%s: a packet behind the waiting command was processed while bank 0 was full", what));
+    end
+    dr_req_mode = ALWAYS;
+    wait_acked();
+    if (!waiting.acked || !setting.acked || !next.acked) begin
+      report_error($sformatf("%s: packets around the cut one not all acknowledged", what));
+    end
+    if (st_frame_errors < frames || st_frame_errors > frames + 1) begin
+      report_error($sformatf("%s: st_frame_errors %0d after one framing error from %0d", what, st_frame_errors,
+                             frames));
+    end
+    lookup(next.tag, 0);
+    if (kind == 3) begin
+      lookup(bad.tag, 0);
+      lookup(bad.tag, 2);
+    end
+    wait_lookups();
+    expect_lookup(next.tag, 0, 1, next.version[0]);
+    if (kind == 3) begin
+      expect_lookup(bad.tag, 0, 1, bad.version[0]);
+      expect_lookup(bad.tag, 2, 0, 0);
+    end
+    drain_everything();
+    void'(configure(RESET_STREAM_MAP, 0, 0));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3282,6 +3688,288 @@ module hwb_tb;
     recover();
     void'(write(1, fresh_tag(), 8'hFF));
     wait_acked();
+
+    // Power fail from 3 cycles before a packet's release to 84 after, every cycle
+    for (int k = -3; k <= 84; k++) begin
+      fail_at_entry(1'b0, k);
+    end
+
+    // Power fail across the entry of a packet whose command waits for a slot
+    foreach (slot_wait_offsets[i]) begin
+      fail_at_entry(1'b1, slot_wait_offsets[i]);
+    end
+
+    // Power fail from a CONFIG packet's release to 88 cycles after, a write behind it
+    foreach (config_offsets[i]) begin
+      fail_at_config(config_offsets[i]);
+    end
+
+    // Power fail inside 40-beat framing-error packets of each kind
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (framing_offsets[i]) begin
+        fail_in_framing(kind, framing_offsets[i]);
+      end
+    end
+    restart();
+    void'(write(1, fresh_tag(), 8'hFF));
+    wait_acked();
+  endtask
+
+  int slot_wait_offsets [24] = '{-3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 24, 32, 48, 64, 80, 100, 120};
+  int config_offsets    [18] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 16, 24, 40, 56, 72, 88};
+  int framing_offsets   [9]  = '{2, 9, 20, 33, 50, 84, 100, 150, 170};
+
+  // --------------------------------------------------------------------------
+  // Power fail across a packet's entry
+  // --------------------------------------------------------------------------
+
+  // A sector whose last beat entered this many core cycles before the power
+  // fail has begun its write into the bank, so it must stand. The crossing
+  // into the core and the gearbox's start take well under this.
+  localparam int WRITE_BEGUN = 12;
+
+  // Reset of both domains with the fabric stopped. A request left pending by
+  // the last flush is withdrawn while the core is in reset, so that no page
+  // leaves before the case asks for it.
+  task automatic restart();
+    pf_n         = 1'b1;
+    host_clk_run = 1'b1;
+    dr_req_mode  = OFF;
+    abort_host();
+    #(core_period * 0.37);
+    set_core_reset(1'b0);
+    set_host_reset(1'b0);
+    host_wait(4);
+    dr_req_valid = 1'b0;
+    host_wait(6);
+    #(host_period * 0.41);
+    set_core_reset(1'b1);
+    set_host_reset(1'b1);
+    core_wait(8);
+    void'(configure(RESET_STREAM_MAP, 0, 0));
+  endtask
+
+  function automatic string since_fail(longint cycle);
+    return (cycle == NEVER) ? "never" : $sformatf("at %0d", cycle - pf_fall_cycle);
+  endfunction
+
+  function automatic logic [7:0] flushed_sectors(logic [35:0] tag);
+    drain_request t;
+    t = transfer_of(tag);
+    return (t == null) ? 8'h00 : t.unit_valids[0];
+  endfunction
+
+  function automatic void hold_start(hwb_packet p);
+    p.pause_beat   = 0;
+    p.pause_cycles = 1000000;
+  endfunction
+
+  // Units buffered ahead of the packet under test, in allocation order. With
+  // bank_full set they fill the eight slots of bank 2, so that a new unit of
+  // stream 2 waits for a slot while the fabric is stopped.
+  task automatic buffer_units(ref hwb_packet units [$], input bit bank_full);
+    units.delete();
+    if (bank_full) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        units.push_back(write((i % 2 == 0) ? 2 : 6, fresh_tag(), 8'(1 << i)));
+      end
+    end else begin
+      units.push_back(write(0, fresh_tag(), 8'h01));
+      units.push_back(write(1, fresh_tag(), 8'h80));
+    end
+    wait_acked();
+  endtask
+
+  // Releases the held packet and lets the power fail at the given core cycle
+  // from the release. A negative offset fails the power first.
+  task automatic fail_around(hwb_packet p, int offset, bit stop_host);
+    wait_paused(p);
+    if (offset < 0) begin
+      power_fail_now();
+      host_clk_run = !stop_host;
+      core_wait(-offset);
+      p.pause_cycles = 0;
+    end else begin
+      p.pause_cycles = 0;
+      core_wait(offset);
+      power_fail_now();
+      host_clk_run = !stop_host;
+    end
+    core_wait(40);
+    dr_req_mode = ALWAYS;
+    wait_flush_done();
+  endtask
+
+  // Transfers from base on are flush transfers of one unit each, the
+  // buffered units first in allocation order. The tag given may follow them,
+  // as the unit of the packet in progress.
+  task automatic check_flush(int base, hwb_packet units [$], logic [35:0] last_tag, string what);
+    drain_request t;
+    int           n;
+    n = 0;
+    for (int i = base; i < finished_transfers.size(); i++) begin
+      t = finished_transfers[i];
+      if (!t.flush || t.unit_tags.size() != 1) begin
+        report_error($sformatf("%s: transfer %0d is no flush transfer of one unit", what, n));
+      end else if (n < units.size()) begin
+        if (t.unit_tags[0] != units[n].tag) begin
+          report_error($sformatf("%s: flush transfer %0d holds tag %09h, expected %09h of journal entry %0d", what,
+                                 n, t.unit_tags[0], units[n].tag, n));
+        end
+      end else if (n > units.size() || t.unit_tags[0] != last_tag) begin
+        report_error($sformatf("%s: flush transfer %0d holds tag %09h, which is not buffered", what, n,
+                               t.unit_tags[0]));
+      end
+      n++;
+    end
+    if (n < units.size()) begin
+      report_error($sformatf("%s: %0d of %0d buffered units flushed", what, n, units.size()));
+    end
+  endtask
+
+  // The packet in progress keeps no sector that entered after the power
+  // fail, keeps those whose write had begun when it must_write, and is
+  // acknowledged only when all of them were written. A packet that may not
+  // write is one whose command never got its slot.
+  task automatic check_cut_packet(hwb_packet p, bit may_write, bit must_write, string what);
+    drain_request t;
+    logic [7:0]   valid;
+    longint       ahead;
+    t     = transfer_of(p.tag);
+    valid = (t == null) ? 8'h00 : t.unit_valids[0];
+    if (t != null && valid == 8'h00) begin
+      report_error($sformatf("%s: unit with no sector written was flushed", what));
+    end
+    if (!may_write && (t != null || p.acked)) begin
+      report_error($sformatf("%s: command that waited for a slot was %s", what,
+                             p.acked ? string'("acknowledged") : string'("written")));
+    end
+    for (int s = 0; s < SECTORS; s++) begin
+      if (!p.mask[s]) begin
+        continue;
+      end
+      ahead = pf_fall_cycle - p.sector_end_core[s];
+      if (valid[s] && ahead < 0) begin
+        report_error($sformatf("%s: sector %0d flushed, its last beat came %0d cycles after the power fail", what, s,
+                               -ahead));
+      end
+      if (must_write && !valid[s] && ahead >= WRITE_BEGUN) begin
+        report_error($sformatf("%s: sector %0d lost, its last beat came %0d cycles before the power fail", what, s,
+                               ahead));
+      end
+    end
+    if (p.acked && valid != p.mask) begin
+      report_error($sformatf("%s: packet acknowledged with sectors %02h of %02h flushed", what, valid, p.mask));
+    end
+  endtask
+
+  // Power fail at each core cycle from 3 before a two-sector packet's
+  // release to 84 after it, or at chosen cycles when its command waits for a
+  // slot, with a one-sector write behind it in the FIFO. The host clock
+  // stops at the power fail in every second case.
+  task automatic fail_at_entry(bit waits, int offset);
+    hwb_packet units [$];
+    hwb_packet p;
+    hwb_packet behind;
+    string     what;
+    int        base;
+    bit        stop_host;
+    restart();
+    buffer_units(units, waits);
+    stop_host = (offset % 2 != 0);
+    what      = $sformatf("power fail at cycle %0d of a packet %s%s", offset,
+                          waits ? string'("waiting for a slot") : string'("taken at once"),
+                          stop_host ? string'(", host clock stopped") : string'(""));
+    base = finished_transfers.size();
+    p    = write(2, fresh_tag(), 8'h03);
+    if (waits) begin
+      behind = write(3, fresh_tag(), 8'h01);
+    end
+    hold_start(p);
+    fail_around(p, offset, stop_host);
+    if (waits) begin
+      check_cut_packet(behind, 1'b0, 1'b0, {what, ", packet behind it"});
+    end
+    check_flush(base, units, p.tag, what);
+    check_cut_packet(p, !waits, !waits, what);
+    $display("%s: first beat %s, sectors in %s and %s, %s, flushed sectors %02h", what, since_fail(p.start_cycle),
+             since_fail(p.sector_end_core[0]), since_fail(p.sector_end_core[1]),
+             p.acked ? string'("acknowledged") : string'("not acknowledged"), flushed_sectors(p.tag));
+    model.final_check();
+  endtask
+
+  // A CONFIG packet that maps stream 2 to bank 3, then a write of stream 2,
+  // with bank 2 full. Only the new map gives the write a slot, so the write
+  // lands only if the configuration applied, and is acknowledged only after it.
+  task automatic fail_at_config(int offset);
+    hwb_packet   units [$];
+    hwb_packet   c;
+    hwb_packet   p;
+    logic [15:0] map;
+    string       what;
+    int          base;
+    bit          stop_host;
+    restart();
+    buffer_units(units, 1'b1);
+    stop_host = (offset % 4 == 3);
+    what      = $sformatf("power fail at cycle %0d of a CONFIG packet%s", offset,
+                          stop_host ? string'(", host clock stopped") : string'(""));
+    base      = finished_transfers.size();
+    map       = RESET_STREAM_MAP;
+    map[5:4]  = 2'd3;
+    c = configure(map, 0, 0);
+    p = write(2, fresh_tag(), 8'h03);
+    hold_start(c);
+    fail_around(c, offset, stop_host);
+    check_flush(base, units, p.tag, what);
+    check_cut_packet(p, 1'b1, c.acked, what);
+    if (p.acked && !c.acked) begin
+      report_error($sformatf("%s: write acknowledged, the CONFIG packet ahead of it not", what));
+    end
+    $display("%s: CONFIG %s, write %s, flushed sectors %02h", what,
+             c.acked ? string'("acknowledged") : string'("not acknowledged"),
+             p.acked ? string'("acknowledged") : string'("not acknowledged"), flushed_sectors(p.tag));
+    model.final_check();
+  endtask
+
+  // Framing-error packets of 40 beats, cut by the power fail: the packet and
+  // the write behind it are acknowledged only if they were whole on the
+  // stream before it, and the frame counter grows by one at most.
+  task automatic fail_in_framing(int kind, int offset);
+    hwb_packet   units [$];
+    hwb_packet   bad;
+    hwb_packet   p;
+    logic [15:0] frames;
+    string       what;
+    int          base;
+    bit          stop_host;
+    restart();
+    buffer_units(units, 1'b0);
+    stop_host = (offset % 3 == 1);
+    frames    = st_frame_errors;
+    base      = finished_transfers.size();
+    bad       = framing_packet(kind, 40);
+    p         = write(2, fresh_tag(), 8'h01);
+    what      = $sformatf("power fail at cycle %0d of a %s%s", offset, framing_names[kind],
+                          stop_host ? string'(", host clock stopped") : string'(""));
+    hold_start(bad);
+    fail_around(bad, offset, stop_host);
+    check_flush(base, units, p.tag, what);
+    check_cut_packet(p, 1'b1, bad.acked, what);
+    if (bad.acked && bad.sent_cycle >= pf_fall_cycle) begin
+      report_error($sformatf("%s: dropped packet acknowledged, its last beat came after the power fail", what));
+    end
+    if (p.acked && !bad.acked) begin
+      report_error($sformatf("%s: write acknowledged, the dropped packet ahead of it not", what));
+    end
+    if (st_frame_errors < frames + bad.acked || st_frame_errors > frames + 1) begin
+      report_error($sformatf("%s: st_frame_errors %0d after one framing error from %0d", what, st_frame_errors,
+                             frames));
+    end
+    $display("%s: dropped packet %s, write %s", what,
+             bad.acked ? string'("acknowledged") : string'("not acknowledged"),
+             p.acked ? string'("acknowledged") : string'("not acknowledged"));
+    model.final_check();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3735,6 +4423,7 @@ module hwb_tb;
       "model":        limit_cycles = 300000;
       "forced":       limit_cycles = 200000;
       "errors":       limit_cycles = 300000;
+      "power_fail":   limit_cycles = 500000;
       default:        limit_cycles = 150000;
     endcase
     fork
