@@ -176,6 +176,9 @@ bank's ``lk_`` port, and the 32 beats return on ``lo_`` through the lookup mux
 to the response register. ``lo_busy`` keeps the entry from being freed while
 the bank holds or runs the read. The compare leaves out units whose last drain
 beat has left the port, and a walk that reaches such a copy answers a miss.
+The walk reads the drain flags as they stand at its first step and the copy
+links as they stand at the compare, so its answer is fixed at acceptance
+whatever the number of steps. Drain frees wait while the walk runs.
 While a lookup reads a sector, a command that would write that sector of the
 entry waits at compare-and-allocate.
 

@@ -104,6 +104,38 @@ module hwb_lookup
   assign has_sector   = holds_sector[current];
   assign sector_held  = write_active & (write_entry == current) & (write_sector == sector_q);
 
+  // The walk judges every copy by the table as the lookup found it, so that
+  // the answer does not depend on how many steps it takes. A copy's drain
+  // counts as ended from the first walk step on, which keeps a lookup taken
+  // before its last drain beat on that copy. The copy links are kept from
+  // the compare, because an empty newest copy can be freed at its packet end
+  // in the same edge and would otherwise end the walk with a miss. Drain
+  // frees wait for the walk.
+  logic             walking;
+  logic [UNITS-1:0] walk_drained;
+  logic [UNITS-1:0] walk_wait_older;
+  logic             copy_drained;
+  logic             copy_older;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      walking         <= 1'b0;
+      walk_drained    <= '0;
+      walk_wait_older <= '0;
+    end else begin
+      walking <= state == RESOLVE;
+      if (state == RESOLVE && !walking) begin
+        walk_drained <= entry_drained;
+      end
+      if (state == COMPARE) begin
+        walk_wait_older <= entry_wait_older;
+      end
+    end
+  end
+
+  assign copy_drained = walking ? walk_drained[current] : entry_drained[current];
+  assign copy_older   = walk_wait_older[current];
+
   always_comb begin
     newest = '0;
     for (int e = 0; e < UNITS; e++) begin
@@ -164,12 +196,12 @@ module hwb_lookup
       // A sector whose beats are being written now is waited for. Copies
       // older than a drained one have drained as well.
       RESOLVE: begin
-        if (entry_drained[current]) begin
+        if (copy_drained) begin
           state_next = MISS;
         end else if (!sector_held) begin
           if (has_sector) begin
             state_next = ISSUE;
-          end else if (!entry_wait_older[current]) begin
+          end else if (!copy_older) begin
             state_next = MISS;
           end
         end
@@ -225,8 +257,8 @@ module hwb_lookup
       end
       if (state == COMPARE) begin
         current <= newest;
-      end else if (state == RESOLVE && !entry_drained[current] && !sector_held && !has_sector
-                   && entry_wait_older[current]) begin
+      end else if (state == RESOLVE && !copy_drained && !sector_held && !has_sector
+                   && copy_older) begin
         current <= entry_older[current];
       end
     end
