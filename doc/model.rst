@@ -433,6 +433,10 @@ The models leave out the following. The testbench covers each of these.
 * The message model is searched to a depth of 35 rules and does not check
   liveness. Its full state space passed 40 million states without finishing.
   Deadlock is checked in the pipeline model only.
+* The lookup compares every copy of a tag in one step. The design walks
+  from the newest copy to older ones over several cycles, so the timing of
+  that walk against a drain end or the free of an empty newest copy is left
+  to the testbench.
 * The pipeline model does not run with lookups and power fail together. The
   lookup run leaves out early packet ends and CRC discards, and the liveness
   run leaves out lookups, power fail and early packet ends, because Rumur's
