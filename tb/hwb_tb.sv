@@ -215,6 +215,7 @@ module hwb_tb;
   bit           lookup_marked;
   bit           lookup_poison;
   bit           lookup_poison_bad;
+  bit           lookup_poison_seen;
   int           lookup_stall_beats    = -1;
   int           lookup_stall_left     = 0;
   int           lookups_done          = 0;
@@ -621,13 +622,14 @@ module hwb_tb;
 
     k = lookup_beats;
     if (k == 0) begin
-      lookup_hit        = rd_rsp_hit;
-      lookup_version    = rd_rsp_hit ? beat_version(rd_rsp_data, lookup_tag, lookup_sector, 0) : 0;
-      lookup_marked     = lookup_hit && model.marked_version(lookup_tag, lookup_sector, lookup_version);
-      lookup_poison     = lookup_hit && model.poisoned(lookup_tag, lookup_sector, lookup_version);
-      lookup_data_bad   = 1'b0;
-      lookup_torn       = 1'b0;
-      lookup_poison_bad = 1'b0;
+      lookup_hit         = rd_rsp_hit;
+      lookup_version     = rd_rsp_hit ? beat_version(rd_rsp_data, lookup_tag, lookup_sector, 0) : 0;
+      lookup_marked      = lookup_hit && model.marked_version(lookup_tag, lookup_sector, lookup_version);
+      lookup_poison      = lookup_hit && model.poisoned(lookup_tag, lookup_sector, lookup_version);
+      lookup_data_bad    = 1'b0;
+      lookup_torn        = 1'b0;
+      lookup_poison_bad  = 1'b0;
+      lookup_poison_seen = 1'b0;
     end else if (rd_rsp_hit !== lookup_hit) begin
       report_error("rd_rsp_hit changes inside a response");
     end
@@ -661,6 +663,7 @@ module hwb_tb;
     end else if (rd_rsp_data !== '0 || rd_rsp_last !== 1'b1) begin
       report_error("miss response is not one zero beat with rd_rsp_last");
     end
+    lookup_poison_seen |= (rd_rsp_poison === 1'b1);
     lookup_beats++;
     if (rd_rsp_last) begin
       model.lookup_result(lookup_tag, lookup_sector, lookup_request_cycle, core_cycle, lookup_hit, lookup_version);
@@ -1903,6 +1906,11 @@ module hwb_tb;
       lookup_at_drain_end(delay);
     end
 
+    // Lookups from 5 cycles before tlast of a packet that leaves a newer copy empty to 12 after its acknowledgement
+    lookups_past_empty_copy(CRC_DISCARDS, 8'hC0, 7);
+    lookups_past_empty_copy(CRC_DISCARDS, 8'hC0, 2);
+    lookups_past_empty_copy(EARLY_TLAST, 8'hFF, 0);
+
     // Second request from the rise of dr_req_ready to 10 cycles later
     foreach (second_delays[i]) begin
       request_pair(second_delays[i], -1, 0, i % 2);
@@ -1977,6 +1985,160 @@ module hwb_tb;
     dr_req_mode = ONCE;
     wait_copies(x, 0, 2, 3000, what);
     wait_free_units(UNITS, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lookups across the end of a packet that leaves a newer copy empty
+  // --------------------------------------------------------------------------
+
+  localparam int CRC_DISCARDS = 0;
+  localparam int EARLY_TLAST  = 1;
+
+  // The older copy of x holds every sector and its page is accepted with
+  // dr_ready held low, so its drain cannot end. Each point sends x a packet
+  // that allocates a newer copy and leaves it empty, because every sector
+  // fails its CRC or tlast comes on beat 4 of the first sector. The newer
+  // copy never holds a sector, so every lookup of x must hit with the older
+  // copy's data and poison clear.
+  task automatic lookups_past_empty_copy(int kind, logic [7:0] mask, int sector);
+    logic [35:0]  x;
+    hwb_packet    older;
+    drain_request found [$];
+    logic [7:0]   valids [$];
+    string        what;
+    int           base;
+    bit           covered [int];
+    int           first_from_tlast;
+    int           first_from_ack;
+    int           from_tlast;
+    int           from_ack;
+    int           shift;
+    int           delay;
+    int           n;
+    what  = $sformatf("lookup of sector %0d past an empty copy (%s)", sector,
+                      (kind == EARLY_TLAST) ? string'("early tlast") : string'("CRC discards"));
+    base  = finished_transfers.size();
+    x     = fresh_tag();
+    older = write(0, x, 8'hFF);
+    close_page(0);
+    wait_acked();
+    dr_ready_mode = OFF;
+    dr_req_mode   = ONCE;
+    n = 0;
+    while (drain_requests.size() == 0) begin
+      core_wait(1);
+      if (++n > 3000) begin
+        report_error($sformatf("%s: page of the older copy not accepted", what));
+        return;
+      end
+    end
+
+    // Sweep
+    from_ack = -1000;
+    for (delay = 0; from_ack < 12; delay++) begin
+      if (delay == 80) begin
+        report_error($sformatf("%s: sweep ended %0d cycles after the acknowledgement", what, from_ack));
+        break;
+      end
+      empty_copy_point(x, older, kind, mask, sector, delay, what, from_tlast, from_ack);
+      covered[from_ack] = 1'b1;
+      shift             = from_ack - delay;
+      if (delay == 0) begin
+        first_from_tlast = from_tlast;
+        first_from_ack   = from_ack;
+      end
+    end
+    if (first_from_tlast > -3) begin
+      report_error($sformatf("%s: sweep began %0d cycles from tlast", what, first_from_tlast));
+    end
+
+    // The core half period rounds to 556 ps, so the core clock drifts 2 ps a
+    // host cycle against the host clock and a point can land one cycle off.
+    // Offsets skipped that way are run again.
+    for (int offset = first_from_ack; offset <= 12; offset++) begin
+      for (int attempt = 0; attempt < 4 && !covered.exists(offset); attempt++) begin
+        delay = (offset - shift < 0) ? 0 : offset - shift;
+        empty_copy_point(x, older, kind, mask, sector, delay, what, from_tlast, from_ack);
+        covered[from_ack] = 1'b1;
+        shift             = from_ack - delay;
+      end
+      if (!covered.exists(offset)) begin
+        report_error($sformatf("%s: no lookup accepted %0d cycles from the acknowledgement", what, offset));
+      end
+    end
+
+    // Older copy drains once, with every sector
+    dr_ready_mode = ALWAYS;
+    wait_copies(x, base, 1, 3000, what);
+    core_wait(20);
+    copies_drained(x, base, found, valids);
+    if (found.size() != 1 || valids[0] != 8'hFF) begin
+      report_error($sformatf("%s: x drained %0d times, expected once with every sector", what, found.size()));
+    end
+    wait_free_units(UNITS, what);
+  endtask
+
+  task automatic empty_copy_point(logic [35:0] x, hwb_packet older, int kind, logic [7:0] mask, int sector,
+                                  int delay, string what, output int from_tlast, output int from_ack);
+    hwb_packet newer;
+    string     point;
+    bit        asked;
+    int        lead;
+    int        least_free;
+    int        n;
+    if (kind == EARLY_TLAST) begin
+      newer = write(0, x, mask);
+      model.set_tlast(newer, 5);
+    end else begin
+      newer = write(0, x, mask, mask);
+    end
+
+    // The lookup is taken about two cycles after it is queued, and tlast
+    // enters 2 * (beats - 1) cycles after the first beat.
+    lead = 2 * (newer.beats - 1) - 7;
+    n = 0;
+    while (!newer.started) begin
+      core_wait(1);
+      if (++n > 3000) begin
+        report_error($sformatf("%s: packet %0d never started", what, newer.number));
+        return;
+      end
+    end
+    asked      = 1'b0;
+    least_free = UNITS;
+    n          = 0;
+    while (!(asked && newer.acked && !lookup_busy && lookup_queue.size() == 0 && !rd_req_valid)) begin
+      if (n == lead + delay) begin
+        lookup(x, sector);
+        asked = 1'b1;
+      end
+      core_wait(1);
+      if (st_free_units < least_free) begin
+        least_free = st_free_units;
+      end
+      if (++n > 3000) begin
+        report_error($sformatf("%s: packet %0d or its lookup not done", what, newer.number));
+        return;
+      end
+    end
+    from_tlast = int'(lookup_request_cycle - newer.sent_cycle);
+    from_ack   = int'(lookup_request_cycle - newer.ack_cycle);
+    point      = $sformatf("%s, accepted %0d cycles from tlast and %0d from the acknowledgement", what,
+                           from_tlast, from_ack);
+    $display("%s: %s", point, lookup_hit ? string'("hit") : string'("miss"));
+
+    // Outcome
+    if (least_free != UNITS - 2) begin
+      report_error($sformatf("%s: %0d free units at the least, expected %0d with the newer copy", point, least_free,
+                             UNITS - 2));
+    end
+    if (!lookup_hit) begin
+      report_error($sformatf("%s: miss, expected a hit with the older copy's data", point));
+    end else if (lookup_version != older.version[sector] || lookup_poison_seen) begin
+      report_error($sformatf("%s: hit version %0d poison %0d, expected version %0d poison 0", point, lookup_version,
+                             lookup_poison_seen, older.version[sector]));
+    end
+    wait_free_units(UNITS - 1, point);
   endtask
 
   // --------------------------------------------------------------------------
