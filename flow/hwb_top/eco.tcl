@@ -35,7 +35,10 @@ set before [eco_snapshot]
 global_route -start_incremental
 
 # Repair may take out a port's buffer on a late path (dr_ready at the first
-# top sign-off), and every port must meet a buffer before logic.
+# top sign-off), and every port must meet a buffer before logic. Hold repair
+# may size a port buffer to a hold buffer (HB), which still counts. The
+# routing stage leaves port nets untouchable, so a bare one is opened for the
+# insertion and closed again.
 set port_buffer BUFx4_ASAP7_75t_R
 foreach port [get_ports -quiet *] {
   set bterm [[ord::get_db_block] findBTerm [get_name $port]]
@@ -45,12 +48,14 @@ foreach port [get_ports -quiet *] {
   }
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
   }
   if {$bare} {
+    $net setDoNotTouch 0
     insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name eco_port -net_name eco_port_net
+    $net setDoNotTouch 1
     puts "eco: buffer put back on [get_name $port]"
   }
 }
