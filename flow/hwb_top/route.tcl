@@ -21,18 +21,6 @@ foreach {layer adjust} $layer_adjust {
 # ============================================================================
 # Global route
 # ============================================================================
-# Clock nets are routed first. In the first build of the lookup walk's fix
-# they came out 26 % longer than in the build before, detoured around the
-# congestion at the west strip and along the middle channel, and the table's
-# gated branches ended 120 ps late against their clock gates.
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets [$net getName]
-  }
-}
-layout_route_first $clock_nets 5000
-
 # No overflow is accepted: a route that cannot close stops the stage here,
 # with its congestion report, before any detailed routing.
 global_route -congestion_report_file $reports/5_route_congestion.rpt
