@@ -23,14 +23,3 @@ proc layout_routed_repair {hold_margin extract_args route_args} {
 proc layout_even_clocks {max_skew extract_args route_args} {
   repair_clock_tree -max_skew $max_skew -extract_args $extract_args -route_args $route_args
 }
-
-# ----------------------------------------------------------------------------
-# Routing order
-# ----------------------------------------------------------------------------
-# Nets with a length bound are routed first and give way last. The bound is
-# set far above any of their lengths, so that only the order changes.
-proc layout_route_first {nets bound} {
-  foreach net $nets {
-    set_net_routing -max_length $bound $net
-  }
-}
