@@ -21,52 +21,6 @@ foreach {layer adjust} $layer_adjust {
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
-# Stream fields of the table entries
-# ----------------------------------------------------------------------------
-# An entry's stream register feeds only the stream mux in front of the
-# sequencer, so placement pulls it to the mux, and the entry's gated clock
-# branch follows it along the middle channel (to x = 290 um in the first
-# build of e9483fd, with the table's clock gates missing setup). Each stream
-# register is held at the centre of its entry's other registers while the
-# rest is placed again around it, which brings the mux beside the table.
-set block   [ord::get_db_block]
-set entries [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^u_table\.g_tag\\\[(\d+)\\\]\.(\w+)} [$inst getName] -> entry field]
-      && [[$inst getMaster] isSequential]} {
-    dict lappend entries $entry [list $inst $field]
-  }
-}
-set held {}
-dict for {entry items} $entries {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach item $items {
-    lassign $item inst field
-    if {$field ne "stream_q"} {
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-  }
-  foreach item $items {
-    lassign $item inst field
-    if {$field eq "stream_q"} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-}
-puts "place: [llength $held] stream registers held in [dict size $entries] table entries"
-global_placement -incremental -timing_driven -routability_driven -density $place_density
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 scan_stitch $scan_chains $scan_first $scan_band
