@@ -60,11 +60,8 @@ foreach port [get_ports -quiet *] {
   }
 }
 
-# The ECO mends only ends that fail hold. Padding every end to the routing
-# stage's margin put 1,804 buffers into the routed top of e9483fd for 16
-# failing ends, and its detailed route then ended with 941 violations.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set touched [eco_touched_nets $before]
 eco_destroy_wires $touched

@@ -78,14 +78,13 @@ set scan_band      10.0
 # ----------------------------------------------------------------------------
 # Clock trees and repair
 # ----------------------------------------------------------------------------
-set repair_corners  {SS FF}
-set clock_wire      M5
-set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root      BUFx12f_ASAP7_75t_L
-set max_skew        40
-set hold_margin     10
-set eco_hold_margin 0
-set bank_clock      core_clk
+set repair_corners {SS FF}
+set clock_wire     M5
+set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root     BUFx12f_ASAP7_75t_L
+set max_skew       40
+set hold_margin    10
+set bank_clock     core_clk
 
 # Trunk from the southwest pin up the west strip to the middle channel, and
 # an H from there to the four bank clock pins
