@@ -69,3 +69,9 @@ bank-signoff-8,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,c4f8faf
 top-signoff-8,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,c4f8faf
 bank-signoff-9,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,3071951
 top-signoff-9,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,5962b04
+bank-signoff-10,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,a7908f2
+top-signoff-10,hwb_top,signoff,16.9,0.0,8.3,,628,7886.2,a7908f2
+top-route-14,hwb_top,5_groute,-251.7,-54441.2,-52.1,,,,e9483fd
+top-route-14,hwb_top,5_route,-51.4,-2906.6,-35.4,,0,,e9483fd
+top-route-15,hwb_top,5_groute,-113.4,-13450.1,-12.4,,,,b88fafb
+top-route-15,hwb_top,5_route,-114.3,-49605.6,2.5,,0,,b88fafb

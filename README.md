@@ -20,19 +20,17 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one build folder that started empty (runs
-`bank-signoff-9` and `top-signoff-9`, record `runs/signoff-9.rst`). Both
-levels were built to GDS and views at commit 85278bd with `make signoff`.
-The folder was then brought to commit 5962b04 for top-signoff-9 and to
-3071951 for bank-signoff-9. Those commits changed only the specification, the
-bank's testbench, the bank's sign-off configuration and the landing checks,
-so no stage was redone. The layouts' inputs are those of 1537912. The bench
-figures come from sign-off's bench and gate-level runs of that build. Run
-records are in `runs/`.
+value. All figures but the last row come from one `make signoff` of commit
+a7908f2 in a build folder that started empty (runs `bank-signoff-10` and
+`top-signoff-10`, record `runs/signoff-10.rst`). That is the RTL before the
+lookup walk fix of e9483fd. The top of the current RTL has no layout that
+meets setup, and the last row gives sign-off's timing of its routed layout
+before the ECO stage. The bench figures come from sign-off's bench and
+gate-level runs of the a7908f2 build. Run records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-9, top-signoff-9 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-10, top-signoff-10 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
@@ -50,15 +48,25 @@ records are in `runs/`.
 | Bank utilization at floorplan | 52 % | 51.8 % (189.36 x 124.74 um) | | check_floorplan |
 | Cells at synthesis | estimates 25,000 and 17,000 | 6,668 | 35,574 | sign-off size |
 | Macros | 69 | 16 a copy | 5, with 4 bank copies | |
+| Setup and hold, current RTL (e9483fd) | >= 0 | unchanged bank | not met: setup -36.6 ps at SS (56 ends), output setup -39.6 ps, hold -33.6 ps at FF, on the routed layout before the ECO stage, which does not route clean | top-route-14, sign-off slack check alone |
 
 ## Status
 
-The bank is signed off (SIGNOFF PASS, bank-signoff-9). The top is not
-signed off: its sign-off (top-signoff-9) ends in SIGNOFF OPEN, with every
-check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
-a reason that starts with 'tool:'. The row was tried again with sign-off
-1.6d in top-signoff-7, top-signoff-8 and top-signoff-9 and gave the same
-628 markers.
+The design is not signed off, and the top of the current RTL is not closed.
+The bank is signed off (SIGNOFF PASS, bank-signoff-10). The lookup walk fix
+of e9483fd changed the top's netlist, and its layout (top-route-14) misses
+setup at the clock gates of the hazard table, whose gated branches now run
+along the whole middle channel. Its ECO stage does not route clean, so
+`make signoff` at the current commit stops there and no complete sign-off
+of the top was run at this RTL. Three fixes were tried and none was kept
+(record `runs/signoff-10.rst`). The miss stands in `signoff/pending` under
+`hwb_top:slack` with its figures.
+
+The top of the RTL before the fix (a7908f2, top-signoff-10) ends in SIGNOFF
+OPEN, with every check passed but the DRC rule M4.S.2, which stands in
+`signoff/pending` with a reason that starts with 'tool:'. The row was tried
+again with sign-off 1.6d in top-signoff-7 to top-signoff-10 and gave the
+same 628 markers.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -73,12 +81,13 @@ every M4.S.2 marker of the top's run into the abstract it lies in and passes
 only if each lies in such a gap (628 of 628). The deck ran on 267 of the
 die's 1,334 windows.
 
-The project's own checks pass on the same build: scan shift on every chain,
-the four-state run after reset, flat timing of both levels in both modes at
-SS and FF, the floorplan and scan targets of both levels, the SRAM gap check
-and the withdrawn-SRAM check. Exit criterion 2 holds, criterion 3 holds on
-RTL and on the final netlists, and criterion 1 holds at the bank only, since
-the top stays open on the item above.
+The project's own checks pass on the a7908f2 build: scan shift on every
+chain, the four-state run after reset, flat timing of both levels in both
+modes at SS and FF, the floorplan and scan targets of both levels, the SRAM
+gap check and the withdrawn-SRAM check. On that build exit criterion 2
+holds, criterion 3 holds on RTL and on the final netlists, and criterion 1
+holds at the bank only. At the current RTL, criterion 3 holds on RTL, and
+the top has no final netlist to run it on.
 
 The RTL was frozen at commit 11e828b. It changed twice after that, each
 time for a reason from a report. For review case R16 (merge 2d59968) each
@@ -88,7 +97,13 @@ sequencer registers the drain handshake itself, an issued unit's tag and
 stream follow its descriptor a cycle later, and one core reset synchronizer
 with a single second stage gates every core port: the top had missed setup
 by 26.3 ps on the handshake across the die, and the crossing check refused a
-first stage shared by two second stages. The bench passed unchanged.
+first stage shared by two second stages. The bench passed unchanged. A
+third change (e9483fd) came from a failing testbench case: a lookup that
+stepped past a newer copy lacking the sector read the older copy's drain
+flag a cycle late and missed where the interface specification gives a hit,
+and an empty newest copy freed in the cycle of the compare ended the walk
+with a miss. The walk now judges every copy by the table as it stood at the
+lookup's first steps.
 
 The testbench (12 runs) passes on RTL and on the synthesized and final
 netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
@@ -97,9 +112,16 @@ a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-9 all 30 mutants of the general draw were caught, and 16 of
+In top-signoff-10 all 30 mutants of the general draw were caught, and 16 of
 the 20 in control logic (80 %). 96.9 % of lines and 96.8 % of branches were
-covered. Four control mutants survive, because no case at the
+covered. With the cases added since (power fail across packet entry, CONFIG
+and dropped packets, host resets inside dropped packets, lookups across a
+drain end and across an empty copy's free, empty units at a drain
+acceptance, and drain requests around the last seven beats) and the current
+RTL, the landing checks at 7afe188 cover 98.3 % of lines and 98.7 % of
+branches, with the same mutant figures. Nine branches stay uncovered: four
+in the gearbox's power-fail start, three in the sequencer's request queue,
+the age saturation and two case defaults. Four control mutants survive, because no case at the
 ports was found that tells them from the design: a drain output that takes a
 bank's beats as valid with no unit outstanding (90), a remap that no longer
 bars a new unit from the closed page (105), a bank drain handshake that stays
@@ -131,7 +153,7 @@ control messages at a sector end showed that an open or free at the sector
 end's own edge leaves the sector poisoned and not written, which the
 specification now states. The top never sends such a message.
 
-In bank-signoff-9 all 30 mutants of the bank's draw were caught, and all 20
+In bank-signoff-10 all 30 mutants of the bank's draw were caught, and all 20
 in control logic, with lines and branches fully covered. The top-level bench
 alone, which is what binds at a release, catches 93.3 % and 90 %. It leaves
 the four mutants that the bank's testbench now catches: the lookup's busy
