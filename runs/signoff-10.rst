@@ -165,6 +165,11 @@ layout's DEF put in place of the ECO's:
 5. Open
 -------
 
+- In a placement trial outside the flow, the sequencer's tag and stream
+  registers were held at the centre of the table's registers during the
+  incremental global placement. The entries' stream registers stayed at
+  x = 289 um to 293 um, so the pull on them was not found. No routing was
+  run on it.
 - The top of the current RTL has no layout that meets setup, and its ECO
   stage does not route clean, so ``make signoff`` stops there. The next fix
   has to keep each table entry's registers, and the tag and stream muxes
