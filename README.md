@@ -105,8 +105,9 @@ and an empty newest copy freed in the cycle of the compare ended the walk
 with a miss. The walk now judges every copy by the table as it stood at the
 lookup's first steps.
 
-The testbench (12 runs) passes on RTL and on the synthesized and final
-netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
+The testbench (12 runs) passes on RTL and, at a7908f2, on the synthesized
+and final netlists of both levels. At the current commit it passes on RTL,
+and the top has no final netlist yet. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
 a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
