@@ -168,14 +168,16 @@ layout's DEF put in place of the ECO's:
 - In a placement trial outside the flow, the sequencer's tag and stream
   registers were held at the centre of the table's registers during the
   incremental global placement. The entries' stream registers stayed at
-  x = 289 um to 293 um, so the pull on them was not found. No routing was
-  run on it.
+  x = 283 um to 293 um, all 96 of them in one cluster that shares its input
+  net and its mux, and the tag registers of entry 27 lay from x = 155 um to
+  277 um by bit. Placement arranges the table by bit, while its clock is
+  gated by entry, so every entry's gated branch spans the whole table. No
+  routing was run on the trial.
 - The top of the current RTL has no layout that meets setup, and its ECO
   stage does not route clean, so ``make signoff`` stops there. The next fix
-  has to keep each table entry's registers, and the tag and stream muxes
-  that read them, within reach of the entry's clock gate, for instance with
-  a placement region for the table, or take the fields that only the muxes
-  read off the gated branches. Neither was run.
+  has to keep each table entry's registers within reach of the entry's
+  clock gate, for instance with a compact placement region for the whole
+  table, so that its bit slices lie close together. It was not run.
 - No complete sign-off, gate-level run, hand-off view or own check of the
   top was made for the current RTL. Only sign-off's timing of its routing
   stage was run (above). The figures in the README's table belong to
