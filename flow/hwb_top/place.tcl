@@ -16,25 +16,6 @@ foreach {layer adjust} $layer_adjust {
 }
 
 # ----------------------------------------------------------------------------
-# Hazard table region
-# ----------------------------------------------------------------------------
-# Placement lays the table out by bit along the middle channel, while its
-# clock is gated by entry, so every entry's gated branch spanned the whole
-# table and the table's clock gates missed setup by 51.4 ps in the first
-# build of e9483fd. The table's registers are kept in the west strip above
-# the FIFO macros, in line with the floorplan.
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set region [odb::dbRegion_create $block table]
-odb::dbBox_create $region [expr {int($table_box_x0 * $dbu)}] [expr {int($table_box_y0 * $dbu)}] \
-  [expr {int($table_box_x1 * $dbu)}] [expr {int($table_box_y1 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[string match {u_table.*} [$inst getName]]} {
-    $region addInst $inst
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density

@@ -64,13 +64,6 @@ set pin_keepout    0.5
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set place_density  0.75
-
-# Hazard table registers, in um: the west strip between the FIFO macros and
-# the journal
-set table_box_x0   1.0
-set table_box_y0   151.0
-set table_box_x1   48.0
-set table_box_y1   200.0
 set layer_adjust   {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
 
 # ----------------------------------------------------------------------------
