@@ -132,7 +132,7 @@ put in 1,804 buffers, its detailed route ended with 941 violations, and the
 extraction refused the layout (``RCX-0577``), so ``make signoff`` at this RTL
 stops at the top's ECO stage.
 
-Three fixes were tried, each on the full top from its changed stage, and
+Four fixes were tried, each on the full top from its changed stage, and
 none was kept.
 
 - Routing the clock nets first (0180a1a) gave the same routed skew, slew and
@@ -173,11 +173,19 @@ layout's DEF put in place of the ECO's:
   277 um by bit. Placement arranges the table by bit, while its clock is
   gated by entry, so every entry's gated branch spans the whole table. No
   routing was run on the trial.
+- Keeping the table's registers in a region of the west strip, 47 um by
+  49 um above the FIFO macros (top-route-16), made each entry span 35 um,
+  and the skew on the table's clock gate paths fell from about 290 ps to
+  125 ps. The global route gave -120.9 ps over 589 ends, now on the table's
+  own compare-and-allocate logic, but the repair on global routes could not
+  route the crowd around the region (overflow 113,486, ``GRT-0232``), and
+  the stage stopped. The region was taken out.
 - The top of the current RTL has no layout that meets setup, and its ECO
   stage does not route clean, so ``make signoff`` stops there. The next fix
   has to keep each table entry's registers within reach of the entry's
-  clock gate, for instance with a compact placement region for the whole
-  table, so that its bit slices lie close together. It was not run.
+  clock gate without crowding the routes. A region for the table that is
+  larger than in top-route-16, and that leaves room for the repair's
+  buffers, was not run.
 - No complete sign-off, gate-level run, hand-off view or own check of the
   top was made for the current RTL. Only sign-off's timing of its routing
   stage was run (above). The figures in the README's table belong to

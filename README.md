@@ -58,7 +58,7 @@ of e9483fd changed the top's netlist, and its layout (top-route-14) misses
 setup at the clock gates of the hazard table, whose gated branches now run
 along the whole middle channel. Its ECO stage does not route clean, so
 `make signoff` at the current commit stops there and no complete sign-off
-of the top was run at this RTL. Three fixes were tried and none was kept
+of the top was run at this RTL. Four fixes were tried and none was kept
 (record `runs/signoff-10.rst`). The miss stands in `signoff/pending` under
 `hwb_top:slack` with its figures.
 
