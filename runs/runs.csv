@@ -75,4 +75,5 @@ top-route-14,hwb_top,5_groute,-251.7,-54441.2,-52.1,,,,e9483fd
 top-route-14,hwb_top,5_route,-51.4,-2906.6,-35.4,,0,,e9483fd
 top-route-15,hwb_top,5_groute,-113.4,-13450.1,-12.4,,,,b88fafb
 top-route-15,hwb_top,5_route,-114.3,-49605.6,2.5,,0,,b88fafb
-top-route-16,hwb_top,5_groute,-120.9,-30300.4,-11.6,113486,,,bbdc012
+top-route-16,hwb_top,5_groute,-120.9,-30300.4,-11.6,0,,,bbdc012
+top-route-16,hwb_top,5_route,,,,113486,,,bbdc012
