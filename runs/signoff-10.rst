@@ -150,6 +150,13 @@ none was kept.
   its detailed route still ended with 202 violations and the extraction
   refused the layout again (``RCX-0577``, 140 faults). It was taken out
   (4f24e0e).
+- Keeping the table's registers in a region of the west strip, 47 um by
+  49 um above the FIFO macros (bbdc012, top-route-16), made each entry span
+  35 um, and the skew on the table's clock gate paths fell from about 290 ps
+  to 125 ps. The global route gave -120.9 ps over 589 ends, now on the
+  table's own compare-and-allocate logic, but the repair on global routes
+  could not route the crowd around the region (overflow 113,486,
+  ``GRT-0232``), and the stage stopped. It was taken out (3526cd0).
 
 Sign-off's timing of the routing stage's layout of top-route-14, before any
 ECO, in a run of the parasitics, slack and clocks checks alone with the
@@ -173,13 +180,6 @@ layout's DEF put in place of the ECO's:
   277 um by bit. Placement arranges the table by bit, while its clock is
   gated by entry, so every entry's gated branch spans the whole table. No
   routing was run on the trial.
-- Keeping the table's registers in a region of the west strip, 47 um by
-  49 um above the FIFO macros (top-route-16), made each entry span 35 um,
-  and the skew on the table's clock gate paths fell from about 290 ps to
-  125 ps. The global route gave -120.9 ps over 589 ends, now on the table's
-  own compare-and-allocate logic, but the repair on global routes could not
-  route the crowd around the region (overflow 113,486, ``GRT-0232``), and
-  the stage stopped. The region was taken out.
 - The top of the current RTL has no layout that meets setup, and its ECO
   stage does not route clean, so ``make signoff`` stops there. The next fix
   has to keep each table entry's registers within reach of the entry's
