@@ -7,6 +7,7 @@ set database $::env(BUILD_DIR)/2_floorplan.odb
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
+source flow/lib/clock.tcl
 
 read_flow_sdc
 
@@ -19,6 +20,16 @@ foreach {layer adjust} $layer_adjust {
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Placement lays the hazard table out by bit while its clock is gated by
+# entry, so the registers behind one gate lie along the whole middle channel.
+# The gate is copied into each group of them, which keeps its branch short
+# and its clock close to theirs, so that its enable keeps most of the cycle.
+split_clock_gates ICG* $gate_reach
+global_connect
 
 # ----------------------------------------------------------------------------
 # Scan chains

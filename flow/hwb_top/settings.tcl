@@ -66,6 +66,9 @@ set clock_layers   M4-M7
 set place_density  0.75
 set layer_adjust   {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
 
+# Widest group of registers behind one clock gate
+set gate_reach     60.0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

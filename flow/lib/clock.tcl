@@ -69,6 +69,117 @@ proc buffer_before {iterm name master} {
 }
 
 # ============================================================================
+# Clock gates by place
+# ============================================================================
+# Registers of one gated branch in groups that fit in a square of the reach,
+# taken in order of x and then of y. Returns lists of pins.
+proc gate_groups {iterms reach} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr {round($reach * $dbu)}]
+  set rows  {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend rows [list $x $y $iterm]
+  }
+
+  set columns {}
+  set column  {}
+  foreach row [lsort -integer -index 0 $rows] {
+    if {[llength $column] > 0 && [lindex $row 0] - [lindex $column 0 0] > $limit} {
+      lappend columns $column
+      set column {}
+    }
+    lappend column $row
+  }
+  lappend columns $column
+
+  set groups {}
+  foreach column $columns {
+    set group {}
+    set first 0
+    foreach row [lsort -integer -index 1 $column] {
+      if {[llength $group] > 0 && [lindex $row 1] - $first > $limit} {
+        lappend groups $group
+        set group {}
+      }
+      if {[llength $group] == 0} {
+        set first [lindex $row 1]
+      }
+      lappend group [lindex $row 2]
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Splits every clock gate whose registers lie further apart than the reach.
+# Each further group of registers gets a copy of the gate, with the same
+# clock, enable and test enable, and each gate goes to the centre of its
+# group.
+proc split_clock_gates {pattern reach} {
+  set block  [ord::get_db_block]
+  set gates  {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+
+  set added 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    set groups [gate_groups $loads $reach]
+    if {[llength $groups] < 2} {
+      continue
+    }
+
+    set name [$gate getName]
+    set part 0
+    foreach group $groups {
+      if {$part == 0} {
+        set copy $gate
+        set net  $output
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] ${name}_part$part]
+        set net  [odb::dbNet_create $block ${name}_part${part}_gclk]
+        $net setSigType [$output getSigType]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        incr added
+      }
+      incr part
+
+      set x_sum 0
+      set y_sum 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+        if {$net ne $output} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      $copy setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  puts "clock: $added clock gate copies for branches wider than $reach um"
+  return $added
+}
+
+# ============================================================================
 # Latency
 # ============================================================================
 # Mean late arrival of the clock at a list of pin names
