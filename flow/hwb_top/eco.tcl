@@ -9,8 +9,10 @@ source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
 
+# Repair works to port budgets tightened by the margin, and the reports at
+# the end read the plain ones.
 set ::clock_tree_built 1
-read_flow_sdc
+read_flow_sdc $port_margin
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -60,6 +62,11 @@ foreach port [get_ports -quiet *] {
   }
 }
 
+# SLVT cells are free here as in the routing stage's repair on extracted
+# parasitics, which this stage follows.
+foreach vt $barred_vts {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_[string map {VT ""} $vt]]
+}
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -87,6 +94,8 @@ write_verilog $build/6_eco.v
 # ============================================================================
 # Reports
 # ============================================================================
+read_flow_sdc
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_eco.spef
 foreach corner $corners {

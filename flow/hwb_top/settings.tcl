@@ -87,6 +87,13 @@ set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root     BUFx12f_ASAP7_75t_L
 set max_skew       40
 set hold_margin    10
+
+# Each timer takes its own reference register for the port budgets, and
+# sign-off read the drain port's inputs 7 ps later than the layout's timer
+# on the routed top (signoff-11). The ECO stage repairs to port budgets
+# tightened by this margin.
+set port_margin    10
+
 set bank_clock     core_clk
 
 # Trunk from the southwest pin up the west strip to the middle channel, and

@@ -128,8 +128,9 @@ proc check_withdrawn {names} {
 # ----------------------------------------------------------------------------
 # The layout reads the functional constraints with scan_en left free, so
 # that hold repair also covers the shift paths into the scan inputs. A copy
-# without the case analysis on scan_en goes into the build folder.
-proc read_flow_sdc {} {
+# without the case analysis on scan_en goes into the build folder. A port
+# margin tightens every -max port budget of the copy by that much.
+proc read_flow_sdc {{port_margin 0}} {
   global build
   set source [open $::env(SDC_FILE)]
   set text   [read $source]
@@ -137,9 +138,13 @@ proc read_flow_sdc {} {
 
   set copy [open $build/flow.sdc w]
   foreach line [split $text \n] {
-    if {![regexp {^\s*set_case_analysis\s.*scan_en} $line]} {
-      puts $copy $line
+    if {[regexp {^\s*set_case_analysis\s.*scan_en} $line]} {
+      continue
     }
+    if {$port_margin != 0 && [regexp {^(\s*set_(?:input|output)_delay\s.*-max\s+)(\S+)(\s.*)$} $line -> head value tail]} {
+      set line "$head\[expr {$value + $port_margin}\]$tail"
+    }
+    puts $copy $line
   }
   close $copy
   read_sdc $build/flow.sdc
