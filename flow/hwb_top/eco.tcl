@@ -36,6 +36,92 @@ set before [eco_snapshot]
 
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Clock edges at the registers
+# ----------------------------------------------------------------------------
+# Sign-off holds register clock pins to 60 ps of slew at TT, which is about
+# 67 ps at SS, and the routed trees can leave a long leaf net above it (one
+# split gate branch of the table in signoff-11). The buffer or clock gate
+# that drives such a net is copied, and the copy, at the centre of the far
+# half of the registers, takes that half.
+set clock_pin_slew 60.0
+set split_nets {}
+set block [ord::get_db_block]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= $clock_pin_slew} {
+    continue
+  }
+  set net [[$block findITerm [get_full_name $pin]] getNet]
+  if {$net in $split_nets} {
+    continue
+  }
+  set driver {}
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]] || [llength $loads] < 2} {
+    continue
+  }
+
+  # Halves by the wider side of the loads, and the copy takes the one whose
+  # centre lies further from the driver
+  set rows {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend rows [list $x $y $iterm]
+  }
+  set xs   [lsort -integer [lmap row $rows {lindex $row 0}]]
+  set ys   [lsort -integer [lmap row $rows {lindex $row 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set rows [lsort -integer -index $axis $rows]
+  set half [expr {[llength $rows] / 2}]
+  lassign [$driver getLocation] driver_x driver_y
+  set far  {}
+  set gap  -1
+  foreach part [list [lrange $rows 0 [expr {$half - 1}]] [lrange $rows $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap row $part {lindex $row 0}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap row $part {lindex $row 1}]] / [llength $part]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $gap} {
+      set far $part
+      set gap $distance
+    }
+  }
+
+  set name   [$driver getName]_split
+  set copy   [odb::dbInst_create $block [$driver getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      [$copy findITerm [$mterm getName]] connect $output
+    } elseif {[$iterm getNet] ne "NULL"} {
+      [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+    }
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach row $far {
+    incr x_sum [lindex $row 0]
+    incr y_sum [lindex $row 1]
+    [lindex $row 2] disconnect
+    [lindex $row 2] connect $output
+  }
+  $copy setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  lappend split_nets $net $output
+  puts "eco: [$net getName] split, [llength $far] of [llength $loads] registers to $name"
+}
+
 # Repair may take out a port's buffer on a late path (dr_ready at the first
 # top sign-off), and every port must meet a buffer before logic. Hold repair
 # may size a port buffer to a hold buffer (HB), which still counts. The
@@ -71,7 +157,7 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set touched [eco_touched_nets $before]
-eco_destroy_wires $touched
+eco_destroy_wires [lsort -unique [concat $touched $split_nets]]
 global_route -end_incremental
 
 # ============================================================================
