@@ -490,6 +490,11 @@ east strip   18.04 um       no region. The drain output registers are placed
 south strip  25.25 um       what the aspect ratio leaves under the bank rows
 ===========  =============  ==========================================================
 
+The table gives the intent, and placement is not bound to it. It lays the
+hazard table out by bit along the middle channel between the bank rows, from
+the west strip to the vertical channel (x = 0 to 296 um in top-route-17), and
+section 8 gives the clock gates that follow from that.
+
 The outline is derived below. The strips and banks set the width, the aspect
 ratio sets the height, and the south strip takes the rest. These are the
 figures of the top floorplan in top-route-9, on the bank outline of section
@@ -565,6 +570,19 @@ top's own registers in the west strip sit next to the trunk, so their branches
 are delayed to balance with the bank sinks. The tree builder
 is bounded by the skew limit rather than left to trade skew for slack.
 ``host_clk`` drives the host side of the FIFO in the west strip only.
+
+The hazard table's clock is gated by entry, while placement lays the table
+out by bit, so the 52 registers of one entry lie along the whole middle
+channel. Behind a single gate such a branch put the gate's clock pin 290 ps
+ahead of its registers, and the entry's write enable lost that much of the
+cycle. After global placement every clock gate whose registers lie more than
+60 um apart is therefore copied into each group of them that fits a 60 um
+square, with the same clock, enable and test enable, and each gate is placed
+at the centre of its group. The top's 58 gates gained 141 copies in
+top-route-17, and the gates' clock pins then came 94 to 145 ps ahead of
+their registers at global route. The ECO stage splits a leaf net of the
+routed trees whose register pins see more than 60 ps of slew at SS, so that
+they stay under sign-off's 60 ps at TT.
 
 9. Power
 ========
