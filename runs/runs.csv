@@ -77,3 +77,16 @@ top-route-15,hwb_top,5_groute,-113.4,-13450.1,-12.4,,,,b88fafb
 top-route-15,hwb_top,5_route,-114.3,-49605.6,2.5,,0,,b88fafb
 top-route-16,hwb_top,5_groute,-120.9,-30300.4,-11.6,0,,,bbdc012
 top-route-16,hwb_top,5_route,,,,113486,,,bbdc012
+top-route-17,hwb_top,5_groute,-168.5,-20226.6,-16.9,0,,7243.6,7c2b94a
+top-route-17,hwb_top,5_route,0.8,0.0,10.1,,0,8189.8,7c2b94a
+top-eco-1,hwb_top,6_eco,0.7,0.0,10.2,,0,,7c2b94a
+top-eco-2,hwb_top,6_eco,-2.6,-2.6,10.1,,0,,7c2b94a+trial
+top-eco-3,hwb_top,6_eco,-0.5,-0.5,10.1,,0,,7c2b94a+trial
+top-route-18,hwb_top,5_groute,-162.4,-20510.9,-6.3,0,,7243.6,7c2b94a+trial
+top-route-18,hwb_top,5_route,-59.8,-5446.0,6.8,,0,8229.6,7c2b94a+trial
+top-eco-4,hwb_top,6_eco,0.8,0.0,10.2,,0,,d6dccb8
+top-eco-5,hwb_top,6_eco,0.6,0.0,4.0,,0,,d6dccb8+trial
+top-eco-6,hwb_top,6_eco,-2.2,-5.5,6.6,,0,,40c0a15
+bank-signoff-11,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,448aaf0
+top-signoff-11,hwb_top,signoff,9.5,0.0,6.0,,644,8045.9,448aaf0
+top-signoff-12,hwb_top,signoff,9.5,0.0,6.0,,644,8045.9,448aaf0

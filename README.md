@@ -20,74 +20,77 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures but the last row come from one `make signoff` of commit
-a7908f2 in a build folder that started empty (runs `bank-signoff-10` and
-`top-signoff-10`, record `runs/signoff-10.rst`). That is the RTL before the
-lookup walk fix of e9483fd. The top of the current RTL has no layout that
-meets setup, and the last row gives sign-off's timing of its routed layout
-before the ECO stage. The bench figures come from sign-off's bench and
-gate-level runs of the a7908f2 build. Run records are in `runs/`.
+value. All figures come from one `make signoff` of commit 448aaf0 in a build
+folder that started empty (runs `bank-signoff-11` and `top-signoff-11`,
+record `runs/signoff-11.rst`). The top's sign-off was run once more on the
+same folder with `--record` (`top-signoff-12`), because its figures had moved
+and the first run found no record of them. The bench figures come from
+sign-off's bench and gate-level runs of that build. Run records are in
+`runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-10, top-signoff-10 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-11, top-signoff-12 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain latency, `drain_latency_cycles` | 8 | 7 | 7 | bench, RTL and netlists |
-| core_clk setup at SS, 1.111 ns | >= 0 | +121.6 ps | +16.9 ps | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +12.7 ps (FF) | +8.3 ps (FF) | sign-off slack |
-| core_clk insertion, flat | 600 ps | 201.9 ps (SS) | 524.0 ps (SS), 333.1 ps (FF) | `make check-flat-top` |
-| core_clk skew, flat | 100 ps | 26.6 ps (SS) | 60.1 ps (SS), 52.4 ps (FF) | `make check-flat-top` |
+| core_clk setup at SS, 1.111 ns | >= 0 | +121.6 ps | +9.5 ps | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +12.7 ps (FF) | +6.0 ps (FF) | sign-off slack |
+| Clock pin slew at TT | 60 ps | | 48.0 ps | sign-off clocks |
+| core_clk insertion, flat | 600 ps | 201.9 ps (SS) | 548.4 ps (SS), 351.4 ps (FF) | `make check-flat-top` |
+| core_clk skew, flat | 100 ps | 26.6 ps (SS) | 69.4 ps (SS), 48.0 ps (FF) | `make check-flat-top` |
 | Static IR drop | bank 1 %, top 2 % | 0.55 % | 1.64 % (VDD), 1.62 % (VSS) | sign-off ir |
-| DRC | no class beyond a stock block's | 0 | 628 markers of M4.S.2, all in the kit SRAM abstract's own pin-to-stripe gaps (`scripts/check_sram_gaps.py` passes) | sign-off drc |
+| DRC | no class beyond a stock block's | 0 | 644 markers of M4.S.2, all in the kit SRAM abstract's own pin-to-stripe gaps (`scripts/check_sram_gaps.py` passes) | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
-| SLVT share | 32 % of cells | 0 % | 5 of 56,070 cells | `scripts/check_floorplan.tcl` |
+| SLVT share | 32 % of cells | 0 % | 119 of 56,737 cells (0.2 %) | `scripts/check_floorplan.tcl` |
 | Top aspect | 1.6:1 | | 458.73 x 286.74 um, 1.600:1 | check_floorplan |
 | Channels between banks | 12 um | | 12.00 um (all four) | check_floorplan |
 | Bank utilization at floorplan | 52 % | 51.8 % (189.36 x 124.74 um) | | check_floorplan |
-| Cells at synthesis | estimates 25,000 and 17,000 | 6,668 | 35,574 | sign-off size |
+| Cells at synthesis | estimates 25,000 and 17,000 | 6,668 | 35,278 | sign-off size |
 | Macros | 69 | 16 a copy | 5, with 4 bank copies | |
-| Setup and hold, current RTL (e9483fd) | >= 0 | unchanged bank | not met: setup -36.6 ps at SS (56 ends), output setup -39.6 ps, hold -33.6 ps at FF, on the routed layout before the ECO stage, which does not route clean | top-route-14, sign-off slack check alone |
 
 ## Status
 
-The design is not signed off, and the top of the current RTL is not closed.
-The bank is signed off (SIGNOFF PASS, bank-signoff-10). The lookup walk fix
-of e9483fd changed the top's netlist, and its layout (top-route-14) misses
-setup at the clock gates of the hazard table, whose gated branches now run
-along the whole middle channel. Its ECO stage does not route clean, so
-`make signoff` at the current commit stops there and no complete sign-off
-of the top was run at this RTL. Four fixes were tried and none was kept
-(record `runs/signoff-10.rst`). The miss stands in `signoff/pending` under
-`hwb_top:slack` with its figures.
+The design is not signed off. The bank is signed off (SIGNOFF PASS,
+bank-signoff-11). The top ends in SIGNOFF OPEN (top-signoff-12), with every
+check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
+a reason that starts with 'tool:'.
 
-The top of the RTL before the fix (a7908f2, top-signoff-10) ends in SIGNOFF
-OPEN, with every check passed but the DRC rule M4.S.2, which stands in
-`signoff/pending` with a reason that starts with 'tool:'. The row was tried
-again with sign-off 1.6d in top-signoff-7 to top-signoff-10 and gave the
-same 628 markers.
+The lookup walk fix of e9483fd left the top's first layout 51.4 ps short of
+setup at the hazard table's clock gates, because placement lays the table
+out by bit along the middle channel while its clock is gated by entry. Every
+clock gate whose registers lie more than 60 um apart is now copied into each
+group of them after global placement, and the routing stage meets setup and
+hold. The ECO stage repairs to port budgets 10 ps tighter than the
+constraints, with SLVT cells free, because sign-off read the drain port's
+inputs 7 ps later than the layout's timer, and it splits any register clock
+leaf net over 60 ps of slew at SS. The fixes and the trials that were
+dropped are in `runs/signoff-11.rst`.
+
+The DRC row was tried again with sign-off 1.6d in top-signoff-7 to
+top-signoff-10, which gave the same 628 markers on the layout of the RTL
+before the fix, and in top-signoff-12, which gave 644 on the current one.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
 the SRAM supply pins stood alone at the top (6,550 M4.W.3 markers in the
-first run of this build). With the pins drawn, the top's deck finds 628
-M4.S.2 markers, every one in the kit abstract's own 24 nm gap between a
+first run of this build). With the pins drawn, the top's deck finds 644
+M4.S.2 markers in top-signoff-12, every one in the kit abstract's own 24 nm gap between a
 signal pin and the supply stripe on its track. Sign-off leaves markers inside
 a black box's pins unjudged only where the level's own DEF places the black
 box, so it judges these at the top and not in the bank's own run. The own
 check `scripts/check_sram_gaps.py` (`make check-sram-gaps`) stands in: it maps
 every M4.S.2 marker of the top's run into the abstract it lies in and passes
-only if each lies in such a gap (628 of 628). The deck ran on 267 of the
+only if each lies in such a gap (644 of 644). The deck ran on 267 of the
 die's 1,334 windows.
 
-The project's own checks pass on the a7908f2 build: scan shift on every
+The project's own checks pass on the 448aaf0 build: scan shift on every
 chain, the four-state run after reset, flat timing of both levels in both
 modes at SS and FF, the floorplan and scan targets of both levels, the SRAM
 gap check and the withdrawn-SRAM check. On that build exit criterion 2
 holds, criterion 3 holds on RTL and on the final netlists, and criterion 1
-holds at the bank only. At the current RTL, criterion 3 holds on RTL, and
-the top has no final netlist to run it on.
+holds at the bank only.
 
 The RTL was frozen at commit 11e828b. It changed twice after that, each
 time for a reason from a report. For review case R16 (merge 2d59968) each
@@ -105,22 +108,20 @@ and an empty newest copy freed in the cycle of the compare ended the walk
 with a miss. The walk now judges every copy by the table as it stood at the
 lookup's first steps.
 
-The testbench (12 runs) passes on RTL and, at a7908f2, on the synthesized
-and final netlists of both levels. At the current commit it passes on RTL,
-and the top has no final netlist yet. Its `errors` run sets `+regfile_fault`, with which
+The testbench (12 runs) passes on RTL and, at 448aaf0, on the synthesized
+and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
 a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-10 all 30 mutants of the general draw were caught, and 16 of
-the 20 in control logic (80 %). 96.9 % of lines and 96.8 % of branches were
-covered. With the cases added since (power fail across packet entry, CONFIG
+In top-signoff-12 all 30 mutants of the general draw were caught, and 16 of
+the 20 in control logic (80 %), and 98.3 % of lines and 98.7 % of branches
+were covered. The cases added last (power fail across packet entry, CONFIG
 and dropped packets, host resets inside dropped packets, lookups across a
 drain end and across an empty copy's free, empty units at a drain
-acceptance, and drain requests around the last seven beats) and the current
-RTL, the landing checks at 7afe188 cover 98.3 % of lines and 98.7 % of
-branches, with the same mutant figures. Nine branches stay uncovered: four
+acceptance, and drain requests around the last seven beats) raised these
+from 96.9 % and 96.8 % in top-signoff-10. Nine branches stay uncovered: four
 in the gearbox's power-fail start, three in the sequencer's request queue,
 the age saturation and two case defaults. Four control mutants survive, because no case at the
 ports was found that tells them from the design: a drain output that takes a
@@ -154,7 +155,7 @@ control messages at a sector end showed that an open or free at the sector
 end's own edge leaves the sector poisoned and not written, which the
 specification now states. The top never sends such a message.
 
-In bank-signoff-10 all 30 mutants of the bank's draw were caught, and all 20
+In bank-signoff-11 all 30 mutants of the bank's draw were caught, and all 20
 in control logic, with lines and branches fully covered. The top-level bench
 alone, which is what binds at a release, catches 93.3 % and 90 %. It leaves
 the four mutants that the bank's testbench now catches: the lookup's busy
