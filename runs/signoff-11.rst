@@ -172,8 +172,11 @@ Mutants, all and control               100 %, 80 %         100 %, 80 %
   10 ps. The ECO's hold repair left it there after the clock net splits,
   and sign-off and flat timing both meet it.
 - The ECO works to port budgets 10 ps tighter than the constraints. The
-  margin rests on the 7 ps seen in top-eco-1 alone, and which reference
-  register the layout's timer takes for the port budgets was not read out.
+  margin rests on the 7 ps seen in top-eco-1 alone. Which reference register
+  the layout's timer took there was not read out. On the layout of 448aaf0
+  it takes ``u_drain_out.g_row[6].row_q[31]`` (504 ps at SS) and sign-off
+  takes ``u_table.g_tag[18].tag_q[31]``, so the reference moves with the
+  layout, and the layout's timer reads ``dr_req_valid`` there at +33.7 ps.
 - The top's layout depends on the routing stage's own result, which moved
   by 60 ps for a change of port budgets alone (top-route-18). A change
   before the ECO stage can therefore miss again.
