@@ -70,7 +70,9 @@ dropped are in `runs/signoff-11.rst`.
 
 The DRC row was tried again with sign-off 1.6d in top-signoff-7 to
 top-signoff-10, which gave the same 628 markers on the layout of the RTL
-before the fix, and in top-signoff-12, which gave 644 on the current one.
+before the fix, and in top-signoff-12, which gave 644 on the current one. With sign-off 1.6d
+installed again, its DRC alone gave the same 644 on the same layout
+(top-drc-13, record `runs/top-drc-13.rst`).
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -130,13 +132,19 @@ bars a new unit from the closed page (105), a bank drain handshake that stays
 ready for a cycle after taking a command (106), and a write data clock gate
 that also opens without a beat (108). Mutant 106 is the bank's mutant 102
 in bank 2, which the bank's own testbench catches (below), but the top's draw
-counts only the top-level bench. By reasoning, not by proof, mutant 105
-is equivalent: a remap clears the stream's open flag in the same step that
-marks its page remapped, and a new page clears its own flag, so the term it
-removes is never true where it is read. Copies of the RTL with each of the
-four put in by hand ran the twelve runs of the bench of that time and 94
-extra seeded runs with a hash of every output per cycle, with no
-difference.
+counts only the top-level bench. By reasoning, not by proof, each of the four
+is equivalent at the top's ports:
+
+| Mutant | Why no case at the ports can show it |
+|---|---|
+| 90 | A bank sends drain beats only for a command. The drain output counts the unit two cycles after the sequencer issues it, before its first beat, which leaves the bank four cycles after the command's handshake at the earliest, and stops counting it at its last beat, so no bank beat is valid while the count is zero. |
+| 105 | A remap clears the stream's open flag in the same step that marks its page remapped, and a new page clears its own flag, so the term it removes is never true where it is read. |
+| 106 | The sequencer sets a bank's command valid only while it is low, so it is low in the cycle after every handshake, which is the only cycle in which the mutant's ready differs. |
+| 108 | The registers behind the gate are read only in the cycle after a beat or a sector end, when they hold that beat's values in both versions, because the bank's port rules (specification, section 3.5) give a sector's 32 beats in consecutive cycles and the top keeps to them. |
+
+Copies of the RTL with each of the four put in by hand ran the twelve runs
+of the bench of that time and 94 extra seeded runs with a hash of every
+output per cycle, with no difference.
 
 The bank has a testbench of its own, `tb/hwb_bank_tb.sv`, which drives
 `hwb_bank` alone at its ports and checks it against the port rules of the
