@@ -879,6 +879,24 @@ package hwb_ref_model_pkg;
       end
     endfunction
 
+    // Acknowledged data of the sector that has not yet left on the drain port
+    function bit undrained(logic [35:0] tag, int sector);
+      logic [38:0] key;
+      key = {tag, 3'(sector)};
+      return sectors.exists(key) && sectors[key].newest_required > sectors[key].last_drained;
+    endfunction
+
+    function int undrained_sectors();
+      int n;
+      n = 0;
+      foreach (sectors[key]) begin
+        if (sectors[key].newest_required > sectors[key].last_drained) begin
+          n++;
+        end
+      end
+      return n;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Lookup
     // ------------------------------------------------------------------------

@@ -2714,9 +2714,7 @@ module hwb_tb;
     if (drained(h.tag)) begin
       report_error("long CONFIG changed the age limit");
     end
-    if (st_free_units != 6'd26) begin
-      report_error($sformatf("%0d free units with six units buffered, expected 26", st_free_units));
-    end
+    wait_free_units(26, "six units buffered");
     lookup(c.tag, 2);
     lookup(c.tag, 3);
     lookup(d.tag, 1);
@@ -3206,11 +3204,27 @@ module hwb_tb;
     end
   endtask
 
+  // Newest tag of the lookup pool with acknowledged data not yet drained
+  function automatic bit buffered_sector(output logic [35:0] tag, output int sector);
+    for (int i = lookup_pool.size() - 1; i >= 0; i--) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        if (model.undrained(lookup_pool[i], s)) begin
+          tag    = lookup_pool[i];
+          sector = s;
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_core_reset();
-    hwb_packet waiting [$];
-    hwb_packet cut;
-    hwb_packet next;
-    int        n;
+    hwb_packet   waiting [$];
+    hwb_packet   cut;
+    hwb_packet   next;
+    logic [35:0] tag;
+    int          sector;
+    int          n;
     model.strict         = 1'b0;
     dr_req_mode          = ALWAYS;
     dr_ready_mode        = RANDOM;
@@ -3239,17 +3253,25 @@ module hwb_tb;
     void'(configure(RESET_STREAM_MAP, 3, 0));
     core_wait(3000);
 
-    // During a lookup response with the fabric stalled
+    // During a lookup response with the fabric stalled. The lookup goes to a
+    // sector that the model holds acknowledged and not drained, so that it
+    // hits and its response runs 32 beats. A drain beat can still be taken
+    // at the next edge, so the sector is chosen two edges later.
     dr_ready_mode = OFF;
-    n = 0;
-    while (!(lookup_busy && lookup_beats > 4)) begin
-      if (lookup_queue.size() == 0) begin
-        lookup(lookup_pool[lookup_pool.size() - 1], 0);
-      end
-      core_wait(1);
-      if (++n > 20000) begin
-        report_error("no lookup response to reset into");
-        break;
+    core_wait(2);
+    if (!buffered_sector(tag, sector)) begin
+      report_error("no lookup response to reset into: no tag of the lookup pool holds a buffered sector");
+    end else begin
+      n = 0;
+      while (!(lookup_busy && lookup_beats > 4)) begin
+        if (lookup_queue.size() == 0) begin
+          lookup(tag, sector);
+        end
+        core_wait(1);
+        if (++n > 20000) begin
+          report_error($sformatf("no lookup response to reset into (tag %09h sector %0d)", tag, sector));
+          break;
+        end
       end
     end
     core_reset_pulse(9);
@@ -4139,7 +4161,11 @@ module hwb_tb;
   // --------------------------------------------------------------------------
 
   // Drain everything with one request at a time, so no request is left
-  // pending once the buffer is empty.
+  // pending once the buffer is empty. A request is raised only while the
+  // model holds acknowledged data that has not drained, because a request
+  // with nothing to take is never accepted and can't be withdrawn. The last
+  // entries are freed some time after their last beat, as the lookups that
+  // hold them end, so the count of free units is then only waited for.
   task automatic drain_single(int limit = 100000);
     int idle;
     int n;
@@ -4153,12 +4179,17 @@ module hwb_tb;
       if (idle > 16 && st_free_units == 6'd32) begin
         break;
       end
-      if (idle > 16) begin
+      if (idle > 16 && model.undrained_sectors() != 0) begin
         dr_req_mode = ONCE;
         idle        = 0;
       end
       if (++n > limit) begin
-        report_error("buffer not drained with single requests");
+        if (model.undrained_sectors() != 0) begin
+          report_error($sformatf("buffer not drained with single requests: %0d sectors left, %0d free units",
+                                 model.undrained_sectors(), st_free_units));
+        end else begin
+          report_error($sformatf("every unit drained, but %0d free units after %0d cycles", st_free_units, limit));
+        end
         return;
       end
     end
@@ -4270,9 +4301,7 @@ module hwb_tb;
     wait_lookups();
     expect_lookup(x, 0, 1, good.version[0]);
     expect_lookup(x, 1, 1, first.version[1]);
-    if (st_free_units != 6'd28) begin
-      report_error($sformatf("newest_copy_dropped: %0d free units, expected 28", st_free_units));
-    end
+    wait_free_units(28, "newest_copy_dropped");
     void'(configure(RESET_STREAM_MAP, 0, 0));
     drain_single();
     if (transfers_with(x) != 2) begin
@@ -4469,6 +4498,15 @@ module hwb_tb;
   // Random mix of everything but resets and power fail
   // --------------------------------------------------------------------------
 
+  localparam int RANDOM_PACKETS = 320;
+
+  function automatic int random_packets();
+    int packets;
+    packets = RANDOM_PACKETS;
+    void'($value$plusargs("packets=%d", packets));
+    return packets;
+  endfunction
+
   task automatic test_random();
     logic [35:0] pool [$];
     logic [35:0] tag;
@@ -4486,8 +4524,7 @@ module hwb_tb;
     dr_req_percent       = 30;
     dr_ready_mode        = RANDOM;
     dr_ready_percent     = 85;
-    packets              = 320;
-    void'($value$plusargs("packets=%d", packets));
+    packets              = random_packets();
 
     // Fabric stalls for 1,500 cycles in every 6,000
     traffic_on = 1'b1;
@@ -4552,6 +4589,16 @@ module hwb_tb;
   // Run
   // ==========================================================================
 
+  // The random run has 250,000 cycles for every 320 packets, and never less.
+  function automatic longint random_limit();
+    longint packets;
+    packets = random_packets();
+    if (packets < RANDOM_PACKETS) begin
+      packets = RANDOM_PACKETS;
+    end
+    return 250000 * packets / RANDOM_PACKETS;
+  endfunction
+
   initial begin : run
     real value;
     int  host_ps;
@@ -4581,13 +4628,19 @@ module hwb_tb;
     case (test_name)
       "workload":     limit_cycles = 150000;
       "merge_lookup": limit_cycles = 200000;
-      "random":       limit_cycles = 250000;
+      "random":       limit_cycles = random_limit();
       "model":        limit_cycles = 300000;
       "forced":       limit_cycles = 200000;
       "errors":       limit_cycles = 300000;
       "power_fail":   limit_cycles = 500000;
       default:        limit_cycles = 150000;
     endcase
+
+    // A host clock slower than half the core clock stretches every run in
+    // core cycles.
+    if (host_period > 2.0 * core_period) begin
+      limit_cycles = longint'(limit_cycles * host_period / (2.0 * core_period));
+    end
     fork
       begin
         wait (core_cycle >= limit_cycles);
