@@ -274,13 +274,20 @@ Condition   Rule
 ==========  ===============================================================
 ready       The page is full, units 0 to 2 are complete, and unit 3 is
             complete or has a write in progress whose mask is 0xFF.
-aged        Its age, counted in core cycles from the allocation of its first
-            unit, exceeds the age limit, and no unit has a write in progress.
+aged        Its age exceeds the age limit (see below), and no unit has a
+            write in progress.
 forced      The page was forced (section 5.3) and no unit has a write in
             progress.
 remapped    The page was closed by a change of the stream map, and no unit has
             a write in progress.
 ==========  ===============================================================
+
+The age of a page is counted in ticks of 256 core cycles from the tick in
+which its first unit was allocated, and the pages are checked one at a time
+in a scan of at most 128 cycles. A page therefore becomes aged no earlier than
+``limit`` x 256 + 1 core cycles and no later than (``limit`` + 1) x 256 + 128
+core cycles after that allocation. With the limit at 1 the window is 257 to
+640 cycles, and at the reset value of 64 it is 16,385 to 16,768 cycles.
 
 Forced pages are chosen first, then the eligible page whose first unit was
 allocated earliest. A ready page may therefore start while a full-unit write

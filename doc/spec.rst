@@ -167,6 +167,18 @@ for a slot to be read out. The drain buffer of 11 rows holds the beats in
 flight when ``dr_ready`` falls, and ``dc_hold`` stops new reads while 6 or more
 rows are used.
 
+Page ages are kept in ticks of 256 core cycles, so no page holds a counter of
+its own. The journal stores the tick of each unit's allocation beside the unit,
+and the sequencer reads the leader's tick of one live page at a time through
+the journal's port, behind appends and head reads. A live page takes three
+cycles of the scan and any other entry one, so a scan of 32 one-unit pages
+takes 96 cycles plus the cycles in which the port is busy. The scan took at
+most 79 cycles in the bench's runs (workload, random, model, journal, forced
+and merge_lookup, one seed each). A page is aged only once more whole ticks
+than the limit have passed since its leader's tick, so it is never aged early
+and is aged at most one tick and one scan late. The Meltemi-HWB interface
+specification, section 5.2, gives the bound.
+
 3.3 Lookup path
 ---------------
 
