@@ -1005,6 +1005,7 @@ package hwb_ref_model_pkg;
 
   class drain_request;
     longint     accept_cycle;
+    longint     offer_cycle;
     int         beats;
     int         beats_at_ready;
     bit         ready_seen;
@@ -1021,6 +1022,7 @@ package hwb_ref_model_pkg;
 
     function new(longint cycle);
       accept_cycle   = cycle;
+      offer_cycle    = -1;
       beats          = 0;
       beats_at_ready = 0;
       ready_seen     = 0;

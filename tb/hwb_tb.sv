@@ -171,6 +171,8 @@ module hwb_tb;
   bit           stray_drain_seen      = 1'b0;
   bit           stray_lookup_seen     = 1'b0;
   longint       last_transfer_end     = -100;
+  longint       offer_rise_cycle      = -1;
+  bit           offer_high            = 1'b0;
   int           max_latency           = 0;
   int           latency_samples       = 0;
   bit           drain_hold_seen       = 1'b0;
@@ -874,8 +876,13 @@ module hwb_tb;
           t.beats_at_ready = t.beats;
         end
       end
+      if (dr_req_ready === 1'b1 && !offer_high) begin
+        offer_rise_cycle = core_cycle;
+      end
+      offer_high = (dr_req_ready === 1'b1);
       if (dr_req_valid && dr_req_ready === 1'b1) begin
         t                = new(core_cycle);
+        t.offer_cycle    = offer_rise_cycle;
         t.after_running  = (drain_requests.size() > 0);
         t.latency_exempt = !dr_ready;
         if (drain_requests.size() > 1) begin
@@ -1184,6 +1191,68 @@ module hwb_tb;
         report_error($sformatf("transfer of tag %09h never reached unit %0d", tag, unit));
         return;
       end
+    end
+  endtask
+
+  // Aged window
+  localparam int AGE_TICK   = 256;
+  localparam int AGE_SCAN   = 128;
+  localparam int OFFER_PATH = 8;
+
+  // The allocation of a page's first unit is not seen at the ports, so it is
+  // bracketed. It is no earlier than the packet's first beat, which the
+  // command must follow into the core, and no later than the packet's
+  // acknowledgement, since a unit is allocated before its sectors are
+  // written. The window opens from the first beat and closes from the
+  // acknowledgement. A page that waits behind another transfer may be
+  // offered up to OFFER_PATH cycles after the cycle given as free_from.
+  function automatic longint age_window_closes(hwb_packet first_unit, int limit, longint free_from = 0);
+    longint closes;
+    closes = first_unit.ack_cycle + (limit + 1) * AGE_TICK + AGE_SCAN + OFFER_PATH;
+    return (free_from + OFFER_PATH > closes) ? free_from + OFFER_PATH : closes;
+  endfunction
+
+  function automatic void check_age_window(string what, hwb_packet first_unit, int limit, longint offer,
+                                           longint free_from = 0);
+    longint opens;
+    longint closes;
+    opens  = first_unit.start_cycle + limit * AGE_TICK + 1;
+    closes = age_window_closes(first_unit, limit, free_from);
+    if (first_unit.ack_cycle == NEVER || offer < 0) begin
+      report_error($sformatf("%s: aged page never offered", what));
+      return;
+    end
+    $display("age window %s: limit %0d, offered %0d cycles after the first beat (opens %0d), %0d after the %s",
+             what, limit, offer - first_unit.start_cycle, opens - first_unit.start_cycle,
+             offer - first_unit.ack_cycle, $sformatf("acknowledgement (closes %0d)", closes - first_unit.ack_cycle));
+    if (offer < opens) begin
+      report_error($sformatf("%s: aged page offered at cycle %0d, %0d cycles after its first beat, window opens at %0d",
+                             what, offer, offer - first_unit.start_cycle, opens - first_unit.start_cycle));
+    end
+    if (offer > closes) begin
+      report_error($sformatf("%s: aged page offered at cycle %0d, %0d cycles after its acknowledgement, %s %0d", what,
+                             offer, offer - first_unit.ack_cycle, "window closes at", closes - first_unit.ack_cycle));
+    end
+  endfunction
+
+  // Waits for the offer of the only eligible page, with no request pending,
+  // until the window has closed. The rise is read one edge later, once the
+  // monitor has taken it.
+  task automatic wait_aged_offer(string what, hwb_packet first_unit, int limit);
+    longint closes;
+    closes = age_window_closes(first_unit, limit);
+    while (dr_req_ready !== 1'b1 && core_cycle <= closes) begin
+      core_wait(1);
+    end
+    core_wait(1);
+    check_age_window(what, first_unit, limit, (dr_req_ready === 1'b1) ? offer_rise_cycle : -1);
+  endtask
+
+  // Waits until the core cycle lies at the given place of the 256-cycle tick,
+  // counted from a fixed cycle.
+  task automatic wait_tick_phase(longint origin, int phase);
+    while ((core_cycle - origin) % AGE_TICK != phase) begin
+      core_wait(1);
     end
   endtask
 
@@ -1519,6 +1588,9 @@ module hwb_tb;
     logic [15:0]  map;
     hwb_packet    moved [4];
     hwb_packet    returned [4];
+    int           base;
+    longint       free_from;
+    longint       origin;
     model.strict   = 1'b1;
     dr_req_mode    = ALWAYS;
     dr_ready_mode  = ALWAYS;
@@ -1533,6 +1605,7 @@ module hwb_tb;
       lookup_pool.push_back(first[s].tag);
       lookup_pool.push_back(second[s].tag);
     end
+    base = finished_transfers.size();
     wait_empty();
     for (int s = 0; s < 4; s++) begin
       check_page('{first[s].tag, second[s].tag}, 2, 8'h81, $sformatf("aged page of stream %0d", s));
@@ -1542,10 +1615,27 @@ module hwb_tb;
           report_error($sformatf("page of stream %0d drained %0d cycles after its first write, limit 512", s,
                                  t.accept_cycle - first[s].start_cycle));
         end
-        if (t.accept_cycle > first[s].start_cycle + 2 * 256 + 3000) begin
-          report_error($sformatf("aged page of stream %0d drained late", s));
+        free_from = 0;
+        foreach (finished_transfers[i]) begin
+          if (i > base && finished_transfers[i] == t) begin
+            free_from = finished_transfers[i - 1].end_cycle;
+          end
         end
+        check_age_window($sformatf("page of stream %0d", s), first[s], 2, t.offer_cycle, free_from);
       end
+    end
+
+    // One-unit pages aged with limit 4, allocated at 12 places of the tick
+    // and in each bank in turn
+    void'(configure(RESET_STREAM_MAP, 4, 0));
+    wait_acked();
+    origin = core_cycle;
+    for (int i = 0; i < 12; i++) begin
+      wait_tick_phase(origin, (i * 75) % AGE_TICK);
+      a = write(i % 4, fresh_tag(), 8'h01);
+      wait_drained(a.tag);
+      t = transfer_of(a.tag);
+      check_age_window($sformatf("one-unit page %0d", i), a, 4, (t == null) ? -1 : t.offer_cycle);
     end
 
     // A CONFIG that keeps a stream's bank leaves its page open
@@ -4214,16 +4304,16 @@ module hwb_tb;
     end
   endtask
 
-  // One-shot requests in merge_at_accept and join_at_accept rise at every
-  // cycle from the write's first beat to ACCEPT_SWEEP - 1 cycles after it.
-  // One sector reaches the FIFO in 32 cycles, so the write's command is
-  // taken inside that range.
+  // One-shot requests in merge_at_accept and join_at_accept rise in
+  // ACCEPT_SWEEP cycles in a row, counted from the write's first beat. The
+  // command reaches the page later with a slow host clock, so the first pass
+  // measures when the offer falls and the sweep ends 8 cycles after that.
   localparam int ACCEPT_SWEEP = 48;
 
   // Cycles until the offer falls after a write starts with no request
   // pending. The command met the page two edges earlier, which must lie
   // inside the swept range.
-  task automatic offer_withdrawn(string name);
+  task automatic offer_withdrawn(string name, output int sweep_first);
     int n;
     if (dr_req_ready !== 1'b1) begin
       report_error($sformatf("%s: page not offered before the write", name));
@@ -4233,9 +4323,10 @@ module hwb_tb;
       core_wait(1);
       n++;
     end
-    $display("%s: offer withdrawn %0d cycles after the first beat, requests swept over cycles 0 to %0d", name, n,
-             ACCEPT_SWEEP - 1);
-    if (n < 4 || n > ACCEPT_SWEEP - 4) begin
+    sweep_first = (n > ACCEPT_SWEEP - 8) ? n - (ACCEPT_SWEEP - 8) : 0;
+    $display("%s: offer withdrawn %0d cycles after the first beat, requests swept over cycles %0d to %0d", name, n,
+             sweep_first, sweep_first + ACCEPT_SWEEP - 1);
+    if (n < 4 || n >= 200) begin
       report_error($sformatf("%s: offer withdrawn %0d cycles after the first beat, outside the swept cycles", name, n));
     end
   endtask
@@ -4279,8 +4370,11 @@ module hwb_tb;
     hwb_packet    a;
     hwb_packet    c;
     hwb_packet    d;
+    hwb_packet    lead;
     drain_request t;
     int           base;
+    int           sweep_first;
+    longint       origin;
     model.strict         = 1'b0;
     dr_req_mode          = OFF;
     dr_ready_mode        = ALWAYS;
@@ -4325,28 +4419,33 @@ module hwb_tb;
       p = write(6, page[(k + 3) % 3], 8'(1 << ((k + 8) % 8)));
       wait_started(p);
       if (k < 0) begin
-        offer_withdrawn("merge_at_accept");
+        offer_withdrawn("merge_at_accept", sweep_first);
       end else begin
-        core_wait(k);
+        core_wait(sweep_first + k);
       end
       dr_req_mode = ONCE;
       wait_drained(page[3]);
       drain_single();
     end
 
-    // join_at_accept: an aged one-unit page and a second unit allocated as the request rises
+    // join_at_accept: an aged one-unit page and a second unit allocated as
+    // the request rises. The first unit steps through the tick, and the
+    // second is written once the page is offered.
+    origin = core_cycle;
     for (int k = -1; k < ACCEPT_SWEEP; k++) begin
       void'(configure(RESET_STREAM_MAP, 1, 0));
       fresh_tags(page, 2);
-      void'(write(7, page[0], 8'h01));
       wait_acked();
-      core_wait(400);
+      wait_tick_phase(origin, ((k + 1) * 53) % AGE_TICK);
+      lead = write(7, page[0], 8'h01);
+      wait_acked();
+      wait_aged_offer($sformatf("join_at_accept %0d", k), lead, 1);
       p = write(7, page[1], 8'h03);
       wait_started(p);
       if (k < 0) begin
-        offer_withdrawn("join_at_accept");
+        offer_withdrawn("join_at_accept", sweep_first);
       end else begin
-        core_wait(k);
+        core_wait(sweep_first + k);
       end
       dr_req_mode = ONCE;
       wait_drained(page[0]);
