@@ -2184,8 +2184,8 @@ module hwb_tb;
     end
 
     // The lookup is taken about two cycles after it is queued, and tlast
-    // enters 2 * (beats - 1) cycles after the first beat.
-    lead = 2 * (newer.beats - 1) - 7;
+    // enters beats - 1 host cycles after the first beat.
+    lead = int'((newer.beats - 1) * host_period / core_period) - 7;
     n = 0;
     while (!newer.started) begin
       core_wait(1);
