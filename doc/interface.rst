@@ -573,6 +573,15 @@ then act as a reset of both domains: the FIFO is emptied and the whole packets
 in it are lost without acknowledgement. After either reset the first beat
 accepted on the write stream must start a packet.
 
+The rules of this section hold at the clock periods of section 2, and the
+testbench's host reset run also passes with ``host_clk`` periods of 2.3 and
+2.6 ns. With a ``host_clk``
+period of 3.0 ns or more, a host reset that ends 8 to 24 ns before a core
+reset begins was seen to take the remainder of a packet as a packet of its
+own, which counts a framing error and gives an acknowledgement with id 0, and
+at 3.8 ns or more also to lose a whole packet that the core had started. A
+slower host clock is therefore not supported.
+
 11. Ordering
 ============
 
