@@ -173,8 +173,8 @@ and the sequencer reads the leader's tick of one live page at a time through
 the journal's port, behind appends and head reads. A live page takes three
 cycles of the scan and any other entry one, so a scan of 32 one-unit pages
 takes 96 cycles plus the cycles in which the port is busy. The scan took at
-most 79 cycles in the bench's runs (workload, random, model, journal, forced
-and merge_lookup, one seed each). A page is aged only once more whole ticks
+most 79 cycles in eight runs of the testbench (workload, model, journal,
+forced, merge_lookup and three of random). A page is aged only once more whole ticks
 than the limit have passed since its leader's tick, so it is never aged early
 and is aged at most one tick and one scan late. The Meltemi-HWB interface
 specification, section 5.2, gives the bound.

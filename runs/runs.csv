@@ -91,3 +91,5 @@ bank-signoff-11,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,448aaf0
 top-signoff-11,hwb_top,signoff,9.5,0.0,6.0,,644,8045.9,448aaf0
 top-signoff-12,hwb_top,signoff,9.5,0.0,6.0,,644,8045.9,448aaf0
 top-drc-13,hwb_top,drc,,,,,644,,448aaf0
+bank-signoff-12,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,448aaf0
+top-signoff-14,hwb_top,signoff,9.5,0.0,6.0,,644,8045.9,448aaf0

@@ -24,13 +24,16 @@ value. All figures come from one `make signoff` of commit 448aaf0 in a build
 folder that started empty (runs `bank-signoff-11` and `top-signoff-11`,
 record `runs/signoff-11.rst`). The top's sign-off was run once more on the
 same folder with `--record` (`top-signoff-12`), because its figures had moved
-and the first run found no record of them. The bench figures come from
-sign-off's bench and gate-level runs of that build. Run records are in
-`runs/`.
+and the first run found no record of them. Both levels were signed off
+once more on the same build folder at commit 9f2cb95, whose changes since
+448aaf0 are in the testbench, the specification and the open items alone
+(`bank-signoff-12`, `top-signoff-14`, both with `--record`). They gave the
+same verdicts and the same figures, and the bench figures come from their
+bench and gate-level runs. Run records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-11, top-signoff-12 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-12, top-signoff-14 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
@@ -53,9 +56,20 @@ sign-off's bench and gate-level runs of that build. Run records are in
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-11). The top ends in SIGNOFF OPEN (top-signoff-12), with every
+bank-signoff-12). The top ends in SIGNOFF OPEN (top-signoff-14), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
 a reason that starts with 'tool:'.
+
+A second item stands open in `signoff/pending` under the project's own key
+`reset_pair_slow_host`. With `host_clk` slower than specified (a period of
+3.0 ns or more), a host reset that ends a few nanoseconds before a core reset
+can take the rest of a packet as a packet of its own, which gives a framing
+error and an acknowledgement with id 0, and from 3.8 ns it can also lose a
+whole packet that the core had started. The testbench found it in runs with
+other clock periods (`runs/bench-seeds-1.rst`). At the specified 2.222 ns,
+and at 2.3 and 2.6 ns, the same case passes. The cause has not been traced
+to a fix, so the interface specification (section 10) excludes slower host
+clocks.
 
 The lookup walk fix of e9483fd left the top's first layout 51.4 ps short of
 setup at the hazard table's clock gates, because placement lays the table
@@ -72,7 +86,7 @@ The DRC row was tried again with sign-off 1.6d in top-signoff-7 to
 top-signoff-10, which gave the same 628 markers on the layout of the RTL
 before the fix, and in top-signoff-12, which gave 644 on the current one. With sign-off 1.6d
 installed again, its DRC alone gave the same 644 on the same layout
-(top-drc-13, record `runs/top-drc-13.rst`).
+(top-drc-13, record `runs/top-drc-13.rst`), and so did top-signoff-14.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -110,6 +124,15 @@ and an empty newest copy freed in the cycle of the compare ended the walk
 with a miss. The walk now judges every copy by the table as it stood at the
 lookup's first steps.
 
+The testbench runs were also run with other seeds and clock periods
+(`runs/bench-seeds-1.rst`): 1,000 runs of the bench of 1f79f0e and 940 of
+the bench of 7a54a2f passed. The first round found three timing assumptions
+of the bench that the specification does not support, which were removed,
+and a page age counted in ticks of 256 cycles where the interface
+specification said core cycles, which that specification now gives as a
+window that the bench checks. It also found the open item below on resets
+with a slow host clock.
+
 The testbench (12 runs) passes on RTL and, at 448aaf0, on the synthesized
 and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
@@ -117,7 +140,7 @@ a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-12 all 30 mutants of the general draw were caught, and 16 of
+In top-signoff-14, as in top-signoff-12, all 30 mutants of the general draw were caught, and 16 of
 the 20 in control logic (80 %), and 98.3 % of lines and 98.7 % of branches
 were covered. The cases added last (power fail across packet entry, CONFIG
 and dropped packets, host resets inside dropped packets, lookups across a
@@ -152,8 +175,9 @@ specification (section 3.5) with a model of every slot: drain and lookup
 data, flags and CRC, first-beat latencies, waits on pending sectors, the
 holds, the two-command drain queue, the lookup busy and ready windows, held
 outputs between beats and reset in traffic. Its four runs (directed, two
-random seeds, reset) take under 0.4 s each, and random seeds 1 to 10 and
-reset seeds 1 to 4 passed as well in direct runs of the simulator. It runs
+random seeds, reset) take under 0.4 s each, and random seeds 1 to 400,
+reset seeds 1 to 150 and directed seeds 1 to 20 passed as well in direct
+runs of the simulator (`runs/bench-seeds-1.rst`). It runs
 as an extra bench of the bank's sign-off, which counts it for coverage and
 mutants but not at a release, and in the landing checks. Its
 reset run first failed on the design, because the specification gave the
@@ -163,7 +187,7 @@ control messages at a sector end showed that an open or free at the sector
 end's own edge leaves the sector poisoned and not written, which the
 specification now states. The top never sends such a message.
 
-In bank-signoff-11 all 30 mutants of the bank's draw were caught, and all 20
+In bank-signoff-12, as in bank-signoff-11, all 30 mutants of the bank's draw were caught, and all 20
 in control logic, with lines and branches fully covered. The top-level bench
 alone, which is what binds at a release, catches 93.3 % and 90 %. It leaves
 the four mutants that the bank's testbench now catches: the lookup's busy
