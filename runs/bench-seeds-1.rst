@@ -101,8 +101,18 @@ of 600, model and remap_age at ``core_clk`` 0.8 and 2.0 ns and ``host_clk``
   reset that ends just before a core reset then takes the rest of a packet
   as a packet of its own (framing error, acknowledgement with id 0), and at
   3.8 ns and slower also loses a whole packet that the core had started. A
-  copy with the core reset pulse lengthened by 6 host cycles failed the same
-  way at 3.8 and 4.444 ns. The cause was not traced to a fix. The interface
+  trace at 3.8 ns shows the host side's view of ``core_in_reset`` still at
+  0, sampled just after the host reset ended, so ``wr_tready`` rose for one
+  cycle inside the core reset. The first beat of the next packet was taken
+  after ``core_rst_n`` had risen, and the host side then saw the core reset,
+  restarted and dropped that beat, and took the packet's second beat as a
+  packet start. The core had also started the whole packet ahead of it before
+  its reset, which the core reset then discarded as the packet in progress.
+  A copy with the core reset pulse lengthened by 6 host cycles failed the
+  same way at 3.8 and 4.444 ns, there with the beat taken inside the reset.
+  A copy with core reset pulses of 8 core cycles, the specification's
+  minimum, passed at 2.222 ns on 24 seeds with gaps of 1 to 24 ns. The cause
+  was not traced to a fix. The interface
   specification, section 10, now excludes host clocks slower than specified,
   and the case stands as ``reset_pair_slow_host`` in ``signoff/pending``.
 - At ``host_clk`` 4.444 ns the workload figures miss 256 (511.6 cycles a
