@@ -125,8 +125,9 @@ with a miss. The walk now judges every copy by the table as it stood at the
 lookup's first steps.
 
 The testbench runs were also run with other seeds and clock periods
-(`runs/bench-seeds-1.rst`): 1,000 runs of the bench of 1f79f0e and 940 of
-the bench of 7a54a2f passed. The first round found three timing assumptions
+(`runs/bench-seeds-1.rst`): 1,000 of 1,000 runs of the bench of 1f79f0e
+passed, and 940 of 960 of the bench of 7a54a2f, whose 20 failures are the
+open item below. The first round found three timing assumptions
 of the bench that the specification does not support, which were removed,
 and a page age counted in ticks of 256 cycles where the interface
 specification said core cycles, which that specification now gives as a
