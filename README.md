@@ -62,7 +62,7 @@ a reason that starts with 'tool:'.
 
 A second item stands open in `signoff/pending` under the project's own key
 `reset_pair_slow_host`. With `host_clk` slower than specified (a period of
-3.0 ns or more), a host reset that ends a few nanoseconds before a core reset
+3.0 ns or more), a host reset that ends 8 to 24 ns before a core reset
 can take the rest of a packet as a packet of its own, which gives a framing
 error and an acknowledgement with id 0, and from 3.8 ns it can also lose a
 whole packet that the core had started. The testbench found it in runs with
