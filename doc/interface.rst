@@ -57,8 +57,9 @@ at the second rising edge of its clock after the input falls and leaves it at
 the second edge after the input rises, or at the third edge when the input
 changes within an edge's setup and hold window. Registers clear at the edge
 after that, and the banks one edge later. The clock must therefore run while
-the reset is low. Each reset must be held low for at least 8 cycles of its
-own clock. A reset of both domains must hold both inputs low together for at
+the reset is low. Each reset must be held low for at least 8 cycles of each
+clock, so that the other domain sees it and drops its partial packet before
+it ends. A reset of both domains must hold both inputs low together for at
 least 8 ``host_clk`` cycles, because the FIFO pointers are reset only while
 both domains are in reset. In scan shift both clocks run at 10 ns.
 
@@ -547,11 +548,18 @@ Reset             Effect
                   not yet given are lost. ``rd_req_ready``, ``dr_req_ready``,
                   ``rd_rsp_valid``, ``dr_valid`` and ``st_ack_valid`` are low.
                   The host side sees the reset and holds ``wr_tready`` low
-                  until it sees the core out of reset. After the reset the core
-                  discards FIFO words up to the next packet start (or until
-                  the host is in reset and the FIFO is empty), so the packet
-                  that was in progress is never acknowledged and leaves no
-                  data. Whole packets still in the FIFO are processed normally.
+                  until it sees the core out of reset. The host must cut the
+                  packet that it is sending when ``core_rst_n`` falls, and any
+                  packet that it begins while ``core_rst_n`` is low. It sends
+                  no more beats of a cut packet, and its first beat after
+                  ``core_rst_n`` rises starts a packet. A cut packet is never
+                  acknowledged, and those of its sectors that were complete
+                  may be written. After the reset the core discards FIFO words
+                  up to the next packet start (or until the host is in reset
+                  and the FIFO is empty). The packets that the core had begun
+                  and not acknowledged are lost. They are at most the first
+                  three write packets not yet acknowledged, and later whole
+                  packets in the FIFO are processed normally.
 ``host_rst_n``    The host side drops its partial packet and holds ``wr_tready``
                   low. The core sees the packet end missing, abandons the
                   packet's remaining sectors and gives no acknowledgement. Its
@@ -567,20 +575,20 @@ Reset             Effect
 The FIFO pointers keep their values through a reset of one domain, so no FIFO
 word is replayed or skipped. The host side alone decides that both domains are
 in reset and clears the pointers, and the core side follows it, so the two
-sides never clear apart. A host reset that begins less than about 10 ns after
-a core reset ends can therefore still find the core in reset, and the two
-then act as a reset of both domains: the FIFO is emptied and the whole packets
+sides never clear apart. A host reset that begins less than 4 ``core_clk``
+cycles plus 2 ``host_clk`` cycles (8.9 ns at the specified clocks) after a
+core reset ends can therefore still find the core in reset, and the two then
+act as a reset of both domains: the FIFO is emptied and the whole packets
 in it are lost without acknowledgement. After either reset the first beat
 accepted on the write stream must start a packet.
 
-The rules of this section hold at the clock periods of section 2, and the
-testbench's host reset run also passes with ``host_clk`` periods of 2.3 and
-2.6 ns. With a ``host_clk``
-period of 3.0 ns or more, a host reset that ends 8 to 24 ns before a core
-reset begins was seen to take the remainder of a packet as a packet of its
-own, which counts a framing error and gives an acknowledgement with id 0, and
-at 3.8 ns or more also to lose a whole packet that the core had started. A
-slower host clock is therefore not supported.
+A core reset shorter than 8 ``host_clk`` cycles can end before the host side
+sees it (section 3). The host side can then drop the first beats of a packet
+that starts after the reset and take a later beat as a packet start, which
+counts a framing error and gives an acknowledgement with id 0. The
+testbench's reset runs pass with ``host_clk`` periods from 2.222 to 4.444 ns
+at the specified ``core_clk``, and with ``core_clk`` periods of 0.8 and 2.0 ns
+at the specified ``host_clk``.
 
 11. Ordering
 ============

@@ -275,9 +275,12 @@ module hwb_tb;
   realtime host_rst_changed = -1.0;
   realtime core_rst_rose    = -1000.0;
 
-  // A host reset that begins less than this many ns after a core reset ends
-  // may still find the core in reset and then empty the FIFO.
-  localparam real NEAR_MISS_NS = 10.0;
+  // A host reset that begins less than 4 core_clk and 2 host_clk cycles after
+  // a core reset ends may still find the core in reset and then empty the
+  // FIFO.
+  function automatic real near_miss_ns();
+    return 4.0 * core_period + 2.0 * host_period;
+  endfunction
 
   task automatic set_core_reset(logic value);
     core_rst_before  = core_rst_n;
@@ -394,13 +397,14 @@ module hwb_tb;
     end
 
     // Near-miss reset pair
-    if (host_reset_edges == 1 && (!core_level || host_rst_changed - core_rst_rose < NEAR_MISS_NS)) begin
+    if (host_reset_edges == 1 && (!core_level || host_rst_changed - core_rst_rose < near_miss_ns())) begin
       model.fifo_reset();
     end
 
     // The host keeps streaming until its logic enters reset, and the packet
-    // in flight is then cut. A core reset cuts it at once. The next accepted
-    // beat starts a packet.
+    // in flight is then cut. A core reset cuts it at once, and also a packet
+    // begun while the core reset is low. The next accepted beat starts a
+    // packet.
     cut_now = 1'b0;
     if (host_number >= 0 && host_beat > 0) begin
       if (!host_level && !core_level) begin
@@ -413,7 +417,7 @@ module hwb_tb;
         host_packet = null;
         host_number = -1;
         cut_now     = 1'b1;
-      end else if (core_reset_host_edges == 1) begin
+      end else if (core_reset_host_edges >= 1) begin
         model.cut_by_core_reset(host_packet);
         host_packet = null;
         host_number = -1;
@@ -3234,6 +3238,14 @@ module hwb_tb;
   // first cycle in which their ready may rise. The logic leaves reset at the
   // third edge after the release at the latest, and a registered ready is
   // high one edge later.
+  // A core reset alone also lasts 8 host_clk cycles, so that the host side
+  // sees it and restarts before it ends.
+  task automatic hold_core_reset();
+    while (core_reset_host_edges < 9) begin
+      core_wait(1);
+    end
+  endtask
+
   task automatic core_reset_pulse(int cycles);
     int fall;
     int rise;
@@ -3247,6 +3259,7 @@ module hwb_tb;
       lookup((lookup_pool.size() > 0) ? lookup_pool[0] : fresh_tag(), 0);
     end
     core_wait(cycles - 3);
+    hold_core_reset();
     reset_edge_wait(rise);
     set_core_reset(1'b1);
     show_reset_edge("core reset", "rises");
@@ -3273,7 +3286,8 @@ module hwb_tb;
     end
   endtask
 
-  // Eight one-sector units fill bank 0 with the fabric stopped. The ninth
+  // Eight one-sector units fill bank 0 with the fabric stopped, and a request
+  // left pending by the flush is withdrawn. The ninth
   // command waits for a slot, and the two packets behind it stay whole in the
   // FIFO while the host is held in the packet after them.
   task automatic back_up_fifo(ref hwb_packet waiting [$], output hwb_packet cut, output hwb_packet next);
@@ -3282,6 +3296,8 @@ module hwb_tb;
     void'(configure(RESET_STREAM_MAP, 0, 0));
     wait_acked();
     dr_req_mode = OFF;
+    #(core_period * 0.37);
+    dr_req_valid = 1'b0;
     waiting.delete();
     for (int i = 0; i < 11; i++) begin
       waiting.push_back(write(0, fresh_tag(), 8'h01));
@@ -3750,13 +3766,14 @@ module hwb_tb;
       after.push_back(write(1 + i % 3, fresh_tag(), 8'h03));
     end
     reset_losable = 1;
-    fifo_losable  = gap_ns > 0 && gap_ns < NEAR_MISS_NS;
+    fifo_losable  = gap_ns > 0 && gap_ns < near_miss_ns();
     if (gap_ns > 0) begin
       name = $sformatf("host reset %0d ns after a core reset", gap_ns);
       next_phases(core_phase_step, fall, rise);
       reset_edge_wait(fall);
       set_core_reset(1'b0);
       core_wait(10);
+      hold_core_reset();
       reset_edge_wait(rise);
       set_core_reset(1'b1);
       show_reset_edge("core reset", "rises");
@@ -3779,6 +3796,7 @@ module hwb_tb;
       set_core_reset(1'b0);
       show_reset_edge("core reset", "falls");
       core_wait(10);
+      hold_core_reset();
       #(core_period * 0.37);
       set_core_reset(1'b1);
     end
