@@ -172,6 +172,9 @@ module hwb_journal
   // ==========================================================================
   // The flush walks from the head in log order and offers each unit that is
   // still buffered and not draining. Freed units are skipped by index check.
+  // A dead head moves the pointer on only while no flush read is under way,
+  // because the read's result is judged against the pointer one cycle later
+  // and would otherwise skip the entry after the head unread.
   logic flush_live;
   logic flush_skip;
 
@@ -192,7 +195,7 @@ module hwb_journal
       end else if (flush_take || flush_skip) begin
         flush_ptr   <= flush_ptr + 1'b1;
         flush_known <= 1'b0;
-      end else if (advance && flush_ptr == head && !flush_known) begin
+      end else if (advance && flush_ptr == head && !flush_known && !read_flush) begin
         flush_ptr <= head + 1'b1;
       end else if (read_kind == READ_FLUSH) begin
         flush_known <= 1'b1;
