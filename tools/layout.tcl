@@ -11,6 +11,15 @@ proc layout_failing_paths {file} {
 }
 
 # ----------------------------------------------------------------------------
+# Price of repair
+# ----------------------------------------------------------------------------
+# Area that setup repair may spend for one percent of the period, and repair
+# that goes on over the ends within reach when the worst end stays missed
+proc layout_repair_price {area_per_period} {
+  set_opt_config -area_per_period $area_per_period -close_reachable 1
+}
+
+# ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 proc layout_routed_repair {hold_margin extract_args route_args} {
