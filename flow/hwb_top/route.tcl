@@ -56,6 +56,7 @@ foreach bterm [$block getBTerms] {
   $net setDoNotTouch 1
 }
 
+layout_repair_price $repair_area_per_period
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

@@ -112,6 +112,13 @@ set balance_tolerance 12.0
 # Liberty views give. The balance adds this to the bank side.
 set trunk_allowance   69.0
 
+# Setup repair on global routes stopped 205 ps short at the table's clock
+# gate enables in the build of 10a5efe, with free room of 275 % of the cell
+# area, because each further step cost more area than the default price of
+# speed allowed (1.2 % of area for 1 % of the period). Cell area is small
+# beside the macros here, so repair may spend 20 % of area for each percent.
+set repair_area_per_period 20
+
 # Skew of the top's own registers on routed wires. The banks' registers lie
 # within 35 ps of each other, and the flat limit is 100 ps.
 set routed_skew       50.0
