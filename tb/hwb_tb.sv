@@ -221,6 +221,7 @@ module hwb_tb;
   int           lookup_stall_beats    = -1;
   int           lookup_stall_left     = 0;
   int           lookups_done          = 0;
+  longint       lookup_end_cycle      = -1;
   bit           lookup_hold_seen      = 1'b0;
   logic [127:0] lookup_hold_data;
   logic         lookup_hold_last;
@@ -674,7 +675,8 @@ module hwb_tb;
     if (rd_rsp_last) begin
       model.lookup_result(lookup_tag, lookup_sector, lookup_request_cycle, core_cycle, lookup_hit, lookup_version);
       lookup_results.push_back({lookup_hit, 16'(lookup_version), lookup_sector, lookup_tag});
-      lookup_busy = 1'b0;
+      lookup_busy      = 1'b0;
+      lookup_end_cycle = core_cycle;
       lookups_done++;
     end
   endtask
@@ -4002,6 +4004,17 @@ module hwb_tb;
         fail_in_framing(kind, framing_offsets[i]);
       end
     end
+
+    // Drained head unit held by a lookup while the flush starts
+    held_earliest = 0;
+    held_latest   = 0;
+    for (int k = HELD_FIRST; k <= HELD_LAST; k++) begin
+      held_head_at_flush(k, BEATS_PER_SECTOR - 1);
+    end
+    if (held_earliest >= 0 || held_latest < HELD_PAST) begin
+      report_error($sformatf("held head sweep: freed from %0d cycles after st_flush_busy to %0d after the %s",
+                             held_earliest, held_latest, "first flush request, short of the span"));
+    end
     restart();
     void'(write(1, fresh_tag(), 8'hFF));
     wait_acked();
@@ -4261,6 +4274,157 @@ module hwb_tb;
     $display("%s: dropped packet %s, write %s", what,
              bad.acked ? string'("acknowledged") : string'("not acknowledged"),
              p.acked ? string'("acknowledged") : string'("not acknowledged"));
+    model.final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Drained head unit held by a lookup across the flush start
+  // --------------------------------------------------------------------------
+
+  // Release of the held response, in core cycles from the power fail. The
+  // entry is freed a few cycles after the release, and the sweep must free it
+  // both before st_flush_busy rises and at least HELD_PAST cycles after the
+  // first flush request is taken. As built it is freed from cycle -8 to 48,
+  // with st_flush_busy up at 4 and the first request taken at 9 to 12.
+  localparam int HELD_FIRST = -12;
+  localparam int HELD_LAST  = 44;
+  localparam int HELD_PAST  = 32;
+
+  longint held_earliest = 0;
+  longint held_latest   = 0;
+
+  // The flush must end within this many cycles of the power fail: 3 for the
+  // synchronizer, 8 from the first request to its first beat (section 6.3),
+  // BEATS_PER_UNIT for each younger unit, since the next request is taken in
+  // the last seven beats of a transfer and follows it with no idle cycle, and
+  // 32 for the flush's own start and the status registers.
+  function automatic int held_flush_bound(int units);
+    return 3 + 8 + units * BEATS_PER_UNIT + 32;
+  endfunction
+
+  // The head unit drains on a one-shot request, and a lookup of its sector 4,
+  // accepted during that transfer, stops on the given response beat, so the
+  // drained entry stays buffered. Younger units in banks 1, 2 and 0 are then
+  // acknowledged with the fabric stopped. The fabric raises its request, the
+  // power fails and the response is released at the given cycle from the
+  // power fail. Each younger unit must leave as a flush transfer of its own
+  // in allocation order, and the head unit must not be sent again.
+  task automatic held_head_at_flush(int offset, int stall_beat);
+    hwb_packet    head;
+    hwb_packet    units [$];
+    drain_request t;
+    string        what;
+    int           base;
+    int           bound;
+    int           n;
+    int           free_at_fail;
+    longint       busy_cycle;
+    longint       free_cycle;
+    longint       done_cycle;
+    restart();
+    dr_ready_mode = ALWAYS;
+    what = $sformatf("held head, response released at cycle %0d of the power fail on beat %0d", offset, stall_beat);
+
+    // Head unit, drained under a held lookup
+    head = write(0, fresh_tag(), 8'h10);
+    close_page(0);
+    wait_acked();
+    dr_req_mode = ONCE;
+    n = 0;
+    while (!(running_tag() == head.tag && running_beats() >= BEATS_PER_UNIT / 4)) begin
+      core_wait(1);
+      if (++n > 3000) begin
+        report_error($sformatf("%s: head unit never drained", what));
+        return;
+      end
+    end
+    lookup_stall_beats = stall_beat;
+    lookup_stall_left  = 1000000;
+    lookup(head.tag, 4);
+    wait_drained(head.tag, 3000);
+    core_wait(8);
+    t = transfer_of(head.tag);
+    if (!lookup_busy || t == null || lookup_request_cycle >= t.end_cycle) begin
+      report_error($sformatf("%s: lookup not held across the drain end", what));
+    end
+    if (st_free_units != 6'(UNITS - 1)) begin
+      report_error($sformatf("%s: %0d free units with the drained head held", what, st_free_units));
+    end
+
+    // Younger units, acknowledged and not drained
+    base = finished_transfers.size();
+    units.push_back(write(1, fresh_tag(), 8'h01));
+    units.push_back(write(2, fresh_tag(), 8'h80));
+    units.push_back(write(0, fresh_tag(), 8'h24));
+    wait_acked();
+    if (finished_transfers.size() != base || drain_requests.size() != 0) begin
+      report_error($sformatf("%s: a younger unit drained before the power fail", what));
+    end
+    if (st_free_units != 6'(UNITS - 1 - units.size())) begin
+      report_error($sformatf("%s: %0d free units with the head and %0d younger units buffered", what, st_free_units,
+                             units.size()));
+    end
+
+    // Request up, power fail and release
+    // Only the head can be freed before the first flush transfer ends, so the
+    // first rise of st_free_units until then dates its release.
+    bound        = held_flush_bound(units.size());
+    busy_cycle   = NEVER;
+    free_cycle   = NEVER;
+    done_cycle   = NEVER;
+    free_at_fail = st_free_units;
+    dr_req_mode  = ALWAYS;
+    for (int i = HELD_FIRST - 4; i <= bound; i++) begin
+      core_wait(1);
+      #(core_period * 0.1);
+      if (i == offset) begin
+        lookup_stall_left = 0;
+      end
+      if (i == 0) begin
+        power_fail_now();
+      end
+      if (i >= 0 && st_flush_busy === 1'b1 && busy_cycle == NEVER) begin
+        busy_cycle = core_cycle;
+      end
+      if (st_free_units > free_at_fail && free_cycle == NEVER && finished_transfers.size() == base) begin
+        free_cycle = core_cycle;
+      end
+      if (flush_done_seen) begin
+        done_cycle = core_cycle;
+        break;
+      end
+    end
+    if (done_cycle == NEVER) begin
+      report_error($sformatf("%s: st_flush_done not up %0d cycles after the power fail", what, bound));
+      wait_flush_done();
+    end
+    core_wait(20);
+    lookup_stall_left = 0;
+    wait_lookups();
+
+    // Results
+    check_flush(base, units, '1, what);
+    expect_lookup(head.tag, 4, 1, head.version[4]);
+    if (transfers_with(head.tag) != 1) begin
+      report_error($sformatf("%s: head unit sent %0d times", what, transfers_with(head.tag)));
+    end
+    if (st_flush_done !== 1'b1 || st_free_units !== 6'(UNITS)) begin
+      report_error($sformatf("%s: st_flush_done %0d with %0d free units", what, st_flush_done, st_free_units));
+    end
+    t = null;
+    for (int i = finished_transfers.size() - 1; i >= base; i--) begin
+      if (finished_transfers[i].flush) begin
+        t = finished_transfers[i];
+      end
+    end
+    if (free_cycle != NEVER && busy_cycle != NEVER && t != null) begin
+      held_earliest = (free_cycle - busy_cycle < held_earliest) ? free_cycle - busy_cycle : held_earliest;
+      held_latest   = (free_cycle - t.accept_cycle > held_latest) ? free_cycle - t.accept_cycle : held_latest;
+    end
+    $display("held head release %3d: response end %s, head freed %s, st_flush_busy %s, %s %s, done %s, %0d flushed",
+             offset, since_fail(lookup_end_cycle), since_fail(free_cycle), since_fail(busy_cycle),
+             "first flush request", (t == null) ? string'("never") : since_fail(t.accept_cycle),
+             since_fail(done_cycle), finished_transfers.size() - base);
     model.final_check();
   endtask
 
