@@ -437,6 +437,10 @@ The models leave out the following. The testbench covers each of these.
   from the newest copy to older ones over several cycles, so the timing of
   that walk against a drain end or the free of an empty newest copy is left
   to the testbench.
+* The journal's one-cycle read. The flush walk of the models reads an entry
+  and judges it in one step, so a head advance between the flush's read and
+  its judgment is left to the testbench (the held head case of the
+  ``power_fail`` run).
 * The pipeline model does not run with lookups and power fail together. The
   lookup run leaves out early packet ends and CRC discards, and the liveness
   run leaves out lookups, power fail and early packet ends, because Rumur's

@@ -214,7 +214,9 @@ interface specification gives at the ports.
   packet never wrote at its end, so no pending bit outlives its packet.
 * Each journal entry holds its unit's slot, and the table entry holds the
   journal index. The head advance and the flush take an entry as live only
-  when the two agree.
+  when the two agree. The flush pointer steps past a freed head only while
+  no flush read is under way, because a read's result is judged against the
+  pointer a cycle later and would otherwise skip the next entry unread.
 * The offered page is checked again for writes in progress and older copies,
   is locked against merges and joins until its acceptance reaches the table,
   and is never accepted twice. A command that meets the lock withdraws the

@@ -93,3 +93,12 @@ top-signoff-12,hwb_top,signoff,9.5,0.0,6.0,,644,8045.9,448aaf0
 top-drc-13,hwb_top,drc,,,,,644,,448aaf0
 bank-signoff-12,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,448aaf0
 top-signoff-14,hwb_top,signoff,9.5,0.0,6.0,,644,8045.9,448aaf0
+top-route-19,hwb_top,5_groute,-183.6,-43820.9,-12.6,0,,7285.9,10a5efe
+top-route-19,hwb_top,5_route,-121.2,-13005.1,5.6,,0,8285.0,10a5efe
+top-eco-7,hwb_top,6_eco,-42.9,-2420.4,5.5,,0,,10a5efe
+top-route-20,hwb_top,5_route,19.5,0.0,10.1,,0,8296.3,10a5efe+trial
+top-route-21,hwb_top,5_groute,-183.6,-43820.9,-12.6,0,,7285.9,6213d14
+top-route-21,hwb_top,5_route,19.5,0.0,10.1,,0,8296.3,6213d14
+top-eco-8,hwb_top,6_eco,19.1,0.0,10.2,,0,,6213d14
+bank-signoff-13,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,6213d14
+top-signoff-15,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,6213d14

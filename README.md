@@ -20,56 +20,65 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one `make signoff` of commit 448aaf0 in a build
-folder that started empty (runs `bank-signoff-11` and `top-signoff-11`,
-record `runs/signoff-11.rst`). The top's sign-off was run once more on the
-same folder with `--record` (`top-signoff-12`), because its figures had moved
-and the first run found no record of them. Both levels were signed off
-once more on the same build folder at commit 9f2cb95, whose changes since
-448aaf0 are in the testbench, the specification and the open items alone
-(`bank-signoff-12`, `top-signoff-14`, both with `--record`). They gave the
-same verdicts and the same figures, and the bench figures come from their
-bench and gate-level runs. Run records are in `runs/`.
+value. All figures come from one clean build of commit 6213d14 in a build
+folder that started empty (runs `bank-signoff-13` and `top-signoff-15`,
+record `runs/signoff-12.rst`). The top was signed off with the testbench of
+cd36fdb, which adds one testbench case and changes nothing else, and with
+`--record`, because its figures had moved. Run records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-12, top-signoff-14 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-13, top-signoff-15 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain latency, `drain_latency_cycles` | 8 | 7 | 7 | bench, RTL and netlists |
-| core_clk setup at SS, 1.111 ns | >= 0 | +121.6 ps | +9.5 ps | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +12.7 ps (FF) | +6.0 ps (FF) | sign-off slack |
-| Clock pin slew at TT | 60 ps | | 48.0 ps | sign-off clocks |
-| core_clk insertion, flat | 600 ps | 201.9 ps (SS) | 548.4 ps (SS), 351.4 ps (FF) | `make check-flat-top` |
-| core_clk skew, flat | 100 ps | 26.6 ps (SS) | 69.4 ps (SS), 48.0 ps (FF) | `make check-flat-top` |
+| core_clk setup at SS, 1.111 ns | >= 0 | +121.6 ps | +23.3 ps | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +12.7 ps (FF) | +8.8 ps (FF) | sign-off slack |
+| Clock pin slew at TT | 60 ps | | 47.3 ps | sign-off clocks |
+| core_clk insertion, flat | 600 ps | 201.9 ps (SS) | 538.2 ps (SS), 349.6 ps (FF) | `make check-flat-top` |
+| core_clk skew, flat | 100 ps | 26.6 ps (SS) | 54.0 ps (SS), 33.8 ps (FF) | `make check-flat-top` |
 | Static IR drop | bank 1 %, top 2 % | 0.55 % | 1.64 % (VDD), 1.62 % (VSS) | sign-off ir |
-| DRC | no class beyond a stock block's | 0 | 644 markers of M4.S.2, all in the kit SRAM abstract's own pin-to-stripe gaps (`scripts/check_sram_gaps.py` passes) | sign-off drc |
+| DRC | no class beyond a stock block's | 0 | 640 markers of M4.S.2, all in the kit SRAM abstract's own pin-to-stripe gaps (`scripts/check_sram_gaps.py` passes) | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
-| SLVT share | 32 % of cells | 0 % | 119 of 56,737 cells (0.2 %) | `scripts/check_floorplan.tcl` |
+| SLVT share | 32 % of cells | 0 % | 160 of 56,973 cells (0.3 %) | `scripts/check_floorplan.tcl` |
 | Top aspect | 1.6:1 | | 458.73 x 286.74 um, 1.600:1 | check_floorplan |
 | Channels between banks | 12 um | | 12.00 um (all four) | check_floorplan |
 | Bank utilization at floorplan | 52 % | 51.8 % (189.36 x 124.74 um) | | check_floorplan |
-| Cells at synthesis | estimates 25,000 and 17,000 | 6,668 | 35,278 | sign-off size |
+| Cells at synthesis | estimates 25,000 and 17,000 | 6,668 | 35,380 | sign-off size |
 | Macros | 69 | 16 a copy | 5, with 4 bank copies | |
 
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-12). The top ends in SIGNOFF OPEN (top-signoff-14), with every
+bank-signoff-13). The top ends in SIGNOFF OPEN (top-signoff-15), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
-a reason that starts with 'tool:'.
+a reason that starts with 'tool:'. It is the only open item.
 
-A second item stands open in `signoff/pending` under the project's own key
-`reset_pair_slow_host`. With `host_clk` slower than specified (a period of
-3.0 ns or more), a host reset that ends 8 to 24 ns before a core reset
-can take the rest of a packet as a packet of its own, which gives a framing
-error and an acknowledgement with id 0, and from 3.8 ns it can also lose a
-whole packet that the core had started. The testbench found it in runs with
-other clock periods (`runs/bench-seeds-1.rst`). At the specified 2.222 ns,
-and at 2.3 and 2.6 ns, the same case passes. The cause has not been traced
-to a fix, so the interface specification (section 10) excludes slower host
-clocks.
+The RTL changed once more after freeze, for a failing testbench run
+(`runs/bench-seeds-2.rst`). With `host_clk` at 3.0 ns, seed 3 of the
+power-fail run never saw `st_flush_done` rise: the oldest unit was freed in
+the cycle of the flush's first journal read, and the flush then skipped the
+next unit unread. The journal's flush pointer now steps past a freed head
+only while no flush read is under way (10a5efe). A directed case of the
+power-fail run (cd36fdb) frees a drained head unit, held by a lookup, at
+every cycle from 8 before to 48 after the power fail. On the design before
+the fix it failed at one release cycle at the specified clocks and at 3.0
+and 4.444 ns, and it passes on the fixed design.
+
+The one-gate change moved the top's layout, and its routing stage fell from
++0.8 ps to -121.2 ps at the table's clock gate enables, because setup repair
+on global routes stopped where each step cost more area than its default
+price (`runs/top-route-19.rst`). Setup repair of the top now spends up to
+20 % of area for each percent of the period (6213d14), and the routing stage
+ends at +19.5 ps and the ECO stage at +19.1 ps.
+
+The slow host clock reset case (`reset_pair_slow_host` in earlier builds)
+was a fault of the bench and of the specification, not of the design
+(`runs/bench-seeds-2.rst`). The interface specification now asks for every
+reset to last 8 cycles of each clock and for the host to cut any packet that
+it begins while `core_rst_n` is low (sections 2 and 10), and the reset runs
+pass with `host_clk` periods from 2.222 to 4.444 ns.
 
 The lookup walk fix of e9483fd left the top's first layout 51.4 ps short of
 setup at the hazard table's clock gates, because placement lays the table
@@ -84,32 +93,34 @@ dropped are in `runs/signoff-11.rst`.
 
 The DRC row was tried again with sign-off 1.6d in top-signoff-7 to
 top-signoff-10, which gave the same 628 markers on the layout of the RTL
-before the fix, and in top-signoff-12, which gave 644 on the current one. With sign-off 1.6d
+before the fix, and in top-signoff-12, which gave 644 on the layout of 448aaf0. With sign-off 1.6d
 installed again, its DRC alone gave the same 644 on the same layout
-(top-drc-13, record `runs/top-drc-13.rst`), and so did top-signoff-14.
+(top-drc-13, record `runs/top-drc-13.rst`), and so did top-signoff-14. The
+layout of 6213d14 gave 640 in top-signoff-15, with the same sign-off
+installation, and every one lies in such a gap.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
 the SRAM supply pins stood alone at the top (6,550 M4.W.3 markers in the
-first run of this build). With the pins drawn, the top's deck finds 644
-M4.S.2 markers in top-signoff-12, every one in the kit abstract's own 24 nm gap between a
+first run of this build). With the pins drawn, the top's deck finds 640
+M4.S.2 markers in top-signoff-15, every one in the kit abstract's own 24 nm gap between a
 signal pin and the supply stripe on its track. Sign-off leaves markers inside
 a black box's pins unjudged only where the level's own DEF places the black
 box, so it judges these at the top and not in the bank's own run. The own
 check `scripts/check_sram_gaps.py` (`make check-sram-gaps`) stands in: it maps
 every M4.S.2 marker of the top's run into the abstract it lies in and passes
-only if each lies in such a gap (644 of 644). The deck ran on 267 of the
+only if each lies in such a gap (640 of 640). The deck ran on 267 of the
 die's 1,334 windows.
 
-The project's own checks pass on the 448aaf0 build: scan shift on every
+The project's own checks pass on the 6213d14 build: scan shift on every
 chain, the four-state run after reset, flat timing of both levels in both
 modes at SS and FF, the floorplan and scan targets of both levels, the SRAM
 gap check and the withdrawn-SRAM check. On that build exit criterion 2
 holds, criterion 3 holds on RTL and on the final netlists, and criterion 1
 holds at the bank only.
 
-The RTL was frozen at commit 11e828b. It changed twice after that, each
-time for a reason from a report. For review case R16 (merge 2d59968) each
+The RTL was frozen at commit 11e828b. It changed four times after that,
+each time for a reason from a report or a failing testbench run. For review case R16 (merge 2d59968) each
 reset passes a two-flop synchronizer at both edges, and the host side alone
 decides a FIFO pointer clear. After top-signoff-4 (commit 8786d91) the
 sequencer registers the drain handshake itself, an issued unit's tag and
@@ -122,26 +133,32 @@ stepped past a newer copy lacking the sector read the older copy's drain
 flag a cycle late and missed where the interface specification gives a hit,
 and an empty newest copy freed in the cycle of the compare ended the walk
 with a miss. The walk now judges every copy by the table as it stood at the
-lookup's first steps.
+lookup's first steps. The fourth (10a5efe) is the journal's flush pointer
+above.
 
 The testbench runs were also run with other seeds and clock periods
 (`runs/bench-seeds-1.rst`): 1,000 of 1,000 runs of the bench of 1f79f0e
-passed, and 940 of 960 of the bench of 7a54a2f, whose 20 failures are the
-open item below. The first round found three timing assumptions
+passed, and 940 of 960 of the bench of 7a54a2f, whose 20 failures were the
+slow host clock reset case above. The first round found three timing assumptions
 of the bench that the specification does not support, which were removed,
 and a page age counted in ticks of 256 cycles where the interface
 specification said core cycles, which that specification now gives as a
-window that the bench checks. It also found the open item below on resets
-with a slow host clock.
+window that the bench checks. A second round (`runs/bench-seeds-2.rst`)
+passed every run of the reset runs from 2.222 to 4.444 ns and found the
+journal flush fault. Two misses of the bench at clocks outside the
+specification stay listed there: `power_fail` at a `core_clk` period of
+2.0 ns, where the bench's bound on a sector's write start does not hold, and
+`core_reset` at a `host_clk` period of 6.0 ns, where no buffered sector is
+left to look up.
 
-The testbench (12 runs) passes on RTL and, at 448aaf0, on the synthesized
+The testbench (12 runs) passes on RTL and, at 6213d14, on the synthesized
 and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
 a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-14, as in top-signoff-12, all 30 mutants of the general draw were caught, and 16 of
+In top-signoff-15, as in top-signoff-14, all 30 mutants of the general draw were caught, and 16 of
 the 20 in control logic (80 %), and 98.3 % of lines and 98.7 % of branches
 were covered. The cases added last (power fail across packet entry, CONFIG
 and dropped packets, host resets inside dropped packets, lookups across a
@@ -188,7 +205,7 @@ control messages at a sector end showed that an open or free at the sector
 end's own edge leaves the sector poisoned and not written, which the
 specification now states. The top never sends such a message.
 
-In bank-signoff-12, as in bank-signoff-11, all 30 mutants of the bank's draw were caught, and all 20
+In bank-signoff-13, as in bank-signoff-12, all 30 mutants of the bank's draw were caught, and all 20
 in control logic, with lines and branches fully covered. The top-level bench
 alone, which is what binds at a release, catches 93.3 % and 90 %. It leaves
 the four mutants that the bank's testbench now catches: the lookup's busy
