@@ -41,14 +41,18 @@ hold only when the chip tree delivers the clock within that window.
 3. Resets and power fail
 ========================
 
-``core_rst_n`` and ``host_rst_n`` are asserted asynchronously and released
-through synchronizers inside the block. Their release needs no order, and
-either domain may be reset alone while the other runs. The integrator must
+Both edges of ``core_rst_n`` and ``host_rst_n`` pass synchronizers of their
+own clocks inside the block. Their release needs no order, and either domain
+may be reset alone while the other runs. The integrator must
 meet the rules below.
 
 * Each clock runs while its reset is low, because the registers behind it are
   reset synchronously.
-* Each reset is held low for at least 8 cycles of its own clock.
+* Each reset is held low for at least 8 cycles of each clock, so that the
+  other domain sees it before it ends.
+* On a core reset alone the host cuts the packet that it is sending and any
+  packet that it begins while ``core_rst_n`` is low, and starts a new packet
+  after ``core_rst_n`` rises (interface specification, section 10).
 * At power-up both resets are held low together for at least 8 ``host_clk``
   cycles, so that the FIFO pointers are reset.
 * ``pf_n`` is held low for at least 3 ``core_clk`` cycles. The block keeps the
