@@ -4015,6 +4015,52 @@ module hwb_tb;
       report_error($sformatf("held head sweep: freed from %0d cycles after st_flush_busy to %0d after the %s",
                              held_earliest, held_latest, "first flush request, short of the span"));
     end
+
+    // Three dead units at the head, released on a middle beat
+    for (int k = RUN_FIRST; k <= RUN_LAST; k++) begin
+      held_run_at_flush(k, BEATS_PER_SECTOR / 2, 2, 0, 0);
+      sweep_span(window_busy, window_first_request);
+    end
+    check_span("three dead units", 2, 4);
+
+    // Head released before its first response beat
+    for (int k = BEAT0_FIRST; k <= BEAT0_LAST; k++) begin
+      held_run_at_flush(k, 0, 0, 0, 0);
+      sweep_span(window_busy, window_first_request);
+    end
+    check_span("release on beat 0", 2, 4);
+
+    // dr_ready stalls in the first flush transfer, near its start and in its
+    // last seven beats
+    for (int k = STALL_FIRST; k <= STALL_LAST; k++) begin
+      held_run_at_flush(k, BEATS_PER_SECTOR - 1, 0, 2, 6);
+      sweep_span(window_first_request, window_first_request + 16);
+    end
+    check_span("dr_ready stall at the first beats", 0, 0);
+    for (int k = TAIL_FIRST; k <= TAIL_LAST; k++) begin
+      held_run_at_flush(k, BEATS_PER_SECTOR - 1, 0, BEATS_PER_UNIT - 6, 6);
+      sweep_span(window_second_request, window_second_request);
+    end
+    check_span("dr_ready stall at the last beats", 4, 2);
+
+    // Lookup and packet holds together, then with two dead units between
+    for (int k = PAIR_FIRST; k <= PAIR_LAST; k++) begin
+      held_pair_at_flush(k, BEATS_PER_SECTOR - 1, 2);
+    end
+    if (pair_earliest > -2 || pair_latest < 2) begin
+      report_error($sformatf("lookup and packet holds sweep: frees from %0d to %0d cycles apart, short of -2 to 2",
+                             pair_earliest, pair_latest));
+    end
+    for (int k = PAIR_FIRST + 8; k <= PAIR_FIRST + 10; k++) begin
+      held_pair_at_flush(k, BEATS_PER_SECTOR - 1, 0);
+    end
+
+    // Slot of the held head taken by a waiting command
+    for (int k = REUSE_FIRST; k <= REUSE_LAST; k++) begin
+      reused_head_at_flush(k);
+      sweep_span(window_busy, window_busy);
+    end
+    check_span("slot taken again", 8, 2);
     restart();
     void'(write(1, fresh_tag(), 8'hFF));
     wait_acked();
@@ -4425,6 +4471,375 @@ module hwb_tb;
              offset, since_fail(lookup_end_cycle), since_fail(free_cycle), since_fail(busy_cycle),
              "first flush request", (t == null) ? string'("never") : since_fail(t.accept_cycle),
              since_fail(done_cycle), finished_transfers.size() - base);
+    model.final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Dead units around the flush start
+  // --------------------------------------------------------------------------
+
+  // Flush window events, in core cycles from the power fail: the
+  // st_flush_busy rise, every free of a unit that was not flushed, the first
+  // two flush requests and st_flush_done
+  longint window_busy;
+  longint window_done;
+  longint window_frees [$];
+  longint window_first_request;
+  longint window_second_request;
+
+  // Fails the power at cycle 0 and releases the held response at cycle
+  // offset. A free counts once st_free_units exceeds its value at the power
+  // fail by more than the flush transfers that have ended, since a flushed
+  // unit is freed only after its last beat. A hold that ends just after a
+  // flush transfer is therefore dated by that unit's free. dr_ready is held
+  // low for ready_low cycles once the first flush transfer has sent
+  // ready_low_at beats. The fabric raises its request at cycle request_at,
+  // or once st_flush_busy is seen when request_at is negative.
+  task automatic flush_window(int first, int offset, int bound, int base, int request_at, int ready_low_at,
+                              int ready_low);
+    int     free_at_fail;
+    int     extra;
+    int     most;
+    int     low_left;
+    bit     low_done;
+    longint flushed;
+    window_busy           = NEVER;
+    window_done           = NEVER;
+    window_first_request  = NEVER;
+    window_second_request = NEVER;
+    window_frees.delete();
+    free_at_fail = st_free_units;
+    most         = 0;
+    low_left     = 0;
+    low_done     = 1'b0;
+    for (int i = first; i <= bound; i++) begin
+      core_wait(1);
+      #(core_period * 0.1);
+      if (i == offset) begin
+        lookup_stall_left = 0;
+      end
+      if (i == 0) begin
+        power_fail_now();
+      end
+      if (i >= 0 && st_flush_busy === 1'b1 && window_busy == NEVER) begin
+        window_busy = core_cycle - pf_fall_cycle;
+      end
+      if ((request_at >= 0 && i == request_at) || (request_at < 0 && window_busy != NEVER)) begin
+        dr_req_mode = ALWAYS;
+      end
+
+      // Flush requests and the dr_ready stall
+      flushed = finished_transfers.size() - base;
+      if (i > 0) begin
+        if (window_first_request == NEVER && drain_requests.size() > 0) begin
+          window_first_request = drain_requests[0].accept_cycle - pf_fall_cycle;
+        end
+        if (window_second_request == NEVER && drain_requests.size() + flushed > 1) begin
+          window_second_request = drain_requests[drain_requests.size() - 1].accept_cycle - pf_fall_cycle;
+        end
+      end
+      if (ready_low > 0 && !low_done && flushed == 0 && running_beats() >= ready_low_at && i > 0) begin
+        low_left = ready_low;
+        low_done = 1'b1;
+      end
+      dr_ready_mode = (low_left > 0) ? OFF : ALWAYS;
+      if (low_left > 0) begin
+        low_left--;
+      end
+
+      extra = int'(st_free_units) - free_at_fail - int'(flushed);
+      while (extra > most) begin
+        window_frees.push_back(core_cycle);
+        most++;
+      end
+      if (flush_done_seen) begin
+        window_done = core_cycle - pf_fall_cycle;
+        break;
+      end
+    end
+    dr_ready_mode = ALWAYS;
+    foreach (window_frees[k]) begin
+      window_frees[k] -= pf_fall_cycle;
+    end
+  endtask
+
+  // Every unit of units leaves once as a flush transfer of its own in
+  // allocation order and last_tag may follow. The held units leave no second
+  // time, and the held lookup hits with the data written.
+  task automatic check_window(int base, hwb_packet units [$], logic [35:0] last_tag, hwb_packet held [$],
+                              hwb_packet looked, int bound, string what);
+    if (window_done == NEVER) begin
+      report_error($sformatf("%s: st_flush_done not up %0d cycles after the power fail", what, bound));
+      wait_flush_done();
+    end
+    core_wait(20);
+    lookup_stall_left = 0;
+    wait_lookups();
+    check_flush(base, units, last_tag, what);
+    foreach (held[i]) begin
+      if (transfers_with(held[i].tag) != 1) begin
+        report_error($sformatf("%s: drained unit %09h sent %0d times", what, held[i].tag,
+                               transfers_with(held[i].tag)));
+      end
+    end
+    foreach (units[i]) begin
+      if (transfers_with(units[i].tag) > 1) begin
+        report_error($sformatf("%s: unit %09h sent %0d times", what, units[i].tag, transfers_with(units[i].tag)));
+      end
+    end
+    expect_lookup(looked.tag, 4, 1, looked.version[4]);
+    if (st_flush_done !== 1'b1 || st_free_units !== 6'(UNITS)) begin
+      report_error($sformatf("%s: st_flush_done %0d with %0d free units", what, st_flush_done, st_free_units));
+    end
+  endtask
+
+  function automatic string relative(longint cycle);
+    return (cycle == NEVER) ? "never" : $sformatf("%0d", cycle);
+  endfunction
+
+  function automatic string window_text();
+    string frees;
+    frees = "";
+    foreach (window_frees[i]) begin
+      frees = {frees, $sformatf(" %0d", window_frees[i])};
+    end
+    return $sformatf("response end %s, freed at%s, st_flush_busy at %0d, flush requests at %s and %s, done at %s",
+                     since_fail(lookup_end_cycle), frees, window_busy, relative(window_first_request),
+                     relative(window_second_request), relative(window_done));
+  endfunction
+
+  // Holds a lookup of sector 4 of looked, accepted while the running
+  // transfer sends its unit number unit, on response beat stall_beat.
+  task automatic hold_in_transfer(hwb_packet looked, int unit, int stall_beat, string what);
+    int n;
+    n = 0;
+    while (!(drain_requests.size() > 0 && running_beats() >= unit * BEATS_PER_UNIT + BEATS_PER_UNIT / 4)) begin
+      core_wait(1);
+      if (++n > 6000) begin
+        report_error($sformatf("%s: unit %0d of the page never drained", what, unit));
+        return;
+      end
+    end
+    lookup_stall_beats = stall_beat;
+    lookup_stall_left  = 1000000;
+    lookup(looked.tag, 4);
+  endtask
+
+  // Release cycles of the held response, from the power fail. As built, the
+  // entry is freed 4 cycles after a release on beat 31, 44 on beat 16 and 85
+  // on beat 0. st_flush_busy rises at 4, the first flush request is taken at
+  // 9 to 18 and the second at 264 to 297.
+  localparam int RUN_FIRST   = -42;
+  localparam int RUN_LAST    = -25;
+  localparam int BEAT0_FIRST = -83;
+  localparam int BEAT0_LAST  = -66;
+  localparam int STALL_FIRST = 6;
+  localparam int STALL_LAST  = 24;
+  localparam int TAIL_FIRST  = 258;
+  localparam int TAIL_LAST   = 272;
+  localparam int PAIR_FIRST  = -2;
+  localparam int PAIR_LAST   = 10;
+  localparam int REUSE_FIRST = -10;
+  localparam int REUSE_LAST  = 4;
+
+  longint sweep_earliest = 1000000;
+  longint sweep_latest   = -1000000;
+
+  // Cycles from the packet's free to the lookup's, the lookup's being the
+  // first free after its response end
+  longint pair_earliest  = 1000000;
+  longint pair_latest    = -1000000;
+
+  task automatic sweep_span(longint from_cycle, longint to_cycle);
+    if (window_frees.size() > 0 && from_cycle != NEVER && to_cycle != NEVER) begin
+      sweep_earliest = (window_frees[0] - from_cycle < sweep_earliest) ? window_frees[0] - from_cycle : sweep_earliest;
+      sweep_latest   = (window_frees[0] - to_cycle > sweep_latest) ? window_frees[0] - to_cycle : sweep_latest;
+    end
+  endtask
+
+  task automatic check_span(string what, int lead, int lag);
+    if (sweep_earliest > -lead || sweep_latest < lag) begin
+      report_error($sformatf("%s sweep: freed from %0d to %0d cycles around the span, short of -%0d to %0d", what,
+                             sweep_earliest, sweep_latest, lead, lag));
+    end
+    sweep_earliest = 1000000;
+    sweep_latest   = -1000000;
+  endtask
+
+  // A page of stream 0 with the head and dead_behind more units drains on
+  // one request. A lookup holds the head on response beat stall_beat, and
+  // the units behind it are freed. Younger units in banks 1, 2 and 0 then
+  // wait for the flush. With ready_low set, dr_ready falls once the first
+  // flush transfer has sent ready_low_at beats.
+  task automatic held_run_at_flush(int offset, int stall_beat, int dead_behind, int ready_low_at, int ready_low);
+    hwb_packet head;
+    hwb_packet held [$];
+    hwb_packet units [$];
+    string     what;
+    int        base;
+    int        bound;
+    restart();
+    dr_ready_mode = ALWAYS;
+    what = $sformatf("held head and %0d dead units, response released at cycle %0d on beat %0d%s", dead_behind,
+                     offset, stall_beat, (ready_low > 0) ? $sformatf(", dr_ready low %0d cycles from beat %0d",
+                     ready_low, ready_low_at) : "");
+
+    // Head page
+    head = write(0, fresh_tag(), 8'h10);
+    held.push_back(head);
+    for (int i = 0; i < dead_behind; i++) begin
+      held.push_back(write(0, fresh_tag(), 8'(8'h03 << i)));
+    end
+    close_page(0);
+    wait_acked();
+    dr_req_mode = ONCE;
+    hold_in_transfer(head, 0, stall_beat, what);
+    wait_drained(head.tag, 3000);
+    core_wait(8);
+    if (!lookup_busy || st_free_units != 6'(UNITS - 1)) begin
+      report_error($sformatf("%s: lookup not held, %0d free units after the drain", what, st_free_units));
+    end
+
+    // Younger units
+    base = finished_transfers.size();
+    units.push_back(write(1, fresh_tag(), 8'h01));
+    units.push_back(write(2, fresh_tag(), 8'h80));
+    units.push_back(write(0, fresh_tag(), 8'h24));
+    wait_acked();
+    if (finished_transfers.size() != base || drain_requests.size() != 0) begin
+      report_error($sformatf("%s: a younger unit drained before the power fail", what));
+    end
+
+    // Power fail
+    // A dr_ready stall adds its own length and the 8 cycles after it in
+    // which dr_valid may stay low.
+    bound = held_flush_bound(units.size()) + ready_low + 8;
+    if (offset + BEATS_PER_SECTOR + 40 > bound) begin
+      bound = offset + BEATS_PER_SECTOR + 40;
+    end
+    flush_window(((offset < 0) ? offset : 0) - 4, offset, bound, base, 0, ready_low_at, ready_low);
+    check_window(base, units, '1, held, head, bound, what);
+    $display("%s: %s", what, window_text());
+    model.final_check();
+  endtask
+
+  // Two drained units held at once, the head by a lookup and the next by its
+  // own packet. One lookup in flight and one packet in progress are the only
+  // holds, and no unit can be allocated behind an open packet. The pair
+  // therefore ends the journal and the flush has nothing to send. The page
+  // of stream 0 drains early while its fourth unit's full write is in
+  // progress. That write has a late tlast which the host holds back, and its
+  // packet stays open until the power fail abandons it. The lookup holds
+  // unit look_unit of the page, and the other units of the page are freed.
+  task automatic held_pair_at_flush(int offset, int stall_beat, int look_unit);
+    hwb_packet page [$];
+    hwb_packet none [$];
+    string     what;
+    int        base;
+    int        bound;
+    int        lookup_free;
+    longint    apart;
+    restart();
+    dr_ready_mode = ALWAYS;
+    what = $sformatf("unit %0d held by a lookup, unit 3 by its packet, response released at cycle %0d on beat %0d",
+                     look_unit, offset, stall_beat);
+
+    // Early-drained page, its fourth packet left open
+    for (int i = 0; i < UNITS_PER_PAGE; i++) begin
+      page.push_back(write(0, fresh_tag(), 8'hFF));
+    end
+    model.set_tlast(page[3], HOST_BEATS * SECTORS + 8);
+    page[3].pause_beat   = HOST_BEATS * SECTORS + 2;
+    page[3].pause_cycles = 1000000;
+    wait_paused(page[3]);
+    dr_req_mode = ONCE;
+    hold_in_transfer(page[look_unit], look_unit, stall_beat, what);
+    wait_drained(page[3].tag, 6000);
+    core_wait(8);
+    if (!lookup_busy || st_free_units != 6'(UNITS - 2)) begin
+      report_error($sformatf("%s: lookup not held, %0d free units after the drain", what, st_free_units));
+    end
+    base = finished_transfers.size();
+
+    // Power fail
+    bound = held_flush_bound(0);
+    if (offset + BEATS_PER_SECTOR + 40 > bound) begin
+      bound = offset + BEATS_PER_SECTOR + 40;
+    end
+    flush_window(((offset < 0) ? offset : 0) - 4, offset, bound, base, 0, 0, 0);
+    check_window(base, none, '1, page, page[look_unit], bound, what);
+    if (page[3].acked) begin
+      report_error($sformatf("%s: open packet acknowledged", what));
+    end
+    if (window_frees.size() == 2) begin
+      lookup_free = (window_frees[0] > lookup_end_cycle - pf_fall_cycle) ? 0 : 1;
+      apart       = window_frees[lookup_free] - window_frees[1 - lookup_free];
+      pair_earliest = (apart < pair_earliest) ? apart : pair_earliest;
+      pair_latest   = (apart > pair_latest) ? apart : pair_latest;
+    end else begin
+      report_error($sformatf("%s: %0d frees seen, expected 2", what, window_frees.size()));
+    end
+    $display("%s: %s", what, window_text());
+    model.final_check();
+  endtask
+
+  // No write is taken once the power fail is seen, so the slot of the held
+  // head can be taken again only before that. Bank 0 is full with the head
+  // in slot 0, and the command of a younger unit waits until the head is
+  // freed and then takes its slot. Its journal entry comes last, and the
+  // head's dead entry must not send the slot's new unit out of order. The
+  // fabric asks only once st_flush_busy is seen, because the bank's forced
+  // page would otherwise leave as a normal transfer.
+  task automatic reused_head_at_flush(int offset);
+    hwb_packet head;
+    hwb_packet late;
+    hwb_packet held [$];
+    hwb_packet units [$];
+    string     what;
+    int        base;
+    int        bound;
+    restart();
+    dr_ready_mode = ALWAYS;
+    what = $sformatf("held head slot taken again, response released at cycle %0d", offset);
+
+    // Head unit in slot 0 of bank 0
+    head = write(0, fresh_tag(), 8'h10);
+    held.push_back(head);
+    close_page(0);
+    wait_acked();
+    dr_req_mode = ONCE;
+    hold_in_transfer(head, 0, BEATS_PER_SECTOR - 1, what);
+    wait_drained(head.tag, 3000);
+    core_wait(8);
+
+    // Slots 1 to 7, then a command that waits for a slot
+    base = finished_transfers.size();
+    for (int i = 1; i < SLOTS; i++) begin
+      units.push_back(write(4, fresh_tag(), 8'(1 << i)));
+    end
+    wait_acked();
+    if (!lookup_busy || st_free_units != 6'(UNITS - SLOTS)) begin
+      report_error($sformatf("%s: lookup not held, %0d free units with bank 0 full", what, st_free_units));
+    end
+    late = write(0, fresh_tag(), 8'h01);
+    wait_started(late);
+    core_wait(60);
+    if (late.acked || finished_transfers.size() != base) begin
+      report_error($sformatf("%s: command did not wait for a slot", what));
+    end
+
+    // Power fail
+    // The flush waits for the late unit's sector if its write has begun, and
+    // that takes up to BEATS_PER_SECTOR cycles and its acknowledgement.
+    bound = held_flush_bound(SLOTS) + BEATS_PER_SECTOR + 8;
+    flush_window(((offset < 0) ? offset : 0) - 4, offset, bound, base, -1, 0, 0);
+    check_window(base, units, late.tag, held, head, bound, what);
+    check_cut_packet(late, 1'b1, 1'b0, what);
+    if (transfer_of(late.tag) != null && window_frees.size() > 0 && window_frees[0] >= window_busy + 2) begin
+      report_error($sformatf("%s: unit allocated after st_flush_busy rose was flushed", what));
+    end
+    $display("%s: %s, late unit %s, flushed sectors %02h", what, window_text(),
+             late.acked ? string'("acknowledged") : string'("not acknowledged"), flushed_sectors(late.tag));
     model.final_check();
   endtask
 
@@ -4913,7 +5328,7 @@ module hwb_tb;
       "model":        limit_cycles = 300000;
       "forced":       limit_cycles = 200000;
       "errors":       limit_cycles = 300000;
-      "power_fail":   limit_cycles = 500000;
+      "power_fail":   limit_cycles = 900000;
       default:        limit_cycles = 150000;
     endcase
 
