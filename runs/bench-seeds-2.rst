@@ -115,7 +115,37 @@ The design of 5679188 passed ``power_fail`` on 120 seeds at the specified
 clocks and on 40 more at 3.0 ns, so the twelve runs alone would not have
 found the race.
 
-4. Open
+4. Flush walk cases
+-------------------
+
+Five more sweeps of the ``power_fail`` run (c0f6621) free held or dead
+units around the flush start, one core cycle per trial: a held head with two
+dead units behind it, a held response released before its first beat, a
+``dr_ready`` stall of 6 cycles in the first flush transfer (at beat 2 and at
+beat 250), a lookup hold and an open packet holding two units of an
+early-drained page, and a held head whose slot is taken by a waiting command
+around the power fail. Two units held by lookups at once cannot occur,
+because one lookup is served at a time. The table below gives the results.
+
+==============================================  =============  =============
+Sweep                                           5679188        c0f6621
+==============================================  =============  =============
+held head, response held on its last beat       fails          passes
+held head with two dead units behind it         passes         passes
+held head, response held before beat 0          fails          passes
+``dr_ready`` stall in the first flush transfer  passes         passes
+lookup hold and open packet together            fails          passes
+held head's slot taken by a waiting command     fails          passes
+==============================================  =============  =============
+
+On c0f6621 the twelve runs passed through sign-off with 19.5 s of
+simulation, and ``power_fail`` passed seeds 1 to 20 at the specified clocks
+and 1 to 10 at ``host_clk`` 3.0 ns. The sweeps date a unit's free from
+``st_free_units``, so a free just after a flush transfer's end reads as that
+transfer's free, and the response time of a held lookup after its release
+is not bounded by the specification and not checked.
+
+5. Open
 -------
 
 - ``power_fail`` at ``core_clk`` 2.0 ns fails on the bench's own bound

@@ -102,3 +102,6 @@ top-route-21,hwb_top,5_route,19.5,0.0,10.1,,0,8296.3,6213d14
 top-eco-8,hwb_top,6_eco,19.1,0.0,10.2,,0,,6213d14
 bank-signoff-13,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,6213d14
 top-signoff-15,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,6213d14
+bank-signoff-14,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,ac166dd
+top-signoff-16,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,ac166dd
+top-signoff-17,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,ac166dd

@@ -63,3 +63,17 @@ netlists, and flat timing of both levels in both modes at SS and FF.
 The full ``make signoff`` was not run in one piece on cd36fdb. The top's
 hold at FF (+8.8 ps) stays below the flow's repair margin of 10 ps, as it was
 at 448aaf0.
+
+4. One-piece run of ac166dd
+---------------------------
+
+A clean clone of ac166dd (the same layout inputs as 6213d14) ran ``make
+signoff THREADS=8`` in a build folder that started empty, in one piece. All
+six steps passed (``6 passed, 0 failed``): the bank gave SIGNOFF PASS
+(bank-signoff-14), the top SIGNOFF OPEN on the DRC row alone with its record
+check passed (top-signoff-16), and every own check passed. The routing and
+ECO figures and the sign-off figures were the same as in the build of
+6213d14. The top was then signed off once more on the same folder with the
+testbench of c0f6621, which adds the flush walk sweeps (top-signoff-17): the
+same verdict and figures, 98.3 % of lines and 98.7 % of branches, mutants
+100 % and 80 % with the same four survivors, and 19.4 s of RTL simulation.

@@ -20,15 +20,17 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one clean build of commit 6213d14 in a build
-folder that started empty (runs `bank-signoff-13` and `top-signoff-15`,
-record `runs/signoff-12.rst`). The top was signed off with the testbench of
-cd36fdb, which adds one testbench case and changes nothing else, and with
-`--record`, because its figures had moved. Run records are in `runs/`.
+value. All figures come from one `make signoff` of commit ac166dd in a build
+folder that started empty, which passed all six of its steps (runs
+`bank-signoff-14` and `top-signoff-16`, record `runs/signoff-12.rst`), and
+equal those of the first clean build of the same layout at 6213d14. The top
+was signed off once more on that folder with the testbench of c0f6621, which
+adds testbench cases alone (`top-signoff-17`), with the same verdict and
+figures. Run records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-13, top-signoff-15 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-14, top-signoff-16, top-signoff-17 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
@@ -51,7 +53,7 @@ cd36fdb, which adds one testbench case and changes nothing else, and with
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-13). The top ends in SIGNOFF OPEN (top-signoff-15), with every
+bank-signoff-14). The top ends in SIGNOFF OPEN (top-signoff-17), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
 a reason that starts with 'tool:'. It is the only open item.
 
@@ -64,7 +66,9 @@ only while no flush read is under way (10a5efe). A directed case of the
 power-fail run (cd36fdb) frees a drained head unit, held by a lookup, at
 every cycle from 8 before to 48 after the power fail. On the design before
 the fix it failed at one release cycle at the specified clocks and at 3.0
-and 4.444 ns, and it passes on the fixed design.
+and 4.444 ns, and it passes on the fixed design. Five more sweeps of the same
+run (c0f6621) free dead and held units around the flush start in other
+ways, and three of them also fail on the design before the fix.
 
 The one-gate change moved the top's layout, and its routing stage fell from
 +0.8 ps to -121.2 ps at the table's clock gate enables, because setup repair
@@ -158,7 +162,7 @@ a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-15, as in top-signoff-14, all 30 mutants of the general draw were caught, and 16 of
+In top-signoff-17, as in top-signoff-14, all 30 mutants of the general draw were caught, and 16 of
 the 20 in control logic (80 %), and 98.3 % of lines and 98.7 % of branches
 were covered. The cases added last (power fail across packet entry, CONFIG
 and dropped packets, host resets inside dropped packets, lookups across a
@@ -205,7 +209,7 @@ control messages at a sector end showed that an open or free at the sector
 end's own edge leaves the sector poisoned and not written, which the
 specification now states. The top never sends such a message.
 
-In bank-signoff-13, as in bank-signoff-12, all 30 mutants of the bank's draw were caught, and all 20
+In bank-signoff-14, as in bank-signoff-12, all 30 mutants of the bank's draw were caught, and all 20
 in control logic, with lines and branches fully covered. The top-level bench
 alone, which is what binds at a release, catches 93.3 % and 90 %. It leaves
 the four mutants that the bank's testbench now catches: the lookup's busy
