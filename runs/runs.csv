@@ -105,3 +105,5 @@ top-signoff-15,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,6213d14
 bank-signoff-14,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,ac166dd
 top-signoff-16,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,ac166dd
 top-signoff-17,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,ac166dd
+bank-signoff-15,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,6f06ce5
+top-signoff-18,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,6f06ce5

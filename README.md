@@ -20,17 +20,17 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one `make signoff` of commit ac166dd in a build
-folder that started empty, which passed all six of its steps (runs
-`bank-signoff-14` and `top-signoff-16`, record `runs/signoff-12.rst`), and
-equal those of the first clean build of the same layout at 6213d14. The top
-was signed off once more on that folder with the testbench of c0f6621, which
-adds testbench cases alone (`top-signoff-17`), with the same verdict and
-figures. Run records are in `runs/`.
+value. All figures come from one `make signoff` of commit 6f06ce5 in a build
+folder that started empty, on a newly installed build machine with the same
+tool versions, which passed all six of its steps (runs `bank-signoff-15` and
+`top-signoff-18`, record `runs/signoff-13.rst`). They equal those of the
+clean build of ac166dd on the earlier machine (`bank-signoff-14`,
+`top-signoff-16` and `top-signoff-17`, record `runs/signoff-12.rst`). Run
+records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-14, top-signoff-16, top-signoff-17 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-15, top-signoff-18 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
@@ -53,7 +53,7 @@ figures. Run records are in `runs/`.
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-14). The top ends in SIGNOFF OPEN (top-signoff-17), with every
+bank-signoff-15). The top ends in SIGNOFF OPEN (top-signoff-18), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
 a reason that starts with 'tool:'. It is the only open item.
 
@@ -101,7 +101,7 @@ before the fix, and in top-signoff-12, which gave 644 on the layout of 448aaf0. 
 installed again, its DRC alone gave the same 644 on the same layout
 (top-drc-13, record `runs/top-drc-13.rst`), and so did top-signoff-14. The
 layout of 6213d14 gave 640 in top-signoff-15, with the same sign-off
-installation, and every one lies in such a gap.
+installation, and every one lies in such a gap. On a new build machine the same layout gave the same 640 (top-signoff-18).
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -162,7 +162,7 @@ a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-17, as in top-signoff-14, all 30 mutants of the general draw were caught, and 16 of
+In top-signoff-18, as in top-signoff-17 and top-signoff-14, all 30 mutants of the general draw were caught, and 16 of
 the 20 in control logic (80 %), and 98.3 % of lines and 98.7 % of branches
 were covered. The cases added last (power fail across packet entry, CONFIG
 and dropped packets, host resets inside dropped packets, lookups across a
