@@ -3985,12 +3985,29 @@ module hwb_tb;
 
     // Power fail from 3 cycles before a packet's release to 84 after, every cycle
     for (int k = -3; k <= 84; k++) begin
-      fail_at_entry(1'b0, k);
+      fail_at_entry(1'b0, 1'b0, k);
     end
 
     // Power fail across the entry of a packet whose command waits for a slot
     foreach (slot_wait_offsets[i]) begin
-      fail_at_entry(1'b1, slot_wait_offsets[i]);
+      fail_at_entry(1'b1, 1'b0, slot_wait_offsets[i]);
+    end
+
+    // The same with a failed first sector, which the gearbox takes only after
+    // the handshake, so the command waits ahead of its first group
+    foreach (failed_first_offsets[i]) begin
+      fail_at_entry(1'b1, 1'b1, failed_first_offsets[i]);
+    end
+
+    // Power fail at every cycle around the start of a one-sector write
+    // queued behind one that got its slot late
+    behind_allocated = 0;
+    for (int k = BEHIND_FIRST; k <= BEHIND_LAST; k++) begin
+      fail_behind_late_slot(k);
+    end
+    if (behind_allocated == 0) begin
+      report_error($sformatf("late slot sweep: no power fail from %0d to %0d came between %s", BEHIND_FIRST,
+                             BEHIND_LAST, "the allocation of the write behind and its first sector"));
     end
 
     // Power fail from a CONFIG packet's release to 88 cycles after, a write behind it
@@ -4066,9 +4083,11 @@ module hwb_tb;
     wait_acked();
   endtask
 
-  int slot_wait_offsets [24] = '{-3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 24, 32, 48, 64, 80, 100, 120};
-  int config_offsets    [18] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 16, 24, 40, 56, 72, 88};
-  int framing_offsets   [9]  = '{2, 9, 20, 33, 50, 84, 100, 150, 170};
+  int slot_wait_offsets    [24] = '{-3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 24, 32, 48, 64, 80, 100,
+                                    120};
+  int failed_first_offsets [10] = '{-1, 24, 32, 36, 38, 40, 42, 44, 64, 120};
+  int config_offsets       [18] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 16, 24, 40, 56, 72, 88};
+  int framing_offsets      [9]  = '{2, 9, 20, 33, 50, 84, 100, 150, 170};
 
   // --------------------------------------------------------------------------
   // Power fail across a packet's entry
@@ -4216,9 +4235,10 @@ module hwb_tb;
 
   // Power fail at each core cycle from 3 before a two-sector packet's
   // release to 84 after it, or at chosen cycles when its command waits for a
-  // slot, with a one-sector write behind it in the FIFO. The host clock
-  // stops at the power fail in every second case.
-  task automatic fail_at_entry(bit waits, int offset);
+  // slot, with a one-sector write behind it in the FIFO. With failed_first
+  // set, sector 0 of the packet fails its host CRC. The host clock stops at
+  // the power fail in every second case.
+  task automatic fail_at_entry(bit waits, bit failed_first, int offset);
     hwb_packet units [$];
     hwb_packet p;
     hwb_packet behind;
@@ -4228,11 +4248,12 @@ module hwb_tb;
     restart();
     buffer_units(units, waits);
     stop_host = (offset % 2 != 0);
-    what      = $sformatf("power fail at cycle %0d of a packet %s%s", offset,
+    what      = $sformatf("power fail at cycle %0d of a packet %s%s%s", offset,
                           waits ? string'("waiting for a slot") : string'("taken at once"),
+                          failed_first ? string'(", sector 0 failing its CRC") : string'(""),
                           stop_host ? string'(", host clock stopped") : string'(""));
     base = finished_transfers.size();
-    p    = write(2, fresh_tag(), 8'h03);
+    p    = write(2, fresh_tag(), 8'h03, failed_first ? 8'h01 : 8'h00);
     if (waits) begin
       behind = write(3, fresh_tag(), 8'h01);
     end
@@ -4246,6 +4267,134 @@ module hwb_tb;
     $display("%s: first beat %s, sectors in %s and %s, %s, flushed sectors %02h", what, since_fail(p.start_cycle),
              since_fail(p.sector_end_core[0]), since_fail(p.sector_end_core[1]),
              p.acked ? string'("acknowledged") : string'("not acknowledged"), flushed_sectors(p.tag));
+    model.final_check();
+  endtask
+
+  // Bank 2 is full and the fabric stopped, so a one-sector write of stream 2
+  // waits for a slot, and a one-sector write of stream 3 lies whole in the
+  // FIFO behind it. One request then drains a page of bank 2, and the power
+  // fails at the given cycle from the page's beat BEHIND_LEAD before the end
+  // of its first unit. The first write takes the slot of that unit, and the
+  // one behind it is compared while the first sector streams, so a power
+  // fail before that sector ends leaves the write behind with a unit and no
+  // sector. st_free_units shows both allocations.
+  localparam int BEHIND_LEAD  = 8;
+  localparam int BEHIND_FIRST = 4;
+  localparam int BEHIND_LAST  = 40;
+
+  int behind_allocated = 0;
+
+  task automatic fail_behind_late_slot(int offset);
+    hwb_packet    units [$];
+    hwb_packet    expected [$];
+    hwb_packet    first;
+    hwb_packet    behind;
+    drain_request t;
+    string        what;
+    int           base;
+    int           full_free;
+    int           most_free;
+    int           least_free;
+    int           least_past;
+    int           ready_mode;
+    int           n;
+    bit           first_in;
+    bit           behind_in;
+    bit           behind_written;
+    bit           drained_before;
+    restart();
+    buffer_units(units, 1'b1);
+    what   = $sformatf("power fail at cycle %0d of the unit end that frees a slot for a waiting write", offset);
+    first  = write(2, fresh_tag(), 8'h01);
+    behind = write(3, fresh_tag(), 8'h01);
+    n = 0;
+    while (!behind.sent) begin
+      core_wait(1);
+      if (++n > 2000) begin
+        report_error($sformatf("%s: write behind never sent", what));
+        return;
+      end
+    end
+    core_wait(40);
+    if (first.acked) begin
+      report_error($sformatf("%s: write acknowledged with bank 2 full", what));
+    end
+
+    // A page of bank 2 drains on one request. dr_ready stays high, so that
+    // the unit end falls at the same cycle in every case.
+    full_free     = st_free_units;
+    base          = finished_transfers.size();
+    ready_mode    = dr_ready_mode;
+    dr_ready_mode = ALWAYS;
+    dr_req_mode   = ONCE;
+    n = 0;
+    while (running_beats() < BEATS_PER_UNIT - BEHIND_LEAD) begin
+      core_wait(1);
+      n++;
+      if (n > 5000) begin
+        report_error($sformatf("%s: no page of the full bank drained", what));
+        return;
+      end
+    end
+
+    // Power fail, watching the allocations. The entry of the first unit is
+    // freed a few cycles after its last beat, and the free and the next
+    // allocation can meet in one cycle, so st_free_units may never rise.
+    most_free  = full_free;
+    least_free = full_free;
+    least_past = full_free;
+    for (int c = 0; c < offset + 40; c++) begin
+      if (c == offset) begin
+        power_fail_now();
+      end
+      core_wait(1);
+      if (st_free_units > most_free) begin
+        most_free  = st_free_units;
+        least_past = st_free_units;
+      end
+      least_free = (st_free_units < least_free) ? st_free_units : least_free;
+      least_past = (st_free_units < least_past) ? st_free_units : least_past;
+    end
+    dr_req_mode   = ALWAYS;
+    wait_flush_done();
+    dr_ready_mode = ready_mode;
+
+    // Flush of the units left, then the two writes as far as they came
+    t = finished_transfers[base];
+    if (t.flush) begin
+      report_error($sformatf("%s: drain before the power fail is a flush transfer", what));
+    end
+    foreach (units[i]) begin
+      drained_before = 1'b0;
+      foreach (t.unit_tags[k]) begin
+        drained_before |= t.unit_tags[k] == units[i].tag;
+      end
+      if (!drained_before) begin
+        expected.push_back(units[i]);
+      end
+    end
+    first_in  = least_past <= full_free;
+    behind_in = least_free < full_free;
+    if (first_in) begin
+      expected.push_back(first);
+    end
+    check_flush(base + 1, expected, behind.tag, what);
+    check_cut_packet(first, first_in, first_in, {what, ", waiting write"});
+    check_cut_packet(behind, behind_in, 1'b0, {what, ", write behind"});
+    behind_written = transfer_of(behind.tag) != null;
+    if ((behind_written || behind.acked) && !first.acked) begin
+      report_error($sformatf("%s: write behind %s, the write ahead of it not acknowledged", what,
+                             behind_written ? string'("flushed") : string'("acknowledged")));
+    end
+    if (behind_in && !behind_written) begin
+      behind_allocated++;
+    end
+    $display("%s: waiting write %s%s, write behind %s%s%s, least free units %0d", what,
+             first_in ? string'("allocated") : string'("not allocated"),
+             first.acked ? string'(" and acknowledged") : string'(""),
+             behind_in ? string'("allocated") : string'("not allocated"),
+             behind_written ? string'(" and flushed") : string'(""),
+             behind.acked ? string'(" and acknowledged") : string'(""), least_free);
     model.final_check();
   endtask
 
