@@ -88,4 +88,16 @@ transfer that has at most seven beats (eight with a beat in the same cycle)
 still to send, and both counts are updated at the same edge as the
 sequencer's queue. A unit not yet issued still has all of its 256 beats to
 send, so no request can be taken while the queue holds one. This was found
-by reasoning on the RTL and was not tried in simulation.
+by reasoning on the RTL, not by proof. The back-to-back request sweep, with
+11 request delays and stalls of ``dr_ready``, did not reach them, and
+neither did a trial with leading pages of two to five units, which was not
+kept because its own pairing check did not allow for a page split in two.
+
+5. Unchecked
+------------
+
+The late-slot sweep reads both allocations from ``st_free_units``, so it
+assumes that nothing else allocates or frees a unit in the 40 cycles after
+the power fail, which holds in its setup. On its early exits, each of which
+reports an error first, it does not restore the ``dr_ready`` setting. The
+mutant draw and the netlist runs of the bench were not part of this record.

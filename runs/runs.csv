@@ -107,3 +107,17 @@ top-signoff-16,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,ac166dd
 top-signoff-17,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,ac166dd
 bank-signoff-15,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,6f06ce5
 top-signoff-18,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,6f06ce5
+bank-signoff-16,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,fd3e353
+top-signoff-19,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,fd3e353
+bank-drc-17,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-18,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-19,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-20,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-21,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-22,hwb_bank,drc,,,,,0,,fd3e353
+top-drc-20,hwb_top,drc,,,,,556,,fd3e353
+top-drc-21,hwb_top,drc,,,,,448,,fd3e353
+top-drc-22,hwb_top,drc,,,,,566,,fd3e353
+top-drc-23,hwb_top,drc,,,,,610,,fd3e353
+top-drc-24,hwb_top,drc,,,,,552,,fd3e353
+top-bench-25,hwb_top,bench,,,,,,,4870862
