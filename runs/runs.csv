@@ -121,3 +121,5 @@ top-drc-22,hwb_top,drc,,,,,566,,fd3e353
 top-drc-23,hwb_top,drc,,,,,610,,fd3e353
 top-drc-24,hwb_top,drc,,,,,552,,fd3e353
 top-bench-25,hwb_top,bench,,,,,,,4870862
+bank-signoff-23,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,4870862
+top-signoff-26,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,4870862

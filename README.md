@@ -20,17 +20,17 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one `make signoff` of commit 6f06ce5 in a build
-folder that started empty, on a newly installed build machine with the same
-tool versions, which passed all six of its steps (runs `bank-signoff-15` and
-`top-signoff-18`, record `runs/signoff-13.rst`). They equal those of the
-clean build of ac166dd on the earlier machine (`bank-signoff-14`,
-`top-signoff-16` and `top-signoff-17`, record `runs/signoff-12.rst`). Run
-records are in `runs/`.
+value. All figures come from one `make signoff` of commit 4870862 on a
+fresh clone, which passed all six of its steps (runs `bank-signoff-23` and
+`top-signoff-26`, record `runs/signoff-14.rst`). Its layouts equal those of
+the clean build of fd3e353 in the project folder (`bank-signoff-16` and
+`top-signoff-19`), and every figure but the top's coverage equals those of
+the clean builds of 6f06ce5 and ac166dd on earlier machines. Run records
+are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-15, top-signoff-18 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-23, top-signoff-26 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
@@ -53,7 +53,7 @@ records are in `runs/`.
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-15). The top ends in SIGNOFF OPEN (top-signoff-18), with every
+bank-signoff-23). The top ends in SIGNOFF OPEN (top-signoff-26), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
 a reason that starts with 'tool:'. It is the only open item.
 
@@ -101,7 +101,9 @@ before the fix, and in top-signoff-12, which gave 644 on the layout of 448aaf0. 
 installed again, its DRC alone gave the same 644 on the same layout
 (top-drc-13, record `runs/top-drc-13.rst`), and so did top-signoff-14. The
 layout of 6213d14 gave 640 in top-signoff-15, with the same sign-off
-installation, and every one lies in such a gap. On a new build machine the same layout gave the same 640 (top-signoff-18).
+installation, and every one lies in such a gap. On two later build
+machines the same layout gave the same 640 (top-signoff-18, top-signoff-19
+and top-signoff-26).
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -113,10 +115,14 @@ a black box's pins unjudged only where the level's own DEF places the black
 box, so it judges these at the top and not in the bank's own run. The own
 check `scripts/check_sram_gaps.py` (`make check-sram-gaps`) stands in: it maps
 every M4.S.2 marker of the top's run into the abstract it lies in and passes
-only if each lies in such a gap (640 of 640). The deck ran on 267 of the
-die's 1,334 windows.
+only if each lies in such a gap (640 of 640). The deck runs on a sample of
+each die's 10 um windows, 267 of the top's 1,334 and 50 of the bank's 247.
+Five other draws of the top's layout and six of the bank's
+(`runs/drc-draws-1.rst`) found the same rule alone at the top, in 448 to 610
+markers a draw, every one in such a gap, and nothing at the bank. With the
+overlaps, about half of each die has been through the deck.
 
-The project's own checks pass on the 6213d14 build: scan shift on every
+The project's own checks pass on the build of 4870862: scan shift on every
 chain, the four-state run after reset, flat timing of both levels in both
 modes at SS and FF, the floorplan and scan targets of both levels, the SRAM
 gap check and the withdrawn-SRAM check. On that build exit criterion 2
@@ -155,22 +161,30 @@ specification stay listed there: `power_fail` at a `core_clk` period of
 `core_reset` at a `host_clk` period of 6.0 ns, where no buffered sector is
 left to look up.
 
-The testbench (12 runs) passes on RTL and, at 6213d14, on the synthesized
+The testbench (12 runs) passes on RTL and, at 4870862, on the synthesized
 and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
 a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-18, as in top-signoff-17 and top-signoff-14, all 30 mutants of the general draw were caught, and 16 of
-the 20 in control logic (80 %), and 98.3 % of lines and 98.7 % of branches
-were covered. The cases added last (power fail across packet entry, CONFIG
-and dropped packets, host resets inside dropped packets, lookups across a
-drain end and across an empty copy's free, empty units at a drain
-acceptance, and drain requests around the last seven beats) raised these
-from 96.9 % and 96.8 % in top-signoff-10. Nine branches stay uncovered: four
-in the gearbox's power-fail start, three in the sequencer's request queue,
-the age saturation and two case defaults. Four control mutants survive, because no case at the
+In top-signoff-26, the clean build of the present bench, as in top-bench-25,
+all 30 mutants of the general draw were caught, and 16 of the 20 in control
+logic (80 %), and 99.0 % of lines and 99.1 % of branches were covered. The
+cases added before (power fail across packet entry, CONFIG and dropped
+packets, host resets inside dropped packets, lookups across a drain end and
+across an empty copy's free, empty units at a drain acceptance, and drain
+requests around the last seven beats) had raised these from 96.9 % and
+96.8 % in top-signoff-10 to 98.3 % and 98.7 % in top-signoff-19. Two
+power-fail sweeps at the start of a write packet then reached the gearbox's
+three branches for a power fail that comes after a command is presented or
+accepted and before its first sector is taken (`runs/bench-coverage-1.rst`).
+Six branches stay uncovered. Three are in the sequencer's transfer queue,
+which by reasoning, not by proof, no request can reach, because the drain
+port takes a request only once the leading transfer has no unit left to
+issue. The others are the saturation of a page's age stamp, which no run
+lasts long enough to reach, and two case defaults for state codes that the
+design never loads. Four control mutants survive, because no case at the
 ports was found that tells them from the design: a drain output that takes a
 bank's beats as valid with no unit outstanding (90), a remap that no longer
 bars a new unit from the closed page (105), a bank drain handshake that stays
