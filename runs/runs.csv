@@ -123,3 +123,9 @@ top-drc-24,hwb_top,drc,,,,,552,,fd3e353
 top-bench-25,hwb_top,bench,,,,,,,4870862
 bank-signoff-23,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,4870862
 top-signoff-26,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,4870862
+bank-drc-24,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-25,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-26,hwb_bank,drc,,,,,0,,fd3e353
+top-drc-27,hwb_top,drc,,,,,574,,fd3e353
+top-drc-28,hwb_top,drc,,,,,598,,fd3e353
+top-drc-29,hwb_top,drc,,,,,448,,fd3e353

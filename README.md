@@ -117,10 +117,10 @@ check `scripts/check_sram_gaps.py` (`make check-sram-gaps`) stands in: it maps
 every M4.S.2 marker of the top's run into the abstract it lies in and passes
 only if each lies in such a gap (640 of 640). The deck runs on a sample of
 each die's 10 um windows, 267 of the top's 1,334 and 50 of the bank's 247.
-Five other draws of the top's layout and six of the bank's
+Eight other draws of the top's layout and nine of the bank's
 (`runs/drc-draws-1.rst`) found the same rule alone at the top, in 448 to 610
 markers a draw, every one in such a gap, and nothing at the bank. With the
-overlaps, about half of each die has been through the deck.
+overlaps, about 62 % of each die has been through the deck.
 
 The project's own checks pass on the build of 4870862: scan shift on every
 chain, the four-state run after reset, flat timing of both levels in both
