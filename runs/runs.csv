@@ -129,3 +129,13 @@ bank-drc-26,hwb_bank,drc,,,,,0,,fd3e353
 top-drc-27,hwb_top,drc,,,,,574,,fd3e353
 top-drc-28,hwb_top,drc,,,,,598,,fd3e353
 top-drc-29,hwb_top,drc,,,,,448,,fd3e353
+bank-signoff-27,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,1dfa2c2
+top-signoff-30,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,1dfa2c2
+bank-drc-28,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-29,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-30,hwb_bank,drc,,,,,0,,fd3e353
+bank-drc-31,hwb_bank,drc,,,,,0,,fd3e353
+top-drc-31,hwb_top,drc,,,,,426,,fd3e353
+top-drc-32,hwb_top,drc,,,,,510,,fd3e353
+top-drc-33,hwb_top,drc,,,,,512,,fd3e353
+top-drc-34,hwb_top,drc,,,,,532,,fd3e353

@@ -20,27 +20,28 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one `make signoff` of commit 4870862 on a
-fresh clone, which passed all six of its steps (runs `bank-signoff-23` and
-`top-signoff-26`, record `runs/signoff-14.rst`). Its layouts equal those of
-the clean build of fd3e353 in the project folder (`bank-signoff-16` and
-`top-signoff-19`), and every figure but the top's coverage equals those of
-the clean builds of 6f06ce5 and ac166dd on earlier machines. Run records
-are in `runs/`.
+value. All figures come from one `make signoff` of commit 1dfa2c2 on a
+fresh clone beside the locked limits, which passed all six of its steps
+(runs `bank-signoff-27` and `top-signoff-30`, record `runs/signoff-15.rst`).
+Its layouts equal those of the clean builds of 4870862 and fd3e353
+(`runs/signoff-14.rst`), and every figure equals those of the build of
+4870862. A figure marked as an estimate rests on the typical-only timing
+views of the SRAMs or on the SRAM power that the limits give (section
+"Limits of the checks" below). Run records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-23, top-signoff-26 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-27, top-signoff-30 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain latency, `drain_latency_cycles` | 8 | 7 | 7 | bench, RTL and netlists |
 | core_clk setup at SS, 1.111 ns | >= 0 | +121.6 ps | +23.3 ps | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +12.7 ps (FF) | +8.8 ps (FF) | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +12.7 ps (FF), an estimate, because the path ends at an SRAM data pin | +8.8 ps (FF) | sign-off slack |
 | Clock pin slew at TT | 60 ps | | 47.3 ps | sign-off clocks |
 | core_clk insertion, flat | 600 ps | 201.9 ps (SS) | 538.2 ps (SS), 349.6 ps (FF) | `make check-flat-top` |
 | core_clk skew, flat | 100 ps | 26.6 ps (SS) | 54.0 ps (SS), 33.8 ps (FF) | `make check-flat-top` |
-| Static IR drop | bank 1 %, top 2 % | 0.55 % | 1.64 % (VDD), 1.62 % (VSS) | sign-off ir |
+| Static IR drop, estimates | bank 1 %, top 2 % | 0.55 % | 1.64 % (VDD), 1.62 % (VSS) | sign-off ir |
 | DRC | no class beyond a stock block's | 0 | 640 markers of M4.S.2, all in the kit SRAM abstract's own pin-to-stripe gaps (`scripts/check_sram_gaps.py` passes) | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
 | SLVT share | 32 % of cells | 0 % | 160 of 56,973 cells (0.3 %) | `scripts/check_floorplan.tcl` |
@@ -53,7 +54,7 @@ are in `runs/`.
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-23). The top ends in SIGNOFF OPEN (top-signoff-26), with every
+bank-signoff-27). The top ends in SIGNOFF OPEN (top-signoff-30), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
 a reason that starts with 'tool:'. It is the only open item.
 
@@ -103,7 +104,8 @@ installed again, its DRC alone gave the same 644 on the same layout
 layout of 6213d14 gave 640 in top-signoff-15, with the same sign-off
 installation, and every one lies in such a gap. On two later build
 machines the same layout gave the same 640 (top-signoff-18, top-signoff-19
-and top-signoff-26).
+and top-signoff-26), and so did top-signoff-30, with sign-off 1.6d still
+installed.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -117,12 +119,13 @@ check `scripts/check_sram_gaps.py` (`make check-sram-gaps`) stands in: it maps
 every M4.S.2 marker of the top's run into the abstract it lies in and passes
 only if each lies in such a gap (640 of 640). The deck runs on a sample of
 each die's 10 um windows, 267 of the top's 1,334 and 50 of the bank's 247.
-Eight other draws of the top's layout and nine of the bank's
-(`runs/drc-draws-1.rst`) found the same rule alone at the top, in 448 to 610
-markers a draw, every one in such a gap, and nothing at the bank. With the
-overlaps, about 62 % of each die has been through the deck.
+Twelve other draws of the top's layout and thirteen of the bank's
+(`runs/drc-draws-1.rst`, `runs/drc-draws-2.rst`) found the same rule alone at
+the top, in 426 to 610 markers a draw, every one in such a gap, and nothing
+at the bank. With the overlaps, about 72 % of the top and 69 % of the bank
+have been through the deck.
 
-The project's own checks pass on the build of 4870862: scan shift on every
+The project's own checks pass on the build of 1dfa2c2: scan shift on every
 chain, the four-state run after reset, flat timing of both levels in both
 modes at SS and FF, the floorplan and scan targets of both levels, the SRAM
 gap check and the withdrawn-SRAM check. On that build exit criterion 2
@@ -161,14 +164,14 @@ specification stay listed there: `power_fail` at a `core_clk` period of
 `core_reset` at a `host_clk` period of 6.0 ns, where no buffered sector is
 left to look up.
 
-The testbench (12 runs) passes on RTL and, at 4870862, on the synthesized
+The testbench (12 runs) passes on RTL and, at 1dfa2c2, on the synthesized
 and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
 a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-26, the clean build of the present bench, as in top-bench-25,
+In top-signoff-30, as in top-signoff-26 and top-bench-25,
 all 30 mutants of the general draw were caught, and 16 of the 20 in control
 logic (80 %), and 99.0 % of lines and 99.1 % of branches were covered. The
 cases added before (power fail across packet entry, CONFIG and dropped
@@ -238,6 +241,21 @@ undefined.
 The Murphi models of the ordering protocol pass (`make model`, outside CI). The scan shift simulation
 passes on every chain of both levels, and the four-state simulation leaves
 no control output unknown after reset.
+
+## Limits of the checks
+
+Sign-off states in its notes what each check estimated or left out. The
+table below gives those of bank-signoff-27 and top-signoff-30, which are the
+same as in the earlier clean builds.
+
+| Check | What it estimated or left out |
+|---|---|
+| Timing | The SRAM timing views are typical only, so paths that touch an SRAM are estimates. The worst setup paths of both levels and the top's worst hold paths touch none, and the bank's worst hold path at FF ends at an SRAM data pin. The top times the banks through their Liberty views. One set of RC rules serves the slow and the fast corner. |
+| Equivalence of RTL and netlist | Compared with `scan_en` low, without the scan outputs. 96 of the bank's 4,931 compare points (the drain CRC state) and 102 of the top's 28,169 (the write FIFO's CRC check terms) rest on 20,000 random cycles, not on a proof. |
+| Power and IR drop | Each SRAM counts with the power that the limits give, so both are estimates. Activity comes from the workload run without cell delays, so glitch power is left out. The IR check is static, with ideal supplies at the listed source points. |
+| DRC | The deck runs on a sample of 10 um windows. The SRAMs have no layout and are drawn as their LEF pins. The kit has no antenna rules. |
+| LVS | The kit has no LVS deck. Metal and vias of the GDS are traced to the cells' pins and no device is extracted. The top traces the bank to its pins only. |
+| Crossings | Structure only. Gray coding, pulse widths and data stability are left to the bench, and crossings inside `fakeregfile_64x64` are not seen. The shift mode is not searched. |
 
 ## Building and checking
 
