@@ -618,15 +618,26 @@ package hwb_ref_model_pkg;
     // Acknowledgement
     // ------------------------------------------------------------------------
 
+    // A lost version is no longer required, so newest_required falls back to
+    // the newest version still required above the core reset.
     function void drop_packet(hwb_packet p);
       sector_history h;
+      int            v;
       p.dropped = 1;
       if (p.drop_is_bad) begin
         for (int s = 0; s < SECTORS; s++) begin
           if (p.mask[s] && p.opcode == OP_WRITE) begin
             h = history(p.tag, s);
-            if (h.kind[p.version[s] - 1] == GOOD) begin
-              h.kind[p.version[s] - 1] = BAD;
+            v = p.version[s];
+            if (h.kind[v - 1] == GOOD) begin
+              h.kind[v - 1]     = BAD;
+              h.required[v - 1] = 0;
+              if (v == h.newest_required) begin
+                while (v > h.dead_floor && !h.required[v - 1]) begin
+                  v--;
+                end
+                h.newest_required = (v > h.dead_floor) ? v : 0;
+              end
             end
           end
         end

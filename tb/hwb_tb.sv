@@ -387,7 +387,11 @@ module hwb_tb;
       end
       if (host_beat == p.beats - 1) begin
         model.packet_sent(p, core_cycle);
-        if (!host_level) begin
+        // A reset of both domains empties the design, so a packet that ends
+        // in it is cut by the core reset even when its last beat was taken.
+        if (!host_level && !core_level) begin
+          model.cut_by_core_reset(p);
+        end else if (!host_level) begin
           model.sent_in_reset_window(p, host_reset_fall);
         end
         host_packet = null;
