@@ -20,18 +20,19 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one `make signoff` of commit 1dfa2c2 on a
+value. All figures come from one `make signoff` of commit 50841e2 on a
 fresh clone beside the locked limits, which passed all six of its steps
-(runs `bank-signoff-27` and `top-signoff-30`, record `runs/signoff-15.rst`).
-Its layouts equal those of the clean builds of 4870862 and fd3e353
-(`runs/signoff-14.rst`), and every figure equals those of the build of
-4870862. A figure marked as an estimate rests on the typical-only timing
-views of the SRAMs or on the SRAM power that the limits give (section
-"Limits of the checks" below). Run records are in `runs/`.
+(runs `bank-signoff-32` and `top-signoff-35`, record `runs/signoff-16.rst`).
+Its layouts equal those of the clean builds of 1dfa2c2, 4870862 and fd3e353
+(`runs/signoff-15.rst`, `runs/signoff-14.rst`), and every figure but the
+simulation time equals those of the build of 1dfa2c2. A figure marked as
+an estimate rests on the typical-only timing views of the SRAMs or on the
+SRAM power that the limits give (section "Limits of the checks" below). Run
+records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-27, top-signoff-30 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-32, top-signoff-35 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
@@ -54,7 +55,7 @@ views of the SRAMs or on the SRAM power that the limits give (section
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-27). The top ends in SIGNOFF OPEN (top-signoff-30), with every
+bank-signoff-32). The top ends in SIGNOFF OPEN (top-signoff-35), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
 a reason that starts with 'tool:'. It is the only open item.
 
@@ -104,8 +105,8 @@ installed again, its DRC alone gave the same 644 on the same layout
 layout of 6213d14 gave 640 in top-signoff-15, with the same sign-off
 installation, and every one lies in such a gap. On two later build
 machines the same layout gave the same 640 (top-signoff-18, top-signoff-19
-and top-signoff-26), and so did top-signoff-30, with sign-off 1.6d still
-installed.
+and top-signoff-26), and so did top-signoff-30 and top-signoff-35, with
+sign-off 1.6d still installed.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -125,7 +126,7 @@ the top, in 426 to 610 markers a draw, every one in such a gap, and nothing
 at the bank. With the overlaps, about 72 % of the top and 69 % of the bank
 have been through the deck.
 
-The project's own checks pass on the build of 1dfa2c2: scan shift on every
+The project's own checks pass on the build of 50841e2: scan shift on every
 chain, the four-state run after reset, flat timing of both levels in both
 modes at SS and FF, the floorplan and scan targets of both levels, the SRAM
 gap check and the withdrawn-SRAM check. On that build exit criterion 2
@@ -162,16 +163,22 @@ journal flush fault. Two misses of the bench at clocks outside the
 specification stay listed there: `power_fail` at a `core_clk` period of
 2.0 ns, where the bench's bound on a sector's write start does not hold, and
 `core_reset` at a `host_clk` period of 6.0 ns, where no buffered sector is
-left to look up.
+left to look up. A third round (`runs/bench-seeds-3.rst`) ran 5,060 runs of
+the bench of 1dfa2c2 at new seeds, at the specified clocks, with `host_clk`
+at 3.0, 3.8 and 4.444 ns and with `core_clk` at 0.8 and 2.0 ns. Two
+`core_reset` runs at 3.8 ns failed on a fault of the bench. A packet whose
+last beat was taken while both resets were low was expected to keep its
+early sectors, although a reset of both domains empties the design. With
+the bench of 50841e2 all 5,060 runs pass.
 
-The testbench (12 runs) passes on RTL and, at 1dfa2c2, on the synthesized
+The testbench (12 runs) passes on RTL and, at 50841e2, on the synthesized
 and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
 a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-30, as in top-signoff-26 and top-bench-25,
+In top-signoff-35, as in top-signoff-30, top-signoff-26 and top-bench-25,
 all 30 mutants of the general draw were caught, and 16 of the 20 in control
 logic (80 %), and 99.0 % of lines and 99.1 % of branches were covered. The
 cases added before (power fail across packet entry, CONFIG and dropped
@@ -245,13 +252,13 @@ no control output unknown after reset.
 ## Limits of the checks
 
 Sign-off states in its notes what each check estimated or left out. The
-table below gives those of bank-signoff-27 and top-signoff-30, which are the
+table below gives those of bank-signoff-32 and top-signoff-35, which are the
 same as in the earlier clean builds.
 
 | Check | What it estimated or left out |
 |---|---|
 | Timing | The SRAM timing views are typical only, so paths that touch an SRAM are estimates. The worst setup paths of both levels and the top's worst hold paths touch none, and the bank's worst hold path at FF ends at an SRAM data pin. The top times the banks through their Liberty views. One set of RC rules serves the slow and the fast corner. |
-| Equivalence of RTL and netlist | Compared with `scan_en` low, without the scan outputs. 96 of the bank's 4,931 compare points (the drain CRC state) and 102 of the top's 28,169 (the write FIFO's CRC check terms) rest on 20,000 random cycles, not on a proof. |
+| Equivalence of RTL and netlist | Compared with `scan_en` low, without the scan outputs. 96 of the bank's 4,931 compare points (the drain CRC state) and 102 of the top's 28,169 (the write FIFO's CRC check terms) rest on 20,000 random cycles, not on a proof. The landing checks prove the bank's placed netlist equivalent to its RTL, with `scan_en` low (`tools/README.rst`). |
 | Power and IR drop | Each SRAM counts with the power that the limits give, so both are estimates. Activity comes from the workload run without cell delays, so glitch power is left out. The IR check is static, with ideal supplies at the listed source points. |
 | DRC | The deck runs on a sample of 10 um windows. The SRAMs have no layout and are drawn as their LEF pins. The kit has no antenna rules. |
 | LVS | The kit has no LVS deck. Metal and vias of the GDS are traced to the cells' pins and no device is extracted. The top traces the bank to its pins only. |
