@@ -141,3 +141,5 @@ top-drc-33,hwb_top,drc,,,,,512,,fd3e353
 top-drc-34,hwb_top,drc,,,,,532,,fd3e353
 bank-signoff-32,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,50841e2
 top-signoff-35,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,50841e2
+bank-signoff-33,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,2aef871
+top-signoff-36,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,2aef871

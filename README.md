@@ -20,19 +20,20 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one `make signoff` of commit 50841e2 on a
-fresh clone beside the locked limits, which passed all six of its steps
-(runs `bank-signoff-32` and `top-signoff-35`, record `runs/signoff-16.rst`).
-Its layouts equal those of the clean builds of 1dfa2c2, 4870862 and fd3e353
-(`runs/signoff-15.rst`, `runs/signoff-14.rst`), and every figure but the
-simulation time equals those of the build of 1dfa2c2. A figure marked as
+value. All figures come from one `make signoff` of commit 2aef871 on a
+fresh clone beside the locked limits, on a new build machine, which passed
+all six of its steps (runs `bank-signoff-33` and `top-signoff-36`, record
+`runs/signoff-17.rst`). They equal those of the build of 50841e2
+(`runs/signoff-16.rst`), the simulation time excepted.
+The layouts of 50841e2 equal those of the clean builds of 1dfa2c2, 4870862
+and fd3e353 (`runs/signoff-15.rst`, `runs/signoff-14.rst`). A figure marked as
 an estimate rests on the typical-only timing views of the SRAMs or on the
 SRAM power that the limits give (section "Limits of the checks" below). Run
 records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-32, top-signoff-35 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-33, top-signoff-36 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
@@ -55,7 +56,7 @@ records are in `runs/`.
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-32). The top ends in SIGNOFF OPEN (top-signoff-35), with every
+bank-signoff-33). The top ends in SIGNOFF OPEN (top-signoff-36), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
 a reason that starts with 'tool:'. It is the only open item.
 
@@ -106,7 +107,7 @@ layout of 6213d14 gave 640 in top-signoff-15, with the same sign-off
 installation, and every one lies in such a gap. On two later build
 machines the same layout gave the same 640 (top-signoff-18, top-signoff-19
 and top-signoff-26), and so did top-signoff-30 and top-signoff-35, with
-sign-off 1.6d still installed.
+sign-off 1.6d still installed, and top-signoff-36 on a third new machine.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -126,7 +127,7 @@ the top, in 426 to 610 markers a draw, every one in such a gap, and nothing
 at the bank. With the overlaps, about 72 % of the top and 69 % of the bank
 have been through the deck.
 
-The project's own checks pass on the build of 50841e2: scan shift on every
+The project's own checks pass on the build of 2aef871: scan shift on every
 chain, the four-state run after reset, flat timing of both levels in both
 modes at SS and FF, the floorplan and scan targets of both levels, the SRAM
 gap check and the withdrawn-SRAM check. On that build exit criterion 2
@@ -171,14 +172,15 @@ last beat was taken while both resets were low was expected to keep its
 early sectors, although a reset of both domains empties the design. With
 the bench of 50841e2 all 5,060 runs pass.
 
-The testbench (12 runs) passes on RTL and, at 50841e2, on the synthesized
+The testbench (12 runs) passes on RTL and, at 2aef871, on the synthesized
 and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
 a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-35, as in top-signoff-30, top-signoff-26 and top-bench-25,
+In top-signoff-36, as in top-signoff-35, top-signoff-30, top-signoff-26 and
+top-bench-25,
 all 30 mutants of the general draw were caught, and 16 of the 20 in control
 logic (80 %), and 99.0 % of lines and 99.1 % of branches were covered. The
 cases added before (power fail across packet entry, CONFIG and dropped
@@ -252,7 +254,7 @@ no control output unknown after reset.
 ## Limits of the checks
 
 Sign-off states in its notes what each check estimated or left out. The
-table below gives those of bank-signoff-32 and top-signoff-35, which are the
+table below gives those of bank-signoff-33 and top-signoff-36, which are the
 same as in the earlier clean builds.
 
 | Check | What it estimated or left out |
