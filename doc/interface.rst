@@ -558,8 +558,9 @@ Reset             Effect
                   up to the next packet start (or until the host is in reset
                   and the FIFO is empty). The packets that the core had begun
                   and not acknowledged are lost. They are at most the first
-                  three write packets not yet acknowledged, and later whole
-                  packets in the FIFO are processed normally.
+                  three write packets that are not yet acknowledged and were
+                  not lost in an earlier reset, and later whole packets in
+                  the FIFO are processed normally.
 ``host_rst_n``    The host side drops its partial packet and holds ``wr_tready``
                   low. The core sees the packet end missing, abandons the
                   packet's remaining sectors and gives no acknowledgement. Its
@@ -586,9 +587,10 @@ A core reset shorter than 8 ``host_clk`` cycles can end before the host side
 sees it (section 3). The host side can then drop the first beats of a packet
 that starts after the reset and take a later beat as a packet start, which
 counts a framing error and gives an acknowledgement with id 0. The
-testbench's reset runs pass with ``host_clk`` periods from 2.222 to 4.444 ns
-at the specified ``core_clk``, and with ``core_clk`` periods of 0.8 and 2.0 ns
-at the specified ``host_clk``.
+testbench's reset runs pass with ``host_clk`` periods from 2.222 to 6.0 ns
+at the specified ``core_clk``, with ``core_clk`` periods of 0.8 and 2.0 ns at
+the specified ``host_clk``, and with ``core_clk`` periods from 0.95 to 2.5 ns
+and ``host_clk`` at twice that period.
 
 11. Ordering
 ============

@@ -756,16 +756,18 @@ package hwb_ref_model_pkg;
         end
         h.last_drained_end = cycle;
       end
+      // A packet that an earlier reset may have lost stays outstanding until
+      // the next acknowledgement, so it is not counted among the losable.
       begun = 0;
       foreach (outstanding[i]) begin
         if (losable >= 0 && begun >= losable) begin
           break;
         end
-        outstanding[i].droppable   = 1;
-        outstanding[i].drop_is_bad = 1;
-        if (outstanding[i].carries_sectors()) begin
+        if (outstanding[i].carries_sectors() && !outstanding[i].drop_is_bad) begin
           begun++;
         end
+        outstanding[i].droppable   = 1;
+        outstanding[i].drop_is_bad = 1;
       end
       crc_acked      = 0;
       frame_acked    = 0;

@@ -3371,6 +3371,14 @@ module hwb_tb;
     // at the next edge, so the sector is chosen two edges later.
     dr_ready_mode = OFF;
     core_wait(2);
+
+    // With a slow host_clk a page can age and drain before the next packet
+    // ends, so wait for an acknowledged sector to be buffered.
+    n = 0;
+    while (!buffered_sector(tag, sector) && n < 20000) begin
+      core_wait(1);
+      n++;
+    end
     if (!buffered_sector(tag, sector)) begin
       report_error("no lookup response to reset into: no tag of the lookup pool holds a buffered sector");
     end else begin
