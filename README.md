@@ -160,17 +160,26 @@ and a page age counted in ticks of 256 cycles where the interface
 specification said core cycles, which that specification now gives as a
 window that the bench checks. A second round (`runs/bench-seeds-2.rst`)
 passed every run of the reset runs from 2.222 to 4.444 ns and found the
-journal flush fault. Two misses of the bench at clocks outside the
-specification stay listed there: `power_fail` at a `core_clk` period of
-2.0 ns, where the bench's bound on a sector's write start does not hold, and
+journal flush fault. It listed two misses of the bench at clocks outside
+the specification: `power_fail` at a `core_clk` period of 2.0 ns, where the
+bench's bound on a sector's write start does not hold, which stays open, and
 `core_reset` at a `host_clk` period of 6.0 ns, where no buffered sector is
-left to look up. A third round (`runs/bench-seeds-3.rst`) ran 5,060 runs of
+left to look up, which the fourth round mended. A third round (`runs/bench-seeds-3.rst`) ran 5,060 runs of
 the bench of 1dfa2c2 at new seeds, at the specified clocks, with `host_clk`
 at 3.0, 3.8 and 4.444 ns and with `core_clk` at 0.8 and 2.0 ns. Two
 `core_reset` runs at 3.8 ns failed on a fault of the bench. A packet whose
 last beat was taken while both resets were low was expected to keep its
 early sectors, although a reset of both domains empties the design. With
-the bench of 50841e2 all 5,060 runs pass.
+the bench of 50841e2 all 5,060 runs pass. A fourth round
+(`runs/bench-seeds-4.rst`) ran 5,120 runs of the bench of 2aef871 at new
+seeds, with `host_clk` from 2.5 to 6.0 ns and with `core_clk` from 0.95 to
+2.5 ns. Its 28 failures were all `core_reset` at a `host_clk` period of
+6.0 ns and were the bench's. The run looked for a buffered sector once, at
+a fixed time, which at that clock can come after the last page has drained,
+and the model counted packets that an earlier core reset had already lost
+among the three that the next one may lose. With the bench of 61f4ac1 every
+run passes, and so do 1,120 reset and power-fail runs at the third round's
+clocks outside the specification.
 
 The testbench (12 runs) passes on RTL and, at 2aef871, on the synthesized
 and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
