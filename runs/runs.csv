@@ -143,3 +143,5 @@ bank-signoff-32,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,50841e2
 top-signoff-35,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,50841e2
 bank-signoff-33,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,2aef871
 top-signoff-36,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,2aef871
+bank-signoff-34,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,61f4ac1
+top-signoff-37,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,61f4ac1

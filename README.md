@@ -20,11 +20,13 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one `make signoff` of commit 2aef871 on a
-fresh clone beside the locked limits, on a new build machine, which passed
-all six of its steps (runs `bank-signoff-33` and `top-signoff-36`, record
-`runs/signoff-17.rst`). They equal those of the build of 50841e2
-(`runs/signoff-16.rst`), the simulation time excepted.
+value. All figures come from one `make signoff` of commit 61f4ac1 on a
+fresh clone beside the locked limits, which passed all six of its steps
+(runs `bank-signoff-34` and `top-signoff-37`, record `runs/signoff-18.rst`).
+Its layouts equal those of the build of 2aef871 on the same new build
+machine (`runs/signoff-17.rst`), and its figures equal those of that build
+and of the build of 50841e2 (`runs/signoff-16.rst`), the simulation time
+excepted.
 The layouts of 50841e2 equal those of the clean builds of 1dfa2c2, 4870862
 and fd3e353 (`runs/signoff-15.rst`, `runs/signoff-14.rst`). A figure marked as
 an estimate rests on the typical-only timing views of the SRAMs or on the
@@ -33,7 +35,7 @@ records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-33, top-signoff-36 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-34, top-signoff-37 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
@@ -56,7 +58,7 @@ records are in `runs/`.
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-33). The top ends in SIGNOFF OPEN (top-signoff-36), with every
+bank-signoff-34). The top ends in SIGNOFF OPEN (top-signoff-37), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
 a reason that starts with 'tool:'. It is the only open item.
 
@@ -107,7 +109,8 @@ layout of 6213d14 gave 640 in top-signoff-15, with the same sign-off
 installation, and every one lies in such a gap. On two later build
 machines the same layout gave the same 640 (top-signoff-18, top-signoff-19
 and top-signoff-26), and so did top-signoff-30 and top-signoff-35, with
-sign-off 1.6d still installed, and top-signoff-36 on a third new machine.
+sign-off 1.6d still installed, and top-signoff-36 and top-signoff-37 on a
+third new machine.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -127,7 +130,7 @@ the top, in 426 to 610 markers a draw, every one in such a gap, and nothing
 at the bank. With the overlaps, about 72 % of the top and 69 % of the bank
 have been through the deck.
 
-The project's own checks pass on the build of 2aef871: scan shift on every
+The project's own checks pass on the build of 61f4ac1: scan shift on every
 chain, the four-state run after reset, flat timing of both levels in both
 modes at SS and FF, the floorplan and scan targets of both levels, the SRAM
 gap check and the withdrawn-SRAM check. On that build exit criterion 2
@@ -181,15 +184,15 @@ among the three that the next one may lose. With the bench of 61f4ac1 every
 run passes, and so do 1,120 reset and power-fail runs at the third round's
 clocks outside the specification.
 
-The testbench (12 runs) passes on RTL and, at 2aef871, on the synthesized
+The testbench (12 runs) passes on RTL and, at 61f4ac1, on the synthesized
 and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
 a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-36, as in top-signoff-35, top-signoff-30, top-signoff-26 and
-top-bench-25,
+In top-signoff-37, as in top-signoff-36, top-signoff-35, top-signoff-30,
+top-signoff-26 and top-bench-25,
 all 30 mutants of the general draw were caught, and 16 of the 20 in control
 logic (80 %), and 99.0 % of lines and 99.1 % of branches were covered. The
 cases added before (power fail across packet entry, CONFIG and dropped
@@ -263,7 +266,7 @@ no control output unknown after reset.
 ## Limits of the checks
 
 Sign-off states in its notes what each check estimated or left out. The
-table below gives those of bank-signoff-33 and top-signoff-36, which are the
+table below gives those of bank-signoff-34 and top-signoff-37, which are the
 same as in the earlier clean builds.
 
 | Check | What it estimated or left out |
