@@ -437,6 +437,21 @@ module hwb_sequencer
   assign drop        = free_member & (page_count[free_leader] == COUNT_W'(1));
   assign drop_page   = free_leader;
 
+  // A stream's open page closes when it is accepted, dropped or remapped. A
+  // stream keeps the leader of a closed page, which may lead another
+  // stream's page later, so only a page that is still open is closed, and
+  // never one created in the same cycle.
+  logic [STREAMS-1:0] close_open;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      close_open[s] = open_valid[s] & ~(create & (allocated_stream == STREAM_W'(s)))
+                    & ((accept & (open_leader[s] == choice))
+                       | (drop & (open_leader[s] == drop_page))
+                       | remap[s]);
+    end
+  end
+
   // One page leaves the order list a cycle, acceptance first.
   always_comb begin
     remove      = 1'b0;
@@ -559,11 +574,6 @@ module hwb_sequencer
       end
       if (drop) begin
         page_live[drop_page] <= 1'b0;
-        for (int s = 0; s < STREAMS; s++) begin
-          if (open_leader[s] == drop_page && !(create && allocated_stream == STREAM_W'(s))) begin
-            open_valid[s] <= 1'b0;
-          end
-        end
       end
       if (drop && (accept || drop_pending)) begin
         drop_pending      <= 1'b1;
@@ -581,7 +591,6 @@ module hwb_sequencer
       for (int s = 0; s < STREAMS; s++) begin
         if (remap[s] && open_valid[s]) begin
           page_remapped[open_leader[s]] <= 1'b1;
-          open_valid[s] <= 1'b0;
         end
       end
 
@@ -593,10 +602,11 @@ module hwb_sequencer
             in_page[e] <= 1'b0;
           end
         end
-        for (int s = 0; s < STREAMS; s++) begin
-          if (open_leader[s] == choice) begin
-            open_valid[s] <= 1'b0;
-          end
+      end
+
+      for (int s = 0; s < STREAMS; s++) begin
+        if (close_open[s]) begin
+          open_valid[s] <= 1'b0;
         end
       end
     end
