@@ -125,8 +125,8 @@ SDC           ``LEVEL.func.sdc``,                  constraints of each mode, wit
               ``LEVEL.shift.sdc``                  clocks propagated after the tree
 ============  ===================================  =========================================
 
-The views come from the final stage (``6_final``). ``make VIEW_STAGE=6_eco
-views-top`` takes the top's from its ECO stage instead. The kit has one set of
+The bank's views come from its final stage (``6_final``) and the top's from
+its ECO stage (``6_eco``). The kit has one set of
 extraction rules, so the three SPEF files carry the same parasitics.
 
 The Liberty views are written from constraints without the driving-cell lines,

@@ -89,10 +89,11 @@ Port            Dir   Width  Clock  Meaning
 
 ``wr_tready`` is low while the host domain is in reset, while the host side
 sees the core domain in reset, and while the FIFO is full. The host side sees
-a core reset at most 6 ``host_clk`` edges after ``core_rst_n`` falls, and
-``wr_tready`` rises at the earliest 12 ``host_clk`` edges after a reset of
-both domains ends. It may also fall after a power fail (section 9), which the
-host must not rely on.
+a core reset at most 6 ``host_clk`` edges after ``core_rst_n`` falls.
+``wr_tready`` rises at the earliest 12 ``host_clk`` edges after
+``host_rst_n`` rises at the end of a reset of both domains, and not before
+the host side sees the core out of reset. It may also fall after a power
+fail (section 9), which the host must not rely on.
 
 3.1 Command
 -----------
@@ -365,18 +366,19 @@ overlap.
 
 A sector that was never written (not in the mask) is sent with zero data and
 ``dr_user[77]`` = 0. Inside a transfer ``dr_valid`` can be low only while a
-sector of the page's fourth unit is still being written, and in the 8 cycles
-after a cycle in which ``dr_ready`` was low.
+sector of the page's fourth unit is pending, and in the 8 cycles after a
+cycle in which ``dr_ready`` was low.
 
 A page that started while its fourth unit was being written reads each sector
 of that unit only after the sector is written. Each sector of that unit is
 then pending, written or abandoned. The transfer waits only for pending
-sectors. A sector that will never be written is abandoned and sent with
-``dr_user[77]`` = 0. A sector that fails its host CRC is abandoned as soon as
-it is discarded, and the sectors that a packet never wrote (early tlast, power
-fail, host reset) at its packet end. No sector stays pending after its packet
-has ended. If every sector fails, the unit is sent with ``dr_user[77]`` = 0 on
-all of them.
+sectors. A sector that will never be written is abandoned. It is sent with
+``dr_user[77]`` = 0 and zero data unless the unit already held it, and then
+with its buffered data. A sector that fails its host CRC is abandoned as
+soon as it is discarded, and the sectors that a packet never wrote (early
+tlast, power fail, host reset) at its packet end. No sector stays pending after its packet
+has ended. If every sector fails in a unit that held no data, the unit is
+sent with ``dr_user[77]`` = 0 on all of them.
 
 A unit's entry is freed only after its last beat has been transferred and
 its packet has ended (section 5.1). The transfer itself never waits for the
@@ -503,31 +505,36 @@ Port                 Width  Reset  Meaning
 
 ``st_ack_id`` and ``st_ack_error`` have no meaning while ``st_ack_valid`` is
 low. A counter reflects an error at the latest with its packet's
-acknowledgement.
+acknowledgement. ``st_free_units`` shows a free some cycles after the
+conditions of section 5.1 hold. The delay is not fixed.
 
 9. Power fail
 =============
 
 ``pf_n`` is sampled by a two-flop synchronizer on ``core_clk``. A low level
 of at least 3 core cycles is seen, and the core keeps it until core reset,
-whatever ``pf_n`` does later. Once it is seen, the core proceeds as below
-without waiting on ``host_clk``, which may have stopped.
+whatever ``pf_n`` does later. The core sees the power fail at the third
+``core_clk`` edge after ``pf_n`` falls, or at the fourth when ``pf_n``
+changes within an edge's setup and hold window. Once it is seen, the core
+proceeds as below without waiting on ``host_clk``, which may have stopped.
 
 1. The write path is closed. The sector being written into a bank is finished.
    The rest of the FIFO is dropped, and the remaining sectors of the packet in
    progress are abandoned. Its sectors already written stand.
-2. No packet after the last one already acknowledged is acknowledged, except
-   that the packet in progress may be acknowledged when its last sector was the
-   one being finished. No new writes are taken until core reset.
-3. A running drain transfer is finished, and a request already accepted gets
-   its transfer as usual.
+2. Packets that ended before the power fail was seen are still acknowledged,
+   within 12 core cycles after ``pf_n`` falls. After them, only the packet in
+   progress may be acknowledged, when its last sector was the one being
+   finished. No new writes are taken until core reset.
+3. A running drain transfer is finished, and a request accepted up to the
+   edge after the power fail is seen gets a normal transfer.
 4. Every buffered unit is then drained in journal order, which is the order
-   in which the units were allocated. A unit of the packet in progress comes
-   last. A unit that has drained is not sent again, even when its slot now
-   holds a later unit (section 5.3). Each unit is a transfer of its own on the
-   next request: 256 beats, unit index 0, ``dr_user[78]`` = 1, and
-   ``dr_last`` with ``dr_user[79]`` on beat 255. Section 6 applies otherwise,
-   including the latency.
+   in which the units were allocated. The flush starts once the packet in
+   progress has ended. A unit that it allocated therefore comes last, and a
+   unit that it merged into keeps its place. A unit that has drained is not
+   sent again, even when its slot now holds a later unit (section 5.3). Each
+   unit is a transfer of its own on the next request: 256 beats, unit index
+   0, ``dr_user[78]`` = 1, and ``dr_last`` with ``dr_user[79]`` on beat 255.
+   Section 6 applies otherwise, including the latency.
 
 ``st_flush_busy`` is high from the time the power fail is seen until nothing is
 buffered. ``st_flush_done`` then rises, with ``st_free_units`` = 32. Lookups
@@ -572,6 +579,9 @@ Reset             Effect
                   kept or dropped is free. The buffered units, drains,
                   lookups and configuration are unaffected.
 ================  ================================================================
+
+A packet cut by a reset may count once in ``st_frame_errors``, and a sector
+of it that fails its CRC once in ``st_crc_errors``.
 
 The FIFO pointers keep their values through a reset of one domain, so no FIFO
 word is replayed or skipped. The host side alone decides that both domains are
@@ -633,9 +643,11 @@ Meltemi-HWB design review.
      - Each sector is read after it is written (section 6.2).
    * - (R13) Early drain and a fourth unit sector that is never written
      - The sector is abandoned by a CRC discard, early tlast, power fail or
-       host reset. The drain waits only for pending sectors, and the abandoned
-       ones are sent with ``sector_valid`` = 0, zero data and the CRC of
-       zeros. The transfer always completes.
+       host reset. The drain waits only for pending sectors. In a unit that
+       held no data, the abandoned ones are sent with ``sector_valid`` = 0,
+       zero data and the CRC of zeros. An abandoned sector that the unit
+       already held is sent with its buffered data. The transfer always
+       completes.
    * - (R14) Two copies of one tag
      - A page is not eligible while an older copy of any of its units is still
        buffered, so copies of a tag leave in age order. A lookup returns the
@@ -643,7 +655,8 @@ Meltemi-HWB design review.
    * - Lookup of a sector being written
      - Held until the sector completes, then answered with the data after the
        write (the old data if the sector was discarded).
-   * - Lookup and a write of the same sector not yet started
+   * - Lookup and a write of the same sector whose command is not yet
+       accepted
      - Free: the response holds the old data or the new data. A lookup
        accepted after the write's acknowledgement returns the new data or
        newer.
@@ -770,6 +783,10 @@ Figure                     Target  Definition
                                    request in every run for which ``dr_ready``
                                    stayed high in between.
 =========================  ======  ============================================
+
+The targets apply to these two workloads. With more streams open in a bank,
+its slots can run out before pages fill, and the rate can then fall below one
+unit in 256 cycles.
 
 Note that the write stream carries one unit in 128 host cycles, which is
 exactly 256 core cycles. The first target therefore leaves no margin: the

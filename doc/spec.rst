@@ -572,16 +572,18 @@ estimated below.
 Segment                        Arithmetic                   Length
 =============================  ===========================  =========
 trunk to the middle channel    25.25 + 124.74 + 12 / 2      156 um
-across to the H centre         245.3 - 25                   220 um
+across to the H centre         245.3 - 20                   225 um
 H branch to a bank pin         (346.0 - 144.6) / 2, plus 6  107 um
 bank pin to farthest sink      94.7 + 124.74                219 um
-longest path (est.)                                         702 um
+longest path (est.)                                         707 um
 =============================  ===========================  =========
 
-The trunk runs at x = 25 um, in the middle of the west strip, and the H centre
-lies in the vertical channel between the bank columns (x = 245.3 um). The
-top's own registers in the west strip sit next to the trunk, so their branches
-are delayed to balance with the bank sinks. The tree builder
+The trunk runs at x = 20 um, over the column of FIFO register files (14.0 to
+22.4 um), and detailed placement sets the trunk buffers that fall on a
+register file beside it. The H centre lies in the vertical channel between
+the bank columns (x = 245.3 um). The top's own registers in the west strip
+sit next to the trunk, so their branches are delayed to balance with the bank
+sinks. The tree builder
 is bounded by the skew limit rather than left to trade skew for slack.
 ``host_clk`` drives the host side of the FIFO in the west strip only.
 
