@@ -153,7 +153,12 @@ foreach port [get_ports -quiet *] {
 foreach vt $barred_vts {
   unset_dont_use [get_lib_cells *_ASAP7_75t_[string map {VT ""} $vt]]
 }
-repair_timing -setup -skip_pin_swap
+
+# Setup is repaired 10 ps past zero, because the hold buffers and the new
+# wires that follow took about 5 ps back at the table's clock gate enables, from
+# +0.5 ps repaired to -4.1 ps routed (top-signoff-38).
+set eco_setup_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set touched [eco_touched_nets $before]
