@@ -5352,6 +5352,229 @@ module hwb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Open pages started in the cycle of another page's acceptance
+  // --------------------------------------------------------------------------
+
+  // A stream keeps the leader entry of its last page after that page has
+  // closed. In each case below a stream starts a page while the page led by
+  // that kept entry, now another stream's, is accepted, and the new page must
+  // then take the stream's next unit.
+  //
+  // Each case runs once with no request while the new unit is allocated, to
+  // measure when st_free_units falls (two edges after the allocation). It
+  // then runs OPEN_SWEEP times with a one-shot request that rises one cycle
+  // later each time, from OPEN_LEAD cycles before the measured fall. A
+  // handshake 1 cycle before the fall of its own run is accepted in the cycle
+  // in which the sequencer sees the allocation. The allocation follows the
+  // first beat by a number of cycles that varies with the clock phases, so
+  // each offset from OPEN_FIRST to OPEN_LAST that the sweep left out gets up
+  // to OPEN_RETRY further runs aimed at it, each with the writes held back
+  // one more core cycle to move the host clock phase. Each of those offsets
+  // must be among the runs.
+  localparam int OPEN_SWEEP = 24;
+  localparam int OPEN_LEAD  = 14;
+  localparam int OPEN_FIRST = -2;
+  localparam int OPEN_LAST  = 0;
+  localparam int OPEN_RETRY = 8;
+  // A ready page is offered and taken within this many cycles of the
+  // acknowledgement of its last unit.
+  localparam int OPEN_READY = 64;
+
+  string open_case_names [3] = '{"other_bank", "same_bank", "remap"};
+
+  // Waits for the first beat of p and sets a one-shot request delay cycles
+  // later, none if delay is negative. Returns the cycle at which
+  // st_free_units first reads below free_before, and the cycles from the
+  // first beat to it.
+  task automatic request_near_allocation(string what, hwb_packet p, int free_before, int delay,
+                                         output int since_start, output longint fall);
+    longint origin;
+    int     n;
+    wait_started(p);
+    origin      = core_cycle;
+    fall        = -1;
+    since_start = -1;
+    n           = 0;
+    while (fall < 0 || n <= delay || dr_req_mode == ONCE) begin
+      if (n == delay) begin
+        dr_req_mode = ONCE;
+      end
+      core_wait(1);
+      n++;
+      if (fall < 0 && st_free_units < 6'(free_before)) begin
+        fall = core_cycle;
+      end
+      if (n > 4000) begin
+        report_error($sformatf("%s: st_free_units not below %0d or request not taken %0d cycles after the first beat",
+                               what, free_before, n));
+        return;
+      end
+    end
+    since_start = int'(fall - origin);
+  endtask
+
+  // One run of a case. delay < 0 is the measuring run. Returns the fall of
+  // st_free_units at the allocation and the acceptance of the older page.
+  task automatic open_page_run(int kind, int k, int delay, int hold, output int since_start, output longint fall,
+                               output longint accepted);
+    hwb_packet    older;
+    hwb_packet    x;
+    hwb_packet    y;
+    hwb_packet    w [4];
+    drain_request t;
+    logic [15:0]  away;
+    string        what;
+    int           n;
+    what     = (k < 0) ? $sformatf("open_page %s measure", open_case_names[kind]) :
+                         $sformatf("open_page %s %0d", open_case_names[kind], k);
+    accepted = -1;
+    case (kind)
+      0: begin
+        // Other bank: stream 3 keeps entry 0 (bank 0) as its leader, the
+        // reset value, here from a one-unit page written while the stream
+        // was mapped to bank 0 and closed by the map back. Stream 0's aged
+        // page, led by entry 0, is offered as stream 3 writes x and y to
+        // bank 3.
+        away      = RESET_STREAM_MAP;
+        away[7:6] = 2'd0;
+        void'(configure(away, 1, 240));
+        void'(write(3, fresh_tag(), 8'h80));
+        void'(configure(RESET_STREAM_MAP, 1, 240));
+        wait_acked();
+        drain_single();
+        older = write(0, fresh_tag(), 8'h0F);
+        wait_acked();
+        wait_aged_offer(what, older, 1);
+        core_wait(hold);
+        x = write(3, fresh_tag(), 8'h01);
+        y = write(3, fresh_tag(), 8'h02);
+        request_near_allocation(what, x, 31, delay, since_start, fall);
+      end
+      1: begin
+        // Same bank: stream 6 keeps entry 16 (bank 2 slot 0) as its leader
+        // from a one-unit page, and stream 2's aged page led by entry 16 is
+        // offered as stream 6 writes x and y to bank 2.
+        void'(configure(RESET_STREAM_MAP, 1, 240));
+        void'(write(6, fresh_tag(), 8'h80));
+        wait_acked();
+        drain_single();
+        older = write(2, fresh_tag(), 8'h0F);
+        wait_acked();
+        wait_aged_offer(what, older, 1);
+        core_wait(hold);
+        x = write(6, fresh_tag(), 8'h01);
+        y = write(6, fresh_tag(), 8'h02);
+        request_near_allocation(what, x, 31, delay, since_start, fall);
+      end
+      default: begin
+        // Remap with age drains off: stream 4's one-unit page at entry 0 is
+        // closed by a move of the stream to bank 2 and offered as remapped,
+        // while stream 4 writes four full units to bank 2.
+        void'(configure(RESET_STREAM_MAP, 0, 240));
+        older = write(4, fresh_tag(), 8'h01);
+        wait_acked();
+        away      = RESET_STREAM_MAP;
+        away[9:8] = 2'd2;
+        core_wait(hold);
+        void'(configure(away, 0, 240));
+        for (int i = 0; i < UNITS_PER_PAGE; i++) begin
+          w[i] = write(4, fresh_tag(), 8'hFF);
+        end
+        request_near_allocation(what, w[0], 31, delay, since_start, fall);
+      end
+    endcase
+
+    if (delay < 0) begin
+      wait_acked();
+      dr_req_mode = ONCE;
+    end
+    wait_drained(older.tag);
+    t = transfer_of(older.tag);
+    if (t != null) begin
+      accepted = t.accept_cycle;
+    end
+    check_page('{older.tag}, 1, older.mask, $sformatf("%s: older page", what));
+
+    if (kind == 2) begin
+      // The four units make a ready page, taken by a request that is
+      // already waiting.
+      dr_req_mode = ONCE;
+      wait_acked();
+      n = 0;
+      while (dr_req_mode == ONCE && n < OPEN_READY) begin
+        core_wait(1);
+        n++;
+      end
+      if (dr_req_mode == ONCE) begin
+        report_error($sformatf("%s: no page taken %0d cycles after the fourth full unit was acknowledged, age limit 0",
+                               what, OPEN_READY));
+      end
+      drain_single();
+      check_page('{w[0].tag, w[1].tag, w[2].tag, w[3].tag}, 4, 8'hFF, $sformatf("%s: four full units", what));
+    end else begin
+      drain_single();
+      check_page('{x.tag, y.tag}, 2, 8'h02, $sformatf("%s: units x and y", what));
+    end
+  endtask
+
+  task automatic test_open_page();
+    int     since_start;
+    int     measured;
+    int     delay;
+    int     offset;
+    int     runs;
+    longint fall;
+    longint accepted;
+    bit     seen [int];
+    string  offsets;
+    model.strict         = 1'b1;
+    dr_req_mode          = OFF;
+    dr_ready_mode        = ALWAYS;
+    lookup_percent       = 0;
+    lookup_ready_percent = 100;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      open_page_run(kind, -1, -1, 0, measured, fall, accepted);
+      seen.delete();
+      offsets = "";
+      offset  = 0;
+      runs    = 0;
+      // The sweep, then further runs for each offset of the required range
+      // that the first beat's timing left out, aimed from the last run.
+      for (int k = 0; k < OPEN_SWEEP; k++) begin
+        delay = measured - OPEN_LEAD + k;
+        delay = (delay < 0) ? 0 : delay;
+        open_page_run(kind, runs, delay, 0, since_start, fall, accepted);
+        runs++;
+        if (fall >= 0 && accepted >= 0) begin
+          offset       = int'(accepted - fall);
+          seen[offset] = 1'b1;
+          offsets      = {offsets, $sformatf(" %0d", offset)};
+        end
+      end
+      for (int d = OPEN_FIRST; d <= OPEN_LAST; d++) begin
+        for (int r = 0; r < OPEN_RETRY && !seen.exists(d); r++) begin
+          delay = delay + d - offset;
+          delay = (delay < 0) ? 0 : delay;
+          open_page_run(kind, runs, delay, r + 1, since_start, fall, accepted);
+          runs++;
+          if (fall >= 0 && accepted >= 0) begin
+            offset       = int'(accepted - fall);
+            seen[offset] = 1'b1;
+            offsets      = {offsets, $sformatf(" %0d", offset)};
+          end
+        end
+        if (!seen.exists(d)) begin
+          report_error($sformatf("open_page %s: no request taken %0d cycles after the fall of st_free_units",
+                                 open_case_names[kind], d));
+        end
+      end
+      $display("open_page %s: st_free_units falls %0d cycles after the first beat; %0d runs, requests taken at%s %s",
+               open_case_names[kind], measured, runs, offsets, "cycles from the fall");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random mix of everything but resets and power fail
   // --------------------------------------------------------------------------
 
@@ -5490,6 +5713,7 @@ module hwb_tb;
       "forced":       limit_cycles = 200000;
       "errors":       limit_cycles = 300000;
       "power_fail":   limit_cycles = 900000;
+      "open_page":    limit_cycles = 400000;
       default:        limit_cycles = 150000;
     endcase
 
@@ -5532,6 +5756,7 @@ module hwb_tb;
       "power_fail":   test_power_fail();
       "random":       test_random();
       "model":        test_model();
+      "open_page":    test_open_page();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
 
