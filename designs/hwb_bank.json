@@ -59,7 +59,8 @@
       "+test=power_fail",
       "+test=random +seed=26",
       "+test=random +seed=34",
-      "+test=model"
+      "+test=model",
+      "+test=open_page"
     ]
   },
   "spec": "doc/spec.rst",

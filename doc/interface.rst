@@ -636,7 +636,8 @@ Meltemi-HWB design review.
        page's fourth unit.
    * - New unit meets the offer of its stream's open page
      - As above. The unit joins the page if the page was not taken and starts
-       a new page if it was.
+       a new page if it was. That new page is the stream's open page and takes
+       its next units.
    * - Drain start while unit 0, 1 or 2 has a write in progress
      - The page is not eligible and waits for the write to end.
    * - Drain of a fourth unit that is still being written
