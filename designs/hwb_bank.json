@@ -59,8 +59,7 @@
       "+test=power_fail",
       "+test=random +seed=26",
       "+test=random +seed=34",
-      "+test=model",
-      "+test=open_page"
+      "+test=model"
     ]
   },
   "spec": "doc/spec.rst",

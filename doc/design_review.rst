@@ -16,9 +16,8 @@ finding that could be shown. The table below gives each finding with its
 severity, its fix and the test or run that covers it. Bench runs are named by
 their ``+test`` argument (``workload``, ``merge_lookup``, ``remap_age``,
 ``forced``, ``journal``, ``errors``, ``core_reset``, ``host_reset``,
-``power_fail``, ``model``, ``open_page``, and ``random`` with seeds 26 and
-34), and model cases by their names in the Meltemi-HWB protocol models,
-section 9.
+``power_fail``, ``model``, and ``random`` with seeds 26 and 34), and model
+cases by their names in the Meltemi-HWB protocol models, section 9.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -231,7 +230,7 @@ reason.
      - Pages are assembled by the sequencer at the top. The bank holds slots
        and their sector flags only.
      - ``workload``, ``remap_age``, ``forced``, ``journal``, ``model``,
-       ``open_page``, ``random``
+       ``random``
    * - C2
      - ``dr_req_valid`` reached the drain descriptors through 10 to 15 gates
        in the sequencer in the west strip and back, and missed by 299 ps at

@@ -5713,6 +5713,7 @@ module hwb_tb;
       "forced":       limit_cycles = 200000;
       "errors":       limit_cycles = 300000;
       "power_fail":   limit_cycles = 900000;
+      "remap_age":    limit_cycles = 550000;
       "open_page":    limit_cycles = 400000;
       default:        limit_cycles = 150000;
     endcase
@@ -5747,7 +5748,11 @@ module hwb_tb;
     case (test_name)
       "workload":     test_workload();
       "merge_lookup": test_merge_lookup();
-      "remap_age":    test_remap_age();
+      "remap_age": begin
+        test_remap_age();
+        drain_everything();
+        test_open_page();
+      end
       "forced":       test_forced();
       "journal":      test_journal();
       "errors":       test_errors();
