@@ -145,3 +145,6 @@ bank-signoff-33,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,2aef871
 top-signoff-36,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,2aef871
 bank-signoff-34,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,61f4ac1
 top-signoff-37,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,61f4ac1
+bank-signoff-35,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,367caaa
+top-signoff-38,hwb_top,signoff,3.0,0.0,4.7,,632,7903.0,367caaa
+top-eco-39,hwb_top,6_eco,9.9,0.0,5.0,,,,9c06467
