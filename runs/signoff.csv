@@ -17,16 +17,16 @@ hwb_bank,wire_length_um,252068
 hwb_top,bench_drain_latency_cycles,7
 hwb_top,bench_in_cycles_per_unit,256
 hwb_top,bench_out_cycles_per_unit,256
-hwb_top,cell_area_um2,8065.66
+hwb_top,cell_area_um2,7902.55
 hwb_top,core_area_um2,131536
 hwb_top,die_area_um2,131536
 hwb_top,excepted_endpoints,556
 hwb_top,exceptions,22
-hwb_top,hold_slack_ns,0.008775
+hwb_top,hold_slack_ns,0.004818
 hwb_top,max_delays_ns,3.333
 hwb_top,period_ns,1.111
-hwb_top,power_mw,352.241
-hwb_top,setup_slack_ns,0.023344
-hwb_top,synth_cells,35380
-hwb_top,timed_endpoints,38626
-hwb_top,wire_length_um,875936
+hwb_top,power_mw,352.546
+hwb_top,setup_slack_ns,0.015675
+hwb_top,synth_cells,35881
+hwb_top,timed_endpoints,38596
+hwb_top,wire_length_um,875157
