@@ -148,3 +148,7 @@ top-signoff-37,hwb_top,signoff,23.3,0.0,8.8,,640,8065.7,61f4ac1
 bank-signoff-35,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,367caaa
 top-signoff-38,hwb_top,signoff,3.0,0.0,4.7,,632,7903.0,367caaa
 top-eco-39,hwb_top,6_eco,9.9,0.0,5.0,,,,9c06467
+top-signoff-40,hwb_top,signoff,15.7,0.0,4.8,,632,7902.5,9c06467
+bank-signoff-36,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,9c06467
+bank-signoff-37,hwb_bank,signoff,121.6,0.0,12.7,,0,1306.6,363bc25
+top-signoff-41,hwb_top,signoff,15.7,0.0,4.8,,632,7902.5,363bc25

@@ -20,53 +20,71 @@ them.
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
-value. All figures come from one `make signoff` of commit 61f4ac1 on a
+value. All figures come from one `make signoff` of commit 363bc25 on a
 fresh clone beside the locked limits, which passed all six of its steps
-(runs `bank-signoff-34` and `top-signoff-37`, record `runs/signoff-18.rst`).
-Its layouts equal those of the build of 2aef871 on the same new build
-machine (`runs/signoff-17.rst`), and its figures equal those of that build
-and of the build of 50841e2 (`runs/signoff-16.rst`), the simulation time
-excepted.
-The layouts of 50841e2 equal those of the clean builds of 1dfa2c2, 4870862
-and fd3e353 (`runs/signoff-15.rst`, `runs/signoff-14.rst`). A figure marked as
+(runs `bank-signoff-37` and `top-signoff-41`, record `runs/signoff-20.rst`).
+The bank's layout equals that of the earlier clean builds since fd3e353
+(`runs/signoff-14.rst` to `runs/signoff-18.rst`). A figure marked as
 an estimate rests on the typical-only timing views of the SRAMs or on the
 SRAM power that the limits give (section "Limits of the checks" below). Run
 records are in `runs/`.
 
 | Target | Limit | hwb_bank | hwb_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-34, top-signoff-37 |
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: SIGNOFF OPEN, on one DRC rule that sign-off misjudges (below) | bank-signoff-37, top-signoff-41 |
 | Withdrawn `fakeram_256x128` in any netlist | none | none | none | `scripts/check_withdrawn.sh` |
 | Write rate, `in_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain rate, `out_cycles_per_unit` | 256 | 256 | 256 | bench, RTL and netlists |
 | Drain latency, `drain_latency_cycles` | 8 | 7 | 7 | bench, RTL and netlists |
-| core_clk setup at SS, 1.111 ns | >= 0 | +121.6 ps | +23.3 ps | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +12.7 ps (FF), an estimate, because the path ends at an SRAM data pin | +8.8 ps (FF) | sign-off slack |
-| Clock pin slew at TT | 60 ps | | 47.3 ps | sign-off clocks |
-| core_clk insertion, flat | 600 ps | 201.9 ps (SS) | 538.2 ps (SS), 349.6 ps (FF) | `make check-flat-top` |
-| core_clk skew, flat | 100 ps | 26.6 ps (SS) | 54.0 ps (SS), 33.8 ps (FF) | `make check-flat-top` |
+| core_clk setup at SS, 1.111 ns | >= 0 | +121.6 ps | +15.7 ps | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +12.7 ps (FF), an estimate, because the path ends at an SRAM data pin | +4.8 ps (FF) | sign-off slack |
+| Clock pin slew at TT | 60 ps | | 48.4 ps | sign-off clocks |
+| core_clk insertion, flat | 600 ps | 201.9 ps (SS) | 553.7 ps (SS), 347.7 ps (FF) | `make check-flat-top` |
+| core_clk skew, flat | 100 ps | 26.6 ps (SS) | 86.3 ps (SS), 66.7 ps (FF) | `make check-flat-top` |
 | Static IR drop, estimates | bank 1 %, top 2 % | 0.55 % | 1.64 % (VDD), 1.62 % (VSS) | sign-off ir |
-| DRC | no class beyond a stock block's | 0 | 640 markers of M4.S.2, all in the kit SRAM abstract's own pin-to-stripe gaps (`scripts/check_sram_gaps.py` passes) | sign-off drc |
+| DRC | no class beyond a stock block's | 0 | 632 markers of M4.S.2, all in the kit SRAM abstract's own pin-to-stripe gaps (`scripts/check_sram_gaps.py` passes) | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
-| SLVT share | 32 % of cells | 0 % | 160 of 56,973 cells (0.3 %) | `scripts/check_floorplan.tcl` |
+| SLVT share | 32 % of cells | 0 % | 284 of 54,885 cells (0.5 %) | `scripts/check_floorplan.tcl` |
 | Top aspect | 1.6:1 | | 458.73 x 286.74 um, 1.600:1 | check_floorplan |
 | Channels between banks | 12 um | | 12.00 um (all four) | check_floorplan |
 | Bank utilization at floorplan | 52 % | 51.8 % (189.36 x 124.74 um) | | check_floorplan |
-| Cells at synthesis | estimates 25,000 and 17,000 | 6,668 | 35,380 | sign-off size |
+| Cells at synthesis | estimates 25,000 and 17,000 | 6,668 | 35,881 | sign-off size |
 | Macros | 69 | 16 a copy | 5, with 4 bank copies | |
 
 ## Status
 
 The design is not signed off. The bank is signed off (SIGNOFF PASS,
-bank-signoff-34). The top ends in SIGNOFF OPEN (top-signoff-37), with every
+bank-signoff-37). The top ends in SIGNOFF OPEN (top-signoff-41), with every
 check passed but the DRC rule M4.S.2, which stands in `signoff/pending` with
-a reason that starts with 'tool:'. It is the only open item.
+a reason that starts with 'tool:'. It is the only open item of sign-off.
 
-The RTL changed once more after freeze, for a failing testbench run
-(`runs/bench-seeds-2.rst`). With `host_clk` at 3.0 ns, seed 3 of the
-power-fail run never saw `st_flush_done` rise: the oldest unit was freed in
-the cycle of the flush's first journal read, and the flush then skipped the
-next unit unread. The journal's flush pointer now steps past a freed head
+One weakness was found by reasoning and has not been seen in a run. The
+sequencer's order list drops a leaving page one or two cycles after the page
+state does. When a page is accepted in the cycle in which the last unit of
+another page is freed, the freed entry can lead a new page while the list
+still holds the old page's place. A command that then waits for a slot in
+that bank can force the new page instead of the bank's oldest page, which
+interface specification section 5.3 asks for. The new unit then drains
+alone and no data is lost. No testbench case reaches it.
+
+The RTL changed twice more after freeze, each time for a failing testbench
+run. The later change (367caaa, `runs/signoff-19.rst`) keeps a stream's new
+page open when it is created in the cycle in which another page's acceptance
+reaches the sequencer. The sequencer keeps the leader entry of a stream's
+last page after that page closes, and the acceptance had cleared the open
+flag of every stream whose kept leader named the accepted page, so the new
+page took no more units and the stream's next unit started another page.
+An acceptance, drop or remap now closes a stream's page only while it is
+that stream's open page and was not created in the same cycle. The
+`remap_age` run ends with cases that sweep the acceptance across the new
+unit's allocation in another bank, in the same bank and after a remap with
+the age limit at 0. All three fail on the design before the fix and pass on
+the fixed design.
+
+The earlier change came from `runs/bench-seeds-2.rst`. With `host_clk` at
+3.0 ns, seed 3 of the power-fail run never saw `st_flush_done` rise: the
+oldest unit was freed in the cycle of the flush's first journal read, and
+the flush then skipped the next unit unread. The journal's flush pointer now steps past a freed head
 only while no flush read is under way (10a5efe). A directed case of the
 power-fail run (cd36fdb) frees a drained head unit, held by a lookup, at
 every cycle from 8 before to 48 after the power fail. On the design before
@@ -79,8 +97,11 @@ The one-gate change moved the top's layout, and its routing stage fell from
 +0.8 ps to -121.2 ps at the table's clock gate enables, because setup repair
 on global routes stopped where each step cost more area than its default
 price (`runs/top-route-19.rst`). Setup repair of the top now spends up to
-20 % of area for each percent of the period (6213d14), and the routing stage
-ends at +19.5 ps and the ECO stage at +19.1 ps.
+20 % of area for each percent of the period (6213d14). After the open-page
+fix the ECO stage's setup repair reached +0.5 ps at two of those enables,
+and its hold buffers and new wires left them at -4.1 ps (top-signoff-38).
+The ECO's setup repair now aims 10 ps past zero (9c06467), and sign-off
+reads +15.7 ps (top-signoff-41).
 
 The slow host clock reset case (`reset_pair_slow_host` in earlier builds)
 was a fault of the bench and of the specification, not of the design
@@ -110,7 +131,9 @@ installation, and every one lies in such a gap. On two later build
 machines the same layout gave the same 640 (top-signoff-18, top-signoff-19
 and top-signoff-26), and so did top-signoff-30 and top-signoff-35, with
 sign-off 1.6d still installed, and top-signoff-36 and top-signoff-37 on a
-third new machine.
+third new machine. The layouts after the open-page fix gave 632, in
+top-signoff-38 (367caaa), top-signoff-40 and top-signoff-41 (9c06467 and
+363bc25, one layout), each one in such a gap.
 
 The bank's GDS carries the LEF pins of its 16 SRAMs as metal, because the
 kit's `fakeram_256x64` has no layout, and without them the bank's via pads on
@@ -122,7 +145,7 @@ a black box's pins unjudged only where the level's own DEF places the black
 box, so it judges these at the top and not in the bank's own run. The own
 check `scripts/check_sram_gaps.py` (`make check-sram-gaps`) stands in: it maps
 every M4.S.2 marker of the top's run into the abstract it lies in and passes
-only if each lies in such a gap (640 of 640). The deck runs on a sample of
+only if each lies in such a gap (632 of 632 in top-signoff-41). The deck runs on a sample of
 each die's 10 um windows, 267 of the top's 1,334 and 50 of the bank's 247.
 Twelve other draws of the top's layout and thirteen of the bank's
 (`runs/drc-draws-1.rst`, `runs/drc-draws-2.rst`) found the same rule alone at
@@ -130,14 +153,14 @@ the top, in 426 to 610 markers a draw, every one in such a gap, and nothing
 at the bank. With the overlaps, about 72 % of the top and 69 % of the bank
 have been through the deck.
 
-The project's own checks pass on the build of 61f4ac1: scan shift on every
+The project's own checks pass on the build of 363bc25: scan shift on every
 chain, the four-state run after reset, flat timing of both levels in both
 modes at SS and FF, the floorplan and scan targets of both levels, the SRAM
 gap check and the withdrawn-SRAM check. On that build exit criterion 2
 holds, criterion 3 holds on RTL and on the final netlists, and criterion 1
 holds at the bank only.
 
-The RTL was frozen at commit 11e828b. It changed four times after that,
+The RTL was frozen at commit 11e828b. It changed five times after that,
 each time for a reason from a report or a failing testbench run. For review case R16 (merge 2d59968) each
 reset passes a two-flop synchronizer at both edges, and the host side alone
 decides a FIFO pointer clear. After top-signoff-4 (commit 8786d91) the
@@ -152,7 +175,7 @@ flag a cycle late and missed where the interface specification gives a hit,
 and an empty newest copy freed in the cycle of the compare ended the walk
 with a miss. The walk now judges every copy by the table as it stood at the
 lookup's first steps. The fourth (10a5efe) is the journal's flush pointer
-above.
+above, and the fifth (367caaa) the open page above.
 
 The testbench runs were also run with other seeds and clock periods
 (`runs/bench-seeds-1.rst`): 1,000 of 1,000 runs of the bench of 1f79f0e
@@ -184,15 +207,15 @@ among the three that the next one may lose. With the bench of 61f4ac1 every
 run passes, and so do 1,120 reset and power-fail runs at the third round's
 clocks outside the specification.
 
-The testbench (12 runs) passes on RTL and, at 61f4ac1, on the synthesized
+The testbench (12 runs) passes on RTL and, at 363bc25, on the synthesized
 and final netlists of both levels. Its `errors` run sets `+regfile_fault`, with which
 the register-file model stores one marker word with bit 0 inverted, so that
 a sector can pass the host CRC and fail the bank's own check. That is the only
 way to reach the poison bits from the ports, and the run poisons and clears
 every sector of every slot.
 
-In top-signoff-37, as in top-signoff-36, top-signoff-35, top-signoff-30,
-top-signoff-26 and top-bench-25,
+In top-signoff-41, as in top-signoff-37, top-signoff-36, top-signoff-35,
+top-signoff-30, top-signoff-26 and top-bench-25,
 all 30 mutants of the general draw were caught, and 16 of the 20 in control
 logic (80 %), and 99.0 % of lines and 99.1 % of branches were covered. The
 cases added before (power fail across packet entry, CONFIG and dropped
@@ -266,7 +289,7 @@ no control output unknown after reset.
 ## Limits of the checks
 
 Sign-off states in its notes what each check estimated or left out. The
-table below gives those of bank-signoff-34 and top-signoff-37, which are the
+table below gives those of bank-signoff-37 and top-signoff-41, which are the
 same as in the earlier clean builds.
 
 | Check | What it estimated or left out |
